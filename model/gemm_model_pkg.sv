@@ -1,0 +1,317 @@
+// ============================================================================
+// gemm_model_pkg.sv  Reference model of the cluster and tile
+// ============================================================================
+
+package gemm_model_pkg;
+
+  // --------------------------------------------------------------------------
+  // Sizes
+  // --------------------------------------------------------------------------
+
+  localparam int ROWS        = 4;
+  localparam int COLUMNS     = 4;
+  localparam int TILES       = 8;
+  localparam int LANES       = 10;
+  localparam int MAX_DEPTH   = 4096;
+  localparam int BLOCK_WORDS = TILES * COLUMNS;
+  localparam int LAST_BIT    = 64 * 9;
+
+  localparam logic [31:0] ID_VALUE = 32'h4E47_0000 | COLUMNS;
+
+  // Register offsets
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_CTRL         = 12'h004;
+  localparam logic [11:0] REG_STATUS       = 12'h008;
+  localparam logic [11:0] REG_ERROR        = 12'h00C;
+  localparam logic [11:0] REG_KSTEPS       = 12'h010;
+  localparam logic [11:0] REG_ISSUE_CYCLES = 12'h014;
+  localparam logic [11:0] REG_REDUCTIONS   = 12'h018;
+  localparam logic [11:0] REG_SCRATCH      = 12'h01C;
+
+  localparam logic [31:0] CTRL_RUN   = 32'h1;
+  localparam logic [31:0] CTRL_COUNT = 32'h2;
+  localparam logic [31:0] CTRL_CLEAR = 32'h4;
+
+  typedef logic [639:0] fill_word_t;
+  typedef logic [255:0] result_word_t;
+  typedef logic [24:0]  tile_element_t;
+  typedef logic [99:0]  tile_operands_t;
+  typedef logic [191:0] tile_column_t;
+
+  // --------------------------------------------------------------------------
+  // Fill word fields
+  // --------------------------------------------------------------------------
+
+  function automatic logic [15:0] fill_element(fill_word_t word, int lane, int element);
+    return word[64 * lane + 16 * element +: 16];
+  endfunction
+
+  function automatic logic [7:0] element_high(logic [15:0] element);
+    return element[7:0];
+  endfunction
+
+  function automatic logic [7:0] element_low(logic [15:0] element);
+    return element[15:8];
+  endfunction
+
+  function automatic longint operand_value(logic [7:0] high, logic [7:0] low);
+    longint high_value;
+    longint low_value;
+    high_value = longint'($signed(high));
+    low_value  = longint'($signed(low));
+    return high_value * 128 + low_value;
+  endfunction
+
+  function automatic longint fill_a(fill_word_t word, int row);
+    logic [15:0] element;
+    element = fill_element(word, 0, row);
+    return operand_value(element_high(element), element_low(element));
+  endfunction
+
+  function automatic longint fill_b(fill_word_t word, int tile, int column);
+    logic [15:0] element;
+    element = fill_element(word, tile + 1, column);
+    return operand_value(element_high(element), element_low(element));
+  endfunction
+
+  function automatic bit fill_last(fill_word_t word);
+    return word[LAST_BIT];
+  endfunction
+
+  function automatic fill_word_t make_fill_word(logic [575:0] operands, bit last, logic [62:0] unused);
+    return {unused, last, operands};
+  endfunction
+
+  // Result row as the port carries it
+  function automatic logic [63:0] result_row(longint sum);
+    logic [47:0] narrow;
+    narrow = sum[47:0];
+    return {{16{narrow[47]}}, narrow};
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Tile elements
+  // --------------------------------------------------------------------------
+
+  function automatic tile_element_t make_tile_element(logic [7:0] high, logic [7:0] low);
+    logic [8:0] sum;
+    sum = {high[7], high} + {low[7], low};
+    return {sum, high, low};
+  endfunction
+
+  function automatic logic [7:0] tile_low(tile_element_t element);
+    return element[7:0];
+  endfunction
+
+  function automatic logic [7:0] tile_high(tile_element_t element);
+    return element[15:8];
+  endfunction
+
+  function automatic logic [8:0] tile_sum(tile_element_t element);
+    return element[24:16];
+  endfunction
+
+  function automatic tile_element_t tile_operand(tile_operands_t operands, int index);
+    return operands[25 * index +: 25];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Tile function, with the banks and lanes of the tile
+  // --------------------------------------------------------------------------
+
+  class gemm_tile_model;
+
+    logic [31:0] bank_high [ROWS][COLUMNS];
+    logic [31:0] bank_low  [ROWS][COLUMNS];
+    logic [31:0] bank_sum  [ROWS][COLUMNS];
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      foreach (bank_high[r, c]) begin
+        bank_high[r][c] = '0;
+        bank_low[r][c]  = '0;
+        bank_sum[r][c]  = '0;
+      end
+    endfunction
+
+    // One valid k-step
+    function void step(tile_operands_t a, tile_operands_t b, bit first);
+      tile_element_t a_element;
+      tile_element_t b_element;
+      logic [31:0]   product_high;
+      logic [31:0]   product_low;
+      logic [31:0]   product_sum;
+      for (int r = 0; r < ROWS; r++) begin
+        a_element = tile_operand(a, r);
+        for (int c = 0; c < COLUMNS; c++) begin
+          b_element    = tile_operand(b, c);
+          product_high = 32'($signed(tile_high(a_element)) * $signed(tile_high(b_element)));
+          product_low  = 32'($signed(tile_low(a_element)) * $signed(tile_low(b_element)));
+          product_sum  = 32'($signed(tile_sum(a_element)) * $signed(tile_sum(b_element)));
+          if (first) begin
+            bank_high[r][c] = product_high;
+            bank_low[r][c]  = product_low;
+            bank_sum[r][c]  = product_sum;
+          end else begin
+            bank_high[r][c] = bank_high[r][c] + product_high;
+            bank_low[r][c]  = bank_low[r][c] + product_low;
+            bank_sum[r][c]  = bank_sum[r][c] + product_sum;
+          end
+        end
+      end
+    endfunction
+
+    // Recombination lane output for one drained column
+    function tile_column_t column(int c);
+      tile_column_t word;
+      longint       high;
+      longint       low;
+      longint       middle;
+      longint       result;
+      for (int r = 0; r < ROWS; r++) begin
+        high   = longint'($signed(bank_high[r][c]));
+        low    = longint'($signed(bank_low[r][c]));
+        middle = longint'($signed(bank_sum[r][c])) - high - low;
+        result = (high <<< 14) + (middle <<< 7) + low;
+        word[48 * r +: 48] = result[47:0];
+      end
+      return word;
+    endfunction
+
+  endclass
+
+  // --------------------------------------------------------------------------
+  // Cluster function, from accepted fill words to result words
+  // --------------------------------------------------------------------------
+
+  class gemm_cluster_model;
+
+    longint       sums [ROWS][TILES * COLUMNS];
+    int unsigned  depth;
+    bit           discarding;
+    result_word_t expected [$];
+
+    // What the register file should show
+    bit           depth_error;
+    int unsigned  reductions;
+    longint       ksteps;
+    int unsigned  words_accepted;
+    int unsigned  words_discarded;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      clear_sums();
+      depth           = 0;
+      discarding      = 0;
+      expected.delete();
+      depth_error     = 0;
+      reductions      = 0;
+      ksteps          = 0;
+      words_accepted  = 0;
+      words_discarded = 0;
+    endfunction
+
+    function void clear_sums();
+      foreach (sums[r, k])
+        sums[r][k] = 0;
+    endfunction
+
+    // Accepted fill word
+    function void accept(fill_word_t word);
+      bit last;
+      last = fill_last(word);
+      words_accepted++;
+
+      // Tail of a cut reduction
+      if (discarding) begin
+        words_discarded++;
+        if (last)
+          discarding = 0;
+        return;
+      end
+
+      for (int r = 0; r < ROWS; r++)
+        for (int t = 0; t < TILES; t++)
+          for (int c = 0; c < COLUMNS; c++)
+            sums[r][COLUMNS * t + c] += fill_a(word, r) * fill_b(word, t, c);
+      depth++;
+      ksteps++;
+
+      // End of reduction, or the depth cut
+      if (last) begin
+        close_block();
+      end else if (depth == MAX_DEPTH) begin
+        close_block();
+        depth_error = 1;
+        discarding  = 1;
+      end
+    endfunction
+
+    function void close_block();
+      result_word_t word;
+      for (int t = 0; t < TILES; t++)
+        for (int c = 0; c < COLUMNS; c++) begin
+          for (int r = 0; r < ROWS; r++)
+            word[64 * r +: 64] = result_row(sums[r][COLUMNS * t + c]);
+          expected.push_back(word);
+        end
+      reductions++;
+      depth = 0;
+      clear_sums();
+    endfunction
+
+  endclass
+
+  // --------------------------------------------------------------------------
+  // Karatsuba lanes against plain products
+  // --------------------------------------------------------------------------
+
+  function automatic int unsigned model_self_test(int unsigned kstep_count);
+    gemm_tile_model tile;
+    longint         direct [ROWS][COLUMNS];
+    tile_operands_t a;
+    tile_operands_t b;
+    logic [7:0]     a_high [ROWS];
+    logic [7:0]     a_low  [ROWS];
+    logic [7:0]     b_high [COLUMNS];
+    logic [7:0]     b_low  [COLUMNS];
+    tile_column_t   word;
+    int unsigned    mismatches;
+
+    tile       = new();
+    mismatches = 0;
+    for (int k = 0; k < kstep_count; k++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        a_high[r] = (k < 2) ? 8'h80 : 8'($urandom);
+        a_low[r]  = (k < 2) ? 8'h80 : 8'($urandom);
+        a[25 * r +: 25] = make_tile_element(a_high[r], a_low[r]);
+      end
+      for (int c = 0; c < COLUMNS; c++) begin
+        b_high[c] = (k < 2) ? 8'h80 : 8'($urandom);
+        b_low[c]  = (k < 2) ? 8'h80 : 8'($urandom);
+        b[25 * c +: 25] = make_tile_element(b_high[c], b_low[c]);
+      end
+      tile.step(a, b, k == 0);
+      for (int r = 0; r < ROWS; r++)
+        for (int c = 0; c < COLUMNS; c++) begin
+          if (k == 0)
+            direct[r][c] = 0;
+          direct[r][c] += operand_value(a_high[r], a_low[r]) * operand_value(b_high[c], b_low[c]);
+        end
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      word = tile.column(c);
+      for (int r = 0; r < ROWS; r++)
+        if (word[48 * r +: 48] != direct[r][c][47:0])
+          mismatches++;
+    end
+    return mismatches;
+  endfunction
+
+endpackage
