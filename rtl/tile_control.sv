@@ -1,0 +1,93 @@
+// ============================================================================
+// tile_control.sv  Travelling valid, first and last bits
+// ============================================================================
+
+module tile_control #(
+  parameter int COLUMNS = 4
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               op_valid,
+  input  logic               op_first,
+  input  logic               op_last,
+  output logic [COLUMNS-1:0] distribute_enable,
+  output logic [COLUMNS-1:0] partial_enable,
+  output logic [COLUMNS-1:0] product_enable,
+  output logic [COLUMNS-1:0] bank_enable,
+  output logic [COLUMNS-1:0] bank_first,
+  output logic [COLUMNS-1:0] drain,
+  output logic               load_enable,
+  output logic               difference_enable,
+  output logic               result_enable,
+  output logic               output_enable,
+  output logic               pp_valid
+);
+
+  // Entry k of each chain holds the k-step registered at edge k. Column c
+  // taps the chain c entries later than column 0, which gives the stagger.
+  localparam int DEPTH = COLUMNS + 4;
+
+  // ==========================================================================
+  // K-step chain
+  // ==========================================================================
+
+  logic [DEPTH-1:0] valid_chain;
+  logic [DEPTH-2:0] first_chain;
+  logic [DEPTH-1:0] last_chain;
+
+  always_ff @(posedge clk) begin
+    valid_chain[0] <= rst_n & op_valid;
+    for (int k = 1; k < DEPTH; k++) begin
+      valid_chain[k] <= rst_n & valid_chain[k-1];
+    end
+  end
+
+  // The first bit is last read at the bank of the final column.
+  always_ff @(posedge clk) begin
+    first_chain[0] <= op_first;
+    for (int k = 1; k < DEPTH - 1; k++) begin
+      first_chain[k] <= first_chain[k-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_chain[0] <= op_last;
+    for (int k = 1; k < DEPTH; k++) begin
+      last_chain[k] <= last_chain[k-1];
+    end
+  end
+
+  // ==========================================================================
+  // Column taps
+  // ==========================================================================
+
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    assign distribute_enable[c] = valid_chain[c];
+    assign partial_enable[c]    = valid_chain[c+1];
+    assign product_enable[c]    = valid_chain[c+2];
+    assign bank_enable[c]       = valid_chain[c+3];
+    assign bank_first[c]        = first_chain[c+3];
+    assign drain[c]             = valid_chain[c+4] & last_chain[c+4];
+  end
+
+  // ==========================================================================
+  // Lane valid chain
+  // ==========================================================================
+
+  logic [3:0] lane_valid;
+
+  assign load_enable = |drain;
+
+  always_ff @(posedge clk) begin
+    lane_valid[0] <= rst_n & load_enable;
+    for (int k = 1; k < 4; k++) begin
+      lane_valid[k] <= rst_n & lane_valid[k-1];
+    end
+  end
+
+  assign difference_enable = lane_valid[0];
+  assign result_enable     = lane_valid[1];
+  assign output_enable     = lane_valid[2];
+  assign pp_valid          = lane_valid[3];
+
+endmodule

@@ -1,0 +1,128 @@
+// ============================================================================
+// tile_lane.sv  Recombination lane of one tile row
+// ============================================================================
+
+module tile_lane #(
+  parameter int COLUMNS = 4
+) (
+  input  logic                       clk,
+  input  logic                       scan_en,
+  input  logic [COLUMNS-1:0]         drain,
+  input  logic                       load_enable,
+  input  logic                       difference_enable,
+  input  logic                       result_enable,
+  input  logic                       output_enable,
+  input  logic [COLUMNS-1:0][31:0]   column_high,
+  input  logic [COLUMNS-1:0][31:0]   column_low,
+  input  logic [COLUMNS-1:0][31:0]   column_sum,
+  output logic [47:0]                pp_row
+);
+
+  // ==========================================================================
+  // Stage clocks
+  // ==========================================================================
+
+  logic load_clk;
+  logic difference_clk;
+  logic result_clk;
+  logic output_clk;
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (load_enable),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  clock_gate u_difference_gate (
+    .clk         (clk),
+    .enable      (difference_enable),
+    .test_enable (scan_en),
+    .gated_clk   (difference_clk)
+  );
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  // ==========================================================================
+  // Column select and lane input
+  // ==========================================================================
+
+  // drain is one-hot while load_enable is set, so an AND-OR tree serves as
+  // the select.
+  logic [31:0] select_high;
+  logic [31:0] select_low;
+  logic [31:0] select_sum;
+
+  always_comb begin
+    select_high = '0;
+    select_low  = '0;
+    select_sum  = '0;
+    for (int c = 0; c < COLUMNS; c++) begin
+      select_high = select_high | ({32{drain[c]}} & column_high[c]);
+      select_low  = select_low | ({32{drain[c]}} & column_low[c]);
+      select_sum  = select_sum | ({32{drain[c]}} & column_sum[c]);
+    end
+  end
+
+  logic [31:0] input_high;
+  logic [31:0] input_low;
+  logic [31:0] input_sum;
+
+  always_ff @(posedge load_clk) begin
+    input_high <= select_high;
+    input_low  <= select_low;
+    input_sum  <= select_sum;
+  end
+
+  // ==========================================================================
+  // Middle term
+  // ==========================================================================
+
+  logic [31:0] middle;
+  logic [31:0] carried_high;
+  logic [31:0] carried_low;
+
+  always_ff @(posedge difference_clk) begin
+    middle       <= input_sum - input_high - input_low;
+    carried_high <= input_high;
+    carried_low  <= input_low;
+  end
+
+  // ==========================================================================
+  // Shifted sum
+  // ==========================================================================
+
+  logic [47:0] shifted_high;
+  logic [47:0] shifted_middle;
+  logic [47:0] extended_low;
+  logic [47:0] result;
+
+  assign shifted_high   = {{2{carried_high[31]}}, carried_high, 14'd0};
+  assign shifted_middle = {{9{middle[31]}}, middle, 7'd0};
+  assign extended_low   = {{16{carried_low[31]}}, carried_low};
+
+  always_ff @(posedge result_clk) begin
+    result <= shifted_high + shifted_middle + extended_low;
+  end
+
+  // ==========================================================================
+  // North output register
+  // ==========================================================================
+
+  always_ff @(posedge output_clk) begin
+    pp_row <= result;
+  end
+
+endmodule
