@@ -1,0 +1,940 @@
+.. ============================================================================
+.. specification.rst  Design, floorplan, clocking and targets of the cluster
+.. ============================================================================
+
+==================================
+Norham-GEMM cluster specification
+==================================
+
+1 Design
+========
+
+The Norham-GEMM cluster forms the integer products of FP64 matrix
+multiplication emulated with INT8 slices. Each operand reaches the cluster as
+a pair of signed 8-bit slices, high and low. Karatsuba's method replaces the
+four slice products of a pair with three, so each cell holds three
+multipliers where a direct product would need four.
+
+The cluster is built in ASAP7 for a core clock of 680 ps (1.47 GHz) at SS,
+0.63 V and 100 C, and has two levels. The top, gemm_cluster, holds eight
+copies of one hardened, logic-only tile, gemm_tile, standing in a row. Around
+them it holds the fill port and slice-sum unit, 18 operand buffer macros,
+8 partial-product store macros, the result port, the sequencer and the APB
+register file. Each tile is an output-stationary array of 4 rows by 4
+columns.
+
+At each k-step all eight tiles receive the same four A elements, one per
+row, and each tile receives its own four B elements, one per column. A
+reduction therefore yields a block of 4 x 32 results, and the cluster performs
+128 slice-pair multiply-accumulates per cycle. Ports, word formats and
+registers are specified in *Norham-GEMM cluster interface*, and are not
+repeated here.
+
+The main figures are listed in the following table.
+
+==================================  ==========================================
+Item                                Value
+==================================  ==========================================
+Core clock (clk)                    680 ps at SS, 0.63 V, 100 C
+APB clock (pclk)                    10 ns, asynchronous to clk
+Tiles                               8, each 4 rows by COLUMNS columns
+COLUMNS                             4 (accepted range 2 to 4)
+Multiply-accumulates per cycle      128 slice pairs
+Reduction depth                     1 to 4,096 k-steps
+Operand buffer                      18 macros, 128 words of 1,152 bits
+Partial-product stores              8 macros, 64 words of 256 bits each
+Tile latency                        8 cycles (limit 10)
+==================================  ==========================================
+
+The names in the following table are fixed, because the locked sign-off
+limits, the constraints and the scripts refer to them.
+
+==================================  ==========================================
+Item                                Name
+==================================  ==========================================
+Top level and module                gemm_cluster
+Tile level and module               gemm_tile
+Clocks                              clk (core), pclk (APB)
+Resets, active low                  rst_n (core), presetn (APB)
+Modes                               func, shift
+Sizing parameter                    COLUMNS
+Operand buffer macro                fakeregfile_128x64, 8.36 x 33.6 um
+Partial-product store macro         fakeram7_64x256, 33.25 x 46.8 um
+Clock gate wrapper                  clock_gate, on kit cell ICGx2_ASAP7_75t_R
+Synchronizer                        synchronizer, STAGES = 2, no reset
+==================================  ==========================================
+
+2 Arithmetic
+============
+
+2.1 Slices and products
+-----------------------
+
+An operand x is held as two signed 8-bit slices with
+``x = x_h * 2^7 + x_l``. For operands a and b a cell forms three products::
+
+    H = a_h * b_h
+    L = a_l * b_l
+    S = (a_h + a_l) * (b_h + b_l)
+
+and the full product follows as::
+
+    a * b = H * 2^14 + (S - H - L) * 2^7 + L
+
+The recombination is linear, so H, L and S are accumulated separately over
+the whole reduction and recombined once at its end.
+
+2.2 Element packing
+-------------------
+
+In the fill word an element is 16 bits, with the low slice in bits [15:8]
+and the high slice in bits [7:0]. The slice-sum unit adds the two
+sign-extended slices into a 9-bit sum in the range -256 to 254. From the
+buffer onwards an element is 25 bits wide and packed as
+``{sum[8:0], high[7:0], low[7:0]}``. Element r of op_a occupies
+``op_a[25r+24:25r]`` and element c of op_b occupies ``op_b[25c+24:25c]``.
+
+2.3 Widths
+----------
+
+The widths follow from the deepest reduction, 4,096 = 2^12 k-steps, as the
+following table derives.
+
+==========================  ============  =============  ===================
+Quantity                    Per k-step    Per reduction  Held in
+==========================  ============  =============  ===================
+H, L                        2^14          2^26           32-bit bank
+S                           2^16          2^28           32-bit bank
+M = S - H - L               2^15          2^27           48-bit lane
+R (the product sum)         below 2^29    below 2^41     48-bit lane, 64 in store
+==========================  ============  =============  ===================
+
+The bounds are magnitudes. A 32-bit bank leaves three bits of headroom over
+the largest sum S. R fits 42 signed bits, so the 48-bit lane result is exact
+and the lane may compute modulo 2^48. Results are sign-extended to 64 bits in
+the stores.
+
+3 Tile
+======
+
+3.1 Cells and banks
+-------------------
+
+The tile holds 16 cells, four lanes and the operand distribution. A cell
+contains two signed 8 x 8 multipliers (H and L), one signed 9 x 9 multiplier
+(S) and three 32-bit accumulator banks. Each multiplier is split over two
+pipeline stages. The first reduces the partial products to carry-save form,
+and the second performs the final addition.
+
+A valid bit travels beside each product from op_valid. A bank changes only in
+a cycle whose product carries a set valid bit. It then loads the
+sign-extended product if the k-step carried op_first, and adds it otherwise.
+A bubble therefore leaves the banks unchanged, even when gated operand
+registers still hold the previous k-step. The accumulate loop is one 32-bit
+addition and a select, closed in one cycle.
+
+3.2 Column stagger and drain
+----------------------------
+
+The operands of column c, with their valid, first and last bits, are delayed
+by c cycles in the south strip, so each column completes a reduction one
+cycle after the column to its west. Column c is drained in the cycle after its
+last accumulate, through a COLUMNS:1 select in each row. At the same edge the
+first product of the next reduction may load the same banks, so the drain
+needs no shadow banks and costs no cycles.
+
+This holds only while k-steps with op_last are at least COLUMNS cycles apart,
+because closer spacing would present two columns to a lane in one cycle. The
+sequencer keeps this spacing (section 4.3).
+
+3.3 Recombination lanes
+-----------------------
+
+Each of the four lanes serves one row. Lane r takes row r's three banks of the
+drained column, forms M = S - H - L, then forms
+``R = (H << 14) + (M << 7) + L`` in 48 bits and registers R at the north
+edge. The four rows of one column leave together on pp_data with pp_valid,
+columns 0 to COLUMNS-1 on consecutive cycles.
+
+3.4 Pipeline and latency
+------------------------
+
+The pipeline of column 0 is listed in the following table. Edge E0 registers a
+reduction's last k-step at the tile's inputs, and column c runs c edges later
+from E2 onwards.
+
+=====  ==========================================  ===========================
+Edge   Register                                    Logic ahead of it
+=====  ==========================================  ===========================
+E0     South input registers (op_*)                Input buffers
+E1     Row and column distribution registers       Fan-out to rows, stagger
+E2     Multiplier stage 1                          Partial products, carry-save
+E3     Products H, L, S                            Final addition
+E4     Banks hold the final sums                   32-bit add and select
+E5     Lane input                                  Column select, climb north
+E6     M                                           Three-input subtraction
+E7     R                                           48-bit three-input add
+E8     North output registers (pp_*)               Wire to the pins
+=====  ==========================================  ===========================
+
+The first result leaves 8 cycles after E0, against the specification's limit
+of 10. The two spare cycles are kept for fixes that placed timing may ask for,
+such as a register halfway up the drain or a split of the 48-bit add.
+
+4 Top
+=====
+
+4.1 Fill port and slice sums
+----------------------------
+
+A fill word carries one k-step for the whole cluster in ten 64-bit lanes,
+laid out as the interface's section 3 defines. A word is accepted at an edge
+at which fill_valid and fill_ready are both 1, into the port register at the
+south edge. The slice-sum unit forms the 36 sums (4 for A and 32 for B)
+between the port register and the write register, and the buffer macros
+write the word at the following edge. A word accepted at edge n is thus
+written at edge n + 2. The last bit travels with the word, and the other bits
+of lane 9 are ignored.
+
+fill_ready is driven from a register, through the reset gate of section 6.2,
+and is computed one cycle ahead from the buffer ownership that the next cycle
+will have.
+
+4.2 Operand buffer
+------------------
+
+The 18 two-port macros (fakeregfile_128x64, with both clock pins on clk) act
+as one buffer of 128 words by 1,152 bits, written at one address and read at
+one address across all macros. Each macro word holds two 25-bit elements, as
+the following table shows.
+
+=================  =======  =================================================
+Macro              Count    Contents of a word
+=================  =======  =================================================
+A, first           1        A rows 0 and 1, and the last flag in a spare bit
+A, second          1        A rows 2 and 3
+B, first of t      8        Columns 0 and 1 of tile t
+B, second of t     8        Columns 2 and 3 of tile t
+=================  =======  =================================================
+
+Addresses 0 to 63 form half 0 and addresses 64 to 127 form half 1. A half is
+owned either by the fill side, which writes it, or by the sequencer, which
+reads it. After reset both halves belong to the fill side, which writes from
+address 0. Ownership moves by these rules:
+
+- A half passes to the sequencer at the edge that writes its 64th word into
+  the macros. Acceptance of the word is not enough.
+- A half also passes early when it holds a written word with the last flag,
+  no fill word is offered and no accepted word is still in the fill pipeline.
+  The fill side then continues at the first address of the other half, and
+  the unused addresses of the passed half are skipped.
+- A half returns to the fill side at the edge at which the sequencer issues
+  the read of the last written word in it. A read is issued at the edge that
+  registers its address, and the macro performs it at the next edge.
+- The sequencer takes the halves in the order in which they passed, and reads
+  each from its first address to its last written word.
+
+Two rules follow for each address. A word is read by the macro at least one
+edge after the edge that writes it, and a word is written only after the word
+that it replaces has been read. An early pass needs the fill side to be idle,
+because passing a half at each last flag would cost a half per reduction and
+halve the rate of 65-deep reductions (design review, R1). It needs the last
+word to have been written, because otherwise the sequencer could read that
+word at the edge that writes it (design review, C2).
+
+A copy of each word's last flag is kept in a 128-bit register vector beside
+the sequencer, written together with the word. The sequencer reads the vector
+to know where each reduction ends before it issues the reads, which the
+op_last spacing and the depth cut both need.
+
+4.3 Sequencer
+-------------
+
+The sequencer issues at most one word per cycle from the halves it owns and
+sends it to the tiles as one k-step, with op_first on the first k-step of a
+reduction and op_last on its last. It inserts a bubble (op_valid = 0) under
+the conditions in the following table, and the word waits.
+
+===================================================================  =============================
+Condition                                                            Reason
+===================================================================  =============================
+No owned half holds an unread word                                   Buffer empty or still filling
+Word carries last, previous op_last fewer than COLUMNS cycles ago    Drain spacing (section 3.2)
+Word starts a reduction, a store has fewer than COLUMNS free words   A drain cannot wait     
+CTRL.RUN is 0                                                        Stopped by software
+===================================================================  =============================
+
+Before it issues a reduction's first k-step, the sequencer reserves COLUMNS
+words in each store, and the result reader frees them as it reads. A store
+of 64 words therefore holds the results of 16 reductions.
+
+A reduction longer than 4,096 k-steps is cut. The sequencer counts the
+k-steps of the current reduction. If the 4,096th does not carry the last flag,
+it is issued with op_last all the same, and ERROR.DEPTH is set. The later
+words, up to and including the next one with the last flag, are read out of
+the buffer and discarded without being issued, one per cycle. The word after
+that starts the next reduction. Each last flag thus yields one result block
+(design review, C3).
+
+4.4 Operand broadcast
+---------------------
+
+Each macro's read data is registered beside the macro. The A lanes run from
+the middle of the south band to a register under each tile, about 310 um to
+the outermost tiles. Each tile's B lanes run to a register under that tile.
+All tiles receive a k-step at the same edge, with op_valid, op_first and
+op_last beside it. If placed timing calls for it, the A broadcast gets one more
+register stage and the B lanes and control bits are delayed to match. Only the
+latency from fill to result changes then.
+
+4.5 Stores and result reader
+----------------------------
+
+Each tile's pp_valid and pp_data are registered in the north band and written
+into that tile's store (fakeram7_64x256, single-port), each 48-bit result
+sign-extended to 64 bits. The eight stores are written in lockstep at one
+address, one word per column, on COLUMNS consecutive cycles per reduction.
+
+The result reader sends each block in the fixed order of the interface's
+section 4 (tile 0 to 7, and within a tile column 0 to COLUMNS-1), one read
+per cycle. Writes win at a store. A read that meets a write is not performed
+and is retried in the next cycle. Because the stores are written in lockstep,
+each drain holds the reader for COLUMNS cycles. Read data is registered beside
+each store and merged toward the middle of the north edge by a pipelined
+selection.
+
+4.6 Output FIFO and result port
+-------------------------------
+
+A small output FIFO drives res_data and res_valid from registers. The reader
+issues a read only against a reserved FIFO slot, so the FIFO cannot overflow
+and the reader can stop in any cycle. The FIFO is deep enough to cover the
+loop from a read's issue to its entry into the FIFO, so that the reader can
+issue one read per cycle while res_ready is 1. An offered word stays on the port
+until it is accepted.
+
+4.7 Register file and APB bridge
+--------------------------------
+
+The register file, specified in the interface's section 5, lies in the clk
+domain beside the sequencer. The APB bridge lies in the pclk domain at the
+west end of the south band, and passes each access to the register file
+through the handshake of section 6.4.
+
+5 Throughput and workloads
+==========================
+
+5.1 Steady-state rate
+---------------------
+
+A reduction of depth K occupies the tiles for K cycles. The drain overlaps the
+next reduction and the buffer handover costs no cycle (section 5.2), so the
+tiles can take a k-step each cycle. The result side sets the lower end of
+that range. Each block needs 32 reads at one per cycle, and each drain holds
+all stores for COLUMNS = 4 cycles, so the reader needs 36 cycles per
+reduction. The rate of a stream of reductions of depth K, with a fill word
+offered each cycle and res_ready held at 1, is listed in the following
+table.
+
+================  ==========================  ===============================
+Depth K           Tiles busy                  Limited by
+================  ==========================  ===============================
+36 and more       All cycles                  Fill port (one word per cycle)
+Below 36          K in every 36 cycles        Result reader and store writes
+================  ==========================  ===============================
+
+At K = 32 the tiles are busy 89% of the time. The op_last spacing binds only
+below COLUMNS k-steps, where the result side already limits the rate.
+
+5.2 Buffer handover in a steady stream
+--------------------------------------
+
+With a fill word accepted each cycle, the two halves are just enough,
+with no cycle to spare. The following table follows one half h whose first
+word is accepted at edge a.
+
+==================================================================  ========
+Event                                                               Edge
+==================================================================  ========
+First word of half h accepted                                       a
+64th word accepted                                                  a + 63
+64th word written, half h passes to the sequencer                   a + 65
+Sequencer issues the read of the first word                         a + 65
+Macro reads the first word                                          a + 66
+Sequencer issues the read of the last word, half h returns          a + 128
+Fill side accepts the next word into half h                         a + 128
+That word is written over the first word, read at a + 66            a + 130
+==================================================================  ========
+
+Both sides decide one cycle ahead. fill_ready for edge a + 128 is registered
+at edge a + 127, so it must foresee the return that edge a + 128 makes, and
+the sequencer must foresee the pass so as to register the first read address
+at the edge at which the half passes. A
+sequencer that issued its first read one edge later would make the fill port
+wait one cycle per half, and the tiles would fall below full use. The
+sequencer runs 65 cycles behind the fill port, which is most of the start-up
+of a stream.
+
+5.3 Workloads and figures
+-------------------------
+
+The throughput run (k256) streams 32 back-to-back reductions of depth 256,
+with a fill word offered each cycle and res_ready held at 1. Its figure,
+k256_mac_pct, is 100 times KSTEPS divided by ISSUE_CYCLES. The window runs
+from the first issued k-step to the last, both inclusive. All results of
+the run are checked, and the start-up (first fill transfer to first issued
+k-step) and drain (last issued k-step to last result word) are printed beside
+the figure. They are kept out of the window because a stream pays them once.
+Counted inside a window of 16 reductions they bring the figure close to the
+specification's limit of 95% (design review, R9), while the steady state is
+designed to reach 100%.
+
+The peak workload is a stream of 40-deep reductions of full-entropy slices,
+with a fill word offered each cycle and res_ready held at 1. In its steady
+state all tiles accumulate in each cycle, the fill port transfers each
+cycle and the result port in 32 cycles of 40. The depth is 40 because a depth
+of 36 leaves the reader no spare cycle, so any lost read would build a
+backlog until the stores fill, and a depth of 32 keeps the tiles busy only
+89% of the time, which would measure power and IR on a load below the peak
+(design review, R2). The run reads the busy fraction over a steady-state
+window through CLEAR, COUNT, KSTEPS and ISSUE_CYCLES, and fails below 100%.
+Its activity gives the power and IR at both levels.
+
+The figures printed by the testbenches are listed in the following table.
+
+=====================  =========================  ==========================
+Figure                 Run                        Limit
+=====================  =========================  ==========================
+k256_mac_pct           Cluster bench, k256        At least 95
+tile_busy_pct          Cluster bench, workload    100
+tile_latency_cycles    Tile bench, latency        At most 10 (planned 8)
+=====================  =========================  ==========================
+
+tile_latency_cycles counts the edges from the one that registers the last
+k-step at the tile's ports to the one that registers the first pp_valid.
+
+6 Clocks and resets
+===================
+
+6.1 Clocks and modes
+--------------------
+
+clk drives the tiles, the top's logic and both clock pins of all macros.
+pclk drives only the APB bridge. The two clocks are asynchronous, and clk
+must run at least four times as fast as pclk (section 6.5). The modes are
+listed in the following table.
+
+=======  =========  =========  =======================
+Mode     clk        pclk       scan_en, test_mode
+=======  =========  =========  =======================
+func     680 ps     10 ns      0, 0
+shift    10 ns      10 ns      1, 1
+=======  =========  =========  =======================
+
+No flop has an asynchronous reset, since the kit has no scan flop with one.
+Each reset input passes through a two-stage synchronizer of plain flops in its
+own domain, so both its assertion and its release are synchronized, and the
+synchronized reset acts synchronously on each flop that has a reset value.
+A clock-gated register with a reset value takes the reset into its gate's
+enable (enable OR reset), so that it resets while its function holds it
+still. Data registers behind a valid bit need no reset.
+
+6.2 Core reset
+--------------
+
+Edges are counted from the first rising clk edge that samples rst_n low,
+edge 1. If rst_n falls inside edge 1's setup window, the synchronizer may take
+the fall at edge 2 instead, and each count below moves one edge later.
+
+The core reset asserts after edge 2, which is the edge at which the core
+enters reset. The top's flops take their reset values at edge 3. The tiles'
+rst_n is a register in the top loaded from the core reset, so the tiles'
+flops take theirs one edge later. The fill_ready and res_valid registers are
+reset with the rest, at edge 3. So that no transfer completes at edge 3, the
+core reset also holds fill_ready and res_valid at 0 through one gate each from
+edge 2 onwards. Both inputs of each gate are clk registers, so the port outputs
+change only at clk edges and no path runs from rst_n to a port without a
+synchronizer. A fill or result transfer at edge 1 or 2 completes normally, and
+its word is then discarded by the reset. None completes at edge 3 or later
+(edge 4 or later in the late case) until the core leaves reset.
+
+Release is counted the same way from the first edge that samples rst_n high.
+The core leaves reset after edge 2 of the release, the tiles one edge later,
+and fill_ready rises at the next edge with the buffer empty.
+
+The core reset clears the buffer pointers, reductions, stored results, result
+words and registers of the core, so SCRATCH reads 0 and ERROR is clear after
+it. The macro contents are left as they are, since no pointer refers to them.
+The APB crossing's ack flop and response registers are not reset, which keeps
+the handshake aligned (section 6.4). The APB side keeps running. An access
+that reaches the core while it is in reset ends with apb_pslverr = 1, read
+data 0 and no effect.
+
+6.3 APB reset
+-------------
+
+presetn is synchronized to pclk in the same way. The APB side enters reset
+after the second pclk edge that samples presetn low, and its flops, the
+request toggle req among them, take their reset values at the next edge.
+apb_pready and apb_pslverr are held at 0 through a gate from the edge at which
+the APB side enters reset until it leaves it, as the core's port outputs are.
+The core keeps running, filling and sending results, and its registers keep
+their values.
+
+6.4 APB crossing
+----------------
+
+The bridge and the register file exchange each access through a toggle
+handshake. The parts of each side are listed in the following table.
+
+=====================================================  ======  ===============
+Part                                                   Side    Reset
+=====================================================  ======  ===============
+Request toggle req                                     pclk    APB reset, to 0
+Held request fields (address, write bit, write data)   pclk    None
+Synchronizer of ack                                    pclk    None
+Synchronizer of req                                    clk     None
+Acknowledge toggle ack                                 clk     None
+Response registers (read data, error)                  clk     None
+Synchronizer of the APB side's reset state             clk     None
+=====================================================  ======  ===============
+
+An access runs in three steps:
+
+1. The bridge starts an access only when req equals the synchronized ack. At
+   the start edge it captures the address, write bit and write data into the
+   held fields and toggles req, and it holds apb_pready at 0.
+2. The core sees a request pending when the synchronized req differs from
+   ack, and acts as the following table shows.
+3. When the synchronized ack equals req again, the bridge raises apb_pready
+   for one cycle, with apb_prdata and apb_pslverr taken from the core's
+   response registers.
+
+The core's action in each state is listed in the following table. The first
+row that matches applies.
+
+==================================  ==========================================
+Core state                          Action
+==================================  ==========================================
+APB side's reset state is seen      ack <= synchronized req; no access, and
+                                    the response registers keep their values
+Core in reset                       Response: error 1, read data 0. No effect.
+                                    ack <= synchronized req
+Otherwise, request pending          The register access is performed in one
+                                    cycle, the response registers load its
+                                    result, and ack <= synchronized req
+==================================  ==========================================
+
+The request fields stay unchanged from the toggle of req until the core has
+answered, and the response registers stay unchanged from the toggle of ack
+until the next request. Both are therefore read only when stable, qualified by
+the synchronized toggles. Neither reset alone can make the other side see a
+toggle, because ack and the response registers have no reset and req is
+reset only while the core realigns to it. An access is therefore never
+replayed (design review, R3).
+
+The outcome of an access that meets a reset is listed in the following table.
+
+=====================================================  ==========================================
+Case                                                   Outcome
+=====================================================  ==========================================
+Core reset, access performed before it                 Ends normally with its response
+Core reset, request reaches the core in reset          Ends once with apb_pslverr = 1, read data 0,
+                                                       no effect
+APB reset, request had crossed when presetn fell       Performed once, its end is lost
+APB reset, request had not crossed                     Performed once or dropped, its end is lost
+Access in the first cycle after either reset ends      Performed normally, possibly after more
+                                                       wait states
+=====================================================  ==========================================
+
+6.5 Both resets and minimum lengths
+-----------------------------------
+
+At power-up both resets must be applied. With both low for their minimum
+lengths, from any start state, the core and the bridge reach their reset
+states, the core realigns ack to the reset req, and every control output is
+known. The order of release is free. A reset of one domain alone is defined
+from a state that both resets have reached once.
+
+rst_n must stay low for at least 16 clk cycles. The steps that the core reset
+must cover are listed in the following table, counted in the late case.
+
+==============================================================  ============
+Step                                                            Done by edge
+==============================================================  ============
+Synchronizer flushed of a random start value                    2
+Core reset asserted                                             3
+Top flops and the tiles' rst_n register hold reset values       4
+Request toggled as rst_n fell, synchronized and answered        4
+Tiles' flops hold reset values                                  5
+==============================================================  ============
+
+The slowest step ends at the fifth edge. The remaining eleven cycles are
+margin for further register stages in the reset's distribution, which the
+layout may need in order to reach the whole cluster in one cycle, and which
+must not change the minimum.
+
+presetn must stay low for at least 4 pclk cycles. The synchronized APB reset
+then lasts at least 3 pclk cycles, since sampling can lose one at an end, and
+req is 0 from the second of them. The indicator of the APB side's reset and
+req each cross into clk through two stages in 2 or 3 clk edges. Because clk
+runs at least four times as fast as pclk, the core then sees req = 0 together
+with the indicator for at least 7 clk edges, and one edge suffices to realign
+ack. Had the indicator ended first, a stale ack would have looked like a
+pending request and replayed the held fields. At release, the indicator leaves
+the core within 3 clk edges, before the bridge's first new toggle of req,
+which comes one pclk edge after release at the earliest, can be synchronized.
+That ordering is what requires the clock ratio.
+
+6.6 Crossings
+-------------
+
+The signals that cross between clock domains, and the way each is made safe,
+are listed in the following table. Each crossing path is bounded to one clk
+period (680 ps) with its hold check removed, so that a held field settles a
+full cycle before its qualifier can pass the synchronizer.
+
+================================  =============  ==============================
+Signal                            Direction      Method
+================================  =============  ==============================
+req                               pclk to clk    Two-stage synchronizer
+ack                               clk to pclk    Two-stage synchronizer
+Address, write bit, write data    pclk to clk    Held, qualified by req
+Read data, error                  clk to pclk    Held, qualified by ack
+APB side's reset state            pclk to clk    Two-stage synchronizer
+rst_n                             pin to clk     Two-stage synchronizer
+presetn                           pin to pclk    Two-stage synchronizer
+================================  =============  ==============================
+
+7 Scan and clock gating
+=======================
+
+7.1 Clock gating
+----------------
+
+Every register bank that holds still for a cycle is clock-gated through the
+clock_gate wrapper, which instantiates the kit's integrated clock gate. At
+both levels the gate's test enable is scan_en, so that gated registers shift
+in scan mode. A gated register with a reset value takes the reset into its
+enable, as section 6.1 states.
+
+7.2 Scan chains
+---------------
+
+Scan is full in both clock domains. Flops are replaced by scan flops after the
+floorplan and stitched by location after the first global placement. Each
+chain stays in one clock domain, so no lock-up latches are needed, and holds
+at most 2,000 flops. The kit's scan flop has only an inverted output, so the
+chains invert along their length. No chain ends on the first stage of a
+synchronizer. The chains are listed in the following table.
+
+=========================  ==============  ======  ===========================
+Chains                     Ports           Clock   Flops
+=========================  ==============  ======  ===========================
+Tile t, chains 0 to 3      [4t+3:4t]       clk     About 1,500 each (estimate)
+Top core domain            [38:32]         clk     At most 2,000 each
+APB bridge                 [39]            pclk    Well under 2,000
+=========================  ==============  ======  ===========================
+
+In the RTL, before stitching, each tile's scan_out is tied to 0 and its
+scan_in is unread. The top connects scan_in[4t+i] and scan_out[4t+i] to chain
+i of tile t, leaves scan_in[39:32] unread and ties scan_out[39:32] to 0.
+
+7.3 Unread and tied ports
+-------------------------
+
+The ports that no logic reads, or that are tied, are listed in the following
+table.
+
+==========================  ============  ====================================
+Port                        Level         State in the RTL
+==========================  ============  ====================================
+test_mode                   Both          Unread, since all resets are
+                                          synchronous and nothing needs it
+scan_in                     Tile          Unread until stitching
+scan_out                    Tile          Tied to 0 until stitching
+scan_in[39:32]              Top           Unread until stitching
+scan_out[39:32]             Top           Tied to 0 until stitching
+fill_data[639:577]          Top           Ignored (lane 9, bits 63 to 1)
+apb_paddr[1:0]              Top           Ignored
+==========================  ============  ====================================
+
+8 Floorplan
+===========
+
+8.1 Tile
+--------
+
+The tile outline is about twice as tall as it is wide. The south strip holds
+the input, distribution and stagger registers. The cells form four rows of
+four above it, row 0 at the south, and the lanes and output registers form the
+north strip. The op_b pins of column c lie under column c. The op_a pins and
+clk lie in the middle of the south edge, and the remaining inputs beside
+them. The pp_data pins are spread along the north edge in row order, with
+pp_valid beside them. Signals route on M1 to M6, and the supply pins lie on
+M6.
+
+8.2 Top
+-------
+
+The floorplan follows the data flow from south to north. The eight tiles stand
+in one row, all in R0 with one pin order, with plain channels of at most 12 um
+between them.
+
+The south band, about 50 um tall, holds under each tile its two B buffer
+macros, facing each other across a logic channel that carries the tile's part
+of the slice-sum unit and its buffer write and read registers. The two A
+macros and the sequencer sit in the middle of the band, and the APB bridge and
+register file at its west end.
+
+The north band, about 55 um tall, holds each tile's store above the tile, with
+the store's write and read registers beside it. The result selection runs
+along the band to the result pins in the middle of the north edge.
+
+The macros' pins lie on one edge on M4. Each macro is oriented with its pins
+toward its logic, so facing macros are mirrored. The macros require 50 ps of
+hold on each input at all corners, so room is kept beside their pins for
+about five hold buffers per input.
+
+8.3 Pins
+--------
+
+The top's pins are placed as the following table lists.
+
+===============================  ======  ====================================
+Pins                             Edge    Position
+===============================  ======  ====================================
+fill_data lane t+1               South   Under tile t
+fill_data lanes 0 and 9          South   Middle
+fill_valid, fill_ready           South   Middle
+clk, rst_n, scan_en, test_mode   South   Middle
+scan_in, scan_out [4t+3:4t]      South   Under tile t
+scan_in, scan_out [38:32]        South   Middle
+res_valid, res_ready, res_data   North   Middle
+apb_*, pclk, presetn             West    Beside the APB bridge
+scan_in[39], scan_out[39]        West    Beside the APB bridge
+===============================  ======  ====================================
+
+8.4 Routing layers
+------------------
+
+The layers are used as the following table shows.
+
+========  ===============================  =================================
+Layers    Tile                             Top
+========  ===============================  =================================
+M1, M2    Signals, supply rails            Signals, supply rails
+M3, M4    Signals                          Signals, macro pins on M4
+M5, M6    Signals, supply straps and pins  Signals, supply straps over macros
+M7        Not used                         Signals, supply straps
+M8, M9    Not used                         Supply mesh only
+========  ===============================  =================================
+
+8.5 Sizes
+---------
+
+Utilization is measured on the final routed layout. It counts standard cells
+(scan flops, clock tree and repair buffers included, fill and decap left
+out), taps and macros over the core area. Scan flops add about 8% to the
+synthesized area and layout adds another 8 to 24%. The tile outline at 68%
+is therefore::
+
+    area = 5,200 um2 * 1.08 * (1.08 to 1.24) / 0.68 = 8,920 to 10,240 um2
+
+which at a 1:2 aspect ratio is about 67 x 134 um to 72 x 143 um. The first
+floorplan uses about 66 x 132 um, at the low end, and the outline is derived
+from the trial placement and fixed at RTL freeze.
+
+The top's core holds the eight tiles, the 26 macros and the top's own cells
+at 63%. The row of tiles and channels is at most 8 x 66 + 7 x 12 = 612 um
+wide, and the bands and the row together are about 50 + 132 + 55 = 237 um
+tall, so a core near 620 x 240 um fits. The estimates are listed in the
+following table, and are to be replaced by measured figures.
+
+========================================  ==================================
+Item                                      Estimate
+========================================  ==================================
+Tile cells                                38,000, about 6,000 of them flops
+Tile cell area, synthesized               5,200 um2
+Tile outline                              66 x 132 um
+Top's own cells                           25,000
+Macro area (18 x 281 + 8 x 1,556 um2)     17,500 um2
+Top core                                  About 150,000 um2, 620 x 240 um
+South band, north band                    50 um, 55 um
+========================================  ==================================
+
+9 Power grid and IR drop
+========================
+
+9.1 Grid
+--------
+
+Supply comes from flip-chip bumps on a 50 um pitch over the whole cluster,
+with VDD and VSS alternating in a checkerboard, and 20 um pads. The tile pitch
+(one tile and one channel, about 78 um) is not a multiple of 50 um, so each of
+the eight tiles sits at a different offset under the bumps. The grid is built
+as the following table lists.
+
+=======  ========  ===========================================================
+Level    Layers    Use
+=======  ========  ===========================================================
+Top      M9, M8    Mesh under the bumps
+Top      M7        Straps onto the tiles' M6 supply pins and the top's M6,
+                   crossing each tile's M6 pin straps every few microns
+Top      M5, M6    Straps over the macros, down to their M4 supply pins
+Top      M1, M2    Rails of the top's own cells
+Tile     M5, M6    Straps, with the supply pins on M6
+Tile     M1, M2    Rails
+=======  ========  ===========================================================
+
+The close crossing of M7 over the tiles' M6 straps keeps current from running
+along M6 between the levels.
+
+9.2 Power
+---------
+
+The power estimate at the peak workload is listed in the following table. The
+macros' models carry no power, so each is counted at a fixed figure.
+
+=================================  ======  ==========
+Consumer                           Count   Power
+=================================  ======  ==========
+Tile                               8       25 mW each
+Operand buffer macro               18      3 mW each
+Store macro                        8       5 mW each
+Top's own logic (the remainder)    1       26 mW
+Cluster                                    320 mW
+=================================  ======  ==========
+
+A tile thus draws near 3 W/mm2. These figures are estimates, to be replaced by
+the power of the peak workload on the final netlists.
+
+9.3 IR budget
+-------------
+
+The limit is a static drop of 3% per rail at 1.25 times the peak-workload
+power. Static drop is linear in the current, so the limit is 2.4% at the
+peak-workload power, which is the power that sign-off measures. The drops of
+the two levels add, so the 2.4% is shared out as the following table shows.
+
+=======  =======  ============================================================
+Level    Share    Path
+=======  =======  ============================================================
+Tile     0.5%     From the tile's M6 pins to its cells
+Top      1.9%     From the bumps to the tiles' pins and to the top's own cells
+Sum      2.4%     3% at 1.25 times the peak
+=======  =======  ============================================================
+
+The tile's share follows from a bump-fed ASAP7 block whose grid dropped
+0.2% at 1.6 W/mm2 (sign-off command help, topic closing, section on ASAP7 at
+20,000 cells and more). Scaled to 3 W/mm2 that gives about 0.4%, which 0.5%
+covers. The same case, fed at points under each pad, dropped 1.3% above the
+block, which scales to about 2.4% at this density, more than the top's
+1.9%. At the worst offset one
+same-rail bump can fall over a whole tile. The top's mesh is therefore sized
+by a trial drop run at the worst bump offset before the floorplan is fixed,
+and the drop is checked at each of the eight tile placements.
+
+10 Timing budgets
+=================
+
+10.1 Cycle budget
+-----------------
+
+A scan flop at SS takes about 90 ps from clock to output and about 55 ps of
+setup, read from the kit's Liberty at a moderate load. With 20 ps of setup
+uncertainty, about 515 ps of each 680 ps cycle remain for logic and wire,
+before the 5% derates on cells and nets. These are estimates.
+
+10.2 Ports
+----------
+
+Port delays count from the mean clock arrival at the port registers. The
+budgets are listed in the following table. Minimum delays are 0, inputs are
+driven by BUFx2_ASAP7_75t_R and outputs carry 4 fF.
+
+==================================  =====  ==========  ==========  ========
+Ports                               Clock  Input       Output      Edge
+==================================  =====  ==========  ==========  ========
+fill_valid, fill_data               clk    300 ps                  South
+fill_ready                          clk                300 ps      South
+res_ready                           clk    340 ps                  North
+res_valid, res_data                 clk                340 ps      North
+apb_* (func)                        pclk   4 ns        4 ns        West
+scan_en, test_mode, scan_* (func)   clk    340 ps      340 ps      South
+scan_in[39], scan_out[39] (func)    pclk   340 ps      340 ps      West
+Every port (shift)                  any    4 ns        4 ns
+Tile ports                          clk    250 ps      250 ps
+==================================  =====  ==========  ==========  ========
+
+The fill port is registered at the south edge with a 300 ps input delay,
+because the network's router is adjacent. The result port is driven from
+registers at the north edge with a 340 ps output delay, because its network
+stop is farther away. Each tile port is registered on both sides of the
+boundary with only buffers between pin and register. A budget of 250 ps
+outside the tile leaves about 355 ps inside it for buffers and wire to the
+first register. fill_ready and res_valid are driven from a
+register and the reset gate only. rst_n and presetn are asynchronous and are
+bounded to 680 ps to their synchronizers.
+
+10.3 Critical paths
+-------------------
+
+The paths expected to bind are listed in the following table.
+
+==========================================  ==================================
+Path                                        Budget and remedy
+==========================================  ==================================
+Accumulate loop (32-bit add and select)     One cycle, and being a loop it
+                                            cannot take a register
+Multiplier stages 1 and 2                   One cycle each
+M = S - H - L                               One cycle
+48-bit three-input shifted add              One cycle, or two using a spare
+                                            tile cycle
+Column select and climb to the lanes        One cycle, or two with a register
+                                            halfway up
+Macro read to the register beside it        About 365 ps after the macro's
+                                            240 ps (estimate)
+A broadcast, about 310 um                   One cycle, or two with the stage
+                                            of section 4.4
+==========================================  ==================================
+
+The macros have a typical view only, with a clock-to-output of 218 ps and a
+setup and hold of 50 ps. Their delays are derated by 10%, giving 240 ps to
+output and 55 ps of setup and hold. Any figure that rests on these views is
+an estimate. No more than 28% of the cells at each level may be SLVT.
+
+11 Sign-off targets
+===================
+
+gemm_tile is signed off first, and then gemm_cluster with the tile as a
+hardened block. Both levels are timed in func and shift mode at SS and FF,
+with extracted parasitics and 5% OCV. The specification's limits are listed
+in the following table.
+
+==============================  ========================  ========================
+Target                          Tile                      Top
+==============================  ========================  ========================
+Core clock                      680 ps, SS 0.63 V 100 C   680 ps, SS 0.63 V 100 C
+APB clock                       None                      10 ns
+Shift clocks                    10 ns                     10 ns
+Setup, hold uncertainty         20 ps, 8 ps               20 ps, 8 ps
+Hold corners                    SS and FF                 SS and FF
+Macro derate                    None                      10%
+Utilization, routed             68%                       63%
+Channels between tiles          None                      At most 12 um
+Static IR at peak, per rail     0.5%                      1.9% at each placement
+IR at 1.25 times peak, total    Counted at the top        3% at each tile placement
+SLVT share of cells             At most 28%               At most 28%
+Tile latency                    At most 10 cycles         None
+k256_mac_pct                    None                      At least 95
+Peak workload, tiles busy       None                      100%
+Signal layers                   M1 to M6                  M1 to M7
+Scan chains                     4, at most 2,000 flops    7 + 1, at most 2,000
+==============================  ========================  ========================
+
+The project's own scripts measure what the sign-off command does not:
+utilization, channel width, SLVT share, clock skew and insertion delay, a
+shift simulation through each chain, a four-state simulation after reset,
+flat timing across both levels, and the IR drop at each tile placement at
+1.25 times the peak.
