@@ -1,0 +1,129 @@
+.. ============================================================================
+.. design_review.rst  Review findings on the cluster architecture and fixes
+.. ============================================================================
+
+===========================
+Norham-GEMM design review
+===========================
+
+1 Review
+========
+
+The architecture was reviewed against the requirements before design
+work began. Concrete cases were worked through it step by step: area and pin
+counts against the floorplan, timing budgets across boundaries and corners,
+the clock, reset and power plans, and the design's own hazards. Its budgets
+were recomputed, and only faults shown by a failing case were reported
+(R1 to R9). Later changes to the architecture were reviewed in the same way,
+which gave cases C1 to C3.
+
+All twelve findings were accepted, and their fixes are part of the
+specification. The fix of R6 was replaced by that of C1, and the fix of R1
+was amended by that of C2. A serious finding breaks the function or a target
+in normal use, and a moderate one breaks it in a corner case or through an
+estimate.
+
+2 Findings
+==========
+
+The findings are listed in the following table. Numbers in parentheses in
+the Fix column refer to sections of *Norham-GEMM cluster specification*. A
+covering run marked planned does not exist yet.
+
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| Case | Failing case                             | Severity | Fix                                      | Covered by                     |
++======+==========================================+==========+==========================================+================================+
+| R1   | Buffer halves were handed over at each   | Serious  | A half passes when its 64th word is      | Cluster bench, run depths:     |
+|      | last flag. With 65-deep reductions,      |          | written, or early with a written last    | depths 1, 2, 3, 4, 63, 64, 65, |
+|      | words 0 to 63 fill half 0 and word 64    |          | word only while no fill word is offered  | 257 and 4,096 checked, and     |
+|      | passes half 1 holding one word, so the   |          | or in flight, so reductions pack across  | tiles busy in each             |
+|      | fill side owns no half until half 0      |          | halves. Last flags are mirrored in a     | steady-state cycle at 65 and   |
+|      | returns. 65 k-steps take about 130       |          | 128-bit vector beside the sequencer, and | 257.                           |
+|      | cycles (50%), and 257-deep reductions    |          | both sides foresee the handover one      |                                |
+|      | reach 79%.                               |          | cycle ahead (4.2, 5.2).                  |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R2   | Peak workload of 32-deep reductions.     | Serious  | The peak workload uses 40-deep           | Cluster bench, run workload    |
+|      | Each drain writes all eight stores for 4 |          | reductions with the handover of R1, and  | (tile_busy_pct), whose         |
+|      | cycles, writes win, and the reader needs |          | its run fails below 100% tiles busy      | activity feeds power and IR at |
+|      | 32 more cycles, so a reduction takes 36  |          | (5.1, 5.3).                              | both levels.                   |
+|      | cycles. The tiles then run 89% of        |          |                                          |                                |
+|      | cycles, and power and IR would be        |          |                                          |                                |
+|      | measured about 11% below the peak.       |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R3   | After an odd number of APB accesses,     | Serious  | Neither side of the handshake is reset   | Cluster bench, runs core_reset |
+|      | rst_n alone cleared the core's           |          | into a state that the other reads as a   | and apb_reset: each reset      |
+|      | acknowledge toggle. The bridge saw it    |          | toggle. ack and the response registers   | alone in each APB phase, and   |
+|      | change and counted it, an access could   |          | have no reset, the core answers a        | an access in the first cycle   |
+|      | end with stale read data and no error,   |          | request with an error while in reset,    | after it. Run reset_min.       |
+|      | and after release the core replayed the  |          | and it realigns ack to req while the APB |                                |
+|      | last held write. Each later access was   |          | side is in reset (6.4, 6.5).             |                                |
+|      | then off by one.                         |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R4   | About 25 mW over a 62 x 124 um tile is   | Serious  | The drop at peak is shared as 1.9% for   | Sign-off IR check at each      |
+|      | 3.25 W/mm2. Scaling a bump-fed ASAP7     |          | the top and 0.5% for the tile (3% at     | level (0.5% and 1.9%).         |
+|      | case (1.3% at 1.6 W/mm2) gives about     |          | 1.25 times the peak). The top mesh is    | Planned: the trial drop run at |
+|      | 2.6% for the top alone, above the top's  |          | sized by a trial drop run at the worst   | the worst bump offset, and IR  |
+|      | earlier share of 1.8%. At the worst      |          | bump offset before the floorplan is      | maps at each of the eight tile |
+|      | placement one same-rail bump feeds a     |          | fixed, and its M7 straps cross each      | placements at 1.25 times the   |
+|      | whole tile.                              |          | tile's M6 pin straps every few microns   | peak.                          |
+|      |                                          |          | (9.3).                                   |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R5   | A handover or credit bubble inside a     | Moderate | A bank changes only in a cycle whose     | Cluster bench, run bubbles:    |
+|      | 256-deep reduction. With the rule of     |          | product carries a set valid bit, which   | random gaps inside reductions  |
+|      | loading on op_first and adding           |          | travels beside it from op_valid (3.1).   | and random res_ready. Tile     |
+|      | otherwise, and gated operand registers   |          |                                          | bench, run gaps: op_valid low  |
+|      | holding the last k-step, the bank adds   |          |                                          | in random cycles.              |
+|      | that product again.                      |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R6   | rst_n falls 80 ps before a clk edge. The | Moderate | The first fix, gating fill_ready and     | Cluster bench, runs core_reset |
+|      | synchronous reset reaches the fill_ready |          | res_valid with the asynchronously        | and reset_min.                 |
+|      | register one edge late, so a fill        |          | asserted reset, was replaced by that of  |                                |
+|      | transfer completes whose word is then    |          | C1. Transfers at the first two edges     |                                |
+|      | cleared, and res_valid keeps offering    |          | after rst_n falls complete and their     |                                |
+|      | data.                                    |          | words are discarded, and none completes  |                                |
+|      |                                          |          | from the third edge (6.2).               |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R7   | Both resets from a random start. The     | Moderate | Each clock-gated register with a reset   | Cluster bench, run reset_min.  |
+|      | output FIFO's pointer bank is gated by   |          | value takes the reset into its gate's    | Sign-off gate-level runs from  |
+|      | its push enable, gets no edge during     |          | enable (6.1, 7.1).                       | random start states. Planned:  |
+|      | reset and keeps its random value, so     |          |                                          | four-state simulation after    |
+|      | res_valid rises on garbage after release |          |                                          | reset.                         |
+|      | and the four-state simulation shows X.   |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R8   | The tile outline was sized at pre-layout | Moderate | Utilization is measured on the final     | Planned: the utilization check |
+|      | area: 5,200 um2 of synthesized cells at  |          | routed layout, and each outline is       | on the final layout at each    |
+|      | 68% gives 7,647 um2. Scan flops add      |          | derived from the trial placement and     | level, and the floorplan check |
+|      | about 440 um2 and layout another 8 to    |          | fixed at RTL freeze. The first outlines  | in CI.                         |
+|      | 24%, so the routed tile would read about |          | are about 66 x 132 um for the tile and   |                                |
+|      | 80 to 92%.                               |          | 620 x 240 um for the top (8.5).          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| R9   | Over 16 reductions of depth 256, counted | Moderate | k256_mac_pct counts from the first       | Cluster bench, run k256, and   |
+|      | from the first fill word to the last     |          | issued k-step to the last, over 32       | the goal on bench_k256_mac_pct |
+|      | result word, the start-up of about 66    |          | reductions, with the start-up and drain  | in the top's sign-off limits.  |
+|      | cycles and the drain of about 50 bring   |          | printed beside it (5.3).                 |                                |
+|      | k256_mac_pct close to the 95% limit.     |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C1   | The asynchronously asserted port gates   | Serious  | Assertion of the core reset is           | Cluster bench, runs core_reset |
+|      | of R6 drop fill_ready or res_valid       |          | synchronized as well as its release. The | and reset_min.                 |
+|      | inside the network's setup window when   |          | port registers are cleared by the        |                                |
+|      | rst_n falls just before a clk edge, so   |          | synchronized reset, which also holds     |                                |
+|      | the network's flops can go metastable.   |          | them at 0 from the edge at which it      |                                |
+|      |                                          |          | asserts, and no asynchronous gate        |                                |
+|      |                                          |          | remains. No transfer completes from the  |                                |
+|      |                                          |          | third edge after rst_n falls (6.2).      |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C2   | With both halves empty, a one-deep       | Serious  | A half passes only once its 64th word,   | Cluster bench, run depths:     |
+|      | reduction followed by idle cycles passes |          | or its word with the last flag, has been | depth 1 followed by idle       |
+|      | its half early at acceptance, and the    |          | written into the macros, and early only  | cycles, and a directed check   |
+|      | sequencer can read word 0 at the edge    |          | while no fill word is offered or in      | in that run.                   |
+|      | that writes it, which returns stale      |          | flight. The macro reads a word at least  |                                |
+|      | data.                                    |          | one edge after the edge that writes it   |                                |
+|      |                                          |          | (4.2).                                   |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C3   | The words after the 4,096th of an        | Moderate | The 4,096th k-step is issued with        | Cluster bench, run depths:     |
+|      | over-long reduction had no defined       |          | op_last and ERROR.DEPTH is set. The      | depth 4,097, then ERROR.DEPTH  |
+|      | outcome, so later results could be       |          | later words, up to and including the one | cleared by a write of 1.       |
+|      | misaligned.                              |          | with the last flag, are read out of the  |                                |
+|      |                                          |          | buffer and discarded, so each last flag  |                                |
+|      |                                          |          | yields one result block (4.3).           |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
