@@ -53,7 +53,8 @@ scan_out            out     40     ,            Scan chain outputs (section 7)
 
 A transfer takes place on a port at every rising ``clk`` edge at which both
 valid and ready are 1. ``fill_ready`` and ``res_valid`` are driven from
-registers. Once ``res_valid`` is 1 it stays 1, and ``res_data`` holds its
+registers, each gated only by the synchronized core reset, so both change
+only at ``clk`` edges. Once ``res_valid`` is 1 it stays 1, and ``res_data`` holds its
 value, until the word is accepted or the core is reset. The cluster places no
 such rule on ``fill_valid``, which the sender may withdraw.
 
