@@ -1,0 +1,23 @@
+# ============================================================================
+# gemm_tile_func.sdc  Tile constraints in functional mode
+# ============================================================================
+
+# ============================================================================
+# Core clock
+# ============================================================================
+
+create_clock -name clk -period 680 [get_ports clk]
+
+# ============================================================================
+# Test pins
+# ============================================================================
+
+# Functional mode holds scan_en low, which selects the D input of every scan
+# flop and leaves each clock gate to its own enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# test_mode is held low in functional mode at both levels. The tile reads it
+# nowhere, since every reset is synchronous.
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] gemm_tile.sdc]
