@@ -1,0 +1,84 @@
+# ============================================================================
+# place.tcl  Tile placement, scan chains, repair and placed timing
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results  $::env(RESULTS)
+
+source flow/common/libraries.tcl
+read_db $::env(INPUT)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_thread_count $::env(THREADS)
+
+source flow/common/cells.tcl
+set_dont_use $no_scan_cells
+
+# scan_en stays free through layout. Its net then gets a buffer tree, and the
+# shift paths are timed and repaired together with the functional ones.
+unset_case_analysis [get_ports scan_en]
+
+# ============================================================================
+# First global placement
+# ============================================================================
+
+set density 0.70
+global_placement -density $density
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+# Four chains, one for each quarter of the tile from west to east, from
+# scan_in[i] to scan_out[i].
+source flow/common/scan.tcl
+set strips [scan_split [scan_flops] 4]
+for {set i 0} {$i < 4} {incr i} {
+  set chain [scan_order [lindex $strips $i] 1.08]
+  scan_stitch $chain "scan_in\[$i\]" "scan_out\[$i\]"
+  puts "scan chain $i: [llength $chain] flops"
+}
+
+# ============================================================================
+# Timing-driven global placement
+# ============================================================================
+
+global_placement -incremental -timing_driven -density $density
+
+# ============================================================================
+# Port buffers and electrical repair
+# ============================================================================
+
+estimate_parasitics -placement
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+repair_design
+
+# ============================================================================
+# Detailed placement
+# ============================================================================
+
+detailed_placement
+improve_placement
+check_placement
+
+# ============================================================================
+# Timing at placement
+# ============================================================================
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 30 -format end > $results/place.endpoints.txt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $results/place.paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/place.electrical.txt
+
+# ============================================================================
+# Results
+# ============================================================================
+
+write_db  $results/place.odb
+write_def $results/place.def
+write_abstract_lef -bloat_occupied_layers $results/$::env(DESIGN).lef

@@ -1,0 +1,25 @@
+# ============================================================================
+# power.tcl  Tile power grid
+# ============================================================================
+
+# Cell rails run on M1 and M2. Straps on M5 and M6 repeat every 20 rows
+# (5.4 um), with VDD and VSS half a pitch apart so that signal tracks stay
+# evenly spread. The M6 straps are the tile's supply pins, on which the
+# cluster's M7 straps land.
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name tile -voltage_domains CORE -pins M6
+add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid tile -layer M5 -width 0.12  -pitch 5.4 -offset 1.35 -snap_to_grid
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -pitch 5.4 -offset 1.35 -snap_to_grid
+add_pdn_connect -grid tile -layers {M1 M2}
+add_pdn_connect -grid tile -layers {M2 M5}
+add_pdn_connect -grid tile -layers {M5 M6}
+
+pdngen
