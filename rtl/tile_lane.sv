@@ -104,14 +104,16 @@ module tile_lane #(
   // Shifted sum
   // ==========================================================================
 
-  logic [47:0] shifted_high;
-  logic [47:0] shifted_middle;
-  logic [47:0] extended_low;
-  logic [47:0] result;
+  // From 32-bit terms the sum never reaches 2^46, so bit 47 of the result
+  // always equals bit 46 and is not stored.
+  logic [46:0] shifted_high;
+  logic [46:0] shifted_middle;
+  logic [46:0] extended_low;
+  logic [46:0] result;
 
-  assign shifted_high   = {{2{carried_high[31]}}, carried_high, 14'd0};
-  assign shifted_middle = {{9{middle[31]}}, middle, 7'd0};
-  assign extended_low   = {{16{carried_low[31]}}, carried_low};
+  assign shifted_high   = {carried_high[31], carried_high, 14'd0};
+  assign shifted_middle = {{8{middle[31]}}, middle, 7'd0};
+  assign extended_low   = {{15{carried_low[31]}}, carried_low};
 
   always_ff @(posedge result_clk) begin
     result <= shifted_high + shifted_middle + extended_low;
@@ -121,8 +123,12 @@ module tile_lane #(
   // North output register
   // ==========================================================================
 
+  logic [46:0] output_row;
+
   always_ff @(posedge output_clk) begin
-    pp_row <= result;
+    output_row <= result;
   end
+
+  assign pp_row = {output_row[46], output_row};
 
 endmodule

@@ -14,10 +14,9 @@ module tile_multiplier #(
 
   localparam int PRODUCT = 2 * WIDTH;
 
-  // The first reduction level gives six rows for a width of 8 or 9, and the
-  // fixed levels after it assume that.
-  localparam int GROUPS = WIDTH / 3;
-  localparam int REST   = WIDTH % 3;
+  // Only widths 8 and 9 are built. Their first level leaves six rows, and
+  // the fixed levels after it assume that.
+  localparam int MIDDLE = WIDTH - 6;
 
   function automatic logic [PRODUCT-1:0] carry_of(
     input logic [PRODUCT-1:0] x,
@@ -56,13 +55,20 @@ module tile_multiplier #(
   logic [PRODUCT-1:0] level3 [3];
   logic [PRODUCT-1:0] level4 [2];
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_level1
-    assign level1[2*g]   = row[3*g] ^ row[3*g+1] ^ row[3*g+2];
-    assign level1[2*g+1] = carry_of(row[3*g], row[3*g+1], row[3*g+2]);
-  end
+  // The first and last three rows are compressed first, so that the top
+  // correction bit meets other bits at once. With this grouping no bit of the
+  // sum row is constant and the carry row is zero below bit 5, for both widths.
+  assign level1[0] = row[0] ^ row[1] ^ row[2];
+  assign level1[1] = carry_of(row[0], row[1], row[2]);
+  assign level1[2] = row[WIDTH-3] ^ row[WIDTH-2] ^ row[WIDTH-1];
+  assign level1[3] = carry_of(row[WIDTH-3], row[WIDTH-2], row[WIDTH-1]);
 
-  for (genvar k = 0; k < REST; k++) begin : g_level1_pass
-    assign level1[2*GROUPS+k] = row[3*GROUPS+k];
+  if (MIDDLE == 3) begin : g_middle_group
+    assign level1[4] = row[3] ^ row[4] ^ row[5];
+    assign level1[5] = carry_of(row[3], row[4], row[5]);
+  end else begin : g_middle_pass
+    assign level1[4] = row[3];
+    assign level1[5] = row[4];
   end
 
   assign level2[0] = level1[0] ^ level1[1] ^ level1[2];
@@ -81,13 +87,12 @@ module tile_multiplier #(
   // Stage 1 register
   // ==========================================================================
 
-  // Bit 0 of the carry row is always zero and is not stored.
   logic [PRODUCT-1:0] partial_sum;
-  logic [PRODUCT-1:1] partial_carry;
+  logic [PRODUCT-1:5] partial_carry;
 
   always_ff @(posedge partial_clk) begin
     partial_sum   <= level4[0];
-    partial_carry <= level4[1][PRODUCT-1:1];
+    partial_carry <= level4[1][PRODUCT-1:5];
   end
 
   // ==========================================================================
@@ -95,7 +100,7 @@ module tile_multiplier #(
   // ==========================================================================
 
   always_ff @(posedge product_clk) begin
-    product <= partial_sum + {partial_carry, 1'b0};
+    product <= partial_sum + {partial_carry, 5'd0};
   end
 
 endmodule
