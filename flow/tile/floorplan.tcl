@@ -23,14 +23,18 @@ set_dont_use $no_scan_cells
 # Outline
 # ============================================================================
 
-# The core is sized from the trial placement so that the routed tile reads
-# 68% (see the run record), about twice as tall as wide. A margin of 20 sites
-# and 4 rows on each side holds the pins, and keeps the die width a multiple
-# of 0.432 um (site and M5 pitch) so the tile lands on the cluster's tracks.
+# The core is sized so that the routed tile reads 68%. The trial placement
+# had 4,212 um2 of cells and taps (3,650 synthesized, 417 more for scan, 107
+# of port buffers and repair, 38 of taps), and a trial clock tree with setup
+# and hold repair grew that to 4,366. With 3% more for routed repair, 4,496
+# um2 at 68% needs 6,612 um2, taken as 1,064 sites by 426 rows. A margin of
+# 20 sites and 4 rows holds the pins and keeps the die width a multiple of
+# 0.432 um (site and M5 pitch), so that the tile lands on the cluster's
+# tracks.
 set site_width  0.054
 set row_height  0.27
-set core_sites  1080
-set core_rows   433
+set core_sites  1064
+set core_rows   426
 set margin_x    [expr {20 * $site_width}]
 set margin_y    [expr {4 * $row_height}]
 set core_width  [expr {$core_sites * $site_width}]
