@@ -36,7 +36,7 @@ module gemm_tile #(
   logic [COLUMNS-1:0] partial_enable;
   logic [COLUMNS-1:0] product_enable;
   logic [COLUMNS-1:0] bank_enable;
-  logic [COLUMNS-1:0] bank_first;
+  logic [COLUMNS-1:0] partial_first;
   logic [COLUMNS-1:0] drain;
   logic               load_enable;
   logic               difference_enable;
@@ -55,7 +55,7 @@ module gemm_tile #(
     .partial_enable    (partial_enable),
     .product_enable    (product_enable),
     .bank_enable       (bank_enable),
-    .bank_first        (bank_first),
+    .partial_first     (partial_first),
     .drain             (drain),
     .load_enable       (load_enable),
     .difference_enable (difference_enable),
@@ -99,8 +99,8 @@ module gemm_tile #(
         .scan_en        (scan_en),
         .partial_enable (partial_enable[c]),
         .product_enable (product_enable[c]),
+        .partial_first  (partial_first[c]),
         .bank_enable    (bank_enable[c]),
-        .bank_first     (bank_first[c]),
         .a_element      (column_a[c][25*r +: 25]),
         .b_element      (column_b[c]),
         .bank_high      (bank_high[r][c]),

@@ -7,8 +7,8 @@ module tile_cell (
   input  logic        scan_en,
   input  logic        partial_enable,
   input  logic        product_enable,
+  input  logic        partial_first,
   input  logic        bank_enable,
-  input  logic        bank_first,
   input  logic [24:0] a_element,
   input  logic [24:0] b_element,
   output logic [31:0] bank_high,
@@ -87,6 +87,14 @@ module tile_cell (
   // Accumulator banks
   // ==========================================================================
 
+  // A copy of the first bit in each cell keeps its fan-out, and the select
+  // of the accumulate loop, local to the cell.
+  logic product_first;
+
+  always_ff @(posedge product_clk) begin
+    product_first <= partial_first;
+  end
+
   logic [31:0] extended_high;
   logic [31:0] extended_low;
   logic [31:0] extended_sum;
@@ -96,9 +104,9 @@ module tile_cell (
   assign extended_sum  = {{14{product_sum[17]}}, product_sum};
 
   always_ff @(posedge bank_clk) begin
-    bank_high <= bank_first ? extended_high : bank_high + extended_high;
-    bank_low  <= bank_first ? extended_low : bank_low + extended_low;
-    bank_sum  <= bank_first ? extended_sum : bank_sum + extended_sum;
+    bank_high <= product_first ? extended_high : bank_high + extended_high;
+    bank_low  <= product_first ? extended_low : bank_low + extended_low;
+    bank_sum  <= product_first ? extended_sum : bank_sum + extended_sum;
   end
 
 endmodule

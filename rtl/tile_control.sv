@@ -14,7 +14,7 @@ module tile_control #(
   output logic [COLUMNS-1:0] partial_enable,
   output logic [COLUMNS-1:0] product_enable,
   output logic [COLUMNS-1:0] bank_enable,
-  output logic [COLUMNS-1:0] bank_first,
+  output logic [COLUMNS-1:0] partial_first,
   output logic [COLUMNS-1:0] drain,
   output logic               load_enable,
   output logic               difference_enable,
@@ -32,7 +32,7 @@ module tile_control #(
   // ==========================================================================
 
   logic [DEPTH-1:0] valid_chain;
-  logic [DEPTH-2:0] first_chain;
+  logic [DEPTH-3:0] first_chain;
   logic [DEPTH-1:0] last_chain;
 
   always_ff @(posedge clk) begin
@@ -42,10 +42,11 @@ module tile_control #(
     end
   end
 
-  // The first bit is last read at the bank of the final column.
+  // The first bit leaves the chain beside the stage-1 products, and each cell
+  // registers its own copy with the products.
   always_ff @(posedge clk) begin
     first_chain[0] <= op_first;
-    for (int k = 1; k < DEPTH - 1; k++) begin
+    for (int k = 1; k < DEPTH - 2; k++) begin
       first_chain[k] <= first_chain[k-1];
     end
   end
@@ -65,8 +66,8 @@ module tile_control #(
     assign distribute_enable[c] = valid_chain[c];
     assign partial_enable[c]    = valid_chain[c+1];
     assign product_enable[c]    = valid_chain[c+2];
+    assign partial_first[c]     = first_chain[c+2];
     assign bank_enable[c]       = valid_chain[c+3];
-    assign bank_first[c]        = first_chain[c+3];
     assign drain[c]             = valid_chain[c+4] & last_chain[c+4];
   end
 
