@@ -23,8 +23,9 @@ module tile_control #(
   output logic               pp_valid
 );
 
-  // Entry k of each chain holds the k-step registered at edge k. Column c
-  // taps the chain c entries later than column 0, which gives the stagger.
+  // Entry k of each chain holds the bits that the input registers took k
+  // edges earlier. Column c taps the chains c entries later than column 0,
+  // which gives the stagger.
   localparam int DEPTH = COLUMNS + 4;
 
   // ==========================================================================
