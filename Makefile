@@ -133,7 +133,12 @@ $(TILE)/gemm_tile.lef: $(TILE)/place.odb ;
 $(TILE)/place.png: $(TILE)/place.def flow/common/picture.tcl
 	$(call picture,gemm_tile,place)
 
-tile: gemm_tile-place $(TILE)/place.png
+# Cell counts and threshold shares of the placed netlist, scan and repair
+# included
+$(TILE)/place.share.txt: $(TILE)/place.odb
+	$(PYTHON) flow/common/count_cells.py $(TILE)/place.v --max-slvt 28 > $@
+
+tile: gemm_tile-place $(TILE)/place.png $(TILE)/place.share.txt
 
 .PHONY: clean-gemm_tile
 clean-gemm_tile:
