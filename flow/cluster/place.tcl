@@ -1,0 +1,130 @@
+# ============================================================================
+# place.tcl  Cluster placement, scan chains, repair and placed timing
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results  $::env(RESULTS)
+
+source flow/common/libraries.tcl
+read_db $::env(INPUT)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_thread_count $::env(THREADS)
+
+source flow/common/cells.tcl
+set_dont_use $no_scan_cells
+
+# scan_en stays free through layout. Its net then gets a buffer tree, and the
+# shift paths are timed and repaired together with the functional ones.
+unset_case_analysis [get_ports scan_en]
+
+# ============================================================================
+# First global placement
+# ============================================================================
+
+set density 0.62
+global_placement -density $density
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+source flow/common/scan.tcl
+
+# A flop's domain is the port that its clock pin leads back to, through
+# buffers and clock gates.
+proc clock_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    set net [$input getNet]
+  }
+  [lindex [$net getBTerms] 0] getName
+}
+
+set core_flops {}
+set apb_flops {}
+foreach flop [scan_flops] {
+  switch [clock_port [[$flop findITerm CLK] getNet]] {
+    clk     { lappend core_flops $flop }
+    pclk    { lappend apb_flops $flop }
+    default { error "scan flop [$flop getName] has no clock port" }
+  }
+}
+
+# A chain must not end on the first stage of a synchronizer, whose output
+# would then reach a port.
+proc scan_chain_end {chain} {
+  set last [lindex $chain end]
+  if {[string match {*sync*stage*0*} [$last getName]]} {
+    set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
+  }
+  return $chain
+}
+
+# Chains 32 to 38 take the core flops in seven strips from west to east, and
+# chain 39 the APB flops.
+set strips [scan_split $core_flops 7]
+for {set i 0} {$i < 7} {incr i} {
+  set chain [scan_chain_end [scan_order [lindex $strips $i] 2.16]]
+  set port [expr {32 + $i}]
+  scan_stitch $chain "scan_in\[$port\]" "scan_out\[$port\]"
+  puts "scan chain $port: [llength $chain] flops"
+}
+set chain [scan_chain_end [scan_order $apb_flops 2.16]]
+scan_stitch $chain "scan_in\[39\]" "scan_out\[39\]"
+puts "scan chain 39: [llength $chain] flops"
+
+# ============================================================================
+# Timing-driven global placement
+# ============================================================================
+
+global_placement -incremental -timing_driven -density $density
+
+# ============================================================================
+# Port buffers and electrical repair
+# ============================================================================
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# ============================================================================
+# Detailed placement
+# ============================================================================
+
+detailed_placement
+improve_placement
+check_placement
+
+# ============================================================================
+# Timing at placement
+# ============================================================================
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+
+report_design_area
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 30 -format end > $results/place.endpoints.txt
+report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} > $results/place.paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/place.electrical.txt
+
+# ============================================================================
+# Results
+# ============================================================================
+
+write_db  $results/place.odb
+write_def $results/place.def
