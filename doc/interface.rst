@@ -243,7 +243,11 @@ scan_out    out     4      Scan chain outputs
 An operand element is ``{sum[8:0], high[7:0], low[7:0]}``, where sum is the
 9-bit sum of the sign-extended slices. op_first and op_last are read only
 with op_valid. A one-deep reduction has both set. A k-step with op_valid = 0
-is a bubble and changes no bank.
+is a bubble and changes no bank. pp_data is undefined while pp_valid is 0.
+
+rst_n is sampled at every edge. From the first edge that samples it low,
+pp_valid is 0, k-steps are dropped, and a reduction cut by the reset yields
+no words. One cycle of reset is enough, and the top holds it for longer.
 
 8.2 Rules for the sender
 ------------------------
