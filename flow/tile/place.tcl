@@ -46,12 +46,13 @@ for {set i 0} {$i < 4} {incr i} {
 global_placement -incremental -timing_driven -density $density
 
 # ============================================================================
-# Port buffers and electrical repair
+# Port buffers and repair
 # ============================================================================
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
+repair_timing -setup
 
 # ============================================================================
 # Detailed placement
