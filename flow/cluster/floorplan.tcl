@@ -82,8 +82,10 @@ lassign [size_of [lindex $stores 0]]  store_w  store_h
 # Outline
 # ============================================================================
 
-# Scan flops add about 8% to the synthesized cell area and layout another 8
-# to 24%, so the outline takes the cells at 1.25 times their area.
+# The top's cells double in layout. The first trial placement read 1.73
+# times the synthesized area (scan flops, taps beside 34 blocks, buffers on
+# wires of up to 600 um), and the clock tree and the hold buffers at the
+# memories' inputs are taken as another 0.27.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -91,7 +93,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   }
 }
-set cell_growth 1.25
+set cell_growth 2.0
 set target_util 0.63
 set tile_area   [expr {8 * $tile_w * $tile_h}]
 set macro_area  [expr {18 * $buffer_w * $buffer_h + 8 * $store_w * $store_h}]

@@ -27,10 +27,12 @@ if {$unplaced > 0} {
 # ============================================================================
 
 # Tiles and memories take the specification's peak figures. The top's own
-# logic shares its estimate by cell area, taps left out.
+# logic is taken at 70 mW, which a vectorless report at placement gave with
+# half of the inputs toggling (67 mW at the slow corner, before the clock
+# tree), and shares it by cell area, taps left out.
 set supply 0.70
 set tile_mw 25.0
-set logic_mw 25.0
+set logic_mw 70.0
 set macro_mw [dict create gemm_tile $tile_mw fakeregfile_128x64 3.0 fakeram7_64x256 5.0]
 
 set logic_area 0.0

@@ -6,6 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set results  $::env(RESULTS)
 
 source flow/common/libraries.tcl
+read_liberty $::env(TILE_LIB)
 read_db $::env(INPUT)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
@@ -93,12 +94,13 @@ puts "scan chain 39: [llength $chain] flops"
 global_placement -incremental -timing_driven -density $density
 
 # ============================================================================
-# Port buffers and electrical repair
+# Port buffers, electrical and timing repair
 # ============================================================================
 
 estimate_parasitics -placement
 buffer_ports
 repair_design
+repair_timing -setup
 
 # ============================================================================
 # Detailed placement
