@@ -236,8 +236,9 @@ proc edge_region {edge low high} {
 }
 
 # Each B lane and the tile's four scan chains lie under the tile they serve.
-# The middle of the south edge is kept for the A lane, the control lane, the
-# clock and the top's own core chains.
+# The middle of the south edge is kept for the A lane, the control lane and
+# the clock. The top's own core chains start there too, and placement moves
+# their ports beside the chains' ends once they are stitched.
 set middle_half 22.0
 for {set t 0} {$t < 8} {incr t} {
   set low  [expr {[lindex $tile_x $t] + 2.0}]

@@ -74,14 +74,49 @@ proc scan_chain_end {chain} {
   return $chain
 }
 
-# Chains 32 to 38 take the core flops in seven strips from west to east, and
-# chain 39 the APB flops.
-set strips [scan_split $core_flops 7]
-for {set i 0} {$i < 7} {incr i} {
-  set chain [scan_chain_end [scan_order [lindex $strips $i] 2.16]]
-  set port [expr {32 + $i}]
-  scan_stitch $chain "scan_in\[$port\]" "scan_out\[$port\]"
-  puts "scan chain $port: [llength $chain] flops"
+# The core flops lie in the two bands. Chains 32 to 38 are shared between
+# the bands by their flop counts and never cross the tile row, and each band
+# is cut into strips from west to east. Chain 39 takes the APB flops.
+set block [ord::get_db_block]
+set tile_middle 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "gemm_tile"} {
+    set box [$inst getBBox]
+    set tile_middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+}
+set south_flops {}
+set north_flops {}
+foreach flop $core_flops {
+  if {[lindex [scan_center $flop] 1] < $tile_middle} {
+    lappend south_flops $flop
+  } else {
+    lappend north_flops $flop
+  }
+}
+set north_chains [expr {max(1, round(7.0 * [llength $north_flops] / [llength $core_flops]))}]
+set south_chains [expr {7 - $north_chains}]
+
+# Each chain's ports move to the band's own edge, beside the chain's ends.
+proc scan_ports_beside {port first last edge} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set y [expr {($edge eq "south" ? [$die yMin] : [$die yMax]) / double($dbu)}]
+  foreach {name flop} [list "scan_in\[$port\]" $first "scan_out\[$port\]" $last] {
+    set x [expr {[lindex [scan_center $flop] 0] / double($dbu)}]
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -force_to_die_boundary
+  }
+}
+
+set port 32
+foreach {flops count edge} [list $south_flops $south_chains south $north_flops $north_chains north] {
+  foreach strip [scan_split $flops $count] {
+    set chain [scan_chain_end [scan_order $strip 2.16]]
+    scan_stitch $chain "scan_in\[$port\]" "scan_out\[$port\]"
+    scan_ports_beside $port [lindex $chain 0] [lindex $chain end] $edge
+    puts "scan chain $port: [llength $chain] flops in the $edge band"
+    incr port
+  }
 }
 set chain [scan_chain_end [scan_order $apb_flops 2.16]]
 scan_stitch $chain "scan_in\[39\]" "scan_out\[39\]"
