@@ -71,7 +71,9 @@ $(BUILD)/synth/$1$(TRIAL)/$1.key: FORCE
 
 $(BUILD)/synth/$1$(TRIAL)/$1.v: $(BUILD)/synth/$1$(TRIAL)/$1.key
 	$$(call run_synth,$1,$(BUILD)/synth/$1$(TRIAL),$$($1_FILES),$$($1_SDC),$$($1_BLACKBOXES),$$($1_MACRO_LIBS),$(PARAMETERS))
-	$(PYTHON) flow/common/count_cells.py $$@ --max-slvt 28 | tee $(BUILD)/synth/$1$(TRIAL)/$1.share.txt
+	$(PYTHON) flow/common/count_cells.py $$@ --max-slvt 28 > $(BUILD)/synth/$1$(TRIAL)/$1.share.txt \
+	  || { cat $(BUILD)/synth/$1$(TRIAL)/$1.share.txt; exit 1; }
+	@cat $(BUILD)/synth/$1$(TRIAL)/$1.share.txt
 
 .PHONY: $1-synth
 $1-synth: $(BUILD)/synth/$1$(TRIAL)/$1.v
