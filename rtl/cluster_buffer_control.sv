@@ -1,0 +1,187 @@
+// ============================================================================
+// cluster_buffer_control.sv  Fill pipeline control and buffer half ownership
+// ============================================================================
+
+module cluster_buffer_control (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  // Fill port
+  input  logic             fill_valid,
+  input  logic             fill_last,
+  output logic             fill_ready_q,
+  output logic             capture,
+  output logic             advance,
+
+  // Buffer write, registered beside each macro pair
+  output logic             write_enable_d,
+  output logic [6:0]       write_address_d,
+  output logic             write_last,
+
+  // Sequencer
+  input  logic             return_valid,
+  input  logic             return_half,
+  output logic [1:0]       readable,
+  output logic [1:0][5:0]  half_end,
+  output logic [127:0]     last_vector,
+
+  output logic             buffer_empty
+);
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  logic            port_valid_q;
+  logic            port_last_q;
+  logic            stage_valid_q;
+  logic            stage_last_q;
+  logic            write_q;
+  logic [6:0]      write_address_q;
+  logic [1:0]      owner_q;
+  logic [1:0][5:0] half_end_q;
+  logic            tail_last_q;
+
+  // ==========================================================================
+  // Fill pipeline
+  // ==========================================================================
+
+  // fill_ready_q promises that the port register empties or moves on at the
+  // next edge, so the port register may capture whenever it is set.
+  logic accept;
+  logic port_valid_d;
+  logic stage_valid_d;
+
+  assign accept        = fill_valid & fill_ready_q;
+  assign capture       = fill_ready_q;
+  assign advance       = ~stage_valid_q | write_q;
+  assign port_valid_d  = fill_ready_q ? accept : port_valid_q;
+  assign stage_valid_d = advance ? port_valid_q : stage_valid_q;
+
+  // ==========================================================================
+  // Half handover
+  // ==========================================================================
+
+  // Full pass on the 64th write. Early pass when the newest word carries the
+  // last flag and nothing is offered or in flight, so that reductions of any
+  // depth pack across halves while the stream runs.
+  logic       current_half;
+  logic       pass_full;
+  logic       pass_early;
+  logic [1:0] returned;
+  logic [1:0] passed_full;
+  logic [1:0] passed_early;
+  logic [1:0] owner_d;
+
+  assign current_half = write_address_q[6];
+  assign pass_full    = write_q & (write_address_q[5:0] == 6'd63);
+  assign pass_early   = ~owner_q[current_half]
+                      & (write_address_q[5:0] != 6'd0)
+                      & tail_last_q
+                      & ~port_valid_q
+                      & ~stage_valid_q
+                      & ~fill_valid;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    assign returned[h]     = return_valid & (return_half == h);
+    assign passed_full[h]  = pass_full & (current_half == h);
+    assign passed_early[h] = pass_early & (current_half == h);
+    assign owner_d[h]      = (owner_q[h] & ~returned[h]) | passed_full[h] | passed_early[h];
+  end
+
+  // ==========================================================================
+  // Write pointer and next write
+  // ==========================================================================
+
+  // The write decision leaves out the early pass on purpose. An early pass
+  // needs an empty pipeline, so it never meets a word that could be written,
+  // and this keeps fill_valid off the path to fill_ready.
+  logic [6:0] stepped_address;
+  logic [1:0] owner_for_write;
+  logic       fill_ready_d;
+
+  assign stepped_address = write_q ? write_address_q + 7'd1 : write_address_q;
+  assign write_address_d = pass_early ? {~current_half, 6'd0} : stepped_address;
+  assign owner_for_write = (owner_q & ~returned) | passed_full;
+  assign write_enable_d  = stage_valid_d & ~owner_for_write[stepped_address[6]];
+  assign fill_ready_d    = ~port_valid_d | ~stage_valid_d | write_enable_d;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_ready_q    <= 1'b0;
+      port_valid_q    <= 1'b0;
+      stage_valid_q   <= 1'b0;
+      write_q         <= 1'b0;
+      write_address_q <= 7'd0;
+      owner_q         <= 2'b00;
+      tail_last_q     <= 1'b0;
+    end else begin
+      fill_ready_q    <= fill_ready_d;
+      port_valid_q    <= port_valid_d;
+      stage_valid_q   <= stage_valid_d;
+      write_q         <= write_enable_d;
+      write_address_q <= write_address_d;
+      owner_q         <= owner_d;
+      if (write_q) begin
+        tail_last_q <= stage_last_q;
+      end
+    end
+  end
+
+  // Last flag beside the data
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      port_last_q <= fill_last;
+    end
+    if (advance) begin
+      stage_last_q <= port_last_q;
+    end
+  end
+
+  // Half ends
+  always_ff @(posedge clk) begin
+    if (pass_full) begin
+      half_end_q[current_half] <= 6'd63;
+    end else if (pass_early) begin
+      half_end_q[current_half] <= write_address_q[5:0] - 6'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Last-flag vector
+  // ==========================================================================
+
+  logic [127:0] last_vector_d;
+
+  always_comb begin
+    last_vector_d                  = last_vector;
+    last_vector_d[write_address_q] = stage_last_q;
+  end
+
+  cluster_gated_bank #(
+    .WIDTH (128)
+  ) u_last_vector (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (write_q),
+    .d       (last_vector_d),
+    .q       (last_vector)
+  );
+
+  // ==========================================================================
+  // Outputs
+  // ==========================================================================
+
+  // A half passed at this edge is read from the next, before its end is
+  // registered, so its end is given here directly.
+  for (genvar h = 0; h < 2; h++) begin : g_end
+    assign half_end[h] = passed_full[h] ? 6'd63 : half_end_q[h];
+  end
+
+  assign write_last   = stage_last_q;
+  assign readable     = owner_q | passed_full;
+  assign buffer_empty = ~port_valid_q & ~stage_valid_q & (owner_q == 2'b00)
+                      & (write_address_q[5:0] == 6'd0);
+
+endmodule

@@ -1,0 +1,110 @@
+// ============================================================================
+// cluster_result_fifo.sv  Result FIFO and result port registers
+// ============================================================================
+
+module cluster_result_fifo #(
+  parameter int SLOTS = 6
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         push,
+  input  logic [255:0] push_data,
+
+  output logic         out_valid_q,
+  output logic [255:0] out_data_q,
+  input  logic         pop
+);
+
+  // One slot is the port register itself, the rest are storage entries.
+  localparam int ENTRIES     = SLOTS - 1;
+  localparam int INDEX_WIDTH = $clog2(ENTRIES);
+  localparam int COUNT_WIDTH = $clog2(ENTRIES + 1);
+
+  logic [INDEX_WIDTH-1:0]        read_index_q;
+  logic [INDEX_WIDTH-1:0]        write_index_q;
+  logic [COUNT_WIDTH-1:0]        count_q;
+  logic [ENTRIES-1:0][255:0]     entry_q;
+
+  // ==========================================================================
+  // Port register
+  // ==========================================================================
+
+  logic         out_free;
+  logic         stored;
+  logic         load_out;
+  logic         bypass;
+  logic         store;
+  logic [255:0] out_data_d;
+
+  assign out_free   = ~out_valid_q | pop;
+  assign stored     = count_q != '0;
+  assign load_out   = out_free & (stored | push);
+  assign bypass     = out_free & ~stored & push;
+  assign store      = push & ~bypass;
+  assign out_data_d = stored ? entry_q[read_index_q] : push_data;
+
+  cluster_gated_bank #(
+    .WIDTH (256)
+  ) u_out (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (load_out),
+    .d       (out_data_d),
+    .q       (out_data_q)
+  );
+
+  // ==========================================================================
+  // Storage entries
+  // ==========================================================================
+
+  logic unload;
+
+  assign unload = out_free & stored;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    cluster_gated_bank #(
+      .WIDTH (256)
+    ) u_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (store & (write_index_q == INDEX_WIDTH'(i))),
+      .d       (push_data),
+      .q       (entry_q[i])
+    );
+  end
+
+  // ==========================================================================
+  // Pointers
+  // ==========================================================================
+
+  function automatic logic [INDEX_WIDTH-1:0] next_index(input logic [INDEX_WIDTH-1:0] index);
+    return (index == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q   <= 1'b0;
+      read_index_q  <= '0;
+      write_index_q <= '0;
+      count_q       <= '0;
+    end else begin
+      if (out_free) begin
+        out_valid_q <= stored | push;
+      end
+      if (unload) begin
+        read_index_q <= next_index(read_index_q);
+      end
+      if (store) begin
+        write_index_q <= next_index(write_index_q);
+      end
+      if (store && !unload) begin
+        count_q <= count_q + 1'b1;
+      end else if (unload && !store) begin
+        count_q <= count_q - 1'b1;
+      end
+    end
+  end
+
+endmodule
