@@ -1,0 +1,123 @@
+# ============================================================================
+# stage_health.tcl  Constraints, macros, supplies and slack of a stage
+# ============================================================================
+
+# Reads a saved stage of a level with its functional SDC and fails on an
+# unconstrained endpoint, an illegal macro, an unconnected supply pin or a
+# setup miss that signoff/pending does not list. Constraints that match
+# nothing are caught from this script's log by the make rule that runs it.
+
+set level    $::env(LEVEL)
+set stage    $::env(STAGE)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+source flow/common/libraries.tcl
+if {[info exists ::env(TILE_LIB)] && $level eq "gemm_cluster"} {
+  read_liberty $::env(TILE_LIB)
+}
+read_db $::env(INPUT)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+
+set block  [ord::get_db_block]
+set misses 0
+
+proc judge {name ok text} {
+  if {$ok} {
+    puts [format "PASS  %-24s %s" $name $text]
+  } else {
+    puts [format "MISS  %-24s %s" $name $text]
+    incr ::misses
+  }
+}
+
+# ============================================================================
+# Unconstrained endpoints
+# ============================================================================
+
+# Every register input and output port must be timed against a clock
+check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock > $::env(RESULTS)/$stage.setup_check.txt
+set report [open $::env(RESULTS)/$stage.setup_check.txt]
+set lines [split [string trim [read $report]] "\n"]
+close $report
+set flagged [llength [lsearch -all -inline -regexp $lines {\S}]]
+judge constraints/endpoints [expr {$flagged == 0}] \
+  "check_setup lists $flagged lines (unconstrained, unclocked or looped)"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+set die  [$block getDieArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set illegal {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$die xMin] && [$box yMin] >= [$die yMin] \
+    && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+  if {!$inside || !$on_grid || !$fixed} {
+    lappend illegal "[$inst getName] inside=$inside grid=$on_grid fixed=$fixed"
+  }
+}
+set overlaps 0
+set blocks [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+foreach a $blocks {
+  foreach b $blocks {
+    if {$a eq $b || [$a getId] > [$b getId]} {
+      continue
+    }
+    set p [$a getBBox]
+    set q [$b getBBox]
+    if {[$p xMax] > [$q xMin] && [$q xMax] > [$p xMin] && [$p yMax] > [$q yMin] && [$q yMax] > [$p yMin]} {
+      incr overlaps
+    }
+  }
+}
+judge macros/legal [expr {[llength $illegal] == 0 && $overlaps == 0}] \
+  "[llength $blocks] macros, [llength $illegal] outside the die, off grid or not fixed, $overlaps overlaps [lrange $illegal 0 2]"
+
+# ============================================================================
+# Supplies
+# ============================================================================
+
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+judge supply/pins [expr {$floating == 0}] "$floating supply pins on no net"
+foreach net {VDD VSS} {
+  set found [$block findNet $net]
+  judge supply/$net [expr {$found ne "NULL" && ![catch {check_power_grid -net $net}]}] \
+    "check_power_grid on $net"
+}
+
+# ============================================================================
+# Setup slack against the pending list
+# ============================================================================
+
+estimate_parasitics -placement
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set listed ""
+set pending [open signoff/pending]
+foreach line [split [read $pending] "\n"] {
+  if {[regexp "^${level}:${stage}:setup\\s" $line]} {
+    set listed $line
+  }
+}
+close $pending
+judge slack/setup [expr {$worst >= 0 || $listed ne ""}] \
+  [format "worst setup slack %.1f ps%s" $worst [expr {$listed ne "" ? ", listed in signoff/pending" : ""}]]
+
+if {$misses > 0} {
+  error "$level $stage: $misses health checks missed"
+}
+puts "$level $stage: constraints, macros, supplies and slack are sound"
