@@ -18,11 +18,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name cluster -voltage_domains CORE -starts_with POWER
 
-# Rails and the straps over the top's own cells
+# Rails and the straps over the top's own cells. M5 and M6 stand every ten
+# rows, since the drop from the straps to the rails of dense register banks
+# outweighed the mesh's own at twice that pitch.
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid cluster -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid cluster -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid cluster -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 
 # Mesh under the bumps. M8 and M9 carry a third of their area for each net,
 # as the trial drop run at the worst bump offset asked (see the grid record).

@@ -5,6 +5,12 @@
 source flow/common/libraries.tcl
 read_db $::env(INPUT)
 set_thread_count $::env(THREADS)
+
+# Layer resistances are the kit's. It gives none for M8 and M9, which are
+# taken at 0.4 ohm a square like M7, as sign-off takes them.
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_layer_rc -layer M8 -resistance 0.01
+set_layer_rc -layer M9 -resistance 0.01
 source flow/cluster/bumps.tcl
 
 set block [ord::get_db_block]
