@@ -41,6 +41,10 @@ $(eval $(call layout_stage,gemm_cluster,cluster,grid,$(CLUSTER)/floorplan.odb, \
 $(eval $(call layout_stage,gemm_cluster,cluster,place,$(CLUSTER)/grid.odb, \
   flow/cluster/place.tcl $(CLUSTER_COMMON) $(TILE_LIB)))
 
+# The tile's views are inputs of their stages beside the scripts.
+$(CLUSTER)/floorplan.key: $(TILE_LEF)
+$(CLUSTER)/place.key: $(TILE_LIB)
+
 $(CLUSTER)/%.png: $(CLUSTER)/%.def flow/common/picture.tcl
 	$(call picture,gemm_cluster,$*)
 
