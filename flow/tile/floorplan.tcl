@@ -24,10 +24,10 @@ set_dont_use $no_scan_cells
 # ============================================================================
 
 # The core is sized so that the routed tile reads 68%. The trial placement
-# had 4,212 um2 of cells and taps (3,650 synthesized, 417 more for scan, 107
-# of port buffers and repair, 38 of taps), and a trial clock tree with setup
-# and hold repair grew that to 4,366. With 3% more for routed repair, 4,496
-# um2 at 68% needs 6,612 um2, taken as 1,064 sites by 426 rows. A margin of
+# had 4,222 um2 of cells and taps (3,661 synthesized, 418 more for scan, 106
+# of port buffers and repair, 37 of taps), and a trial clock tree with setup
+# and hold repair grew that to 4,365. With 3% more for routed repair, 4,495
+# um2 at 68% needs 6,610 um2, taken as 1,064 sites by 426 rows. A margin of
 # 20 sites and 4 rows holds the pins and keeps the die width a multiple of
 # 0.432 um (site and M5 pitch), so that the tile lands on the cluster's
 # tracks.
