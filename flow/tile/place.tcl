@@ -9,6 +9,7 @@ source flow/common/libraries.tcl
 read_db $::env(INPUT)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
 set_thread_count $::env(THREADS)
 
 source flow/common/cells.tcl
