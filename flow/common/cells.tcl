@@ -18,3 +18,9 @@ set no_scan_cells {
 set scan_cells {
   SDFHx*_ASAP7_75t_*
 }
+
+# Balanced clock inverters are left to the clock tree, so that repair builds
+# data and enable trees from plain buffers and inverters.
+set clock_cells {
+  CKINVDCx*_ASAP7_75t_*
+}

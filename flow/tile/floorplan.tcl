@@ -17,7 +17,7 @@ source $platform/setRC.tcl
 set_thread_count $::env(THREADS)
 
 source flow/common/cells.tcl
-set_dont_use $no_scan_cells
+set_dont_use [concat $no_scan_cells $clock_cells]
 
 # ============================================================================
 # Outline

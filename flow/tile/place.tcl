@@ -13,7 +13,7 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set_thread_count $::env(THREADS)
 
 source flow/common/cells.tcl
-set_dont_use $no_scan_cells
+set_dont_use [concat $no_scan_cells $clock_cells]
 
 # scan_en stays free through layout. Its net then gets a buffer tree, and the
 # shift paths are timed and repaired together with the functional ones.
