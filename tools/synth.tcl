@@ -29,7 +29,7 @@ foreach vt {R L SL} {
 # ============================================================================
 
 source flow/common/cells.tcl
-set_dont_use [concat $no_scan_cells $scan_cells]
+set_dont_use [concat $no_scan_cells $scan_cells $clock_cells]
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 flow_source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
