@@ -288,6 +288,42 @@ source flow/common/scan.tcl
 puts "scan flops swapped: [scan_swap_flops]"
 
 # ============================================================================
+# Control regions
+# ============================================================================
+
+# The sequencer and the buffer control stay in the middle of the south band
+# between the A macros, and the APB bridge and register file at its west
+# end. The regions are inclusive, so that other cells may share them. They
+# are drawn after the scan swap, which makes the flops anew.
+proc control_region {name x0 x1 y0 y1 patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  puts "region $name: $members cells"
+}
+
+set band_y0 $margin_y
+set band_y1 [expr {$margin_y + $south_h}]
+control_region middle_control [expr {$middle - 40.0}] [expr {$middle + 40.0}] $band_y0 $band_y1 \
+  {u_sequencer.* u_buffer_control.*}
+control_region west_control $margin_x [expr {[lindex $tile_x 0] + 40.0}] $band_y0 $band_y1 \
+  {u_apb_bridge.* u_registers.*}
+
+# ============================================================================
 # Results
 # ============================================================================
 
