@@ -16,7 +16,7 @@ gemm_cluster_LEFS  = $(SRAM_LEFS) $(TILE)/gemm_tile.lef
 
 # placed-LEVEL: floorplan and scan targets of the placed level
 .PHONY: $(addprefix placed-,$(CHECK_LEVELS))
-placed-%: $(BUILD)/%/place.odb
+$(addprefix placed-,$(CHECK_LEVELS)): placed-%: $(BUILD)/%/place.odb
 	env LEVEL=$* DEF=$(BUILD)/$*/place.def EXTRA_LEFS="$($*_LEFS)" \
 	  LAYOUT_SETTINGS=flow/$($*_FLOW)/floorplan.tcl \
 	  $(call run_layout,checks/placed_design.tcl,$(BUILD)/$*/placed_check.log)
@@ -25,7 +25,7 @@ placed-%: $(BUILD)/%/place.odb
 # health-LEVEL: constraints that match nothing, unconstrained endpoints,
 # illegal macros, unconnected supplies and unlisted setup misses
 .PHONY: $(addprefix health-,$(CHECK_LEVELS))
-health-%: $(BUILD)/%/place.odb
+$(addprefix health-,$(CHECK_LEVELS)): health-%: $(BUILD)/%/place.odb
 	env LEVEL=$* STAGE=place INPUT=$< SDC=$($*_SDC) RESULTS=$(BUILD)/$* \
 	  MACRO_LIBS="$($*_MACRO_LIBS)" \
 	  $(call run_layout,checks/stage_health.tcl,$(BUILD)/$*/health.log)
@@ -35,12 +35,12 @@ health-%: $(BUILD)/%/place.odb
 # early-LEVEL: the sign-off command's checks of constraints and taps on the
 # placed DEF
 .PHONY: $(addprefix early-,$(CHECK_LEVELS))
-early-%: $(BUILD)/%/place.odb
+$(addprefix early-,$(CHECK_LEVELS)): early-%: $(BUILD)/%/place.odb
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def $(EARLY_FLAGS_$*)
 
 # function-LEVEL: design, bench and mutants on the RTL
 .PHONY: $(addprefix function-,$(CHECK_LEVELS))
-function-%:
+$(addprefix function-,$(CHECK_LEVELS)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_$*
 
 # ============================================================================
