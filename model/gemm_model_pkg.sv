@@ -4,6 +4,9 @@
 
 package gemm_model_pkg;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   // --------------------------------------------------------------------------
   // Sizes
   // --------------------------------------------------------------------------
@@ -193,6 +196,7 @@ package gemm_model_pkg;
     int unsigned  depth;
     bit           discarding;
     result_word_t expected [$];
+    int unsigned  block_ksteps [$];
 
     // What the register file should show
     bit           depth_error;
@@ -210,6 +214,7 @@ package gemm_model_pkg;
       depth           = 0;
       discarding      = 0;
       expected.delete();
+      block_ksteps.delete();
       depth_error     = 0;
       reductions      = 0;
       ksteps          = 0;
@@ -261,6 +266,7 @@ package gemm_model_pkg;
             word[64 * r +: 64] = result_row(sums[r][COLUMNS * t + c]);
           expected.push_back(word);
         end
+      block_ksteps.push_back(depth);
       reductions++;
       depth = 0;
       clear_sums();
