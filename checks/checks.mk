@@ -22,6 +22,19 @@ $(addprefix placed-,$(CHECK_LEVELS)): placed-%: $(BUILD)/%/place.odb
 	  $(call run_layout,checks/placed_design.tcl,$(BUILD)/$*/placed_check.log)
 	@grep -E '^(PASS|MISS)' $(BUILD)/$*/placed_check.log
 
+# placed-fault: the check must miss on a tile whose pp_data[0] pin was moved
+# to the south edge
+.PHONY: placed-fault
+placed-fault: $(TILE)/place.odb
+	$(PYTHON) tests/faults/move_pin.py $(TILE)/place.def $(TILE)/fault_place.def
+	if ( env LEVEL=gemm_tile DEF=$(TILE)/fault_place.def EXTRA_LEFS="" \
+	     LAYOUT_SETTINGS=flow/tile/floorplan.tcl \
+	     $(call run_layout,checks/placed_design.tcl,$(TILE)/fault_check.log) ); then \
+	  echo "FAULT RUN FAILED: the moved pin was not caught"; exit 1; \
+	fi
+	grep -q '^MISS  pins/north' $(TILE)/fault_check.log
+	@echo "fault caught: pins/north"
+
 # health-LEVEL: constraints that match nothing, unconstrained endpoints,
 # illegal macros, unconnected supplies and unlisted setup misses
 .PHONY: $(addprefix health-,$(CHECK_LEVELS))
@@ -43,11 +56,14 @@ $(addprefix early-,$(CHECK_LEVELS)): early-%: $(BUILD)/%/place.odb
 $(addprefix function-,$(CHECK_LEVELS)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_$*
 
+include checks/own_checks.mk
+
 # ============================================================================
 # Integration
 # ============================================================================
 
 .PHONY: check check-function check-layout
 check-function: $(addprefix function-,$(CHECK_LEVELS))
-check-layout: $(foreach level,$(CHECK_LEVELS),placed-$(level) health-$(level) early-$(level) equiv-$(level))
+check-layout: $(foreach level,$(CHECK_LEVELS),placed-$(level) health-$(level) early-$(level) equiv-$(level) \
+  scan-shift-$(level) reset-x-$(level)) placed-fault own-checks-faults
 check: check-function check-layout

@@ -211,7 +211,9 @@ cluster reaches the state above, with every control output known.
 In scan shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run
 at 10 ns. Chains 0 to 31 are the tiles' (chain ``4t + i`` is chain i of tile
 t), chains 32 to 38 are the top's core-domain chains, and chain 39 is the
-APB-domain chain. Chains invert along their length.
+APB-domain chain. Every scan flop inverts, so a chain with an odd number
+of flops delivers its input inverted at scan_out and one with an even number
+delivers it true.
 
 8 Tile
 ======
