@@ -38,30 +38,30 @@ module gemm_tile #(
   logic [COLUMNS-1:0] bank_enable;
   logic [COLUMNS-1:0] partial_first;
   logic [COLUMNS-1:0] drain;
-  logic               load_enable;
-  logic               difference_enable;
-  logic               result_enable;
-  logic               output_enable;
+  logic               load_enable_next;
+  logic               difference_enable_next;
+  logic               result_enable_next;
+  logic               output_enable_next;
 
   tile_control #(
     .COLUMNS (COLUMNS)
   ) u_control (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .op_valid          (op_valid),
-    .op_first          (op_first),
-    .op_last           (op_last),
-    .distribute_enable (distribute_enable),
-    .partial_enable    (partial_enable),
-    .product_enable    (product_enable),
-    .bank_enable       (bank_enable),
-    .partial_first     (partial_first),
-    .drain             (drain),
-    .load_enable       (load_enable),
-    .difference_enable (difference_enable),
-    .result_enable     (result_enable),
-    .output_enable     (output_enable),
-    .pp_valid          (pp_valid)
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .op_valid               (op_valid),
+    .op_first               (op_first),
+    .op_last                (op_last),
+    .distribute_enable      (distribute_enable),
+    .partial_enable         (partial_enable),
+    .product_enable         (product_enable),
+    .bank_enable            (bank_enable),
+    .partial_first          (partial_first),
+    .drain                  (drain),
+    .load_enable_next       (load_enable_next),
+    .difference_enable_next (difference_enable_next),
+    .result_enable_next     (result_enable_next),
+    .output_enable_next     (output_enable_next),
+    .pp_valid               (pp_valid)
   );
 
   // ==========================================================================
@@ -118,17 +118,17 @@ module gemm_tile #(
     tile_lane #(
       .COLUMNS (COLUMNS)
     ) u_lane (
-      .clk               (clk),
-      .scan_en           (scan_en),
-      .drain             (drain),
-      .load_enable       (load_enable),
-      .difference_enable (difference_enable),
-      .result_enable     (result_enable),
-      .output_enable     (output_enable),
-      .column_high       (bank_high[r]),
-      .column_low        (bank_low[r]),
-      .column_sum        (bank_sum[r]),
-      .pp_row            (pp_data[48*r +: 48])
+      .clk                    (clk),
+      .scan_en                (scan_en),
+      .drain                  (drain),
+      .load_enable_next       (load_enable_next),
+      .difference_enable_next (difference_enable_next),
+      .result_enable_next     (result_enable_next),
+      .output_enable_next     (output_enable_next),
+      .column_high            (bank_high[r]),
+      .column_low             (bank_low[r]),
+      .column_sum             (bank_sum[r]),
+      .pp_row                 (pp_data[48*r +: 48])
     );
   end
 

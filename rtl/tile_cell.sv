@@ -103,10 +103,21 @@ module tile_cell (
   assign extended_low  = {{16{product_low[15]}}, product_low};
   assign extended_sum  = {{14{product_sum[17]}}, product_sum};
 
+  // The sums are kept as nets of their own, so that synthesis selects after
+  // the add. Left free, it folded the first bit into a masked adder input,
+  // which put the bit's fan-out at the head of the carry chain.
+  (* keep *) logic [31:0] total_high;
+  (* keep *) logic [31:0] total_low;
+  (* keep *) logic [31:0] total_sum;
+
+  assign total_high = bank_high + extended_high;
+  assign total_low  = bank_low + extended_low;
+  assign total_sum  = bank_sum + extended_sum;
+
   always_ff @(posedge bank_clk) begin
-    bank_high <= product_first ? extended_high : bank_high + extended_high;
-    bank_low  <= product_first ? extended_low : bank_low + extended_low;
-    bank_sum  <= product_first ? extended_sum : bank_sum + extended_sum;
+    bank_high <= product_first ? extended_high : total_high;
+    bank_low  <= product_first ? extended_low : total_low;
+    bank_sum  <= product_first ? extended_sum : total_sum;
   end
 
 endmodule

@@ -16,10 +16,10 @@ module tile_control #(
   output logic [COLUMNS-1:0] bank_enable,
   output logic [COLUMNS-1:0] partial_first,
   output logic [COLUMNS-1:0] drain,
-  output logic               load_enable,
-  output logic               difference_enable,
-  output logic               result_enable,
-  output logic               output_enable,
+  output logic               load_enable_next,
+  output logic               difference_enable_next,
+  output logic               result_enable_next,
+  output logic               output_enable_next,
   output logic               pp_valid
 );
 
@@ -77,6 +77,7 @@ module tile_control #(
   // ==========================================================================
 
   logic [3:0] lane_valid;
+  logic       load_enable;
 
   assign load_enable = |drain;
 
@@ -87,9 +88,22 @@ module tile_control #(
     end
   end
 
-  assign difference_enable = lane_valid[0];
-  assign result_enable     = lane_valid[1];
-  assign output_enable     = lane_valid[2];
-  assign pp_valid          = lane_valid[3];
+  assign pp_valid = lane_valid[3];
+
+  // ==========================================================================
+  // Lane gate enables, one cycle ahead
+  // ==========================================================================
+
+  // Each lane registers these beside its clock gates, so that no gate enable
+  // crosses the tile height in the cycle in which it acts. The lane's copies
+  // equal |drain and lane_valid[2:0] at every edge.
+  logic [COLUMNS-1:0] drain_next;
+
+  assign drain_next = valid_chain[COLUMNS+2:3] & last_chain[COLUMNS+2:3];
+
+  assign load_enable_next       = rst_n & (|drain_next);
+  assign difference_enable_next = rst_n & load_enable;
+  assign result_enable_next     = rst_n & lane_valid[0];
+  assign output_enable_next     = rst_n & lane_valid[1];
 
 endmodule

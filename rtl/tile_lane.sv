@@ -8,15 +8,35 @@ module tile_lane #(
   input  logic                       clk,
   input  logic                       scan_en,
   input  logic [COLUMNS-1:0]         drain,
-  input  logic                       load_enable,
-  input  logic                       difference_enable,
-  input  logic                       result_enable,
-  input  logic                       output_enable,
+  input  logic                       load_enable_next,
+  input  logic                       difference_enable_next,
+  input  logic                       result_enable_next,
+  input  logic                       output_enable_next,
   input  logic [COLUMNS-1:0][31:0]   column_high,
   input  logic [COLUMNS-1:0][31:0]   column_low,
   input  logic [COLUMNS-1:0][31:0]   column_sum,
   output logic [47:0]                pp_row
 );
+
+  // ==========================================================================
+  // Stage enables
+  // ==========================================================================
+
+  // Registered beside the gates from values that the control computes one
+  // cycle ahead. A gate is clocked earlier than the registers behind it, and
+  // enables driven across the tile height from the control missed it by up
+  // to 300 ps.
+  logic load_enable;
+  logic difference_enable;
+  logic result_enable;
+  logic output_enable;
+
+  always_ff @(posedge clk) begin
+    load_enable       <= load_enable_next;
+    difference_enable <= difference_enable_next;
+    result_enable     <= result_enable_next;
+    output_enable     <= output_enable_next;
+  end
 
   // ==========================================================================
   // Stage clocks
