@@ -37,7 +37,7 @@ module gemm_tile #(
   logic [COLUMNS-1:0] product_enable;
   logic [COLUMNS-1:0] bank_enable;
   logic [COLUMNS-1:0] partial_first;
-  logic [COLUMNS-1:0] drain;
+  logic [COLUMNS-1:0] drain_next;
   logic               load_enable_next;
   logic               difference_enable_next;
   logic               result_enable_next;
@@ -56,7 +56,7 @@ module gemm_tile #(
     .product_enable         (product_enable),
     .bank_enable            (bank_enable),
     .partial_first          (partial_first),
-    .drain                  (drain),
+    .drain_next             (drain_next),
     .load_enable_next       (load_enable_next),
     .difference_enable_next (difference_enable_next),
     .result_enable_next     (result_enable_next),
@@ -120,7 +120,7 @@ module gemm_tile #(
     ) u_lane (
       .clk                    (clk),
       .scan_en                (scan_en),
-      .drain                  (drain),
+      .drain_next             (drain_next),
       .load_enable_next       (load_enable_next),
       .difference_enable_next (difference_enable_next),
       .result_enable_next     (result_enable_next),

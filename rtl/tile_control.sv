@@ -15,7 +15,7 @@ module tile_control #(
   output logic [COLUMNS-1:0] product_enable,
   output logic [COLUMNS-1:0] bank_enable,
   output logic [COLUMNS-1:0] partial_first,
-  output logic [COLUMNS-1:0] drain,
+  output logic [COLUMNS-1:0] drain_next,
   output logic               load_enable_next,
   output logic               difference_enable_next,
   output logic               result_enable_next,
@@ -63,6 +63,8 @@ module tile_control #(
   // Column taps
   // ==========================================================================
 
+  logic [COLUMNS-1:0] drain;
+
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     assign distribute_enable[c] = valid_chain[c];
     assign partial_enable[c]    = valid_chain[c+1];
@@ -91,17 +93,16 @@ module tile_control #(
   assign pp_valid = lane_valid[3];
 
   // ==========================================================================
-  // Lane gate enables, one cycle ahead
+  // Lane enables and select, one cycle ahead
   // ==========================================================================
 
-  // Each lane registers these beside its clock gates, so that no gate enable
-  // crosses the tile height in the cycle in which it acts. The lane's copies
-  // equal |drain and lane_valid[2:0] at every edge.
-  logic [COLUMNS-1:0] drain_next;
+  // Each lane registers these beside its clock gates and column selects, so
+  // that neither a gate enable nor a select crosses the tile height in the
+  // cycle in which it acts. The lane's copies equal drain, |drain and
+  // lane_valid[2:0] at every edge.
+  assign drain_next = {COLUMNS{rst_n}} & valid_chain[COLUMNS+2:3] & last_chain[COLUMNS+2:3];
 
-  assign drain_next = valid_chain[COLUMNS+2:3] & last_chain[COLUMNS+2:3];
-
-  assign load_enable_next       = rst_n & (|drain_next);
+  assign load_enable_next       = |drain_next;
   assign difference_enable_next = rst_n & load_enable;
   assign result_enable_next     = rst_n & lane_valid[0];
   assign output_enable_next     = rst_n & lane_valid[1];

@@ -7,7 +7,7 @@ module tile_lane #(
 ) (
   input  logic                       clk,
   input  logic                       scan_en,
-  input  logic [COLUMNS-1:0]         drain,
+  input  logic [COLUMNS-1:0]         drain_next,
   input  logic                       load_enable_next,
   input  logic                       difference_enable_next,
   input  logic                       result_enable_next,
@@ -19,23 +19,26 @@ module tile_lane #(
 );
 
   // ==========================================================================
-  // Stage enables
+  // Stage enables and column select
   // ==========================================================================
 
-  // Registered beside the gates from values that the control computes one
-  // cycle ahead. A gate is clocked earlier than the registers behind it, and
-  // enables driven across the tile height from the control missed it by up
-  // to 300 ps.
-  logic load_enable;
-  logic difference_enable;
-  logic result_enable;
-  logic output_enable;
+  // Registered beside the gates and the select gates from values that the
+  // control computes one cycle ahead. Driven across the tile height from the
+  // control, the enables missed their gates by up to 300 ps, because a gate is
+  // clocked earlier than the registers behind it, and the select missed the
+  // lane input registers by 41 ps.
+  logic               load_enable;
+  logic               difference_enable;
+  logic               result_enable;
+  logic               output_enable;
+  logic [COLUMNS-1:0] drain;
 
   always_ff @(posedge clk) begin
     load_enable       <= load_enable_next;
     difference_enable <= difference_enable_next;
     result_enable     <= result_enable_next;
     output_enable     <= output_enable_next;
+    drain             <= drain_next;
   end
 
   // ==========================================================================
