@@ -1475,8 +1475,12 @@ module gemm_cluster_tb;
     void'($value$plusargs("seed=%d", seed));
     if ($value$plusargs("period_ns=%s", text))
       clk_period = text.atoreal();
+    // The minimum-length resets are tightest near the 4:1 clock ratio, and the shorter accesses let
+    // reset_min sweep every cycle of one within the run, so it takes pclk at 3 ns unless told otherwise.
     if ($value$plusargs("pclk_ns=%s", text))
       pclk_period = text.atoreal();
+    else if (test_name == "reset_min")
+      pclk_period = 3.0;
     clk_period  = real'(4 * longint'(clk_period * 250.0)) / 1000.0;
     pclk_period = real'(4 * longint'(pclk_period * 250.0)) / 1000.0;
     void'($urandom(seed));
