@@ -122,25 +122,85 @@ $(TILE)/synth.v: $(BUILD)/synth/gemm_tile/gemm_tile.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-TILE_COMMON := flow/common/libraries.tcl flow/common/cells.tcl flow/common/scan.tcl
+TILE_COMMON  := flow/common/libraries.tcl flow/common/cells.tcl flow/common/scan.tcl
+TILE_TIMING  := flow/common/corners.tcl flow/common/cells.tcl flow/common/report_slack.tcl
+TILE_CORNERS := slow typical fast
 
 $(eval $(call layout_stage,gemm_tile,tile,floorplan,$(TILE)/synth.v, \
   flow/tile/floorplan.tcl flow/tile/pins.tcl flow/tile/power.tcl $(TILE_COMMON)))
 $(eval $(call layout_stage,gemm_tile,tile,place,$(TILE)/floorplan.odb, \
   flow/tile/place.tcl $(TILE_COMMON)))
+$(eval $(call layout_stage,gemm_tile,tile,cts,$(TILE)/place.odb, \
+  flow/tile/cts.tcl flow/common/clock_tree.tcl $(TILE_TIMING)))
+$(eval $(call layout_stage,gemm_tile,tile,route,$(TILE)/cts.odb, \
+  flow/tile/route.tcl $(TILE_TIMING)))
+$(eval $(call layout_stage,gemm_tile,tile,final,$(TILE)/route.odb, \
+  flow/tile/final.tcl $(TILE_TIMING)))
 
-# The abstract of the placed tile gives the cluster its outline and pins.
-$(TILE)/gemm_tile.lef: $(TILE)/place.odb ;
+$(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb ;
 
 $(TILE)/place.png: $(TILE)/place.def flow/common/picture.tcl
 	$(call picture,gemm_tile,place)
 
-# Cell counts and threshold shares of the placed netlist, scan and repair
-# included
+$(TILE)/final.png: $(TILE)/final.def flow/common/picture.tcl
+	$(call picture,gemm_tile,final)
+
+# Cell counts and threshold shares of the placed and the final netlist, scan,
+# tree and repair included
 $(TILE)/place.share.txt: $(TILE)/place.odb
 	$(PYTHON) flow/common/count_cells.py $(TILE)/place.v --max-slvt 28 > $@
 
-tile: gemm_tile-place $(TILE)/place.png $(TILE)/place.share.txt
+$(TILE)/final.share.txt: $(TILE)/final.odb
+	$(PYTHON) flow/common/count_cells.py $(TILE)/final.v --max-slvt 28 > $@ || { cat $@; exit 1; }
+
+# ============================================================================
+# Tile hand-off
+# ============================================================================
+
+# GDS streamed from the final DEF with the kit's cell layouts
+$(TILE)/final.gds: $(TILE)/final.def flow/common/gds.py
+	$(PYTHON) flow/common/gds.py $< $@ --top gemm_tile > $(TILE)/gds.log 2>&1 \
+	  || { cat $(TILE)/gds.log; exit 1; }
+
+# A timing view for each corner, each from a session with that corner alone.
+# The slow session also writes the abstract and the constraints it used.
+$(TILE)/gemm_tile_%.lib: $(TILE)/final.odb flow/tile/views.tcl flow/common/corners.tcl \
+                         constraints/gemm_tile_views.sdc constraints/gemm_tile.sdc
+	env DESIGN=gemm_tile RESULTS=$(TILE) INPUT=$(TILE)/final.odb SPEF=$(TILE)/final.spef \
+	  SDC=constraints/gemm_tile_views.sdc CORNERS=$* THREADS=$(THREADS) \
+	  $(call run_layout,flow/tile/views.tcl,$(TILE)/views_$*.log)
+
+$(TILE)/gemm_tile.lef $(TILE)/gemm_tile.sdc: $(TILE)/gemm_tile_slow.lib ;
+
+TILE_VIEWS := $(TILE)/final.gds $(TILE)/gemm_tile.lef $(TILE)/final.v $(TILE)/final.spef \
+              $(TILE)/gemm_tile.sdc $(foreach corner,$(TILE_CORNERS),$(TILE)/gemm_tile_$(corner).lib)
+
+# ============================================================================
+# Tile clock tree report
+# ============================================================================
+
+# Insertion delay, skew and the slew on the tree at each corner, on the final
+# layout with its extracted wires. The tree is built to keep the slew under
+# 60 ps at every corner, the slow one included.
+CLOCK_SLEW_LIMIT := 60
+
+$(TILE)/clock_%.txt: $(TILE)/final.odb flow/common/clock_report.tcl flow/common/corners.tcl
+	env INPUT=$(TILE)/final.odb SPEF=$(TILE)/final.spef SDC=$(gemm_tile_SDC) CORNERS=$* \
+	  REPORT=$@ SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	  $(call run_layout,flow/common/clock_report.tcl,$(TILE)/clock_$*.log)
+
+$(TILE)/clock.txt: $(foreach corner,$(TILE_CORNERS),$(TILE)/clock_$(corner).txt)
+	{ printf '%-8s %6s %9s %9s %9s %7s %7s %8s %8s  %s\n' corner sinks \
+	    first_ps mean_ps last_ps skew_ps ports port_off max_slew pin; cat $^; } > $@
+
+.PHONY: gemm_tile-clock gemm_tile-views
+gemm_tile-clock: $(TILE)/clock.txt
+	@cat $<
+
+gemm_tile-views: $(TILE_VIEWS)
+
+tile: gemm_tile-final $(TILE)/place.png $(TILE)/place.share.txt $(TILE)/final.png \
+      $(TILE)/final.share.txt gemm_tile-views gemm_tile-clock
 
 .PHONY: clean-gemm_tile
 clean-gemm_tile:
@@ -157,3 +217,9 @@ clean-gemm_tile:
 # ============================================================================
 
 -include checks/checks.mk
+
+# ============================================================================
+# Equivalence of the netlists with the RTL
+# ============================================================================
+
+include tools/equiv.mk

@@ -1,22 +1,16 @@
 # ============================================================================
-# gemm_tile.sdc  Tile constraints common to both modes
+# gemm_tile.sdc  Tile constraints common to modes and views
 # ============================================================================
 
-# Times in ps, capacitances in fF. The mode file creates the clock and fixes
-# the test pins before sourcing this file.
-
-# ============================================================================
-# Core clock
-# ============================================================================
-
-set_clock_uncertainty -setup 20 [get_clocks clk]
-set_clock_uncertainty -hold  8  [get_clocks clk]
+# Times in ps, capacitances in fF. The mode file creates the clock, fixes
+# the test pins and sets the clock uncertainty and the input drivers before
+# sourcing this file. The timing views are written without the latter two,
+# since the cluster applies its own.
 
 # ============================================================================
 # Port environment
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # ============================================================================

@@ -20,4 +20,12 @@ set_case_analysis 1 [get_ports scan_en]
 # nowhere, since every reset is synchronous.
 set_case_analysis 1 [get_ports test_mode]
 
+# ============================================================================
+# Clock uncertainty and input drivers
+# ============================================================================
+
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
 source [file join [file dirname [info script]] gemm_tile.sdc]

@@ -84,4 +84,3 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/
 write_db  $results/place.odb
 write_def $results/place.def
 write_verilog $results/place.v
-write_abstract_lef -bloat_occupied_layers $results/$::env(DESIGN).lef
