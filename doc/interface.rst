@@ -151,7 +151,9 @@ COUNT and CLEAR
     ``clk`` cycles from the first k-step issued after the clear to the latest
     issued k-step, both inclusive, so KSTEPS / ISSUE_CYCLES is the tiles'
     busy fraction over that window. A write that clears COUNT freezes both
-    registers at the same edge, so that they can be read as a pair.
+    registers at the same edge, so that they can be read as a pair. Cycles
+    while COUNT is 0 are not counted, so setting COUNT again without CLEAR
+    continues the window as if the stopped cycles had not been.
 
 IDLE
     The buffer holds no word, no reduction is in the tiles or the stores,
