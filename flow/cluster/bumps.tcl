@@ -10,7 +10,7 @@ set bump_pad   20.0
 
 # Sign-off takes the array at the origin where the trial drop run found the
 # worst drop.
-set bump_origin_x 37.5
+set bump_origin_x 25.0
 set bump_origin_y 37.5
 
 # Feed points are taken on every M9 strap of the bump's net under its pad, at

@@ -292,9 +292,12 @@ puts "scan flops swapped: [scan_swap_flops]"
 # ============================================================================
 
 # The sequencer and the buffer control stay in the middle of the south band
-# between the A macros, and the APB bridge and register file at its west
-# end. The regions are inclusive, so that other cells may share them. They
-# are drawn after the scan swap, which makes the flops anew.
+# between the A macros, and the APB bridge at its west end. The regions are
+# inclusive, so that other cells may share them. They are drawn after the
+# scan swap, which makes the flops anew. The register file is left free: its
+# counters take their increments from the sequencer every cycle and its
+# accesses come from the bridge, and held at the west end its counter flops
+# lay 150 ps of wire behind their adders.
 proc control_region {name x0 x1 y0 y1 patterns} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -321,7 +324,7 @@ set band_y1 [expr {$margin_y + $south_h}]
 control_region middle_control [expr {$middle - 40.0}] [expr {$middle + 40.0}] $band_y0 $band_y1 \
   {u_sequencer.* u_buffer_control.*}
 control_region west_control $margin_x [expr {[lindex $tile_x 0] + 40.0}] $band_y0 $band_y1 \
-  {u_apb_bridge.* u_registers.*}
+  {u_apb_bridge.*}
 
 # ============================================================================
 # Results

@@ -20,17 +20,23 @@ set_dont_use $no_scan_cells
 unset_case_analysis [get_ports scan_en]
 
 # ============================================================================
-# First global placement
+# Global placement
 # ============================================================================
 
 set density 0.62
 global_placement -density $density
+
+global_placement -incremental -timing_driven -density $density
 
 # ============================================================================
 # Scan chains
 # ============================================================================
 
 source flow/common/scan.tcl
+
+# The chains are stitched after the timing-driven placement, so that its
+# buffer trees on the flops' outputs don't bury the SI pins and the repair
+# below buffers each long hop of a chain on a branch of its own.
 
 # A flop's domain is the port that its clock pin leads back to, through
 # buffers and clock gates.
@@ -121,12 +127,6 @@ foreach {flops count edge} [list $south_flops $south_chains south $north_flops $
 set chain [scan_chain_end [scan_order $apb_flops 2.16]]
 scan_stitch $chain "scan_in\[39\]" "scan_out\[39\]"
 puts "scan chain 39: [llength $chain] flops"
-
-# ============================================================================
-# Timing-driven global placement
-# ============================================================================
-
-global_placement -incremental -timing_driven -density $density
 
 # ============================================================================
 # Port buffers, electrical and timing repair
