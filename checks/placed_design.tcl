@@ -330,7 +330,7 @@ judge scan/enable [expr {$stray == 0}] "$stray scan flops whose SE is not on sca
 # inverters that repair put on the way, at most 2,000 flops each
 proc next_on_chain {net} {
   set frontier [list $net]
-  for {set depth 0} {$depth < 6 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $frontier] > 0} {incr depth} {
     set following {}
     foreach net $frontier {
       foreach iterm [$net getITerms] {
