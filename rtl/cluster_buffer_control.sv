@@ -24,7 +24,7 @@ module cluster_buffer_control (
   input  logic             return_half,
   output logic [1:0]       readable,
   output logic [1:0][5:0]  half_end,
-  output logic [127:0]     last_vector,
+  output logic [127:0]     last_vector_d,
 
   output logic             buffer_empty
 );
@@ -152,11 +152,13 @@ module cluster_buffer_control (
   // Last-flag vector
   // ==========================================================================
 
-  logic [127:0] last_vector_d;
+  logic [127:0] last_vector;
 
   always_comb begin
-    last_vector_d                  = last_vector;
-    last_vector_d[write_address_q] = stage_last_q;
+    last_vector_d = last_vector;
+    if (write_q) begin
+      last_vector_d[write_address_q] = stage_last_q;
+    end
   end
 
   cluster_gated_bank #(

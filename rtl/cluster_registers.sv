@@ -7,6 +7,7 @@ module cluster_registers #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_en,
 
   // Crossing from the APB bridge
@@ -65,14 +66,16 @@ module cluster_registers #(
   // The acknowledge and response registers ignore the core reset, so that
   // the bridge never sees a toggle that no access caused. While the bridge is
   // in reset the acknowledge follows the request without an answer. An
-  // access that meets the core in reset is answered with an error.
+  // access that meets the core in reset is answered with an error. The core
+  // counts as in reset while either the synchronizer output or the
+  // registered reset that clears this file is low.
   logic pending;
   logic answer;
   logic access;
 
   assign pending = request_seen != acknowledge_q;
   assign answer  = pending & ~bridge_reset_seen;
-  assign access  = answer & rst_n;
+  assign access  = answer & core_rst_n & rst_n;
 
   always_ff @(posedge clk) begin
     if (bridge_reset_seen || pending) begin

@@ -43,7 +43,17 @@ module cluster_result_fifo #(
   assign load_out   = out_free & (stored | push);
   assign bypass     = out_free & ~stored & push;
   assign store      = push & ~bypass;
-  assign out_data_d = stored ? entry_q[read_index_q] : push_data;
+  // One-hot selection of the oldest entry
+  logic [255:0] oldest;
+
+  always_comb begin
+    oldest = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      oldest = oldest | (entry_q[i] & {256{read_index_q == INDEX_WIDTH'(i)}});
+    end
+  end
+
+  assign out_data_d = stored ? oldest : push_data;
 
   cluster_gated_bank #(
     .WIDTH (256)

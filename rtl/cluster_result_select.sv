@@ -14,14 +14,15 @@ module cluster_result_select #(
   output logic [255:0]              selected_q
 );
 
-  // At most one store is read in a cycle, so an AND-OR selects.
+  // At most one store is read in a cycle and every other input is zero, so
+  // an OR selects, and this register is zero whenever it holds no word.
   logic         any_valid;
   logic [255:0] selected_d;
 
   always_comb begin
     selected_d = '0;
     for (int i = 0; i < INPUTS; i++) begin
-      selected_d = selected_d | (data[i] & {256{data_valid[i]}});
+      selected_d = selected_d | data[i];
     end
   end
 
@@ -35,12 +36,13 @@ module cluster_result_select #(
     end
   end
 
-  cluster_gated_bank #(
+  cluster_gated_bank_reset #(
     .WIDTH (256)
   ) u_selected (
     .clk     (clk),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (any_valid),
+    .enable  (any_valid | selected_valid_q),
     .d       (selected_d),
     .q       (selected_q)
   );

@@ -13,7 +13,7 @@ module cluster_sequencer #(
   // Buffer
   input  logic [1:0]      readable,
   input  logic [1:0][5:0] half_end,
-  input  logic [127:0]    last_vector,
+  input  logic [127:0]    last_vector_d,
   output logic            return_valid_q,
   output logic            return_half_q,
 
@@ -45,6 +45,8 @@ module cluster_sequencer #(
   logic                     at_first_q;
   logic                     discard_q;
   logic [11:0]              depth_q;
+  logic                     at_limit_q;
+  logic                     flag_q;
   logic [SPACING_WIDTH-1:0] spacing_q;
   logic [BLOCK_WIDTH-1:0]   blocks_free_q;
 
@@ -64,8 +66,8 @@ module cluster_sequencer #(
 
   assign half       = read_pointer_q[6];
   assign at_end     = read_pointer_q[5:0] == half_end[half];
-  assign flag       = last_vector[read_pointer_q];
-  assign cut        = ~at_first_q & (depth_q == 12'(DEPTH_LIMIT - 1));
+  assign flag       = flag_q;
+  assign cut        = ~at_first_q & at_limit_q;
   assign issue_last = flag | cut;
   assign space_ok   = ~at_first_q | (blocks_free_q != '0);
   assign spacing_ok = ~issue_last | (spacing_q == '0);
@@ -87,6 +89,22 @@ module cluster_sequencer #(
   logic                     reserve;
 
   assign read_pointer_d = at_end ? {~half, 6'd0} : read_pointer_q + 7'd1;
+
+  // Flag of the word at the read pointer, kept in a register. It is looked
+  // up in the next state of the vector for each place the pointer can go,
+  // so that a word written at this edge is seen, and the issue decision then
+  // waits on no 128-bit lookup.
+  logic [6:0] next_address;
+  logic       flag_stay;
+  logic       flag_next;
+  logic       flag_jump;
+  logic       flag_d;
+
+  assign next_address = read_pointer_q + 7'd1;
+  assign flag_stay    = last_vector_d[read_pointer_q];
+  assign flag_next    = last_vector_d[next_address];
+  assign flag_jump    = last_vector_d[{~half, 6'd0}];
+  assign flag_d       = !step ? flag_stay : (at_end ? flag_jump : flag_next);
   assign reserve        = issue & at_first_q;
 
   always_comb begin
@@ -137,8 +155,10 @@ module cluster_sequencer #(
 
   // Datapath of the issue
   always_ff @(posedge clk) begin
+    flag_q <= flag_d;
     if (issue) begin
       depth_q         <= at_first_q ? 12'd1 : depth_q + 12'd1;
+      at_limit_q      <= ~at_first_q & (depth_q == 12'(DEPTH_LIMIT - 2));
       command_first_q <= at_first_q;
       command_last_q  <= issue_last;
     end

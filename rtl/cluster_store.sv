@@ -97,13 +97,16 @@ module cluster_store #(
   // Read register beside the macro
   // ==========================================================================
 
-  cluster_gated_bank #(
+  // The register holds a word for one cycle and zero otherwise, so the
+  // selection toward the middle is a plain OR with no select lines.
+  cluster_gated_bank_reset #(
     .WIDTH (256)
   ) u_read (
     .clk     (clk),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
-    .enable  (read_done_q),
-    .d       (read_data),
+    .enable  (read_done_q | data_valid_q),
+    .d       (read_done_q ? read_data : 256'd0),
     .q       (data_q)
   );
 

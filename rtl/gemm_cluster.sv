@@ -52,7 +52,14 @@ module gemm_cluster (
   // Core reset
   // ==========================================================================
 
+  // The synchronizer output closes the ports and refuses register accesses
+  // from the edge at which the core enters reset. Registered copies, one for
+  // the middle and one for each lane, store and tile, carry the reset to the
+  // flops, so that the wide fanout stays off the port paths.
   logic             core_rst_n;
+  logic             control_rst_n_q;
+  logic [TILES:0]   lane_rst_n_q;
+  logic [TILES-1:0] store_rst_n_q;
   logic [TILES-1:0] tile_rst_n_q;
 
   synchronizer #(
@@ -64,7 +71,10 @@ module gemm_cluster (
   );
 
   always_ff @(posedge clk) begin
-    tile_rst_n_q <= {TILES{core_rst_n}};
+    control_rst_n_q <= core_rst_n;
+    lane_rst_n_q    <= {(TILES+1){core_rst_n}};
+    store_rst_n_q   <= {TILES{core_rst_n}};
+    tile_rst_n_q    <= {TILES{core_rst_n}};
   end
 
   // ==========================================================================
@@ -81,12 +91,12 @@ module gemm_cluster (
   logic             return_half;
   logic [1:0]       readable;
   logic [1:0][5:0]  half_end;
-  logic [127:0]     last_vector;
+  logic [127:0]     last_vector_d;
   logic             buffer_empty;
 
   cluster_buffer_control u_buffer_control (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (control_rst_n_q),
     .scan_en         (scan_en),
     .fill_valid      (fill_valid),
     .fill_last       (fill_data[576]),
@@ -100,7 +110,7 @@ module gemm_cluster (
     .return_half     (return_half),
     .readable        (readable),
     .half_end        (half_end),
-    .last_vector     (last_vector),
+    .last_vector_d   (last_vector_d),
     .buffer_empty    (buffer_empty)
   );
 
@@ -127,11 +137,11 @@ module gemm_cluster (
     .BLOCKS  (BLOCKS)
   ) u_sequencer (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (control_rst_n_q),
     .run             (run),
     .readable        (readable),
     .half_end        (half_end),
-    .last_vector     (last_vector),
+    .last_vector_d   (last_vector_d),
     .return_valid_q  (return_valid),
     .return_half_q   (return_half),
     .read_enable_d   (read_enable_d),
@@ -166,7 +176,7 @@ module gemm_cluster (
       .STORE_FLAG (lane == 0)
     ) u_buffer (
       .clk             (clk),
-      .rst_n           (core_rst_n),
+      .rst_n           (lane_rst_n_q[lane]),
       .scan_en         (scan_en),
       .write_enable_d  (write_enable_d),
       .write_address_d (write_address_d),
@@ -189,7 +199,7 @@ module gemm_cluster (
   logic [1:0] step_last_q;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+    if (!control_rst_n_q) begin
       step_valid_q <= 2'b00;
     end else begin
       step_valid_q <= {step_valid_q[0], command_valid};
@@ -223,7 +233,7 @@ module gemm_cluster (
       .STAGES (BROADCAST_STAGES)
     ) u_feed (
       .clk        (clk),
-      .rst_n      (core_rst_n),
+      .rst_n      (lane_rst_n_q[t+1]),
       .scan_en    (scan_en),
       .valid      (step_valid_q[1]),
       .first      (step_first_q[1]),
@@ -257,7 +267,7 @@ module gemm_cluster (
       .WORDS (BLOCKS * COLUMNS)
     ) u_store (
       .clk            (clk),
-      .rst_n          (core_rst_n),
+      .rst_n          (store_rst_n_q[t]),
       .scan_en        (scan_en),
       .pp_valid       (pp_valid[t]),
       .pp_data        (pp_data[t]),
@@ -282,7 +292,7 @@ module gemm_cluster (
     .SLOTS   (OUTPUT_SLOTS)
   ) u_reader (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (control_rst_n_q),
     .pp_valid       (pp_valid[TILES/2]),
     .read_request_d (read_request_d),
     .read_address_d (store_address_d),
@@ -301,7 +311,7 @@ module gemm_cluster (
     .INPUTS (TILES/2)
   ) u_select_west (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (control_rst_n_q),
     .scan_en          (scan_en),
     .data_valid       (store_valid[TILES/2-1:0]),
     .data             (store_data[TILES/2-1:0]),
@@ -313,7 +323,7 @@ module gemm_cluster (
     .INPUTS (TILES/2)
   ) u_select_east (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (control_rst_n_q),
     .scan_en          (scan_en),
     .data_valid       (store_valid[TILES-1:TILES/2]),
     .data             (store_data[TILES-1:TILES/2]),
@@ -327,10 +337,10 @@ module gemm_cluster (
     .SLOTS (OUTPUT_SLOTS)
   ) u_fifo (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (control_rst_n_q),
     .scan_en     (scan_en),
     .push        (west_valid | east_valid),
-    .push_data   (west_valid ? west_data : east_data),
+    .push_data   (west_data | east_data),
     .out_valid_q (out_valid_q),
     .out_data_q  (res_data),
     .pop         (pop)
@@ -378,7 +388,8 @@ module gemm_cluster (
     .COLUMNS (COLUMNS)
   ) u_registers (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (control_rst_n_q),
+    .core_rst_n       (core_rst_n),
     .scan_en          (scan_en),
     .request          (request),
     .request_address  (request_address),
