@@ -2,7 +2,7 @@
 # gemm_cluster.toml  Cluster sign-off configuration
 # ==============================================================================
 
-include  = "signoff/gemm_cluster.limits.toml"
+include  = ["signoff/gemm_cluster.limits.toml", "flow/cluster/power_sources.toml"]
 design   = "design.json"
 patience = 3
 
@@ -55,3 +55,13 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what   = "unread_input"
 names  = ["test_mode"]
 reason = "every reset is synchronous and the clock gates take scan_en, so no logic needs test mode"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The peak workload's steady window, as the bench prints it
+[power]
+workload = "test=workload"
+from_ns  = "workload_from_ns"
+to_ns    = "workload_to_ns"

@@ -84,10 +84,12 @@ proc write_sources_toml {feeds path origin_x origin_y} {
   puts $out "# [file tail $path]  Bump feed points of the cluster grid"
   puts $out "# ============================================================================"
   puts $out ""
-  puts $out "# Lines for the \[power\] table, written by sources.tcl from the grid stage."
+  puts $out "# The cluster sign-off configuration includes this table. Written by"
+  puts $out "# sources.tcl from the grid stage."
   puts $out [format "# Bump array origin %.1f, %.1f um, pitch %.0f um, pads %.0f um." \
     $origin_x $origin_y $::bump_pitch $::bump_pad]
   puts $out ""
+  puts $out "\[power\]"
   foreach net {VDD VSS} {
     set entries {}
     foreach feed $feeds {
