@@ -422,6 +422,25 @@ module gemm_tile_tb;
       @(posedge clk);
     pulse_reset(2, 9);
     wait_done(500, "reset while results leave");
+
+    // One-cycle reset at each edge of a drain
+    for (int offset = 1; offset <= LATENCY_LIMIT + COLUMNS; offset++) begin
+      add_idle(2);
+      add_reduction($urandom_range(6, 1), 0);
+      pulse_at_last_edge(offset, $urandom_range(6, 1));
+      wait_done(200, $sformatf("one-cycle reset %0d edges after op_last", offset));
+    end
+  endtask
+
+  // A single edge samples rst_n low, offset edges after the one that registers the last op_last
+  task automatic pulse_at_last_edge(int offset, int first_depth);
+    longint last_edge;
+    while (schedule.size() > 0)
+      @(posedge clk);
+    last_edge = expected[$].last_edge;
+    while (clk_edges < last_edge + offset - 1)
+      @(posedge clk);
+    pulse_reset(1, first_depth);
   endtask
 
   // ==========================================================================
