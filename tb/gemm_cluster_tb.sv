@@ -1443,6 +1443,17 @@ module gemm_cluster_tb;
 
     traffic_on = 1'b0;
     wait_results(12000, "reset_min");
+
+    // rst_n over each cycle of a drain, from the last fill word to the result block
+    for (int offset = 0; offset < 48; offset++) begin
+      queue_reduction($urandom_range(8, 1));
+      while (fill_queue.size() > 0)
+        @(posedge clk);
+      wait_cycles(offset);
+      pulse_core_reset(RESET_MIN_CORE, 1'b0);
+      wait_core_out();
+      wait_results(3000, $sformatf("rst_n %0d cycles after the last fill word", offset));
+    end
     check_registers("end of reset_min", 1'b1);
   endtask
 
