@@ -684,8 +684,10 @@ between them.
 The south band, about 50 um tall, holds under each tile its two B buffer
 macros, facing each other across a logic channel that carries the tile's part
 of the slice-sum unit and its buffer write and read registers. The two A
-macros and the sequencer sit in the middle of the band, and the APB bridge and
-register file at its west end.
+macros and the sequencer sit in the middle of the band, and the APB bridge at
+its west end. The register file is placed freely between the bridge and the
+sequencer, because its counters take their inputs from the sequencer every
+cycle while the bridge reaches it only through the synchronizers.
 
 The north band, about 55 um tall, holds each tile's store above the tile, with
 the store's write and read registers beside it. The result selection runs
@@ -748,20 +750,30 @@ from the trial placement and fixed at RTL freeze.
 The top's core holds the eight tiles, the 26 macros and the top's own cells
 at 63%. The row of tiles and channels is at most 8 x 66 + 7 x 12 = 612 um
 wide, and the bands and the row together are about 50 + 132 + 55 = 237 um
-tall, so a core near 620 x 240 um fits. The estimates are listed in the
-following table, and are to be replaced by measured figures.
+tall, so a core near 620 x 240 um fits. The plan's estimates and the measured
+figures are listed in the following table. The tile figures come from the
+tile's signed-off layout (tile RTL at commit c94201c), and the top's from its
+placement (flow at commit 07c2369), which the routed top will replace.
 
-========================================  ==================================
-Item                                      Estimate
-========================================  ==================================
-Tile cells                                38,000, about 6,000 of them flops
-Tile cell area, synthesized               5,200 um2
-Tile outline                              66 x 132 um
-Top's own cells                           25,000
-Macro area (18 x 281 + 8 x 1,556 um2)     17,500 um2
-Top core                                  About 150,000 um2, 620 x 240 um
-South band, north band                    50 um, 55 um
-========================================  ==================================
+========================================  ================================  ===============================
+Item                                      Estimate                          Measured
+========================================  ================================  ===============================
+Tile cells, synthesized                   38,000, about 6,000 flops         27,698, 5,764 flops
+Tile outline                              66 x 132 um                       59.616 x 117.18 um
+Tile utilization, routed                  68%                               66.5%
+Top's own cells, synthesized              25,000                            21,657
+Macro area (18 x 281 + 8 x 1,556 um2)     17,500 um2                        17,505 um2
+Top core                                  About 150,000 um2, 620 x 240 um   561.2 x 229.0 um
+South band, north band                    50 um, 55 um                      49.1 um, 62.6 um
+Tile channel                              at most 12 um                     11.664 um
+========================================  ================================  ===============================
+
+The tile outline comes from the trial placement: 4,222 um2 placed, 4,365 um2
+after a trial clock tree with hold repair, and 3% more for repair after
+routing give 4,495 um2, which at 68% needs 6,610 um2. The top takes its own
+cells at 2.0 times their synthesized area, because its first trial placement
+measured 1.73 times (scan flops, taps beside 34 blocks and buffers on wires of
+up to 600 um), with the rest kept for the clock tree and hold buffers.
 
 9 Power grid and IR drop
 ========================
