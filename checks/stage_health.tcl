@@ -4,7 +4,7 @@
 
 # Reads a saved stage of a level with its functional SDC and fails on an
 # unconstrained endpoint, an illegal macro, an unconnected supply pin or a
-# setup miss that signoff/pending does not list. Constraints that match
+# setup miss that signoff/pending does not list under LEVEL.STAGE.setup. Constraints that match
 # nothing are caught from this script's log by the make rule that runs it.
 
 set level    $::env(LEVEL)
@@ -109,7 +109,7 @@ set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set listed ""
 set pending [open signoff/pending]
 foreach line [split [read $pending] "\n"] {
-  if {[regexp "^${level}:${stage}:setup\\s" $line]} {
+  if {[regexp "^${level}\\.${stage}\\.setup\\s" $line]} {
     set listed $line
   }
 }
