@@ -4,8 +4,9 @@
 
 # Reads a saved stage of a level with its functional SDC and fails on an
 # unconstrained endpoint, an illegal macro, an unconnected supply pin or a
-# setup miss that signoff/pending does not list under LEVEL.STAGE.setup. Constraints that match
-# nothing are caught from this script's log by the make rule that runs it.
+# setup miss that signoff/pending does not list under LEVEL.STAGE.setup.
+# Constraints that match nothing are caught from this script's log by the
+# make rule that runs it.
 
 set level    $::env(LEVEL)
 set stage    $::env(STAGE)
