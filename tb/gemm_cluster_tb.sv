@@ -17,6 +17,7 @@ module gemm_cluster_tb;
   localparam int APB_TIMEOUT    = 40;
   localparam int RESET_MIN_CORE = 16;
   localparam int RESET_MIN_APB  = 4;
+  localparam int HALF_WORDS     = 64;
 
   string       test_name   = "k256";
   int unsigned seed        = 1;
@@ -1183,6 +1184,19 @@ module gemm_cluster_tb;
     expect_read(REG_STATUS, 32'h0, "STATUS");
     expect_write(REG_CTRL, CTRL_RUN | CTRL_COUNT, 1'b0, "CTRL");
     wait_results(2000, "reductions held by RUN");
+
+    // RUN clear from idle, one 128-deep reduction with gaps: only its last word may pass a half early,
+    // so both halves fill and every word is accepted
+    fill_gap_pct = 40;
+    expect_write(REG_CTRL, CTRL_COUNT, 1'b0, "CTRL");
+    count = fill_transfers;
+    queue_reduction(2 * HALF_WORDS);
+    wait_cycles(800);
+    if (fill_transfers - count != 2 * HALF_WORDS)
+      fail($sformatf("%0d of %0d fill words of one reduction accepted with RUN clear", fill_transfers - count,
+                     2 * HALF_WORDS));
+    expect_write(REG_CTRL, CTRL_RUN | CTRL_COUNT, 1'b0, "CTRL");
+    wait_results(2000, "reduction that fills the buffer");
 
     // RUN toggled at random
     fill_gap_pct  = 10;
