@@ -141,7 +141,11 @@ RUN
     The sequencer issues k-steps to the tiles only while RUN is 1. Clearing
     it while reductions run stops the issue after the k-step in progress.
     Words already issued finish and their results are sent, and the fill port
-    goes on accepting words until the buffer is full. Setting RUN again
+    goes on accepting words until the buffer is full. The buffer holds 128
+    words in two halves of 64, and a half that holds no word with the last
+    bit stays with the fill port until all 64 of its words are written, so
+    a reduction of up to 128 words offered to an empty buffer while RUN is
+    clear is accepted whole. Setting RUN again
     resumes where the issue stopped. The results are those of an
     uninterrupted run.
 
