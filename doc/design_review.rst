@@ -28,7 +28,8 @@ estimate.
 
 The findings are listed in the following table. Numbers in parentheses in
 the Fix column refer to sections of *Norham-GEMM cluster specification*. A
-covering run marked planned does not exist yet.
+covering run marked planned does not exist yet. The figures name the make
+target that gives them.
 
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | Case | Failing case                             | Severity | Fix                                      | Covered by                     |
@@ -60,12 +61,12 @@ covering run marked planned does not exist yet.
 |      | then off by one.                         |          |                                          |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R4   | About 25 mW over a 62 x 124 um tile is   | Serious  | The drop at peak is shared as 1.9% for   | Sign-off IR check at each      |
-|      | 3.25 W/mm2. Scaling a bump-fed ASAP7     |          | the top and 0.5% for the tile (3% at     | level (0.5% and 1.9%).         |
-|      | case (1.3% at 1.6 W/mm2) gives about     |          | 1.25 times the peak). The top mesh is    | Planned: the trial drop run at |
-|      | 2.6% for the top alone, above the top's  |          | sized by a trial drop run at the worst   | the worst bump offset, and IR  |
-|      | earlier share of 1.8%. At the worst      |          | bump offset before the floorplan is      | maps at each of the eight tile |
-|      | placement one same-rail bump feeds a     |          | fixed, and its M7 straps cross each      | placements at 1.25 times the   |
-|      | whole tile.                              |          | tile's M6 pin straps every few microns   | peak.                          |
+|      | 3.25 W/mm2. Scaling a bump-fed ASAP7     |          | the top and 0.5% for the tile (3% at     | level (0.5% and 1.9%). Trial   |
+|      | case (1.3% at 1.6 W/mm2) gives about     |          | 1.25 times the peak). The top mesh is    | drop run over 16 bump offsets  |
+|      | 2.6% for the top alone, above the top's  |          | sized by a trial drop run at the worst   | (make gemm_cluster-ir): 1.29%  |
+|      | earlier share of 1.8%. At the worst      |          | bump offset before the floorplan is      | worst, at estimated power.     |
+|      | placement one same-rail bump feeds a     |          | fixed, and its M7 straps cross each      | Planned: IR maps at each tile  |
+|      | whole tile.                              |          | tile's M6 pin straps every few microns   | placement at 1.25 times peak.  |
 |      |                                          |          | (9.3).                                   |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R5   | A handover or credit bubble inside a     | Moderate | A bank changes only in a cycle whose     | Cluster bench, run bubbles:    |
@@ -85,16 +86,16 @@ covering run marked planned does not exist yet.
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R7   | Both resets from a random start. The     | Moderate | Each clock-gated register with a reset   | Cluster bench, run reset_min.  |
 |      | output FIFO's pointer bank is gated by   |          | value takes the reset into its gate's    | Sign-off gate-level runs from  |
-|      | its push enable, gets no edge during     |          | enable (6.1, 7.1).                       | random start states. Planned:  |
-|      | reset and keeps its random value, so     |          |                                          | four-state simulation after    |
-|      | res_valid rises on garbage after release |          |                                          | reset.                         |
+|      | its push enable, gets no edge during     |          | enable (6.1, 7.1).                       | random starts. Four-state      |
+|      | reset and keeps its random value, so     |          |                                          | simulation after reset (make   |
+|      | res_valid rises on garbage after release |          |                                          | reset-x-gemm_cluster).         |
 |      | and the four-state simulation shows X.   |          |                                          |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R8   | The tile outline was sized at pre-layout | Moderate | Utilization is measured on the final     | Planned: the utilization check |
-|      | area: 5,200 um2 of synthesized cells at  |          | routed layout, and each outline is       | on the final layout at each    |
-|      | 68% gives 7,647 um2. Scan flops add      |          | derived from the trial placement and     | level, and the floorplan check |
-|      | about 440 um2 and layout another 8 to    |          | fixed at RTL freeze. The first outlines  | in CI.                         |
-|      | 24%, so the routed tile would read about |          | are about 66 x 132 um for the tile and   |                                |
+| R8   | The tile outline was sized at pre-layout | Moderate | Utilization is measured on the final     | Sign-off utilization of the    |
+|      | area: 5,200 um2 of synthesized cells at  |          | routed layout, and each outline is       | routed tile (66.5%). The       |
+|      | 68% gives 7,647 um2. Scan flops add      |          | derived from the trial placement and     | floorplan check in CI (make    |
+|      | about 440 um2 and layout another 8 to    |          | fixed at RTL freeze. The first outlines  | placed-LEVEL). Planned: the    |
+|      | 24%, so the routed tile would read about |          | are about 66 x 132 um for the tile and   | routed cluster.                |
 |      | 80 to 92%.                               |          | 620 x 240 um for the top (8.5).          |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R9   | Over 16 reductions of depth 256, counted | Moderate | k256_mac_pct counts from the first       | Cluster bench, run k256, and   |
