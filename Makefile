@@ -223,3 +223,16 @@ clean-gemm_tile:
 # ============================================================================
 
 include tools/equiv.mk
+
+# ============================================================================
+# Pictures for the documents
+# ============================================================================
+
+# The committed pictures in doc/images are the routed layouts drawn by
+# flow/common/picture.tcl, scaled down for the README.
+doc/images/%.png: $(BUILD)/%/final.png
+	@mkdir -p $(@D)
+	convert $< -resize 400x400 -colors 64 PNG8:$@
+
+.PHONY: pictures
+pictures: doc/images/gemm_tile.png doc/images/gemm_cluster.png

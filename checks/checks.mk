@@ -67,3 +67,18 @@ check-function: $(addprefix function-,$(CHECK_LEVELS))
 check-layout: $(foreach level,$(CHECK_LEVELS),placed-$(level) health-$(level) early-$(level) equiv-$(level) \
   scan-shift-$(level) reset-x-$(level)) placed-fault own-checks-faults
 check: check-function check-layout
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off of both levels from the built layouts, the tile first,
+# then the project's own checks. One whole run at a time fits this machine.
+.PHONY: signoff signoff-gemm_tile signoff-gemm_cluster
+signoff-gemm_tile: tile
+	$(SIGNOFF) run signoff/gemm_tile.toml --out $(BUILD)/signoff/gemm_tile
+
+signoff-gemm_cluster: cluster signoff-gemm_tile
+	$(SIGNOFF) run signoff/gemm_cluster.toml --out $(BUILD)/signoff/gemm_cluster
+
+signoff: signoff-gemm_tile signoff-gemm_cluster own-checks
