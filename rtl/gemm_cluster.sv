@@ -52,12 +52,21 @@ module gemm_cluster (
   // Core reset
   // ==========================================================================
 
-  // The synchronizer output closes the ports and refuses register accesses
-  // from the edge at which the core enters reset. Registered copies, one for
-  // the middle and one for each lane, store and tile, carry the reset to the
-  // flops, so that the wide fanout stays off the port paths.
+  // The synchronizer output refuses register accesses from the edge at which
+  // the core enters reset, and registered copies beside each region carry the
+  // reset to its flops, so that no reset net spans the die. Each port has a
+  // synchronizer of its own beside its pins, which closes the port at the
+  // same edge as the core's without a wire across the die.
   logic             core_rst_n;
-  logic             control_rst_n_q;
+  logic             fill_port_rst_n;
+  logic             result_port_rst_n;
+  logic             buffer_rst_n_q;
+  logic             sequencer_rst_n_q;
+  logic             step_rst_n_q;
+  logic             reader_rst_n_q;
+  logic [1:0]       select_rst_n_q;
+  logic             fifo_rst_n_q;
+  logic             registers_rst_n_q;
   logic [TILES:0]   lane_rst_n_q;
   logic [TILES-1:0] store_rst_n_q;
   logic [TILES-1:0] tile_rst_n_q;
@@ -70,11 +79,33 @@ module gemm_cluster (
     .q   (core_rst_n)
   );
 
+  synchronizer #(
+    .STAGES (2)
+  ) u_fill_reset_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (fill_port_rst_n)
+  );
+
+  synchronizer #(
+    .STAGES (2)
+  ) u_result_reset_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (result_port_rst_n)
+  );
+
   always_ff @(posedge clk) begin
-    control_rst_n_q <= core_rst_n;
-    lane_rst_n_q    <= {(TILES+1){core_rst_n}};
-    store_rst_n_q   <= {TILES{core_rst_n}};
-    tile_rst_n_q    <= {TILES{core_rst_n}};
+    buffer_rst_n_q    <= core_rst_n;
+    sequencer_rst_n_q <= core_rst_n;
+    step_rst_n_q      <= core_rst_n;
+    reader_rst_n_q    <= core_rst_n;
+    select_rst_n_q    <= {2{core_rst_n}};
+    fifo_rst_n_q      <= core_rst_n;
+    registers_rst_n_q <= core_rst_n;
+    lane_rst_n_q      <= {(TILES+1){core_rst_n}};
+    store_rst_n_q     <= {TILES{core_rst_n}};
+    tile_rst_n_q      <= {TILES{core_rst_n}};
   end
 
   // ==========================================================================
@@ -96,7 +127,7 @@ module gemm_cluster (
 
   cluster_buffer_control u_buffer_control (
     .clk             (clk),
-    .rst_n           (control_rst_n_q),
+    .rst_n           (buffer_rst_n_q),
     .scan_en         (scan_en),
     .fill_valid      (fill_valid),
     .fill_last       (fill_data[576]),
@@ -114,9 +145,9 @@ module gemm_cluster (
     .buffer_empty    (buffer_empty)
   );
 
-  // The synchronized reset closes the port from the edge at which the core
-  // enters reset, one edge before fill_ready_q itself clears.
-  assign fill_ready = fill_ready_q & core_rst_n;
+  // The port's synchronizer closes it from the edge at which the core enters
+  // reset, one edge before fill_ready_q itself clears.
+  assign fill_ready = fill_ready_q & fill_port_rst_n;
 
   // ==========================================================================
   // Sequencer
@@ -137,7 +168,7 @@ module gemm_cluster (
     .BLOCKS  (BLOCKS)
   ) u_sequencer (
     .clk             (clk),
-    .rst_n           (control_rst_n_q),
+    .rst_n           (sequencer_rst_n_q),
     .run             (run),
     .readable        (readable),
     .half_end        (half_end),
@@ -199,7 +230,7 @@ module gemm_cluster (
   logic [1:0] step_last_q;
 
   always_ff @(posedge clk) begin
-    if (!control_rst_n_q) begin
+    if (!step_rst_n_q) begin
       step_valid_q <= 2'b00;
     end else begin
       step_valid_q <= {step_valid_q[0], command_valid};
@@ -292,7 +323,7 @@ module gemm_cluster (
     .SLOTS   (OUTPUT_SLOTS)
   ) u_reader (
     .clk            (clk),
-    .rst_n          (control_rst_n_q),
+    .rst_n          (reader_rst_n_q),
     .pp_valid       (pp_valid[TILES/2]),
     .read_request_d (read_request_d),
     .read_address_d (store_address_d),
@@ -311,7 +342,7 @@ module gemm_cluster (
     .INPUTS (TILES/2)
   ) u_select_west (
     .clk              (clk),
-    .rst_n            (control_rst_n_q),
+    .rst_n            (select_rst_n_q[0]),
     .scan_en          (scan_en),
     .data_valid       (store_valid[TILES/2-1:0]),
     .data             (store_data[TILES/2-1:0]),
@@ -323,7 +354,7 @@ module gemm_cluster (
     .INPUTS (TILES/2)
   ) u_select_east (
     .clk              (clk),
-    .rst_n            (control_rst_n_q),
+    .rst_n            (select_rst_n_q[1]),
     .scan_en          (scan_en),
     .data_valid       (store_valid[TILES-1:TILES/2]),
     .data             (store_data[TILES-1:TILES/2]),
@@ -337,7 +368,7 @@ module gemm_cluster (
     .SLOTS (OUTPUT_SLOTS)
   ) u_fifo (
     .clk         (clk),
-    .rst_n       (control_rst_n_q),
+    .rst_n       (fifo_rst_n_q),
     .scan_en     (scan_en),
     .push        (west_valid | east_valid),
     .push_data   (west_data | east_data),
@@ -346,7 +377,7 @@ module gemm_cluster (
     .pop         (pop)
   );
 
-  assign res_valid = out_valid_q & core_rst_n;
+  assign res_valid = out_valid_q & result_port_rst_n;
   assign pop       = res_valid & res_ready;
 
   // ==========================================================================
@@ -388,7 +419,7 @@ module gemm_cluster (
     .COLUMNS (COLUMNS)
   ) u_registers (
     .clk              (clk),
-    .rst_n            (control_rst_n_q),
+    .rst_n            (registers_rst_n_q),
     .core_rst_n       (core_rst_n),
     .scan_en          (scan_en),
     .request          (request),
