@@ -28,24 +28,41 @@ module cluster_result_fifo #(
   logic [ENTRIES-1:0][255:0]     entry_q;
 
   // ==========================================================================
+  // Storage entries
+  // ==========================================================================
+
+  // Every pushed word is written into the next entry, also when it goes
+  // straight on to the port register, so that the gate enables come from
+  // registers alone. res_ready reaches only plain flops.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    cluster_gated_bank #(
+      .WIDTH (256)
+    ) u_entry (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (push & (write_index_q == INDEX_WIDTH'(i))),
+      .d       (push_data),
+      .q       (entry_q[i])
+    );
+  end
+
+  // ==========================================================================
   // Port register
   // ==========================================================================
 
-  logic         out_free;
   logic         stored;
+  logic         available;
+  logic         hold;
   logic         load_out;
-  logic         bypass;
-  logic         store;
-  logic [255:0] out_data_d;
-
-  assign out_free   = ~out_valid_q | pop;
-  assign stored     = count_q != '0;
-  assign load_out   = out_free & (stored | push);
-  assign bypass     = out_free & ~stored & push;
-  assign store      = push & ~bypass;
-  // One-hot selection of the oldest entry
   logic [255:0] oldest;
+  logic [255:0] next_data;
 
+  assign stored    = count_q != '0;
+  assign available = stored | push;
+  assign hold      = out_valid_q & ~pop;
+  assign load_out  = ~hold & available;
+
+  // One-hot selection of the oldest entry
   always_comb begin
     oldest = '0;
     for (int i = 0; i < ENTRIES; i++) begin
@@ -53,36 +70,12 @@ module cluster_result_fifo #(
     end
   end
 
-  assign out_data_d = stored ? oldest : push_data;
+  assign next_data = stored ? oldest : push_data;
 
-  cluster_gated_bank #(
-    .WIDTH (256)
-  ) u_out (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (load_out),
-    .d       (out_data_d),
-    .q       (out_data_q)
-  );
-
-  // ==========================================================================
-  // Storage entries
-  // ==========================================================================
-
-  logic unload;
-
-  assign unload = out_free & stored;
-
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    cluster_gated_bank #(
-      .WIDTH (256)
-    ) u_entry (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .enable  (store & (write_index_q == INDEX_WIDTH'(i))),
-      .d       (push_data),
-      .q       (entry_q[i])
-    );
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      out_data_q <= next_data;
+    end
   end
 
   // ==========================================================================
@@ -100,18 +93,16 @@ module cluster_result_fifo #(
       write_index_q <= '0;
       count_q       <= '0;
     end else begin
-      if (out_free) begin
-        out_valid_q <= stored | push;
-      end
-      if (unload) begin
+      out_valid_q <= hold | available;
+      if (load_out) begin
         read_index_q <= next_index(read_index_q);
       end
-      if (store) begin
+      if (push) begin
         write_index_q <= next_index(write_index_q);
       end
-      if (store && !unload) begin
+      if (push && !load_out) begin
         count_q <= count_q + 1'b1;
-      end else if (unload && !store) begin
+      end else if (load_out && !push) begin
         count_q <= count_q - 1'b1;
       end
     end
