@@ -5,7 +5,6 @@
 module cluster_buffer_control (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
 
   // Fill port
   input  logic             fill_valid,
@@ -24,7 +23,9 @@ module cluster_buffer_control (
   input  logic             return_half,
   output logic [1:0]       readable,
   output logic [1:0][5:0]  half_end,
-  output logic [127:0]     last_vector_d,
+  output logic             vector_write,
+  output logic [6:0]       vector_address,
+  output logic             vector_last,
 
   output logic             buffer_empty
 );
@@ -33,15 +34,22 @@ module cluster_buffer_control (
   // State
   // ==========================================================================
 
+  logic            offer_q;
   logic            port_valid_q;
   logic            port_last_q;
   logic            stage_valid_q;
   logic            stage_last_q;
   logic            write_q;
   logic [6:0]      write_address_q;
+  // Lookahead of the write address, so that the write command and the full
+  // pass wait on no adder or compare
+  logic [6:0]      plus_one_q;
+  logic            last_slot_q;
   logic [1:0]      owner_q;
   logic [1:0][5:0] half_end_q;
   logic            tail_last_q;
+  logic [5:0]      tail_address_q;
+  logic            vector_write_q;
 
   // ==========================================================================
   // Fill pipeline
@@ -65,7 +73,9 @@ module cluster_buffer_control (
 
   // Full pass on the 64th write. Early pass when the newest word carries the
   // last flag and nothing is offered or in flight, so that reductions of any
-  // depth pack across halves while the stream runs.
+  // depth pack across halves while the stream runs. The offer is taken from
+  // the port register's copy of fill_valid, which keeps the port off the
+  // write address.
   logic       current_half;
   logic       pass_full;
   logic       pass_early;
@@ -75,13 +85,14 @@ module cluster_buffer_control (
   logic [1:0] owner_d;
 
   assign current_half = write_address_q[6];
-  assign pass_full    = write_q & (write_address_q[5:0] == 6'd63);
+  assign pass_full    = write_q & last_slot_q;
   assign pass_early   = ~owner_q[current_half]
                       & (write_address_q[5:0] != 6'd0)
                       & tail_last_q
                       & ~port_valid_q
                       & ~stage_valid_q
-                      & ~fill_valid;
+                      & ~vector_write_q
+                      & ~offer_q;
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     assign returned[h]     = return_valid & (return_half == h);
@@ -96,12 +107,12 @@ module cluster_buffer_control (
 
   // The write decision leaves out the early pass on purpose. An early pass
   // needs an empty pipeline, so it never meets a word that could be written,
-  // and this keeps fill_valid off the path to fill_ready.
+  // and this keeps the pass off the path to fill_ready.
   logic [6:0] stepped_address;
   logic [1:0] owner_for_write;
   logic       fill_ready_d;
 
-  assign stepped_address = write_q ? write_address_q + 7'd1 : write_address_q;
+  assign stepped_address = write_q ? plus_one_q : write_address_q;
   assign write_address_d = pass_early ? {~current_half, 6'd0} : stepped_address;
   assign owner_for_write = (owner_q & ~returned) | passed_full;
   assign write_enable_d  = stage_valid_d & ~owner_for_write[stepped_address[6]];
@@ -110,27 +121,47 @@ module cluster_buffer_control (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_ready_q    <= 1'b0;
+      offer_q         <= 1'b0;
       port_valid_q    <= 1'b0;
       stage_valid_q   <= 1'b0;
       write_q         <= 1'b0;
       write_address_q <= 7'd0;
+      plus_one_q      <= 7'd1;
+      last_slot_q     <= 1'b0;
       owner_q         <= 2'b00;
+      half_end_q      <= {2{6'd63}};
       tail_last_q     <= 1'b0;
+      vector_write_q  <= 1'b0;
     end else begin
       fill_ready_q    <= fill_ready_d;
+      offer_q         <= fill_valid;
       port_valid_q    <= port_valid_d;
       stage_valid_q   <= stage_valid_d;
       write_q         <= write_enable_d;
       write_address_q <= write_address_d;
+      plus_one_q      <= write_address_d + 7'd1;
+      last_slot_q     <= write_address_d[5:0] == 6'd63;
       owner_q         <= owner_d;
+      for (int h = 0; h < 2; h++) begin
+        if (passed_early[h]) begin
+          half_end_q[h] <= tail_address_q;
+        end else if (returned[h]) begin
+          half_end_q[h] <= 6'd63;
+        end
+      end
+      vector_write_q  <= write_q;
       if (write_q) begin
         tail_last_q <= stage_last_q;
       end
     end
   end
 
-  // Last flag beside the data
+  // Last flag beside the data, and the address of the newest write, which
+  // ends a half that passes early
   always_ff @(posedge clk) begin
+    if (write_q) begin
+      tail_address_q <= write_address_q[5:0];
+    end
     if (capture) begin
       port_last_q <= fill_last;
     end
@@ -139,49 +170,23 @@ module cluster_buffer_control (
     end
   end
 
-  // Half ends
-  always_ff @(posedge clk) begin
-    if (pass_full) begin
-      half_end_q[current_half] <= 6'd63;
-    end else if (pass_early) begin
-      half_end_q[current_half] <= write_address_q[5:0] - 6'd1;
-    end
-  end
-
-  // ==========================================================================
-  // Last-flag vector
-  // ==========================================================================
-
-  logic [127:0] last_vector;
-
-  always_comb begin
-    last_vector_d = last_vector;
-    if (write_q) begin
-      last_vector_d[write_address_q] = stage_last_q;
-    end
-  end
-
-  cluster_gated_bank #(
-    .WIDTH (128)
-  ) u_last_vector (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .enable  (write_q),
-    .d       (last_vector_d),
-    .q       (last_vector)
-  );
 
   // ==========================================================================
   // Outputs
   // ==========================================================================
 
-  // A half passed at this edge is read from the next, before its end is
-  // registered, so its end is given here directly.
-  for (genvar h = 0; h < 2; h++) begin : g_end
-    assign half_end[h] = passed_full[h] ? 6'd63 : half_end_q[h];
-  end
-
+  // A half's end stays at 63 from its return until an early pass sets it,
+  // so a half passed full is read at once with its end already in place.
+  assign half_end     = half_end_q;
   assign write_last   = stage_last_q;
+
+  // The sequencer keeps its copy of the last flags from the write as it
+  // reaches the macros, and updates it one edge later. The early pass waits
+  // for that edge on vector_write_q, so the sequencer never looks up a flag
+  // that is still on its way.
+  assign vector_write   = write_q;
+  assign vector_address = write_address_q;
+  assign vector_last    = stage_last_q;
   assign readable     = owner_q | passed_full;
   assign buffer_empty = ~port_valid_q & ~stage_valid_q & (owner_q == 2'b00)
                       & (write_address_q[5:0] == 6'd0);

@@ -8,12 +8,15 @@ module cluster_sequencer #(
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            run,
 
   // Buffer
   input  logic [1:0]      readable,
   input  logic [1:0][5:0] half_end,
-  input  logic [127:0]    last_vector_d,
+  input  logic            vector_write,
+  input  logic [6:0]      vector_address,
+  input  logic            vector_last,
   output logic            return_valid_q,
   output logic            return_half_q,
 
@@ -47,8 +50,53 @@ module cluster_sequencer #(
   logic [11:0]              depth_q;
   logic                     at_limit_q;
   logic                     flag_q;
+  logic                     flag_next_q;
+  logic                     look_two_q;
+  logic                     look_three_q;
+  logic                     stepped_q;
   logic [SPACING_WIDTH-1:0] spacing_q;
   logic [BLOCK_WIDTH-1:0]   blocks_free_q;
+
+  // ==========================================================================
+  // Last-flag vector
+  // ==========================================================================
+
+  // Written one edge after the macros, from a registered decode of the write
+  // address, so that each bit waits on one gate.
+  logic         vector_write_q;
+  logic [15:0]  vector_row_q;
+  logic [7:0]   vector_column_q;
+  logic         vector_last_q;
+  logic [127:0] last_vector;
+  logic [127:0] last_vector_d;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      vector_write_q <= 1'b0;
+    end else begin
+      vector_write_q <= vector_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    vector_row_q    <= 16'd1 << vector_address[6:3];
+    vector_column_q <= 8'd1 << vector_address[2:0];
+    vector_last_q   <= vector_last;
+  end
+
+  for (genvar i = 0; i < 128; i++) begin : g_vector
+    assign last_vector_d[i] = (vector_row_q[i/8] & vector_column_q[i%8]) ? vector_last_q : last_vector[i];
+  end
+
+  cluster_gated_bank #(
+    .WIDTH (128)
+  ) u_last_vector (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (vector_write_q),
+    .d       (last_vector_d),
+    .q       (last_vector)
+  );
 
   // ==========================================================================
   // Issue decision
@@ -90,21 +138,35 @@ module cluster_sequencer #(
 
   assign read_pointer_d = at_end ? {~half, 6'd0} : read_pointer_q + 7'd1;
 
-  // Flag of the word at the read pointer, kept in a register. It is looked
-  // up in the next state of the vector for each place the pointer can go,
-  // so that a word written at this edge is seen, and the issue decision then
-  // waits on no 128-bit lookup.
-  logic [6:0] next_address;
-  logic       flag_stay;
-  logic       flag_next;
-  logic       flag_jump;
-  logic       flag_d;
+  // Flags of the word at the read pointer and of the word after it, kept in
+  // registers, so that the issue decision waits on no 128-bit lookup. A
+  // pointer that waits at the start of a half may wait for words still to be
+  // written, so both flags are looked up afresh there in every cycle.
+  // Elsewhere the pointer stands in an owned half, whose words were all
+  // written before it passed. The flag two words ahead comes from lookups
+  // registered in the previous cycle, for the pointer standing still and for
+  // the pointer one word on, so that no lookup waits on the issue decision.
+  logic [127:0] vector_plus_two;
+  logic [127:0] vector_plus_three;
+  logic         at_start;
+  logic         flag_stay;
+  logic         flag_next_stay;
+  logic         flag_after_next;
+  logic         flag_jump;
+  logic         flag_jump_next;
+  logic         flag_d;
+  logic         flag_next_d;
 
-  assign next_address = read_pointer_q + 7'd1;
-  assign flag_stay    = last_vector_d[read_pointer_q];
-  assign flag_next    = last_vector_d[next_address];
-  assign flag_jump    = last_vector_d[{~half, 6'd0}];
-  assign flag_d       = !step ? flag_stay : (at_end ? flag_jump : flag_next);
+  assign vector_plus_two   = {last_vector[1:0], last_vector[127:2]};
+  assign vector_plus_three = {last_vector[2:0], last_vector[127:3]};
+  assign at_start          = read_pointer_q[5:0] == 6'd0;
+  assign flag_stay         = at_start ? last_vector[{half, 6'd0}] : flag_q;
+  assign flag_next_stay    = at_start ? last_vector[{half, 6'd1}] : flag_next_q;
+  assign flag_after_next   = at_start ? last_vector[{half, 6'd2}] : (stepped_q ? look_three_q : look_two_q);
+  assign flag_jump       = last_vector[{~half, 6'd0}];
+  assign flag_jump_next  = last_vector[{~half, 6'd1}];
+  assign flag_d          = !step ? flag_stay : (at_end ? flag_jump : flag_next_q);
+  assign flag_next_d     = !step ? flag_next_stay : (at_end ? flag_jump_next : flag_after_next);
   assign reserve        = issue & at_first_q;
 
   always_comb begin
@@ -133,12 +195,14 @@ module cluster_sequencer #(
       spacing_q       <= '0;
       blocks_free_q   <= BLOCK_WIDTH'(BLOCKS);
       return_valid_q  <= 1'b0;
+      stepped_q       <= 1'b0;
       command_valid_q <= 1'b0;
       depth_error_q   <= 1'b0;
     end else begin
       spacing_q       <= spacing_d;
       blocks_free_q   <= blocks_free_d;
       return_valid_q  <= step & at_end;
+      stepped_q       <= step;
       command_valid_q <= issue;
       depth_error_q   <= issue & cut & ~flag;
       if (step) begin
@@ -155,7 +219,10 @@ module cluster_sequencer #(
 
   // Datapath of the issue
   always_ff @(posedge clk) begin
-    flag_q <= flag_d;
+    flag_q       <= flag_d;
+    flag_next_q  <= flag_next_d;
+    look_two_q   <= vector_plus_two[read_pointer_q];
+    look_three_q <= vector_plus_three[read_pointer_q];
     if (issue) begin
       depth_q         <= at_first_q ? 12'd1 : depth_q + 12'd1;
       at_limit_q      <= ~at_first_q & (depth_q == 12'(DEPTH_LIMIT - 2));

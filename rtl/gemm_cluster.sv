@@ -122,13 +122,14 @@ module gemm_cluster (
   logic             return_half;
   logic [1:0]       readable;
   logic [1:0][5:0]  half_end;
-  logic [127:0]     last_vector_d;
+  logic             vector_write;
+  logic [6:0]       vector_address;
+  logic             vector_last;
   logic             buffer_empty;
 
   cluster_buffer_control u_buffer_control (
     .clk             (clk),
     .rst_n           (buffer_rst_n_q),
-    .scan_en         (scan_en),
     .fill_valid      (fill_valid),
     .fill_last       (fill_data[576]),
     .fill_ready_q    (fill_ready_q),
@@ -141,7 +142,9 @@ module gemm_cluster (
     .return_half     (return_half),
     .readable        (readable),
     .half_end        (half_end),
-    .last_vector_d   (last_vector_d),
+    .vector_write    (vector_write),
+    .vector_address  (vector_address),
+    .vector_last     (vector_last),
     .buffer_empty    (buffer_empty)
   );
 
@@ -169,10 +172,13 @@ module gemm_cluster (
   ) u_sequencer (
     .clk             (clk),
     .rst_n           (sequencer_rst_n_q),
+    .scan_en         (scan_en),
     .run             (run),
     .readable        (readable),
     .half_end        (half_end),
-    .last_vector_d   (last_vector_d),
+    .vector_write    (vector_write),
+    .vector_address  (vector_address),
+    .vector_last     (vector_last),
     .return_valid_q  (return_valid),
     .return_half_q   (return_half),
     .read_enable_d   (read_enable_d),
