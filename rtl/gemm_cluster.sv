@@ -390,6 +390,18 @@ module gemm_cluster (
   // APB bridge and register file
   // ==========================================================================
 
+  // The parts of IDLE are registered beside their sources before they cross
+  // to the register file, which delays STATUS.IDLE by one cycle.
+  logic buffer_idle_q;
+  logic stores_idle_q;
+  logic output_idle_q;
+
+  always_ff @(posedge clk) begin
+    buffer_idle_q <= buffer_empty;
+    stores_idle_q <= stores_empty;
+    output_idle_q <= slots_free;
+  end
+
   logic        request;
   logic [9:0]  request_address;
   logic        request_write;
@@ -439,7 +451,7 @@ module gemm_cluster (
     .kstep            (command_valid),
     .kstep_last       (command_last),
     .depth_error      (depth_error),
-    .idle             (buffer_empty & stores_empty & slots_free),
+    .idle             (buffer_idle_q & stores_idle_q & output_idle_q),
     .run              (run)
   );
 
