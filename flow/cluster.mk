@@ -5,30 +5,20 @@
 CLUSTER        := $(BUILD)/gemm_cluster
 CLUSTER_COMMON := flow/common/libraries.tcl flow/common/cells.tcl flow/common/scan.tcl
 TILE_LEF       := $(TILE)/gemm_tile.lef
-TILE_LIB       := $(CLUSTER)/gemm_tile.lib
+TILE_LIB       := $(TILE)/gemm_tile_slow.lib
+TILE_LIBS      := $(foreach corner,$(TILE_CORNERS),$(TILE)/gemm_tile_$(corner).lib)
 
-# Every cluster step reads the tile's abstract, and its timing view once
-# that exists, beside the memories' views.
+# Every cluster step reads the routed tile's abstract and timing views beside
+# the memories' views. BLOCK_VIEWS names the view of each corner, with % for
+# the corner.
 $(CLUSTER)/%: export TILE_LEF := $(TILE_LEF)
 $(CLUSTER)/%: export TILE_LIB := $(TILE_LIB)
 $(CLUSTER)/%: export MACRO_LEFS := $(SRAM_LEFS) $(TILE_LEF)
+$(CLUSTER)/%: export BLOCK_VIEWS := $(TILE)/gemm_tile_%.lib
 
 $(CLUSTER)/synth.v: $(BUILD)/synth/gemm_cluster/gemm_cluster.v
 	@mkdir -p $(@D)
 	cp $< $@
-
-# ============================================================================
-# Tile timing view
-# ============================================================================
-
-# The placed tile, timed with estimated wires and ideal clocks, stands in
-# for the tile in the cluster's timing until the routed tile has its views.
-$(CLUSTER)/gemm_tile.lib.key: $(TILE)/place.odb FORCE
-	$(call update_key,$@,$< flow/cluster/tile_model.tcl $(gemm_tile_SDC_FILES),$(LAYOUT_VERSION))
-
-$(TILE_LIB): $(CLUSTER)/gemm_tile.lib.key
-	env RESULTS=$(CLUSTER) INPUT=$(TILE)/place.odb SDC=$(gemm_tile_SDC) THREADS=$(THREADS) \
-	  $(call run_layout,flow/cluster/tile_model.tcl,$(CLUSTER)/tile_model.log)
 
 # ============================================================================
 # Stages
@@ -41,9 +31,24 @@ $(eval $(call layout_stage,gemm_cluster,cluster,grid,$(CLUSTER)/floorplan.odb, \
 $(eval $(call layout_stage,gemm_cluster,cluster,place,$(CLUSTER)/grid.odb, \
   flow/cluster/place.tcl $(CLUSTER_COMMON) $(TILE_LIB)))
 
-# The tile's views are inputs of their stages beside the scripts.
+CLUSTER_TIMING := flow/cluster/corners.tcl flow/common/corners.tcl flow/common/cells.tcl \
+                  flow/common/report_slack.tcl $(TILE_LIBS)
+
+$(eval $(call layout_stage,gemm_cluster,cluster,cts,$(CLUSTER)/place.odb, \
+  flow/cluster/cts.tcl flow/common/clock_tree.tcl $(CLUSTER_TIMING)))
+$(eval $(call layout_stage,gemm_cluster,cluster,route,$(CLUSTER)/cts.odb, \
+  flow/cluster/route.tcl $(CLUSTER_TIMING)))
+$(eval $(call layout_stage,gemm_cluster,cluster,final,$(CLUSTER)/route.odb, \
+  flow/cluster/final.tcl $(CLUSTER_TIMING)))
+
+$(CLUSTER)/final.v $(CLUSTER)/final.spef: $(CLUSTER)/final.odb ;
+
+# The tile's views are inputs of their stages beside the scripts. They are
+# content-keyed like every step, so the tile is rebuilt only when its own
+# inputs change.
 $(CLUSTER)/floorplan.key: $(TILE_LEF)
-$(CLUSTER)/place.key: $(TILE_LIB)
+$(CLUSTER)/place.key: $(TILE_LIBS)
+$(CLUSTER)/cts.key $(CLUSTER)/route.key $(CLUSTER)/final.key: $(TILE_LIBS)
 
 $(CLUSTER)/%.png: $(CLUSTER)/%.def flow/common/picture.tcl
 	$(call picture,gemm_cluster,$*)
@@ -74,11 +79,48 @@ gemm_cluster-sources: $(CLUSTER)/grid.odb
 	  $(call run_layout,flow/cluster/sources.tcl,$(CLUSTER)/sources.log)
 
 # ============================================================================
+# Cluster hand-off
+# ============================================================================
+
+# GDS streamed from the final DEF. The tile's layout is merged as a cell of
+# its own, and the memories, which have no layout in the kit, stay as empty
+# cells of their abstracts' size.
+$(CLUSTER)/final.gds: $(CLUSTER)/final.def flow/common/gds.py $(TILE)/final.gds
+	$(PYTHON) flow/common/gds.py $< $@ --top gemm_cluster --lef $(SRAM_LEFS) $(TILE_LEF) \
+	  --gds $(TILE)/final.gds --allow-empty fakeregfile_ fakeram7_ > $(CLUSTER)/gds.log 2>&1 \
+	  || { cat $(CLUSTER)/gds.log; exit 1; }
+
+# ============================================================================
+# Cluster clock tree report
+# ============================================================================
+
+# Insertion delay, skew and tree slew at each corner, on the final layout,
+# with the tile's and the memories' views of that corner. The figures count
+# every clock pin that the timer takes as a register, tiles and memories
+# among them.
+$(CLUSTER)/clock_%.txt: $(CLUSTER)/final.odb flow/common/clock_report.tcl flow/common/corners.tcl
+	env INPUT=$(CLUSTER)/final.odb SPEF=$(CLUSTER)/final.spef SDC=$(gemm_cluster_SDC) CORNERS=$* \
+	  MACRO_LIBS="$(gemm_cluster_MACRO_LIBS) $(TILE)/gemm_tile_$*.lib" \
+	  REPORT=$@ SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	  $(call run_layout,flow/common/clock_report.tcl,$(CLUSTER)/clock_$*.log)
+
+$(CLUSTER)/clock.txt: $(foreach corner,$(TILE_CORNERS),$(CLUSTER)/clock_$(corner).txt)
+	{ printf '%-8s %6s %9s %9s %9s %7s %7s %8s %8s  %s\n' corner sinks \
+	    first_ps mean_ps last_ps skew_ps ports port_off max_slew pin; cat $^; } > $@
+
+.PHONY: gemm_cluster-clock gemm_cluster-gds
+gemm_cluster-clock: $(CLUSTER)/clock.txt
+	@cat $<
+
+gemm_cluster-gds: $(CLUSTER)/final.gds
+
+# ============================================================================
 # Cluster
 # ============================================================================
 
 .PHONY: cluster clean-gemm_cluster
-cluster: gemm_cluster-place $(CLUSTER)/floorplan.png $(CLUSTER)/place.png
+cluster: gemm_cluster-final $(CLUSTER)/floorplan.png $(CLUSTER)/place.png $(CLUSTER)/final.png \
+         gemm_cluster-gds gemm_cluster-clock
 
 clean-gemm_cluster:
 	rm -rf $(CLUSTER) $(BUILD)/synth/gemm_cluster

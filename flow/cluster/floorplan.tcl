@@ -162,20 +162,36 @@ set middle [expr {[lindex $tile_x 3] + $tile_w + $channel / 2}]
 # A pair in the middle.
 set b_channel 14.04
 set a_channel 14.04
-set buffer_y [snap [expr {$margin_y + ($south_h - $buffer_h) / 2}] $row_h]
+
+# Memory pins are 24 nm wide M4 shapes on the macro edge, on the 48 nm M4
+# track pitch from the die origin. Each memory stands on a multiple of
+# 2.16 um in y, which keeps it on its row grid and puts every pin on a
+# track. In x the pin edge goes where the router can drop a via beside each
+# pin: on an M5 track for an unmirrored macro, and 10 nm inside the next
+# track for a mirrored one. Edges elsewhere left hundreds of shorts on M4 in
+# front of the pins.
+set macro_grid 2.16
+proc pin_edge_on_track {x orient width} {
+  if {$orient eq "R0"} {
+    return [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]
+  }
+  set edge [expr {0.002 + round(($x + $width - 0.002) / 0.048) * 0.048}]
+  return [expr {$edge - $width}]
+}
+set buffer_y [snap [expr {$margin_y + ($south_h - $buffer_h) / 2}] $macro_grid]
 
 for {set t 0} {$t < 8} {incr t} {
   set center [expr {[lindex $tile_x $t] + $tile_w / 2}]
   if {$t == 3} { set center [expr {$center - $channel / 2}] }
   if {$t == 4} { set center [expr {$center + $channel / 2}] }
-  set west [snap [expr {$center - $b_channel / 2 - $buffer_w}] $site_w]
-  set east [snap [expr {$center + $b_channel / 2}] $site_w]
+  set west [pin_edge_on_track [expr {$center - $b_channel / 2 - $buffer_w}] MY $buffer_w]
+  set east [pin_edge_on_track [expr {$center + $b_channel / 2}] R0 $buffer_w]
   place_block [lindex $b_buffers [expr {2 * $t}]]     $west $buffer_y MY
   place_block [lindex $b_buffers [expr {2 * $t + 1}]] $east $buffer_y R0
 }
 
-set west [snap [expr {$middle - $a_channel / 2 - $buffer_w}] $site_w]
-set east [snap [expr {$middle + $a_channel / 2}] $site_w]
+set west [pin_edge_on_track [expr {$middle - $a_channel / 2 - $buffer_w}] MY $buffer_w]
+set east [pin_edge_on_track [expr {$middle + $a_channel / 2}] R0 $buffer_w]
 place_block [lindex $a_buffers 0] $west $buffer_y MY
 place_block [lindex $a_buffers 1] $east $buffer_y R0
 
@@ -185,7 +201,7 @@ place_block [lindex $a_buffers 1] $east $buffer_y R0
 
 # Stores of the west half are mirrored, so that every store has its pins
 # toward the middle, where the result selection runs to the port.
-set store_y [snap [expr {$tile_y + $tile_h + ($north_h - $store_h) / 2}] $row_h]
+set store_y [snap [expr {$tile_y + $tile_h + ($north_h - $store_h) / 2}] $macro_grid]
 for {set t 0} {$t < 8} {incr t} {
   if {$t < 4} {
     place_block [lindex $stores $t] [lindex $tile_x $t] $store_y MY
@@ -201,6 +217,22 @@ for {set t 0} {$t < 8} {incr t} {
 
 set halo 2.16
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# The channels between the tiles are kept plain: their rows are removed, so
+# that every track in them is left to the wires between the bands. Cells
+# placed there had crowded the mouth of the middle channel past what the
+# router could fill.
+set band_bottom [expr {round($tile_y * $dbu)}]
+set band_top    [expr {round(($tile_y + $tile_h) * $dbu)}]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $band_bottom && [$box yMax] <= $band_top} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "channel rows removed: $removed"
 
 # A soft blockage beside each macro's pin edge keeps global placement out,
 # so that the hold buffers on the macro inputs find room there later.

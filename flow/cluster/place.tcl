@@ -103,14 +103,42 @@ foreach flop $core_flops {
 set north_chains [expr {max(1, round(7.0 * [llength $north_flops] / [llength $core_flops]))}]
 set south_chains [expr {7 - $north_chains}]
 
-# Each chain's ports move to the band's own edge, beside the chain's ends.
+# Each chain's ports move to the band's own edge, beside the chain's ends,
+# on the nearest M5 track that no other pin of that edge holds.
 proc scan_ports_beside {port first last edge} {
-  set die [[ord::get_db_block] getDieArea]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set y [expr {($edge eq "south" ? [$die yMin] : [$die yMax]) / double($dbu)}]
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set edge_y [expr {$edge eq "south" ? [$die yMin] : [$die yMax]}]
+  set y [expr {$edge_y / double($dbu)}]
+  set pitch 0.048
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box yMin] == $edge_y || [$box yMax] == $edge_y} {
+          dict set taken [expr {round(([$box xMin] + [$box xMax]) / 2.0 / $dbu / $pitch)}] 1
+        }
+      }
+    }
+  }
   foreach {name flop} [list "scan_in\[$port\]" $first "scan_out\[$port\]" $last] {
-    set x [expr {[lindex [scan_center $flop] 0] / double($dbu)}]
-    place_pin -pin_name $name -layer M5 -location [list $x $y] -force_to_die_boundary
+    set track [expr {round([lindex [scan_center $flop] 0] / double($dbu) / $pitch)}]
+    for {set step 0} {1} {incr step} {
+      set free ""
+      foreach candidate [list [expr {$track + $step}] [expr {$track - $step}]] {
+        if {![dict exists $taken [expr {$candidate - 1}]] && ![dict exists $taken $candidate] \
+            && ![dict exists $taken [expr {$candidate + 1}]]} {
+          set free $candidate
+          break
+        }
+      }
+      if {$free ne ""} {
+        break
+      }
+    }
+    dict set taken $free 1
+    place_pin -pin_name $name -layer M5 -location [list [expr {$free * $pitch + 0.012}] $y] -force_to_die_boundary
   }
 }
 

@@ -1,0 +1,87 @@
+# ============================================================================
+# route.tcl  Cluster global and detailed routing with repair between
+# ============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results  $::env(RESULTS)
+
+source flow/cluster/corners.tcl
+read_db $::env(INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_thread_count $::env(THREADS)
+
+source flow/common/cells.tcl
+set_dont_use [concat $no_scan_cells $clock_cells]
+
+# Signals route on M2 to M7 and reach pins on M1. M8 and M9 carry only the
+# supply mesh. The trees stay on M4 to M7 above the register pins.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# The first route may end with a few tracks over, since repair moves cells
+# and the route is made again below. Read route.congestion.rpt before
+# changing the floorplan or the density.
+global_route -congestion_report_file $results/route.congestion.rpt -verbose -allow_congestion
+
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+source flow/common/report_slack.tcl
+report_corner_slack groute
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+
+# Setup in functional mode, hold with scan_en free, as after the tree
+repair_design
+repair_timing -setup -setup_margin 5
+unset_case_analysis [get_ports scan_en]
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
+repair_timing -hold -hold_margin 8
+detailed_placement
+check_placement
+
+# Routes of the nets that repair touched are made again. A few gcells
+# that straddle a tile edge under an M7 strap have no free track, and a
+# wire or two crossing there is left for the detailed router, so the count
+# of tracks over is read in the log (GRT-9038) rather than stopping here.
+global_route -congestion_report_file $results/route.congestion.rpt -verbose -allow_congestion
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+report_corner_slack groute
+report_wire_length -summary -global_route
+
+write_db  $results/groute.odb
+write_def $results/groute.def
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+
+detailed_route \
+  -output_drc $results/route.drc.rpt \
+  -bottom_routing_layer M1 \
+  -top_routing_layer M7 \
+  -verbose 1
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing. It
+# stays to show that nothing was left out.
+puts "antenna violations: [check_antennas]"
+puts "wiring faults: [check_wiring]"
+report_wire_length -summary -detailed_route
+
+# ============================================================================
+# Results
+# ============================================================================
+
+# The database is written before any extraction, which would drop the
+# router's patches.
+write_db  $results/route.odb
+write_def $results/route.def
