@@ -47,10 +47,13 @@ gemm_cluster_MACRO_LIBS := $(SRAM_LIBS)
 
 # A key holds the hash of a step's input files and settings, and is written
 # only when that hash changes. Steps depend on keys, so a step is redone when
-# the content of its inputs changes, not their dates.
+# the content of its inputs changes, not their dates. Only the contents are
+# hashed, not the paths, so that a build folder given by BUILD=... doesn't
+# change the keys of the stages it shares. A missing input stops the step.
 define update_key
 	@mkdir -p $(dir $1)
-	@{ sha256sum $2; echo '$(strip $3)'; } | sha256sum > $1.new
+	@{ sha256sum $2 | cut -d' ' -f1; echo '$(strip $3)'; } | sha256sum > $1.new
+	@test -z "$$(sha256sum $2 2>&1 >/dev/null)" || { echo "missing input of $1"; exit 1; }
 	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "inputs changed: $1"; fi
 endef
 
