@@ -281,11 +281,15 @@ that starts the next reduction. Each last flag thus yields one result block
 
 Each macro's read data is registered beside the macro. The A lanes run from
 the middle of the south band to a register under each tile, about 310 um to
-the outermost tiles. Each tile's B lanes run to a register under that tile.
-All tiles receive a k-step at the same edge, with op_valid, op_first and
-op_last beside it. If placed timing calls for it, the A broadcast gets one more
-register stage and the B lanes and control bits are delayed to match. Only the
-latency from fill to result changes then.
+the outermost tiles, which placed timing showed to be too far for one cycle.
+They therefore pass a broadcast register on the way, one copy for each pair
+of tiles, placed between the middle and the pair. Each tile's B lanes pass a
+delay register beside their macros and then run to the register under that
+tile. The control bits travel with the A lanes and are registered beside
+each broadcast copy and again under each tile, so every gate enable comes
+from a register next to its gate. All tiles receive a k-step at the same
+edge, with op_valid, op_first and op_last beside it, four edges after the
+edge that issues its read.
 
 4.5 Stores and result reader
 ----------------------------
@@ -907,8 +911,8 @@ Column select and climb to the lanes        One cycle, or two with a register
                                             halfway up
 Macro read to the register beside it        About 365 ps after the macro's
                                             240 ps (estimate)
-A broadcast, about 310 um                   One cycle, or two with the stage
-                                            of section 4.4
+A broadcast, about 310 um                   Two cycles, with the broadcast
+                                            register of section 4.4
 ==========================================  ==================================
 
 The macros have a typical view only, with a clock-to-output of 218 ps and a

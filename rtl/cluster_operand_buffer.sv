@@ -3,7 +3,8 @@
 // ============================================================================
 
 module cluster_operand_buffer #(
-  parameter bit STORE_FLAG = 1'b0
+  parameter bit STORE_FLAG = 1'b0,
+  parameter bit DELAY      = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -86,6 +87,8 @@ module cluster_operand_buffer #(
   // Read register beside the macros
   // ==========================================================================
 
+  logic [99:0] read_q;
+
   cluster_gated_bank #(
     .WIDTH (100)
   ) u_read (
@@ -93,7 +96,38 @@ module cluster_operand_buffer #(
     .scan_en (scan_en),
     .enable  (read_done_q),
     .d       (read_elements_d),
-    .q       (read_elements)
+    .q       (read_q)
   );
+
+  // ==========================================================================
+  // Delay register
+  // ==========================================================================
+
+  // B lanes wait here one edge while the A lanes pass their broadcast
+  // register. Moving the macro read later instead would let a one-word half
+  // be read at the edge that rewrites it.
+  if (DELAY) begin : g_delay
+    logic read_loaded_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_loaded_q <= 1'b0;
+      end else begin
+        read_loaded_q <= read_done_q;
+      end
+    end
+
+    cluster_gated_bank #(
+      .WIDTH (100)
+    ) u_delay (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (read_loaded_q),
+      .d       (read_q),
+      .q       (read_elements)
+    );
+  end else begin : g_direct
+    assign read_elements = read_q;
+  end
 
 endmodule

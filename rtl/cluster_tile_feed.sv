@@ -2,13 +2,12 @@
 // cluster_tile_feed.sv  Operand registers under one tile
 // ============================================================================
 
-module cluster_tile_feed #(
-  parameter int STAGES = 1
-) (
+module cluster_tile_feed (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
+  // Control one edge ahead of the operands
   input  logic        valid,
   input  logic        first,
   input  logic        last,
@@ -22,47 +21,37 @@ module cluster_tile_feed #(
   output logic [99:0] op_b
 );
 
-  logic [STAGES:0]       stage_valid;
-  logic [STAGES:0]       stage_first;
-  logic [STAGES:0]       stage_last;
-  logic [STAGES:0][99:0] stage_a;
-  logic [STAGES:0][99:0] stage_b;
+  // Control beside the gate
+  logic step_valid_q;
+  logic step_first_q;
+  logic step_last_q;
 
-  assign stage_valid[0] = valid;
-  assign stage_first[0] = first;
-  assign stage_last[0]  = last;
-  assign stage_a[0]     = a_elements;
-  assign stage_b[0]     = b_elements;
-
-  for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        stage_valid[s+1] <= 1'b0;
-      end else begin
-        stage_valid[s+1] <= stage_valid[s];
-      end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_valid_q <= 1'b0;
+      op_valid     <= 1'b0;
+    end else begin
+      step_valid_q <= valid;
+      op_valid     <= step_valid_q;
     end
-
-    always_ff @(posedge clk) begin
-      stage_first[s+1] <= stage_first[s];
-      stage_last[s+1]  <= stage_last[s];
-    end
-
-    cluster_gated_bank #(
-      .WIDTH (200)
-    ) u_operands (
-      .clk     (clk),
-      .scan_en (scan_en),
-      .enable  (stage_valid[s]),
-      .d       ({stage_b[s], stage_a[s]}),
-      .q       ({stage_b[s+1], stage_a[s+1]})
-    );
   end
 
-  assign op_valid = stage_valid[STAGES];
-  assign op_first = stage_first[STAGES];
-  assign op_last  = stage_last[STAGES];
-  assign op_a     = stage_a[STAGES];
-  assign op_b     = stage_b[STAGES];
+  always_ff @(posedge clk) begin
+    step_first_q <= first;
+    step_last_q  <= last;
+    op_first     <= step_first_q;
+    op_last      <= step_last_q;
+  end
+
+  // Operand registers at the tile's pins
+  cluster_gated_bank #(
+    .WIDTH (200)
+  ) u_operands (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (step_valid_q),
+    .d       ({b_elements, a_elements}),
+    .q       ({op_b, op_a})
+  );
 
 endmodule

@@ -42,11 +42,11 @@ module gemm_cluster (
 );
 
   // The tile is hardened with its default column count, which this matches.
-  localparam int COLUMNS          = 4;
-  localparam int TILES            = 8;
-  localparam int BLOCKS           = 64 / COLUMNS;
-  localparam int BROADCAST_STAGES = 1;
-  localparam int OUTPUT_SLOTS     = 6;
+  localparam int COLUMNS      = 4;
+  localparam int TILES        = 8;
+  localparam int PAIRS        = TILES / 2;
+  localparam int BLOCKS       = 64 / COLUMNS;
+  localparam int OUTPUT_SLOTS = 6;
 
   // ==========================================================================
   // Core reset
@@ -63,6 +63,7 @@ module gemm_cluster (
   logic             buffer_rst_n_q;
   logic             sequencer_rst_n_q;
   logic             step_rst_n_q;
+  logic [PAIRS-1:0] pair_rst_n_q;
   logic             reader_rst_n_q;
   logic [1:0]       select_rst_n_q;
   logic             fifo_rst_n_q;
@@ -99,6 +100,7 @@ module gemm_cluster (
     buffer_rst_n_q    <= core_rst_n;
     sequencer_rst_n_q <= core_rst_n;
     step_rst_n_q      <= core_rst_n;
+    pair_rst_n_q      <= {PAIRS{core_rst_n}};
     reader_rst_n_q    <= core_rst_n;
     select_rst_n_q    <= {2{core_rst_n}};
     fifo_rst_n_q      <= core_rst_n;
@@ -210,7 +212,8 @@ module gemm_cluster (
     );
 
     cluster_operand_buffer #(
-      .STORE_FLAG (lane == 0)
+      .STORE_FLAG (lane == 0),
+      .DELAY      (lane != 0)
     ) u_buffer (
       .clk             (clk),
       .rst_n           (lane_rst_n_q[lane]),
@@ -229,23 +232,60 @@ module gemm_cluster (
   // k-step control beside the read registers
   // ==========================================================================
 
-  // The macro reads one edge after the command and its read register loads
-  // one edge later, so the control waits two edges.
-  logic [1:0] step_valid_q;
-  logic [1:0] step_first_q;
-  logic [1:0] step_last_q;
+  logic step_valid_q;
+  logic step_first_q;
+  logic step_last_q;
 
   always_ff @(posedge clk) begin
     if (!step_rst_n_q) begin
-      step_valid_q <= 2'b00;
+      step_valid_q <= 1'b0;
     end else begin
-      step_valid_q <= {step_valid_q[0], command_valid};
+      step_valid_q <= command_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    step_first_q <= {step_first_q[0], command_first};
-    step_last_q  <= {step_last_q[0], command_last};
+    step_first_q <= command_first;
+    step_last_q  <= command_last;
+  end
+
+  // ==========================================================================
+  // A broadcast registers
+  // ==========================================================================
+
+  // The A lanes cross up to 310 um from the middle to the outer tiles, which
+  // takes two cycles. Each tile pair gets its own copy of the A register,
+  // placed between the middle and the pair, and the B lanes are delayed one
+  // edge in their buffers to match. The control bits stop beside each copy,
+  // so that its gate enable comes from a register next to it.
+  logic [PAIRS-1:0]        pair_valid_q;
+  logic [PAIRS-1:0]        pair_first_q;
+  logic [PAIRS-1:0]        pair_last_q;
+  logic [PAIRS-1:0][99:0]  pair_a;
+
+  for (genvar p = 0; p < PAIRS; p++) begin : g_pair
+    always_ff @(posedge clk) begin
+      if (!pair_rst_n_q[p]) begin
+        pair_valid_q[p] <= 1'b0;
+      end else begin
+        pair_valid_q[p] <= step_valid_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pair_first_q[p] <= step_first_q;
+      pair_last_q[p]  <= step_last_q;
+    end
+
+    cluster_gated_bank #(
+      .WIDTH (100)
+    ) u_broadcast (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (pair_valid_q[p]),
+      .d       (read_elements[0]),
+      .q       (pair_a[p])
+    );
   end
 
   // ==========================================================================
@@ -266,16 +306,14 @@ module gemm_cluster (
     logic [99:0] op_a;
     logic [99:0] op_b;
 
-    cluster_tile_feed #(
-      .STAGES (BROADCAST_STAGES)
-    ) u_feed (
+    cluster_tile_feed u_feed (
       .clk        (clk),
       .rst_n      (lane_rst_n_q[t+1]),
       .scan_en    (scan_en),
-      .valid      (step_valid_q[1]),
-      .first      (step_first_q[1]),
-      .last       (step_last_q[1]),
-      .a_elements (read_elements[0]),
+      .valid      (pair_valid_q[t/2]),
+      .first      (pair_first_q[t/2]),
+      .last       (pair_last_q[t/2]),
+      .a_elements (pair_a[t/2]),
       .b_elements (read_elements[t+1]),
       .op_valid   (op_valid),
       .op_first   (op_first),
