@@ -36,14 +36,36 @@ placed-fault: $(TILE)/place.odb
 	@echo "fault caught: pins/north"
 
 # health-LEVEL: constraints that match nothing, unconstrained endpoints,
-# illegal macros, unconnected supplies and unlisted setup misses
-.PHONY: $(addprefix health-,$(CHECK_LEVELS))
-$(addprefix health-,$(CHECK_LEVELS)): health-%: $(BUILD)/%/place.odb
-	env LEVEL=$* STAGE=place INPUT=$< SDC=$($*_SDC) RESULTS=$(BUILD)/$* \
-	  MACRO_LIBS="$($*_MACRO_LIBS)" \
-	  $(call run_layout,checks/stage_health.tcl,$(BUILD)/$*/health.log)
-	@grep -E '^(PASS|MISS)' $(BUILD)/$*/health.log
-	@! grep -E 'STA-(0366|0367|0368|0369|0370|0371|0471)|not found' $(BUILD)/$*/health.log
+# illegal macros, unconnected supplies and unlisted setup misses at
+# placement. health-route-LEVEL: the same on the routed stage, with unrouted
+# nets and unlisted router violations.
+.PHONY: $(addprefix health-,$(CHECK_LEVELS)) $(addprefix health-route-,$(CHECK_LEVELS))
+
+define health_stage
+$1: $$(BUILD)/$2/$3.odb
+	env LEVEL=$2 STAGE=$3 INPUT=$$< SDC=$$($2_SDC) RESULTS=$$(BUILD)/$2 \
+	  MACRO_LIBS="$$($2_MACRO_LIBS)" TILE_LIB=$$(TILE)/gemm_tile_slow.lib \
+	  $$(call run_layout,checks/stage_health.tcl,$$(BUILD)/$2/health_$3.log)
+	@grep -E '^(PASS|MISS)' $$(BUILD)/$2/health_$3.log
+	@! grep -E 'STA-(0366|0367|0368|0369|0370|0371|0471)|not found' $$(BUILD)/$2/health_$3.log
+endef
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call health_stage,health-$(level),$(level),place)))
+$(foreach level,$(CHECK_LEVELS),$(eval $(call health_stage,health-route-$(level),$(level),route)))
+
+# health-route-fault: the check must miss on a routed tile with the wires
+# of one signal net removed
+.PHONY: health-route-fault
+health-route-fault: $(TILE)/route.odb
+	env INPUT=$< OUTPUT=$(TILE)/fault_route.odb \
+	  $(call run_layout,tests/faults/unroute_net.tcl,$(TILE)/fault_route.log)
+	if ( env LEVEL=gemm_tile STAGE=route INPUT=$(TILE)/fault_route.odb SDC=$(gemm_tile_SDC) \
+	     RESULTS=$(TILE) MACRO_LIBS="" \
+	     $(call run_layout,checks/stage_health.tcl,$(TILE)/fault_health.log) ); then \
+	  echo "FAULT RUN FAILED: the unrouted net was not caught"; exit 1; \
+	fi
+	grep -q '^MISS  routing/nets' $(TILE)/fault_health.log
+	@echo "fault caught: routing/nets"
 
 # early-LEVEL: the sign-off command's checks of constraints and taps on the
 # placed DEF
@@ -64,8 +86,9 @@ include checks/own_checks.mk
 
 .PHONY: check check-function check-layout
 check-function: $(addprefix function-,$(CHECK_LEVELS))
-check-layout: $(foreach level,$(CHECK_LEVELS),placed-$(level) health-$(level) early-$(level) equiv-$(level) \
-  scan-shift-$(level) reset-x-$(level)) placed-fault own-checks-faults
+check-layout: $(foreach level,$(CHECK_LEVELS),placed-$(level) health-$(level) health-route-$(level) \
+  early-$(level) equiv-$(level) \
+  scan-shift-$(level) reset-x-$(level)) placed-fault health-route-fault own-checks-faults
 check: check-function check-layout
 
 # ============================================================================

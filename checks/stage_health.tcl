@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Reads a saved stage of a level with its functional SDC and fails on an
-# unconstrained endpoint, an illegal macro, an unconnected supply pin or a
-# setup miss that signoff/pending does not list under LEVEL.STAGE.setup.
+# unconstrained endpoint, an illegal macro, an unconnected supply pin, an
+# unrouted net, or a setup miss or router violation that signoff/pending
+# does not list under LEVEL.STAGE.setup or LEVEL.STAGE.drc.
 # Constraints that match nothing are caught from this script's log by the
 # make rule that runs it.
 
@@ -102,21 +103,72 @@ foreach net {VDD VSS} {
 }
 
 # ============================================================================
+# Pending list
+# ============================================================================
+
+# Rows of this check read LEVEL.STAGE.ITEM followed by the figure and cause
+proc pending_row {item} {
+  set listed ""
+  set pending [open signoff/pending]
+  foreach line [split [read $pending] "\n"] {
+    if {[regexp "^${::level}\\.${::stage}\\.${item}\\s" $line]} {
+      set listed $line
+    }
+  }
+  close $pending
+  return $listed
+}
+
+proc listed_note {listed} {
+  expr {$listed ne "" ? ", listed in signoff/pending" : ""}
+}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# A routed stage must leave no signal net without wires. Router violations
+# that remain are counted from the stage's report and must be listed.
+if {$stage in {route final}} {
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins >= 2 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  judge routing/nets [expr {[llength $unrouted] == 0}] \
+    "[llength $unrouted] nets of two or more pins without wires [lrange $unrouted 0 2]"
+
+  set report $::env(RESULTS)/route.drc.rpt
+  if {![file exists $report]} {
+    error "$report is missing"
+  }
+  set violations 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr violations
+    }
+  }
+  close $file
+  set listed [pending_row drc]
+  judge routing/drc [expr {$violations == 0 || $listed ne ""}] \
+    "$violations router violations left[listed_note $listed]"
+}
+
+# ============================================================================
 # Setup slack against the pending list
 # ============================================================================
 
 estimate_parasitics -placement
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set listed ""
-set pending [open signoff/pending]
-foreach line [split [read $pending] "\n"] {
-  if {[regexp "^${level}\\.${stage}\\.setup\\s" $line]} {
-    set listed $line
-  }
-}
-close $pending
+set listed [pending_row setup]
 judge slack/setup [expr {$worst >= 0 || $listed ne ""}] \
-  [format "worst setup slack %.1f ps%s" $worst [expr {$listed ne "" ? ", listed in signoff/pending" : ""}]]
+  [format "worst setup slack %.1f ps%s" $worst [listed_note $listed]]
 
 if {$misses > 0} {
   error "$level $stage: $misses health checks missed"
