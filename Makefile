@@ -136,9 +136,9 @@ $(eval $(call layout_stage,gemm_tile,tile,place,$(TILE)/floorplan.odb, \
 $(eval $(call layout_stage,gemm_tile,tile,cts,$(TILE)/place.odb, \
   flow/tile/cts.tcl flow/common/clock_tree.tcl $(TILE_TIMING)))
 $(eval $(call layout_stage,gemm_tile,tile,route,$(TILE)/cts.odb, \
-  flow/tile/route.tcl $(TILE_TIMING)))
+  flow/tile/route.tcl tools/hooks/wiring.tcl $(TILE_TIMING)))
 $(eval $(call layout_stage,gemm_tile,tile,final,$(TILE)/route.odb, \
-  flow/tile/final.tcl $(TILE_TIMING)))
+  flow/tile/final.tcl tools/hooks/wiring.tcl $(TILE_TIMING)))
 
 $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb ;
 

@@ -102,7 +102,7 @@ if {[worst_slack] < 0} {
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
-puts "wiring faults: [check_wiring]"
+source tools/hooks/wiring.tcl
 
 # ============================================================================
 # Results

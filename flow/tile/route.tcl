@@ -66,7 +66,7 @@ detailed_route \
 # ASAP7's technology LEF has no antenna rules, so this finds nothing. It
 # stays to show that nothing was left out.
 puts "antenna violations: [check_antennas]"
-puts "wiring faults: [check_wiring]"
+source tools/hooks/wiring.tcl
 report_wire_length -summary -detailed_route
 
 # ============================================================================
