@@ -41,3 +41,39 @@ layout-figures-fault: $(CLUSTER)/final.def $(CLUSTER)/final.v $(TILE)/gemm_tile.
 	@mkdir -p $(FIGURES_FAULT)
 	$(PYTHON) tests/faults/widen_channel.py $(CLUSTER)/final.def $(FIGURES_FAULT)/final.def --microns 6
 	$(call expect_fault,$(call figures_check,gemm_cluster,$(FIGURES_FAULT)/final.def,$(CLUSTER)/final.v,$(FIGURES_FAULT)/gemm_cluster),a tile moved 6 um east)
+
+# ============================================================================
+# Flat timing
+# ============================================================================
+
+# Both routed netlists timed together, one session a corner, with the cluster
+# parasitics and the tile's on each of its eight instances
+FLAT_INPUTS := $(CLUSTER)/final.v $(CLUSTER)/final.spef $(TILE)/final.v $(TILE)/final.spef
+
+# flat_session CORNER, SDC, OUT_DIR: one shell command
+define flat_session
+( env CORNER=$1 SDC=$2 OUT=$3/$1 THREADS=$(THREADS) MACRO_LIBS="$(SRAM_LIBS)" \
+    TOP_NETLIST=$(CLUSTER)/final.v TOP_SPEF=$(CLUSTER)/final.spef \
+    BLOCK_NETLIST=$(TILE)/final.v BLOCK_SPEF=$(TILE)/final.spef \
+    $(call run_layout,checks/flat_timing/flat_timing.tcl,$3/$1.log) )
+endef
+
+# flat_check SDC, OUT_DIR: one shell command
+define flat_check
+( mkdir -p $2 && rm -f $2/*.figures.txt && \
+  $(call flat_session,slow,$1,$2) && $(call flat_session,fast,$1,$2) || exit 2; \
+  $(PYTHON) checks/flat_timing/flat_timing.py --slow $2/slow --fast $2/fast --sdc $1 \
+    --top-slack $(CLUSTER)/final.slack.txt --tile-slack $(TILE)/final.slack.txt --report $2/report.txt )
+endef
+
+.PHONY: flat-timing flat-timing-fault
+flat-timing: $(FLAT_INPUTS)
+	$(call flat_check,$(gemm_cluster_SDC),$(OWN2)/flat_timing)
+
+# The check must miss with clk shortened to 400 ps in a copy of the
+# constraints.
+FLAT_FAULT := $(OWN2)/faults/flat_timing
+
+flat-timing-fault: $(FLAT_INPUTS)
+	$(PYTHON) tests/faults/tighten_clock.py $(gemm_cluster_SDC) $(FLAT_FAULT)/sdc --period 400
+	$(call expect_fault,$(call flat_check,$(FLAT_FAULT)/sdc/$(notdir $(gemm_cluster_SDC)),$(FLAT_FAULT)),clk shortened to 400 ps)

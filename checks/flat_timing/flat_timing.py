@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+# ============================================================================
+# flat_timing.py  Slack of the flat cluster at the slow and fast corners
+# ============================================================================
+
+import argparse
+import sys
+from pathlib import Path
+
+CORNERS = ("slow", "fast")
+CHECKS = ("setup", "hold")
+DIRECTIONS = ("into", "out_of")
+
+# Drivers that a SPEF leaves without parasitics: a few are tie cells and
+# undriven scan ends, many more mean that a file did not fit the netlist.
+UNANNOTATED_MAX = 50
+
+
+class CannotRun(Exception):
+    pass
+
+
+def read_figures(stem):
+    path = Path(f"{stem}.figures.txt")
+    if not path.is_file():
+        raise CannotRun(f"{path} missing: the session did not finish")
+    figures = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 2:
+            raise CannotRun(f"{path}: unparsed line '{line}'")
+        figures[fields[0]] = fields[1]
+    for check in CHECKS:
+        for name in (f"{check}_wns_ps", f"{check}_tns_ps"):
+            if name not in figures:
+                raise CannotRun(f"{path}: no figure {name}")
+        for direction in DIRECTIONS:
+            if f"{direction}_tiles_{check}_ps" not in figures:
+                raise CannotRun(f"{path}: no figure {direction}_tiles_{check}_ps")
+    return figures
+
+
+def number(figures, name):
+    try:
+        return float(figures[name])
+    except (KeyError, ValueError):
+        raise CannotRun(f"figure {name} is '{figures.get(name)}'")
+
+
+def level_slack(path):
+    """Rows of a flow slack table (corner, setup WNS and TNS, hold WNS and TNS)."""
+    table = {}
+    if not path or not Path(path).is_file():
+        return table
+    for line in Path(path).read_text().splitlines()[1:]:
+        fields = line.split()
+        if len(fields) == 5:
+            try:
+                table[fields[0]] = [float(value) for value in fields[1:]]
+            except ValueError:
+                raise CannotRun(f"{path}: unparsed line '{line}'")
+    return table
+
+
+def judge(stems, top_table, tile_table):
+    lines = []
+    misses = 0
+
+    def item(name, ok, text):
+        nonlocal misses
+        lines.append(f"{'PASS' if ok else 'MISS'}  {name:<26} {text}")
+        if not ok:
+            misses += 1
+
+    for corner in CORNERS:
+        figures = read_figures(stems[corner])
+        if figures.get("corner") != corner:
+            raise CannotRun(f"{stems[corner]} holds corner {figures.get('corner')}, not {corner}")
+        if number(figures, "tiles") != 8:
+            raise CannotRun(f"{figures.get('tiles')} tile instances at the {corner} corner, 8 expected")
+        unannotated = number(figures, "unannotated_drivers")
+        if unannotated > UNANNOTATED_MAX:
+            raise CannotRun(f"{unannotated:.0f} drivers without parasitics at the {corner} corner")
+        lines.append(f"INFO  {corner + '/parasitics':<26} {unannotated:.0f} drivers unannotated, "
+                     f"{number(figures, 'partial_drivers'):.0f} partly")
+
+        # Whole design
+        for index, check in enumerate(CHECKS):
+            wns = number(figures, f"{check}_wns_ps")
+            tns = number(figures, f"{check}_tns_ps")
+            text = f"WNS {wns:8.1f} ps, TNS {tns:10.1f} ps"
+            top = top_table.get(corner)
+            if top:
+                text += f"  (top on tile views {top[2 * index]:.1f} ps"
+                tile = tile_table.get(corner)
+                if tile:
+                    text += f", tile alone {tile[2 * index]:.1f} ps"
+                text += ")"
+            item(f"{check}/{corner}", wns >= 0.0, text)
+
+        # Boundary of the tiles
+        for direction in DIRECTIONS:
+            for check in CHECKS:
+                value = figures[f"{direction}_tiles_{check}_ps"]
+                name = f"{check}/{corner}/{direction.replace('_', '-')}-tiles"
+                if value == "none":
+                    lines.append(f"INFO  {name:<26} no constrained path")
+                    continue
+                slack = number(figures, f"{direction}_tiles_{check}_ps")
+                item(name, slack >= 0.0, f"worst path {slack:8.1f} ps")
+    return lines, misses
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Judges the flat timing of the cluster at both corners.")
+    parser.add_argument("--slow", required=True, help="output stem of the slow session")
+    parser.add_argument("--fast", required=True, help="output stem of the fast session")
+    parser.add_argument("--top-slack", help="slow and fast slack of the top timed on the tile's views")
+    parser.add_argument("--tile-slack", help="slow and fast slack of the tile alone")
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    header = ["flat timing of gemm_cluster with eight routed gemm_tile netlists",
+              f"constraints {args.sdc}", ""]
+    try:
+        lines, misses = judge({"slow": args.slow, "fast": args.fast},
+                              level_slack(args.top_slack), level_slack(args.tile_slack))
+        for corner in CORNERS:
+            paths = Path(f"{getattr(args, corner)}.paths.txt")
+            if not paths.is_file():
+                raise CannotRun(f"{paths} missing")
+            lines += ["", f"Worst paths across the tile boundary, {corner} corner:", ""]
+            lines += [line for line in paths.read_text().splitlines() if line.strip()]
+    except CannotRun as error:
+        lines, misses = [f"ERROR {error}"], None
+
+    if misses is None:
+        summary = "FLAT TIMING ERROR: the check could not run"
+    elif misses:
+        summary = f"FLAT TIMING FAIL: {misses} miss(es)"
+    else:
+        summary = "FLAT TIMING PASS"
+    text = "\n".join(header + lines + ["", summary]) + "\n"
+    Path(args.report).write_text(text)
+    print(text, end="")
+    sys.exit(2 if misses is None else 1 if misses else 0)
+
+
+if __name__ == "__main__":
+    main()
