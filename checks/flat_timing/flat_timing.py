@@ -132,7 +132,7 @@ def main():
                 raise CannotRun(f"{paths} missing")
             lines += ["", f"Worst paths across the tile boundary, {corner} corner:", ""]
             lines += [line for line in paths.read_text().splitlines() if line.strip()]
-    except CannotRun as error:
+    except (CannotRun, OSError, ValueError, KeyError) as error:
         lines, misses = [f"ERROR {error}"], None
 
     if misses is None:
@@ -148,4 +148,9 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    # A fault of this script is no miss of the design
+    try:
+        main()
+    except Exception as error:
+        print(f"ERROR {type(error).__name__}: {error}")
+        sys.exit(2)

@@ -130,7 +130,7 @@ def main():
     header = [f"layout figures of {args.level}", f"layout  {args.def_file}", f"netlist {args.netlist}", ""]
     try:
         lines, misses = judge(args.level, read_figures(args.figures), args.netlist, sys.executable)
-    except CannotRun as error:
+    except (CannotRun, OSError, ValueError, KeyError) as error:
         lines, misses = [f"ERROR {error}"], None
 
     if misses is None:
@@ -146,4 +146,9 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    # A fault of this script is no miss of the design
+    try:
+        main()
+    except Exception as error:
+        print(f"ERROR {type(error).__name__}: {error}")
+        sys.exit(2)
