@@ -77,3 +77,54 @@ FLAT_FAULT := $(OWN2)/faults/flat_timing
 flat-timing-fault: $(FLAT_INPUTS)
 	$(PYTHON) tests/faults/tighten_clock.py $(gemm_cluster_SDC) $(FLAT_FAULT)/sdc --period 400
 	$(call expect_fault,$(call flat_check,$(FLAT_FAULT)/sdc/$(notdir $(gemm_cluster_SDC)),$(FLAT_FAULT)),clk shortened to 400 ps)
+
+# ============================================================================
+# Drop per tile placement
+# ============================================================================
+
+# The tile's peak power and own drop come from its sign-off record, the top
+# cells' power from the cluster's record once it exists, and otherwise from
+# the final layout.
+TILE_RECORD    ?= $(BUILD)/signoff/gemm_tile_record
+CLUSTER_RECORD ?= $(BUILD)/signoff/gemm_cluster
+IR_OUT         := $(OWN2)/ir
+IR_INPUTS      := $(CLUSTER)/final.odb $(CLUSTER)/final.def $(CLUSTER)/final.spef $(TILE)/final.def
+
+# ir_record OUT_FILE: one shell command
+define ir_record
+( mkdir -p $(dir $1) && $(PYTHON) checks/ir_placements/ir_placements.py record \
+    --tile-record $(TILE_RECORD) --tile-def $(TILE)/final.def \
+    --cluster-record $(CLUSTER_RECORD) --cluster-def $(CLUSTER)/final.def --out $1 ) || exit 2
+endef
+
+# ir_check SETTINGS, OUT_DIR: one shell command
+define ir_check
+( rm -rf $2/session && \
+  ( env INPUT=$(CLUSTER)/final.odb SPEF=$(CLUSTER)/final.spef SDC=$(gemm_cluster_SDC) \
+      MACRO_LIBS="$(SRAM_LIBS) $(TILE)/gemm_tile_typical.lib" THREADS=$(THREADS) \
+      POWER_SETTINGS=$1 OUT=$2/session \
+      $(call run_layout,checks/ir_placements/ir_placements.tcl,$2/session.log) ) || exit 2; \
+  $(PYTHON) checks/ir_placements/ir_placements.py judge --settings $1 --session $2/session \
+    --tile-voltages $(TILE_RECORD)/ir --layout $(CLUSTER)/final.odb --out $2 --report $2/report.txt )
+endef
+
+.PHONY: ir-placements ir-placements-fault
+ir-placements: $(IR_INPUTS)
+	$(call ir_record,$(IR_OUT)/settings.txt)
+	$(call ir_check,$(IR_OUT)/settings.txt,$(IR_OUT))
+
+# The check must miss with every tile drawing three times its recorded peak.
+IR_FAULT := $(OWN2)/faults/ir
+
+ir-placements-fault: $(IR_INPUTS)
+	$(call ir_record,$(IR_FAULT)/recorded.txt)
+	$(PYTHON) tests/faults/hot_tiles.py $(IR_FAULT)/recorded.txt $(IR_FAULT)/settings.txt --factor 3
+	$(call expect_fault,$(call ir_check,$(IR_FAULT)/settings.txt,$(IR_FAULT)),tiles at three times their peak)
+
+# ============================================================================
+# All checks of this file
+# ============================================================================
+
+.PHONY: own-checks2 own-checks2-faults
+own-checks2: layout-figures flat-timing ir-placements
+own-checks2-faults: layout-figures-fault flat-timing-fault ir-placements-fault

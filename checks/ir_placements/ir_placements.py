@@ -1,0 +1,340 @@
+#!/usr/bin/env python3
+# ============================================================================
+# ir_placements.py  Drop of both levels at each tile placement
+# ============================================================================
+
+import argparse
+import csv
+import hashlib
+import json
+import re
+import struct
+import sys
+import warnings
+import zlib
+from pathlib import Path
+
+import numpy as np
+
+SCALE = 1.25
+SUPPLY_V = 0.70
+LIMIT_PCT = 3.0
+
+# The solver gives a block one voltage for each rail. The top's cells within
+# this distance of a tile's edge show the grid around it, and the worse of
+# the two is taken, which can only overstate the drop at the tile's pins.
+EDGE_UM = 5.0
+NETS = ("VDD", "VSS")
+DROP_ITEM = re.compile(r"^([\d.]+) %")
+
+
+class CannotRun(Exception):
+    pass
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def load_record(folder, layout):
+    """A sign-off run's report, provided it was made on the current layout."""
+    report = Path(folder) / "report.json"
+    if not report.is_file():
+        return None, f"{report} missing"
+    data = json.loads(report.read_text())
+    recorded = data.get("inputs", {}).get(layout)
+    if recorded is None:
+        return None, f"{report} names no {layout}"
+    if not Path(layout).is_file() or recorded != sha256(layout):
+        return None, f"{report} was made on another {layout}"
+    return data, f"{report} ({data.get('verdict')})"
+
+
+# ============================================================================
+# Record: peak-workload figures for the drop session
+# ============================================================================
+
+def record(args):
+    tile, note = load_record(args.tile_record, args.tile_def)
+    if tile is None:
+        raise CannotRun(f"no tile sign-off record of the current layout: {note}")
+    checks = tile.get("checks", {})
+    try:
+        tile_mw = float(checks["power"]["figures"]["power_mw"]["value"])
+        items = {item["name"]: item["text"] for item in checks["ir"]["items"]}
+    except (KeyError, TypeError, ValueError):
+        raise CannotRun(f"{args.tile_record}: no power figure or drop items")
+    drops = {}
+    for net in NETS:
+        match = DROP_ITEM.match(items.get(f"drop/{net}", ""))
+        if not match:
+            raise CannotRun(f"{args.tile_record}: unparsed drop item of {net}")
+        drops[net] = float(match.group(1))
+
+    cluster, cluster_note = load_record(args.cluster_record, args.cluster_def)
+    instances = "none"
+    if cluster is not None:
+        table = Path(args.cluster_record) / "power" / "instances.tsv"
+        if cluster.get("checks", {}).get("power", {}).get("status") == "pass" and table.is_file():
+            instances = str(table)
+        else:
+            cluster_note += ", without a passed power table"
+
+    lines = [
+        f"scale             {SCALE}",
+        f"supply_v          {SUPPLY_V}",
+        f"tile_mw           {tile_mw:.4f}",
+        f"tile_VDD_pct      {drops['VDD']:.5f}",
+        f"tile_VSS_pct      {drops['VSS']:.5f}",
+        f"tile_source       {note}",
+        f"cluster_instances {instances}",
+        f"cluster_source    {cluster_note}",
+    ]
+    Path(args.out).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+
+
+# ============================================================================
+# Judge: sums, table and maps
+# ============================================================================
+
+def read_pairs(path):
+    pairs = {}
+    if not Path(path).is_file():
+        raise CannotRun(f"{path} missing")
+    for line in Path(path).read_text().splitlines():
+        fields = line.split(None, 1)
+        if len(fields) != 2:
+            raise CannotRun(f"{path}: unparsed line '{line}'")
+        pairs[fields[0]] = fields[1].strip()
+    return pairs
+
+
+def read_outlines(path):
+    die, tiles = None, []
+    if not Path(path).is_file():
+        raise CannotRun(f"{path} missing")
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 6:
+            raise CannotRun(f"{path}: unparsed line '{line}'")
+        box = tuple(float(value) for value in fields[2:])
+        if fields[0] == "die":
+            die = box
+        elif fields[0] == "gemm_tile":
+            tiles.append((fields[1], box))
+    if die is None or len(tiles) != 8:
+        raise CannotRun(f"{path}: die {die}, {len(tiles)} tiles, expected 8")
+    return die, sorted(tiles, key=lambda tile: tile[1][0])
+
+
+def read_voltages(path):
+    """Instance name, x, y and voltage of every row of a voltage file."""
+    if not Path(path).is_file():
+        raise CannotRun(f"{path} missing")
+    names, points = [], []
+    with open(path, newline="") as source:
+        rows = csv.reader(source)
+        header = next(rows, None)
+        if not header or header[0] != "Instance" or header[-1] != "Voltage":
+            raise CannotRun(f"{path}: unexpected header {header}")
+        for row in rows:
+            try:
+                points.append((float(row[3]), float(row[4]), float(row[5])))
+            except (IndexError, ValueError):
+                raise CannotRun(f"{path}: unparsed row {row}")
+            names.append(row[0].replace("\\", ""))
+    if not points:
+        raise CannotRun(f"{path} holds no rows")
+    return names, np.array(points)
+
+
+def drop_of(net, volts, supply):
+    return supply - volts if net == "VDD" else volts
+
+
+# Blue at no drop through green and yellow to red at the limit, dark red above
+RAMP = np.array([[40, 60, 200], [40, 170, 220], [60, 190, 80], [240, 220, 40], [230, 50, 30]], float)
+
+
+def colour(value):
+    position = np.clip(value / LIMIT_PCT, 0.0, 1.0) * (len(RAMP) - 1)
+    low = np.floor(position).astype(int).clip(0, len(RAMP) - 2)
+    weight = (position - low)[..., None]
+    rgb = RAMP[low] * (1.0 - weight) + RAMP[low + 1] * weight
+    rgb[value > LIMIT_PCT] = (120, 0, 0)
+    rgb[np.isnan(value)] = (255, 255, 255)
+    return rgb.astype(np.uint8)
+
+
+def write_png(path, rgb, text):
+    height, width, _ = rgb.shape
+    raw = b"".join(b"\x00" + rgb[row].tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    png = b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0))
+    png += chunk(b"tEXt", b"Description\x00" + text.encode("latin-1", "replace"))
+    png += chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b"")
+    Path(path).write_bytes(png)
+
+
+def footprint_panel(points, box, offset_pct, supply, net, pixels_per_um=4):
+    """Total drop over one tile footprint: the top's drop at the tile plus the
+    tile's own drop at each of its cells, scaled. Bins of 1 um take their worst
+    cell, and empty bins take their worst neighbour."""
+    width = int(np.ceil(box[2] - box[0]))
+    height = int(np.ceil(box[3] - box[1]))
+    grid = np.full((height, width), np.nan)
+    drops = offset_pct + SCALE * 100.0 * drop_of(net, points[:, 2], supply) / supply
+    columns = np.clip(points[:, 0].astype(int), 0, width - 1)
+    rows = np.clip(height - 1 - points[:, 1].astype(int), 0, height - 1)
+    np.fmax.at(grid, (rows, columns), drops)
+    for _ in range(3):
+        empty = np.isnan(grid)
+        if not empty.any():
+            break
+        padded = np.pad(grid, 1, constant_values=np.nan)
+        with warnings.catch_warnings():
+            warnings.simplefilter("ignore", RuntimeWarning)
+            around = np.nanmax(np.stack([padded[1 + dy:1 + dy + height, 1 + dx:1 + dx + width]
+                                         for dy in (-1, 0, 1) for dx in (-1, 0, 1)]), axis=0)
+        grid[empty] = around[empty]
+    panel = colour(grid).repeat(pixels_per_um, 0).repeat(pixels_per_um, 1)
+    panel[[0, -1], :] = 0
+    panel[:, [0, -1]] = 0
+    return panel
+
+
+def legend(height, pixels=24):
+    values = np.linspace(LIMIT_PCT * 1.1, 0.0, height)[:, None].repeat(pixels, 1)
+    bar = colour(values)
+    bar[np.abs(values[:, 0] - LIMIT_PCT).argmin(), :] = 0
+    return bar
+
+
+def judge(args):
+    settings = read_pairs(args.settings)
+    power = read_pairs(Path(args.session) / "power.txt")
+    die, tiles = read_outlines(Path(args.session) / "outlines.txt")
+    supply = float(settings["supply_v"])
+    scale = float(settings["scale"])
+    if abs(scale - SCALE) > 1e-9 or abs(float(power["scale"]) - SCALE) > 1e-9:
+        raise CannotRun(f"the session ran at {power['scale']} times peak, not {SCALE}")
+
+    top = {net: read_voltages(Path(args.session) / f"{net}.voltage.csv") for net in NETS}
+    own = {net: read_voltages(Path(args.tile_voltages) / f"{net}.voltage.csv")[1] for net in NETS}
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    lines = [
+        "drop per tile placement at 1.25 times peak-workload power",
+        f"layout       {args.layout}",
+        f"tile power   {float(settings['tile_mw']):.2f} mW a tile at peak, from {settings['tile_source']}",
+        f"top cells    {float(power['logic_mw']):.2f} mW at peak, "
+        + ("from the cluster sign-off run's power table" if power["logic_source"] == "record"
+           else "computed on the final layout with every input toggling once in two cycles "
+                f"(the cluster sign-off record: {settings['cluster_source']})"),
+        f"memories     {float(power['memories_mw']):.2f} mW at peak (3 mW and 5 mW a macro)",
+        f"feed points  bump array of the cluster flow at its sign-off origin",
+        f"limit        {LIMIT_PCT:.1f}% of {supply:.2f} V a rail, top at the tile's supply pins "
+        f"plus the tile's own worst drop, both at {SCALE} times peak",
+        "",
+        f"{'placement':<10} {'x_um':>8} {'net':<4} {'pins_%':>7} {'top_%':>7} {'tile_%':>7} {'sum_%':>7}",
+    ]
+    results = []
+    pictures = []
+    misses = 0
+    for index, (name, box) in enumerate(tiles):
+        panels = []
+        for net in NETS:
+            names, points = top[net]
+            rows = [row for row, instance in enumerate(names) if instance == name]
+            if not rows:
+                raise CannotRun(f"{name} has no row in the {net} voltage file")
+            drops = 100.0 * drop_of(net, points[:, 2], supply) / supply
+            near = ((points[:, 0] > box[0] - EDGE_UM) & (points[:, 0] < box[2] + EDGE_UM)
+                    & (points[:, 1] > box[1] - EDGE_UM) & (points[:, 1] < box[3] + EDGE_UM))
+            pins_pct = float(drops[rows].max())
+            top_pct = max(pins_pct, float(drops[near].max()))
+            tile_pct = SCALE * float(settings[f"tile_{net}_pct"])
+            total = top_pct + tile_pct
+            ok = total <= LIMIT_PCT
+            misses += not ok
+            results.append((index, net, pins_pct, top_pct, tile_pct, total, ok))
+            panels.append(footprint_panel(own[net], box, top_pct, supply, net))
+            lines.append(f"{'g_tile[%d]' % index:<10} {box[0]:8.2f} {net:<4} {pins_pct:7.3f} {top_pct:7.3f} "
+                         f"{tile_pct:7.3f} {total:7.3f}")
+        gap = np.full((panels[0].shape[0], 8, 3), 255, np.uint8)
+        image = np.concatenate([panels[0], gap, panels[1], gap, legend(panels[0].shape[0])], axis=1)
+        picture = out / f"tile_{index}.png"
+        write_png(picture, image, f"g_tile[{index}] total drop at {SCALE} times peak, VDD left, VSS right, "
+                                  f"red at {LIMIT_PCT}%")
+        pictures.append(picture)
+
+    lines += ["", "pins_% is the top's drop at the tile's supply pins, top_% the worse of that and the "
+              f"top's cells within {EDGE_UM:.0f} um of the tile.", "", "Maps of the total drop over each "
+              f"footprint, VDD left and VSS right, the colour bar red at {LIMIT_PCT:.0f}% and dark above:"]
+    lines += [f"  {picture}" for picture in pictures]
+    lines.append("")
+    for index, net, pins_pct, top_pct, tile_pct, total, ok in results:
+        lines.append(f"{'PASS' if ok else 'MISS'}  {f'g_tile[{index}]/{net}':<16} {total:.3f}% "
+                     f"(top {top_pct:.3f} + tile {tile_pct:.3f}, at most {LIMIT_PCT:.1f})")
+    return lines, misses
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Drop of both levels at each tile placement.")
+    commands = parser.add_subparsers(dest="command", required=True)
+    first = commands.add_parser("record", help="peak-workload figures for the drop session")
+    first.add_argument("--tile-record", required=True)
+    first.add_argument("--tile-def", required=True)
+    first.add_argument("--cluster-record", required=True)
+    first.add_argument("--cluster-def", required=True)
+    first.add_argument("--out", required=True)
+    second = commands.add_parser("judge", help="sums, table and maps")
+    second.add_argument("--settings", required=True)
+    second.add_argument("--session", required=True, help="folder of the drop session")
+    second.add_argument("--tile-voltages", required=True, help="folder of the tile record's voltage files")
+    second.add_argument("--layout", required=True)
+    second.add_argument("--out", required=True)
+    second.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    if args.command == "record":
+        try:
+            record(args)
+        except (CannotRun, OSError, ValueError, KeyError) as error:
+            print(f"ERROR {error}")
+            sys.exit(2)
+        return
+
+    try:
+        lines, misses = judge(args)
+    except (CannotRun, OSError, ValueError, KeyError) as error:
+        lines, misses = [f"ERROR {error}"], None
+    if misses is None:
+        summary = "IR PLACEMENTS ERROR: the check could not run"
+    elif misses:
+        summary = f"IR PLACEMENTS FAIL: {misses} miss(es)"
+    else:
+        summary = "IR PLACEMENTS PASS"
+    text = "\n".join(lines + ["", summary]) + "\n"
+    Path(args.report).write_text(text)
+    print(text, end="")
+    sys.exit(2 if misses is None else 1 if misses else 0)
+
+
+if __name__ == "__main__":
+    # A fault of this script is no miss of the design
+    try:
+        main()
+    except Exception as error:
+        print(f"ERROR {type(error).__name__}: {error}")
+        sys.exit(2)
