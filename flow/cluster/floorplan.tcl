@@ -160,7 +160,10 @@ set middle [expr {[lindex $tile_x 3] + $tile_w + $channel / 2}]
 # pair is mirrored so that both face the logic channel between them. The
 # pairs under tiles 3 and 4 move out by half a channel to make room for the
 # A pair in the middle.
-set b_channel 14.04
+# The B channels are 21.6 um wide. At 14 um, the lane's registers and the
+# hold buffers of both macros' pins left 1,289 router violations that would
+# not clear, most of them in the channel of lane 5; at 21.6 um, 700.
+set b_channel 21.6
 set a_channel 14.04
 
 # Memory pins are 24 nm wide M4 shapes on the macro edge, on the 48 nm M4
