@@ -310,12 +310,16 @@ selection.
 4.6 Output FIFO and result port
 -------------------------------
 
-A small output FIFO drives res_data and res_valid from registers. The reader
-issues a read only against a reserved FIFO slot, so the FIFO cannot overflow
-and the reader can stop in any cycle. The FIFO is deep enough to cover the
-loop from a read's issue to its entry into the FIFO, so that the reader can
-issue one read per cycle while res_ready is 1. An offered word stays on the port
-until it is accepted.
+A small output FIFO drives res_valid from a register and res_data from two
+port registers through a 2:1 select, whose select line is itself a register
+that toggles at each transfer. The port register that a transfer empties is
+refilled from the FIFO at the next edge, while the other one is on the port,
+so res_ready reaches only a few flops and no register bank's enable. The
+reader issues a read only against a reserved slot (six, counting both port
+registers), so the FIFO cannot overflow and the reader can stop in any
+cycle. The slots cover the loop from a read's issue to its transfer, so that
+the reader can issue one read per cycle while res_ready is 1. An offered word
+stays on the port until it is accepted.
 
 4.7 Register file and APB bridge
 --------------------------------

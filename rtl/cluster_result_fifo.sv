@@ -13,14 +13,17 @@ module cluster_result_fifo #(
   input  logic [255:0] push_data,
 
   output logic         out_valid_q,
-  output logic [255:0] out_data_q,
-  input  logic         pop
+  output logic [255:0] out_data,
+  input  logic         pop,
+  output logic         pop_q
 );
 
-  // One slot is the port register itself, the rest are storage entries.
-  localparam int ENTRIES     = SLOTS - 1;
+  // Two slots are the port registers, the rest are storage entries.
+  localparam int ENTRIES     = SLOTS - 2;
   localparam int INDEX_WIDTH = $clog2(ENTRIES);
   localparam int COUNT_WIDTH = $clog2(ENTRIES + 1);
+  localparam int COPIES      = 8;
+  localparam int PART        = 256 / COPIES;
 
   logic [INDEX_WIDTH-1:0]        read_index_q;
   logic [INDEX_WIDTH-1:0]        write_index_q;
@@ -32,8 +35,8 @@ module cluster_result_fifo #(
   // ==========================================================================
 
   // Every pushed word is written into the next entry, also when it goes
-  // straight on to the port register, so that the gate enables come from
-  // registers alone. res_ready reaches only plain flops.
+  // straight on to a port register, so that the gate enables come from
+  // registers alone.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     cluster_gated_bank #(
       .WIDTH (256)
@@ -47,20 +50,30 @@ module cluster_result_fifo #(
   end
 
   // ==========================================================================
-  // Port register
+  // Port registers
   // ==========================================================================
 
-  logic         stored;
-  logic         available;
-  logic         hold;
-  logic         load_out;
-  logic [255:0] oldest;
-  logic [255:0] next_data;
+  // Two port registers take turns on res_data. A register is refilled only
+  // from the edge after its word was taken, so the load enables come from
+  // registers, and res_ready reaches only the few flops below. The port
+  // shows the older word, and a second word waits behind it.
+  logic                    second_q;
+  logic [COPIES-1:0]       select_q;
+  logic                    stored;
+  logic                    available;
+  logic                    empty_side;
+  logic [1:0]              load;
+  logic                    loaded;
+  logic [255:0]            oldest;
+  logic [255:0]            next_data;
+  logic [1:0][255:0]       port_q;
 
-  assign stored    = count_q != '0;
-  assign available = stored | push;
-  assign hold      = out_valid_q & ~pop;
-  assign load_out  = ~hold & available;
+  assign stored     = count_q != '0;
+  assign available  = stored | push;
+  assign empty_side = select_q[0] ^ out_valid_q;
+  assign load[0]    = available & ~second_q & ~empty_side;
+  assign load[1]    = available & ~second_q & empty_side;
+  assign loaded     = available & ~second_q;
 
   // One-hot selection of the oldest entry
   always_comb begin
@@ -72,10 +85,22 @@ module cluster_result_fifo #(
 
   assign next_data = stored ? oldest : push_data;
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      out_data_q <= next_data;
-    end
+  for (genvar side = 0; side < 2; side++) begin : g_port
+    cluster_gated_bank #(
+      .WIDTH (256)
+    ) u_port (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .enable  (load[side]),
+      .d       (next_data),
+      .q       (port_q[side])
+    );
+  end
+
+  // Each copy of the select drives one eighth of the port.
+  for (genvar c = 0; c < COPIES; c++) begin : g_select
+    assign out_data[PART*c +: PART] = select_q[c] ? port_q[1][PART*c +: PART]
+                                                  : port_q[0][PART*c +: PART];
   end
 
   // ==========================================================================
@@ -89,20 +114,26 @@ module cluster_result_fifo #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q   <= 1'b0;
+      second_q      <= 1'b0;
+      select_q      <= '0;
+      pop_q         <= 1'b0;
       read_index_q  <= '0;
       write_index_q <= '0;
       count_q       <= '0;
     end else begin
-      out_valid_q <= hold | available;
-      if (load_out) begin
+      out_valid_q <= (out_valid_q & ~pop) | second_q | loaded;
+      second_q    <= (second_q | (out_valid_q & loaded)) & ~pop;
+      select_q    <= select_q ^ {COPIES{pop}};
+      pop_q       <= pop;
+      if (loaded) begin
         read_index_q <= next_index(read_index_q);
       end
       if (push) begin
         write_index_q <= next_index(write_index_q);
       end
-      if (push && !load_out) begin
+      if (push && !loaded) begin
         count_q <= count_q + 1'b1;
-      end else if (load_out && !push) begin
+      end else if (loaded && !push) begin
         count_q <= count_q - 1'b1;
       end
     end

@@ -19,8 +19,8 @@ module cluster_result_reader #(
   output logic [5:0]       read_address_d,
   output logic             block_return_q,
 
-  // Output FIFO
-  input  logic             pop,
+  // Output FIFO, one edge after the transfer
+  input  logic             pop_q,
   output logic             slots_free
 );
 
@@ -65,7 +65,9 @@ module cluster_result_reader #(
 
   assign hold        = request_valid_q & write_q;
   assign success     = request_valid_q & ~write_q;
-  assign new_request = ~hold & (ready_blocks_q != '0) & (slots_q != '0);
+  // A slot freed at the last edge is used at once, so that the registered
+  // transfer costs the loop no cycle.
+  assign new_request = ~hold & (ready_blocks_q != '0) & ((slots_q != '0) | pop_q);
   assign block_end   = (tile_q == TILE_WIDTH'(TILES - 1)) & (column_q == COLUMN_WIDTH'(COLUMNS - 1));
 
   assign request_valid_d = hold | new_request;
@@ -97,9 +99,9 @@ module cluster_result_reader #(
 
   always_comb begin
     slots_d = slots_q;
-    if (new_request && !pop) begin
+    if (new_request && !pop_q) begin
       slots_d = slots_q - 1'b1;
-    end else if (pop && !new_request) begin
+    end else if (pop_q && !new_request) begin
       slots_d = slots_q + 1'b1;
     end
   end

@@ -358,6 +358,7 @@ module gemm_cluster (
   // ==========================================================================
 
   logic pop;
+  logic pop_q;
   logic slots_free;
 
   cluster_result_reader #(
@@ -372,7 +373,7 @@ module gemm_cluster (
     .read_request_d (read_request_d),
     .read_address_d (store_address_d),
     .block_return_q (block_return),
-    .pop            (pop),
+    .pop_q          (pop_q),
     .slots_free     (slots_free)
   );
 
@@ -417,8 +418,9 @@ module gemm_cluster (
     .push        (west_valid | east_valid),
     .push_data   (west_data | east_data),
     .out_valid_q (out_valid_q),
-    .out_data_q  (res_data),
-    .pop         (pop)
+    .out_data    (res_data),
+    .pop         (pop),
+    .pop_q       (pop_q)
   );
 
   assign res_valid = out_valid_q & result_port_rst_n;
