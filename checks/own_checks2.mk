@@ -85,15 +85,17 @@ flat-timing-fault: $(FLAT_INPUTS)
 # The tile's peak power and own drop come from its sign-off record, the top
 # cells' power from the cluster's record once it exists, and otherwise from
 # the final layout.
-TILE_RECORD    ?= $(BUILD)/signoff/gemm_tile_record
+# The first tile record made on the current tile layout is taken.
+TILE_RECORDS   ?= $(BUILD)/signoff/gemm_tile $(BUILD)/signoff/gemm_tile_record
 CLUSTER_RECORD ?= $(BUILD)/signoff/gemm_cluster
 IR_OUT         := $(OWN2)/ir
-IR_INPUTS      := $(CLUSTER)/final.odb $(CLUSTER)/final.def $(CLUSTER)/final.spef $(TILE)/final.def
+IR_INPUTS      := $(CLUSTER)/final.odb $(CLUSTER)/final.def $(CLUSTER)/final.spef $(TILE)/final.def \
+                  $(TILE)/gemm_tile_typical.lib
 
 # ir_record OUT_FILE: one shell command
 define ir_record
 ( mkdir -p $(dir $1) && $(PYTHON) checks/ir_placements/ir_placements.py record \
-    --tile-record $(TILE_RECORD) --tile-def $(TILE)/final.def \
+    --tile-record $(TILE_RECORDS) --tile-def $(TILE)/final.def \
     --cluster-record $(CLUSTER_RECORD) --cluster-def $(CLUSTER)/final.def --out $1 ) || exit 2
 endef
 
@@ -105,7 +107,7 @@ define ir_check
       POWER_SETTINGS=$1 OUT=$2/session \
       $(call run_layout,checks/ir_placements/ir_placements.tcl,$2/session.log) ) || exit 2; \
   $(PYTHON) checks/ir_placements/ir_placements.py judge --settings $1 --session $2/session \
-    --tile-voltages $(TILE_RECORD)/ir --layout $(CLUSTER)/final.odb --out $2 --report $2/report.txt )
+    --layout $(CLUSTER)/final.odb --out $2 --report $2/report.txt )
 endef
 
 .PHONY: ir-placements ir-placements-fault

@@ -59,20 +59,25 @@ def load_record(folder, layout):
 # ============================================================================
 
 def record(args):
-    tile, note = load_record(args.tile_record, args.tile_def)
+    tile, notes = None, []
+    for chosen in args.tile_record:
+        tile, note = load_record(chosen, args.tile_def)
+        notes.append(note)
+        if tile is not None:
+            break
     if tile is None:
-        raise CannotRun(f"no tile sign-off record of the current layout: {note}")
+        raise CannotRun(f"no tile sign-off record of the current layout: {'; '.join(notes)}")
     checks = tile.get("checks", {})
     try:
         tile_mw = float(checks["power"]["figures"]["power_mw"]["value"])
         items = {item["name"]: item["text"] for item in checks["ir"]["items"]}
     except (KeyError, TypeError, ValueError):
-        raise CannotRun(f"{args.tile_record}: no power figure or drop items")
+        raise CannotRun(f"{note}: no power figure or drop items")
     drops = {}
     for net in NETS:
         match = DROP_ITEM.match(items.get(f"drop/{net}", ""))
         if not match:
-            raise CannotRun(f"{args.tile_record}: unparsed drop item of {net}")
+            raise CannotRun(f"{note}: unparsed drop item of {net}")
         drops[net] = float(match.group(1))
 
     cluster, cluster_note = load_record(args.cluster_record, args.cluster_def)
@@ -91,6 +96,7 @@ def record(args):
         f"tile_VDD_pct      {drops['VDD']:.5f}",
         f"tile_VSS_pct      {drops['VSS']:.5f}",
         f"tile_source       {note}",
+        f"tile_voltages     {Path(chosen) / 'ir'}",
         f"cluster_instances {instances}",
         f"cluster_source    {cluster_note}",
     ]
@@ -229,7 +235,7 @@ def judge(args):
         raise CannotRun(f"the session ran at {power['scale']} times peak, not {SCALE}")
 
     top = {net: read_voltages(Path(args.session) / f"{net}.voltage.csv") for net in NETS}
-    own = {net: read_voltages(Path(args.tile_voltages) / f"{net}.voltage.csv")[1] for net in NETS}
+    own = {net: read_voltages(Path(settings["tile_voltages"]) / f"{net}.voltage.csv")[1] for net in NETS}
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
@@ -293,7 +299,8 @@ def main():
     parser = argparse.ArgumentParser(description="Drop of both levels at each tile placement.")
     commands = parser.add_subparsers(dest="command", required=True)
     first = commands.add_parser("record", help="peak-workload figures for the drop session")
-    first.add_argument("--tile-record", required=True)
+    first.add_argument("--tile-record", required=True, nargs="+",
+                       help="sign-off output folders of the tile, the first of the current layout taken")
     first.add_argument("--tile-def", required=True)
     first.add_argument("--cluster-record", required=True)
     first.add_argument("--cluster-def", required=True)
@@ -301,7 +308,6 @@ def main():
     second = commands.add_parser("judge", help="sums, table and maps")
     second.add_argument("--settings", required=True)
     second.add_argument("--session", required=True, help="folder of the drop session")
-    second.add_argument("--tile-voltages", required=True, help="folder of the tile record's voltage files")
     second.add_argument("--layout", required=True)
     second.add_argument("--out", required=True)
     second.add_argument("--report", required=True)
