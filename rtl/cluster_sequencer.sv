@@ -20,9 +20,10 @@ module cluster_sequencer #(
   output logic            return_valid_q,
   output logic            return_half_q,
 
-  // Read command, registered beside each macro pair
+  // Read command, registered beside each macro pair. The address has one
+  // copy for the west lanes and one for the east lanes.
   output logic            read_enable_d,
-  output logic [6:0]      read_address_d,
+  output logic [1:0][6:0] read_address_q,
 
   // Issued k-step
   output logic            command_valid_q,
@@ -53,6 +54,9 @@ module cluster_sequencer #(
   logic                     flag_next_q;
   logic                     look_two_q;
   logic                     look_three_q;
+  logic [15:0]              window_q;
+  logic [2:0]               window_column_q;
+  logic [15:0]              row_q;
   logic                     stepped_q;
   logic [SPACING_WIDTH-1:0] spacing_q;
   logic [BLOCK_WIDTH-1:0]   blocks_free_q;
@@ -124,8 +128,7 @@ module cluster_sequencer #(
   assign step  = readable[half] & run & (discard_q | (space_ok & spacing_ok));
   assign issue = step & ~discard_q;
 
-  assign read_enable_d  = issue;
-  assign read_address_d = read_pointer_q;
+  assign read_enable_d = issue;
 
   // ==========================================================================
   // Next state
@@ -141,13 +144,14 @@ module cluster_sequencer #(
   // Flags of the word at the read pointer and of the word after it, kept in
   // registers, so that the issue decision waits on no 128-bit lookup. A
   // pointer that waits at the start of a half may wait for words still to be
-  // written, so both flags are looked up afresh there in every cycle.
+  // written, so the flags there are looked up afresh in every cycle.
   // Elsewhere the pointer stands in an owned half, whose words were all
-  // written before it passed. The flag two words ahead comes from lookups
-  // registered in the previous cycle, for the pointer standing still and for
-  // the pointer one word on, so that no lookup waits on the issue decision.
-  logic [127:0] vector_plus_two;
-  logic [127:0] vector_plus_three;
+  // written before it passed. The flag two words ahead is looked up in two
+  // cycles: the two rows of eight flags from the pointer's row on are
+  // registered first, and the flags two and three words after the next
+  // pointer are picked from them one cycle later.
+  logic [15:0]  window_d;
+  logic [3:0]   window_index;
   logic         at_start;
   logic         flag_stay;
   logic         flag_next_stay;
@@ -156,13 +160,32 @@ module cluster_sequencer #(
   logic         flag_jump_next;
   logic         flag_d;
   logic         flag_next_d;
+  logic         look_two_d;
+  logic         look_three_d;
 
-  assign vector_plus_two   = {last_vector[1:0], last_vector[127:2]};
-  assign vector_plus_three = {last_vector[2:0], last_vector[127:3]};
-  assign at_start          = read_pointer_q[5:0] == 6'd0;
-  assign flag_stay         = at_start ? last_vector[{half, 6'd0}] : flag_q;
-  assign flag_next_stay    = at_start ? last_vector[{half, 6'd1}] : flag_next_q;
-  assign flag_after_next   = at_start ? last_vector[{half, 6'd2}] : (stepped_q ? look_three_q : look_two_q);
+  assign at_start = read_pointer_q[5:0] == 6'd0;
+
+  // The pointer's row is also kept one-hot, so that the window needs no
+  // decode of the pointer.
+  logic [15:0] row_d;
+
+  assign row_d = at_end ? (half ? 16'h0001 : 16'h0100)
+                        : ((read_pointer_q[2:0] == 3'd7) ? {row_q[14:0], row_q[15]} : row_q);
+
+  always_comb begin
+    window_d = '0;
+    for (int row = 0; row < 16; row++) begin
+      window_d = window_d | ({last_vector[8*((row+1)%16) +: 8], last_vector[8*row +: 8]} & {16{row_q[row]}});
+    end
+  end
+
+  assign window_index = {1'b0, window_column_q} + 4'd2 + {3'd0, stepped_q};
+  assign look_two_d   = at_start ? last_vector[{half, 6'd2}] : window_q[window_index];
+  assign look_three_d = at_start ? last_vector[{half, 6'd3}] : window_q[window_index + 4'd1];
+
+  assign flag_stay       = at_start ? last_vector[{half, 6'd0}] : flag_q;
+  assign flag_next_stay  = at_start ? last_vector[{half, 6'd1}] : flag_next_q;
+  assign flag_after_next = at_start ? last_vector[{half, 6'd2}] : (stepped_q ? look_three_q : look_two_q);
   assign flag_jump       = last_vector[{~half, 6'd0}];
   assign flag_jump_next  = last_vector[{~half, 6'd1}];
   assign flag_d          = !step ? flag_stay : (at_end ? flag_jump : flag_next_q);
@@ -190,6 +213,8 @@ module cluster_sequencer #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pointer_q  <= 7'd0;
+      read_address_q  <= '0;
+      row_q           <= 16'h0001;
       at_first_q      <= 1'b1;
       discard_q       <= 1'b0;
       spacing_q       <= '0;
@@ -207,6 +232,8 @@ module cluster_sequencer #(
       depth_error_q   <= issue & cut & ~flag;
       if (step) begin
         read_pointer_q <= read_pointer_d;
+        read_address_q <= {2{read_pointer_d}};
+        row_q          <= row_d;
       end
       if (issue) begin
         at_first_q <= issue_last;
@@ -219,10 +246,12 @@ module cluster_sequencer #(
 
   // Datapath of the issue
   always_ff @(posedge clk) begin
-    flag_q       <= flag_d;
-    flag_next_q  <= flag_next_d;
-    look_two_q   <= vector_plus_two[read_pointer_q];
-    look_three_q <= vector_plus_three[read_pointer_q];
+    flag_q          <= flag_d;
+    flag_next_q     <= flag_next_d;
+    window_q        <= window_d;
+    window_column_q <= read_pointer_q[2:0];
+    look_two_q      <= look_two_d;
+    look_three_q    <= look_three_d;
     if (issue) begin
       depth_q         <= at_first_q ? 12'd1 : depth_q + 12'd1;
       at_limit_q      <= ~at_first_q & (depth_q == 12'(DEPTH_LIMIT - 2));

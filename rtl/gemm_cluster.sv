@@ -158,15 +158,15 @@ module gemm_cluster (
   // Sequencer
   // ==========================================================================
 
-  logic       run;
-  logic       read_enable_d;
-  logic [6:0] read_address_d;
-  logic       command_valid;
-  logic       command_first;
-  logic       command_last;
-  logic       block_return;
-  logic       stores_empty;
-  logic       depth_error;
+  logic            run;
+  logic            read_enable_d;
+  logic [1:0][6:0] read_address;
+  logic            command_valid;
+  logic            command_first;
+  logic            command_last;
+  logic            block_return;
+  logic            stores_empty;
+  logic            depth_error;
 
   cluster_sequencer #(
     .COLUMNS (COLUMNS),
@@ -184,7 +184,7 @@ module gemm_cluster (
     .return_valid_q  (return_valid),
     .return_half_q   (return_half),
     .read_enable_d   (read_enable_d),
-    .read_address_d  (read_address_d),
+    .read_address_q  (read_address),
     .command_valid_q (command_valid),
     .command_first_q (command_first),
     .command_last_q  (command_last),
@@ -223,7 +223,7 @@ module gemm_cluster (
       .write_elements  (write_elements[lane]),
       .write_last      (write_last),
       .read_enable_d   (read_enable_d),
-      .read_address_d  (read_address_d),
+      .read_address_d  (read_address[lane > TILES/2]),
       .read_elements   (read_elements[lane])
     );
   end
