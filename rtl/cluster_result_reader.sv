@@ -16,7 +16,7 @@ module cluster_result_reader #(
 
   // Stores
   output logic [TILES-1:0] read_request_d,
-  output logic [5:0]       read_address_d,
+  output logic [5:0]       read_address_q,
   output logic             block_return_q,
 
   // Output FIFO, one edge after the transfer
@@ -44,11 +44,10 @@ module cluster_result_reader #(
   // Request and retry
   // ==========================================================================
 
-  // A store write at this edge wins over the request, which then stays for
-  // the next edge.
+  // A store write at this edge wins over the request, which the store then
+  // keeps for the next edge. The address of the next request is held ready
+  // in a register, so that the wire to the stores starts at a flop.
   logic                    request_valid_q;
-  logic [TILE_WIDTH-1:0]   request_tile_q;
-  logic [5:0]              request_address_q;
   logic                    request_end_q;
   logic [5:0]              base_q;
   logic [TILE_WIDTH-1:0]   tile_q;
@@ -60,8 +59,7 @@ module cluster_result_reader #(
   logic                    success;
   logic                    new_request;
   logic                    block_end;
-  logic                    request_valid_d;
-  logic [TILE_WIDTH-1:0]   request_tile_d;
+  logic [5:0]              next_base;
 
   assign hold        = request_valid_q & write_q;
   assign success     = request_valid_q & ~write_q;
@@ -70,12 +68,10 @@ module cluster_result_reader #(
   assign new_request = ~hold & (ready_blocks_q != '0) & ((slots_q != '0) | pop_q);
   assign block_end   = (tile_q == TILE_WIDTH'(TILES - 1)) & (column_q == COLUMN_WIDTH'(COLUMNS - 1));
 
-  assign request_valid_d = hold | new_request;
-  assign request_tile_d  = new_request ? tile_q : request_tile_q;
-  assign read_address_d  = new_request ? base_q + 6'(column_q) : request_address_q;
+  assign next_base   = (base_q == 6'(WORDS - COLUMNS)) ? 6'd0 : base_q + 6'(COLUMNS);
 
   for (genvar t = 0; t < TILES; t++) begin : g_request
-    assign read_request_d[t] = request_valid_d & (request_tile_d == TILE_WIDTH'(t));
+    assign read_request_d[t] = new_request & (tile_q == TILE_WIDTH'(t));
   end
 
   // ==========================================================================
@@ -111,6 +107,7 @@ module cluster_result_reader #(
       write_q         <= 1'b0;
       write_column_q  <= '0;
       request_valid_q <= 1'b0;
+      read_address_q  <= 6'd0;
       base_q          <= 6'd0;
       tile_q          <= '0;
       column_q        <= '0;
@@ -119,7 +116,7 @@ module cluster_result_reader #(
       block_return_q  <= 1'b0;
     end else begin
       write_q         <= pp_valid;
-      request_valid_q <= request_valid_d;
+      request_valid_q <= hold | new_request;
       ready_blocks_q  <= ready_blocks_d;
       slots_q         <= slots_d;
       block_return_q  <= success & request_end_q;
@@ -128,14 +125,17 @@ module cluster_result_reader #(
       end
       if (new_request) begin
         if (column_q != COLUMN_WIDTH'(COLUMNS - 1)) begin
-          column_q <= column_q + 1'b1;
+          column_q       <= column_q + 1'b1;
+          read_address_q <= read_address_q + 6'd1;
         end else begin
           column_q <= '0;
           if (!block_end) begin
-            tile_q <= tile_q + 1'b1;
+            tile_q         <= tile_q + 1'b1;
+            read_address_q <= base_q;
           end else begin
-            tile_q <= '0;
-            base_q <= (base_q == 6'(WORDS - COLUMNS)) ? 6'd0 : base_q + 6'(COLUMNS);
+            tile_q         <= '0;
+            base_q         <= next_base;
+            read_address_q <= next_base;
           end
         end
       end
@@ -144,9 +144,7 @@ module cluster_result_reader #(
 
   always_ff @(posedge clk) begin
     if (new_request) begin
-      request_tile_q    <= tile_q;
-      request_address_q <= read_address_d;
-      request_end_q     <= block_end;
+      request_end_q <= block_end;
     end
   end
 

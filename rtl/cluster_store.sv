@@ -45,9 +45,15 @@ module cluster_store #(
   logic       read_q;
   logic [5:0] read_address_q;
   logic       read_done_q;
+  logic       read_held;
+
+  // A read that meets a write keeps its request and address for the next edge.
+  assign read_held = read_q & write_q;
 
   always_ff @(posedge clk) begin
-    read_address_q <= read_address_d;
+    if (!read_held) begin
+      read_address_q <= read_address_d;
+    end
   end
 
   // ==========================================================================
@@ -84,7 +90,7 @@ module cluster_store #(
       data_valid_q    <= 1'b0;
     end else begin
       write_q      <= pp_valid;
-      read_q       <= read_request_d;
+      read_q       <= read_request_d | read_held;
       read_done_q  <= read_enable;
       data_valid_q <= read_done_q;
       if (write_q) begin

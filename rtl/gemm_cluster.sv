@@ -295,7 +295,7 @@ module gemm_cluster (
   logic [TILES-1:0]        pp_valid;
   logic [TILES-1:0][191:0] pp_data;
   logic [TILES-1:0]        read_request_d;
-  logic [5:0]              store_address_d;
+  logic [5:0]              store_address;
   logic [TILES-1:0]        store_valid;
   logic [TILES-1:0][255:0] store_data;
 
@@ -347,7 +347,7 @@ module gemm_cluster (
       .pp_valid       (pp_valid[t]),
       .pp_data        (pp_data[t]),
       .read_request_d (read_request_d[t]),
-      .read_address_d (store_address_d),
+      .read_address_d (store_address),
       .data_valid_q   (store_valid[t]),
       .data_q         (store_data[t])
     );
@@ -371,7 +371,7 @@ module gemm_cluster (
     .rst_n          (reader_rst_n_q),
     .pp_valid       (pp_valid[TILES/2]),
     .read_request_d (read_request_d),
-    .read_address_d (store_address_d),
+    .read_address_q (store_address),
     .block_return_q (block_return),
     .pop_q          (pop_q),
     .slots_free     (slots_free)
