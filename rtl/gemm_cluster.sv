@@ -52,14 +52,16 @@ module gemm_cluster (
   // Core reset
   // ==========================================================================
 
-  // The synchronizer output refuses register accesses from the edge at which
-  // the core enters reset, and registered copies beside each region carry the
+  // Registered copies of the synchronizer output beside each region carry the
   // reset to its flops, so that no reset net spans the die. Each port has a
   // synchronizer of its own beside its pins, which closes the port at the
-  // same edge as the core's without a wire across the die.
+  // same edge as the core's without a wire across the die. The register file
+  // likewise has its own, which refuses accesses from the edge at which the
+  // core enters reset and also clears the file.
   logic             core_rst_n;
   logic             fill_port_rst_n;
   logic             result_port_rst_n;
+  logic             registers_core_rst_n;
   logic             buffer_rst_n_q;
   logic             sequencer_rst_n_q;
   logic             step_rst_n_q;
@@ -96,6 +98,14 @@ module gemm_cluster (
     .q   (result_port_rst_n)
   );
 
+  synchronizer #(
+    .STAGES (2)
+  ) u_registers_reset_sync (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (registers_core_rst_n)
+  );
+
   always_ff @(posedge clk) begin
     buffer_rst_n_q    <= core_rst_n;
     sequencer_rst_n_q <= core_rst_n;
@@ -104,7 +114,7 @@ module gemm_cluster (
     reader_rst_n_q    <= core_rst_n;
     select_rst_n_q    <= {2{core_rst_n}};
     fifo_rst_n_q      <= core_rst_n;
-    registers_rst_n_q <= core_rst_n;
+    registers_rst_n_q <= registers_core_rst_n;
     lane_rst_n_q      <= {(TILES+1){core_rst_n}};
     store_rst_n_q     <= {TILES{core_rst_n}};
     tile_rst_n_q      <= {TILES{core_rst_n}};
@@ -478,7 +488,7 @@ module gemm_cluster (
   ) u_registers (
     .clk              (clk),
     .rst_n            (registers_rst_n_q),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (registers_core_rst_n),
     .scan_en          (scan_en),
     .request          (request),
     .request_address  (request_address),
