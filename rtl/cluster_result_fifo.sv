@@ -14,7 +14,8 @@ module cluster_result_fifo #(
 
   output logic         out_valid_q,
   output logic [255:0] out_data,
-  input  logic         pop,
+  input  logic         offered,
+  input  logic         ready,
   output logic         pop_q
 );
 
@@ -55,8 +56,8 @@ module cluster_result_fifo #(
 
   // Two port registers take turns on res_data. A register is refilled only
   // from the edge after its word was taken, so the load enables come from
-  // registers, and res_ready reaches only the few flops below. The port
-  // shows the older word, and a second word waits behind it.
+  // registers, and res_ready reaches only the few flops of the handshake.
+  // The port shows the older word, and a second word waits behind it.
   logic                    second_q;
   logic [COPIES-1:0]       select_q;
   logic                    stored;
@@ -104,6 +105,36 @@ module cluster_result_fifo #(
   end
 
   // ==========================================================================
+  // Handshake
+  // ==========================================================================
+
+  // Each flop that depends on a transfer takes one of two next states formed
+  // from registers alone, and res_ready only chooses between them, because
+  // it arrives late in the cycle.
+  logic              kept_valid;
+  logic              taken_valid;
+  logic              kept_second;
+  logic              taken_second;
+  logic [COPIES-1:0] kept_select;
+  logic [COPIES-1:0] taken_select;
+  logic              taken_pop;
+
+  assign kept_valid   = rst_n & (out_valid_q | second_q | loaded);
+  assign taken_valid  = rst_n & ((out_valid_q & ~offered) | second_q | loaded);
+  assign kept_second  = rst_n & (second_q | (out_valid_q & loaded));
+  assign taken_second = kept_second & ~offered;
+  assign kept_select  = {COPIES{rst_n}} & select_q;
+  assign taken_select = {COPIES{rst_n}} & (select_q ^ {COPIES{offered}});
+  assign taken_pop    = rst_n & offered;
+
+  always_ff @(posedge clk) begin
+    out_valid_q <= ready ? taken_valid : kept_valid;
+    second_q    <= ready ? taken_second : kept_second;
+    select_q    <= ready ? taken_select : kept_select;
+    pop_q       <= ready & taken_pop;
+  end
+
+  // ==========================================================================
   // Pointers
   // ==========================================================================
 
@@ -113,18 +144,10 @@ module cluster_result_fifo #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q   <= 1'b0;
-      second_q      <= 1'b0;
-      select_q      <= '0;
-      pop_q         <= 1'b0;
       read_index_q  <= '0;
       write_index_q <= '0;
       count_q       <= '0;
     end else begin
-      out_valid_q <= (out_valid_q & ~pop) | second_q | loaded;
-      second_q    <= (second_q | (out_valid_q & loaded)) & ~pop;
-      select_q    <= select_q ^ {COPIES{pop}};
-      pop_q       <= pop;
       if (loaded) begin
         read_index_q <= next_index(read_index_q);
       end

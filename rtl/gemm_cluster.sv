@@ -367,7 +367,6 @@ module gemm_cluster (
   // Result reader and output
   // ==========================================================================
 
-  logic pop;
   logic pop_q;
   logic slots_free;
 
@@ -429,12 +428,12 @@ module gemm_cluster (
     .push_data   (west_data | east_data),
     .out_valid_q (out_valid_q),
     .out_data    (res_data),
-    .pop         (pop),
+    .offered     (res_valid),
+    .ready       (res_ready),
     .pop_q       (pop_q)
   );
 
   assign res_valid = out_valid_q & result_port_rst_n;
-  assign pop       = res_valid & res_ready;
 
   // ==========================================================================
   // APB bridge and register file
