@@ -83,6 +83,8 @@ def judge(stems, top_table, tile_table):
             raise CannotRun(f"{unannotated:.0f} drivers without parasitics at the {corner} corner")
         lines.append(f"INFO  {corner + '/parasitics':<26} {unannotated:.0f} drivers unannotated, "
                      f"{number(figures, 'partial_drivers'):.0f} partly")
+        lines.append(f"INFO  {corner + '/clk_arrival':<26} mean {number(figures, 'clk_mean_arrival_ps'):.1f} ps "
+                     "over the registers of both levels, which the port budgets count from")
 
         # Whole design
         for index, check in enumerate(CHECKS):

@@ -42,6 +42,10 @@ proc figure {name value} {
 figure corner $corner
 figure tiles  [llength $tiles]
 
+# Port budgets count from this mean, which takes in the tiles' registers
+# here, so it can differ from the top's own timing on the tile's views
+figure clk_mean_arrival_ps [format %.1f [mean_clock_arrival clk]]
+
 with_output_to_variable annotation {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
