@@ -37,7 +37,7 @@ CLUSTER_TIMING := flow/cluster/corners.tcl flow/common/corners.tcl flow/common/c
 $(eval $(call layout_stage,gemm_cluster,cluster,cts,$(CLUSTER)/place.odb, \
   flow/cluster/cts.tcl flow/common/clock_tree.tcl $(CLUSTER_TIMING)))
 $(eval $(call layout_stage,gemm_cluster,cluster,route,$(CLUSTER)/cts.odb, \
-  flow/cluster/route.tcl tools/hooks/wiring.tcl $(CLUSTER_TIMING)))
+  flow/cluster/route.tcl tools/hooks/wiring.tcl tools/hooks/finish_route.tcl $(CLUSTER_TIMING)))
 $(eval $(call layout_stage,gemm_cluster,cluster,final,$(CLUSTER)/route.odb, \
   flow/cluster/final.tcl tools/hooks/wiring.tcl $(CLUSTER_TIMING)))
 

@@ -25,6 +25,32 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Global route
 # ============================================================================
 
+# The lower layers in front of each memory's pin edge are left to the wires
+# that reach its pins: passing wires are kept out of an 8 um strip there and
+# take M5 to M7 over the memories instead. Without it, the wires from the
+# outer stores to the result port crowded the pins of stores 2 and 5.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set strip 8.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {fakeregfile_128x64 fakeram7_64x256}} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] / double($dbu)}]
+  set x1 [expr {[$box xMax] / double($dbu)}]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  if {[$inst getOrient] in {R0 MX}} {
+    set region [list [expr {$x0 - $strip}] $y0 $x0 $y1]
+  } else {
+    set region [list $x1 $y0 [expr {$x1 + $strip}] $y1]
+  }
+  foreach layer {M2 M3 M4} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.4
+  }
+}
+
 # The first route may end with a few tracks over, since repair moves cells
 # and the route is made again below. Read route.congestion.rpt before
 # changing the floorplan or the density.
@@ -74,6 +100,8 @@ detailed_route \
 # ASAP7's technology LEF has no antenna rules, so this finds nothing. It
 # stays to show that nothing was left out.
 puts "antenna violations: [check_antennas]"
+source tools/hooks/wiring.tcl
+source tools/hooks/finish_route.tcl
 source tools/hooks/wiring.tcl
 report_wire_length -summary -detailed_route
 
