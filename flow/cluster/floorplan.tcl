@@ -169,16 +169,16 @@ set a_channel 14.04
 # Memory pins are 24 nm wide M4 shapes on the macro edge, on the 48 nm M4
 # track pitch from the die origin. Each memory stands on a multiple of
 # 2.16 um in y, which keeps it on its row grid and puts every pin on a
-# track. In x, a mirrored macro's pin edge stands 10 nm inside the first M5
-# track in front of it. An unmirrored macro stands on a multiple of 144 nm,
-# which puts an M5 track through the middle of its pins and an M3 track
-# within 3 nm of it, as the unmirrored stores have it. Edges elsewhere left
-# hundreds of shorts on M4 in front of the pins, and unmirrored edges beside
-# a track left most of the end-of-line faults on M5 that remained.
+# track. In x, the pin edge stands 10 nm inside the first M5 track in front
+# of it. An unmirrored macro also stands 70 nm past a multiple of 144 nm,
+# which puts an M3 track within 1 nm of its pins' middle. Edges elsewhere
+# left hundreds of shorts on M4 in front of the pins, an M5 track through
+# the pins' middle thousands, and an M3 track 11 nm off their middle most
+# of the end-of-line faults on M5 that remained.
 set macro_grid 2.16
 proc pin_edge_on_track {x orient width} {
   if {$orient eq "R0"} {
-    return [expr {round($x / 0.144) * 0.144}]
+    return [expr {0.070 + round(($x - 0.070) / 0.144) * 0.144}]
   }
   set edge [expr {0.002 + round(($x + $width - 0.002) / 0.048) * 0.048}]
   return [expr {$edge - $width}]
