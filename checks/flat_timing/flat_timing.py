@@ -11,9 +11,10 @@ CORNERS = ("slow", "fast")
 CHECKS = ("setup", "hold")
 DIRECTIONS = ("into", "out_of")
 
-# Drivers that a SPEF leaves without parasitics: a few are tie cells and
-# undriven scan ends, many more mean that a file did not fit the netlist.
-UNANNOTATED_MAX = 50
+# Drivers left without parasitics. Unused memory outputs, the ignored fill
+# and address bits and tie cells leave about 400, while a SPEF that does not
+# fit its netlist leaves tens of thousands.
+UNANNOTATED_MAX = 1000
 
 
 class CannotRun(Exception):
