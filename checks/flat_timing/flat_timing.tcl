@@ -2,8 +2,8 @@
 # flat_timing.tcl  Cluster and tile netlists timed flat at one corner
 # ============================================================================
 
-# Writes OUT.figures.txt (name and value, times in ps) and OUT.paths.txt and
-# judges nothing; flat_timing.py compares both corners with the limits.
+# Writes figures (times in ps) and path lists beside OUT. Both corners are
+# judged together by flat_timing.py.
 
 set corner   $::env(CORNER)
 

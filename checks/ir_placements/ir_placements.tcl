@@ -2,9 +2,9 @@
 # ir_placements.tcl  Static drop of the cluster grid at 1.25 times peak
 # ============================================================================
 
-# Writes the voltage of every instance pin of each rail, the tile outlines
-# and the power taken for each kind of instance into OUT, and judges
-# nothing; ir_placements.py sums the levels and draws the maps.
+# Writes the voltage of every instance pin of each rail, the block outlines
+# and the power of each kind of instance into OUT. The levels are summed and
+# the maps drawn by ir_placements.py.
 
 set out $::env(OUT)
 file mkdir $out

@@ -2,8 +2,8 @@
 # layout_figures.tcl  Areas and tile channels of a routed level
 # ============================================================================
 
-# Writes one figure per line (name and value) to FIGURES and judges nothing;
-# layout_figures.py compares them with the targets.
+# Writes one figure a line, name and value, to FIGURES. The targets are
+# judged by layout_figures.py.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 
