@@ -156,49 +156,51 @@ set middle [expr {[lindex $tile_x 3] + $tile_w + $channel / 2}]
 # South band
 # ============================================================================
 
-# The fakeregfile pins lie on the left edge in R0. The west macro of each
-# pair is mirrored so that both face the logic channel between them. The
-# pairs under tiles 3 and 4 move out by half a channel to make room for the
-# A pair in the middle.
-# The B channels are 21.6 um wide. At 14 um, the lane's registers and the
-# hold buffers of both macros' pins left 1,289 router violations that would
-# not clear, most of them in the channel of lane 5; at 21.6 um, 700.
-set b_channel 21.6
-set a_channel 14.04
+# The fakeregfile pins lie on the left edge in R0. Every operand buffer
+# macro is mirrored, so that its pins face east. Unmirrored macros facing
+# west carried four fifths of the router violations that would not clear,
+# while the mirrored ones beside them routed clean. Each B pair stands under
+# its tile with a 21.6 um channel for the west macro's logic, and the A pair
+# in the middle with 14 um. Macros are placed from west to east, each at
+# least 12 um past the pins of the one before, which moves the pairs next
+# to the A pair aside where they would crowd it.
+set b_channel  21.6
+set a_channel  14.04
+set logic_room 12.0
 
 # Memory pins are 24 nm wide M4 shapes on the macro edge, on the 48 nm M4
 # track pitch from the die origin. Each memory stands on a multiple of
 # 2.16 um in y, which keeps it on its row grid and puts every pin on a
 # track. In x, the pin edge stands 10 nm inside the first M5 track in front
-# of it. An unmirrored macro also stands 70 nm past a multiple of 144 nm,
-# which puts an M3 track within 1 nm of its pins' middle. Edges elsewhere
-# left hundreds of shorts on M4 in front of the pins, an M5 track through
-# the pins' middle thousands, and an M3 track 11 nm off their middle most
-# of the end-of-line faults on M5 that remained.
+# of it. Edges elsewhere left hundreds of shorts on M4 in front of the pins.
 set macro_grid 2.16
-proc pin_edge_on_track {x orient width} {
-  if {$orient eq "R0"} {
-    return [expr {0.070 + round(($x - 0.070) / 0.144) * 0.144}]
-  }
+proc pin_edge_on_track {x width} {
   set edge [expr {0.002 + round(($x + $width - 0.002) / 0.048) * 0.048}]
   return [expr {$edge - $width}]
 }
 set buffer_y [snap [expr {$margin_y + ($south_h - $buffer_h) / 2}] $macro_grid]
 
+# Wanted west edges, in order from west to east
+set wanted {}
 for {set t 0} {$t < 8} {incr t} {
   set center [expr {[lindex $tile_x $t] + $tile_w / 2}]
   if {$t == 3} { set center [expr {$center - $channel / 2}] }
   if {$t == 4} { set center [expr {$center + $channel / 2}] }
-  set west [pin_edge_on_track [expr {$center - $b_channel / 2 - $buffer_w}] MY $buffer_w]
-  set east [pin_edge_on_track [expr {$center + $b_channel / 2}] R0 $buffer_w]
-  place_block [lindex $b_buffers [expr {2 * $t}]]     $west $buffer_y MY
-  place_block [lindex $b_buffers [expr {2 * $t + 1}]] $east $buffer_y R0
+  if {$t == 4} {
+    lappend wanted [list [lindex $a_buffers 0] [expr {$middle - $a_channel / 2 - $buffer_w}]]
+    lappend wanted [list [lindex $a_buffers 1] [expr {$middle + $a_channel / 2}]]
+  }
+  lappend wanted [list [lindex $b_buffers [expr {2 * $t}]] [expr {$center - $b_channel / 2 - $buffer_w}]]
+  lappend wanted [list [lindex $b_buffers [expr {2 * $t + 1}]] [expr {$center + $b_channel / 2}]]
 }
 
-set west [pin_edge_on_track [expr {$middle - $a_channel / 2 - $buffer_w}] MY $buffer_w]
-set east [pin_edge_on_track [expr {$middle + $a_channel / 2}] R0 $buffer_w]
-place_block [lindex $a_buffers 0] $west $buffer_y MY
-place_block [lindex $a_buffers 1] $east $buffer_y R0
+set pins_before -1e9
+foreach entry $wanted {
+  lassign $entry inst x
+  set x [pin_edge_on_track [expr {max($x, $pins_before + $logic_room)}] $buffer_w]
+  place_block $inst $x $buffer_y MY
+  set pins_before [expr {$x + $buffer_w}]
+}
 
 # ============================================================================
 # North band
