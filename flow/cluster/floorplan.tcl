@@ -162,11 +162,11 @@ set middle [expr {[lindex $tile_x 3] + $tile_w + $channel / 2}]
 # while the mirrored ones beside them routed clean. Each B pair stands under
 # its tile with a 21.6 um channel for the west macro's logic, and the A pair
 # in the middle with 14 um. Macros are placed from west to east, each at
-# least 12 um past the pins of the one before, which moves the pairs next
+# least 18 um past the pins of the one before, which moves the pairs next
 # to the A pair aside where they would crowd it.
 set b_channel  21.6
 set a_channel  14.04
-set logic_room 12.0
+set logic_room 18.0
 
 # Memory pins are 24 nm wide M4 shapes on the macro edge, on the 48 nm M4
 # track pitch from the die origin. Each memory stands on a multiple of
