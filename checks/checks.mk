@@ -37,8 +37,8 @@ placed-fault: $(TILE)/place.odb
 
 # health-LEVEL: constraints that match nothing, unconstrained endpoints,
 # illegal macros, unconnected supplies and unlisted setup misses at
-# placement. health-route-LEVEL: the same on the routed stage, with unrouted
-# nets and unlisted router violations.
+# placement. health-route-LEVEL: the same on the routed stage (the cluster's
+# after its reroute), with unrouted nets and unlisted router violations.
 .PHONY: $(addprefix health-,$(CHECK_LEVELS)) $(addprefix health-route-,$(CHECK_LEVELS))
 
 define health_stage
@@ -51,7 +51,8 @@ $1: $$(BUILD)/$2/$3.odb
 endef
 
 $(foreach level,$(CHECK_LEVELS),$(eval $(call health_stage,health-$(level),$(level),place)))
-$(foreach level,$(CHECK_LEVELS),$(eval $(call health_stage,health-route-$(level),$(level),route)))
+$(eval $(call health_stage,health-route-gemm_tile,gemm_tile,route))
+$(eval $(call health_stage,health-route-gemm_cluster,gemm_cluster,eco))
 
 # health-route-fault: the check must miss on a routed tile with the wires
 # of one signal net removed

@@ -129,7 +129,7 @@ proc listed_note {listed} {
 
 # A routed stage must leave no signal net without wires. Router violations
 # that remain are counted from the stage's report and must be listed.
-if {$stage in {route final}} {
+if {$stage in {route eco final}} {
   set unrouted {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -143,7 +143,7 @@ if {$stage in {route final}} {
   judge routing/nets [expr {[llength $unrouted] == 0}] \
     "[llength $unrouted] nets of two or more pins without wires [lrange $unrouted 0 2]"
 
-  set report $::env(RESULTS)/route.drc.rpt
+  set report $::env(RESULTS)/[expr {$stage eq "eco" ? "eco" : "route"}].drc.rpt
   if {![file exists $report]} {
     error "$report is missing"
   }

@@ -38,7 +38,9 @@ $(eval $(call layout_stage,gemm_cluster,cluster,cts,$(CLUSTER)/place.odb, \
   flow/cluster/cts.tcl flow/common/clock_tree.tcl $(CLUSTER_TIMING)))
 $(eval $(call layout_stage,gemm_cluster,cluster,route,$(CLUSTER)/cts.odb, \
   flow/cluster/route.tcl tools/hooks/wiring.tcl tools/hooks/finish_route.tcl $(CLUSTER_TIMING)))
-$(eval $(call layout_stage,gemm_cluster,cluster,final,$(CLUSTER)/route.odb, \
+$(eval $(call layout_stage,gemm_cluster,cluster,eco,$(CLUSTER)/route.odb, \
+  flow/cluster/eco.tcl tools/hooks/mend_report.tcl $(CLUSTER_TIMING)))
+$(eval $(call layout_stage,gemm_cluster,cluster,final,$(CLUSTER)/eco.odb, \
   flow/cluster/final.tcl tools/hooks/wiring.tcl $(CLUSTER_TIMING)))
 
 $(CLUSTER)/final.v $(CLUSTER)/final.spef: $(CLUSTER)/final.odb ;
