@@ -690,10 +690,13 @@ in one row, all in R0 with one pin order, with plain channels of at most 12 um
 between them.
 
 The south band, about 50 um tall, holds under each tile its two B buffer
-macros, facing each other across a logic channel that carries the tile's part
-of the slice-sum unit and its buffer write and read registers. The two A
-macros and the sequencer sit in the middle of the band, and the APB bridge at
-its west end. The register file is placed freely between the bridge and the
+macros with the tile's part of the slice-sum unit and its buffer write and
+read registers beside them. The two A macros and the sequencer sit in the
+middle of the band, and the APB bridge at its west end. Every operand buffer
+macro is mirrored, so that all their pins face east, and each stands at least
+18 um past the pins of the macro to its west. To keep that room, the A pair
+and the pairs under tiles 4 and 5 stand up to 26 um east of the places centered
+on their tiles. The register file is placed freely between the bridge and the
 sequencer, because its counters take their inputs from the sequencer every
 cycle while the bridge reaches it only through the synchronizers.
 
@@ -701,10 +704,12 @@ The north band, about 55 um tall, holds each tile's store above the tile, with
 the store's write and read registers beside it. The result selection runs
 along the band to the result pins in the middle of the north edge.
 
-The macros' pins lie on one edge on M4. Each macro is oriented with its pins
-toward its logic, so facing macros are mirrored. The macros require 50 ps of
-hold on each input at all corners, so room is kept beside their pins for
-about five hold buffers per input.
+The macros' pins lie on one edge on M4. The stores are oriented with their
+pins toward the middle. Unmirrored operand buffer macros left most of the
+router violations that would not clear in the first routed trials, while the
+mirrored ones routed clean, which is why all of them are mirrored. The macros
+require 50 ps of hold on each input at all corners, so room is kept beside
+their pins for about five hold buffers per input.
 
 8.3 Pins
 --------
