@@ -39,7 +39,7 @@ $(eval $(call layout_stage,gemm_cluster,cluster,cts,$(CLUSTER)/place.odb, \
 $(eval $(call layout_stage,gemm_cluster,cluster,route,$(CLUSTER)/cts.odb, \
   flow/cluster/route.tcl tools/hooks/wiring.tcl tools/hooks/finish_route.tcl $(CLUSTER_TIMING)))
 $(eval $(call layout_stage,gemm_cluster,cluster,eco,$(CLUSTER)/route.odb, \
-  flow/cluster/eco.tcl tools/hooks/mend_report.tcl $(CLUSTER_TIMING)))
+  flow/cluster/eco.tcl tools/hooks/mend_report.tcl tools/hooks/wiring.tcl flow/common/libraries.tcl))
 $(eval $(call layout_stage,gemm_cluster,cluster,final,$(CLUSTER)/eco.odb, \
   flow/cluster/final.tcl tools/hooks/wiring.tcl $(CLUSTER_TIMING)))
 

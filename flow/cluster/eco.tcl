@@ -1,69 +1,71 @@
 # ============================================================================
-# eco.tcl  Cluster reroute of the nets the router left faulty
+# eco.tcl  Cluster reroute of the nets the router left shorted
 # ============================================================================
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-set results  $::env(RESULTS)
+set results $::env(RESULTS)
 
-source flow/cluster/corners.tcl
+source flow/common/libraries.tcl
 read_db $::env(INPUT)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
 set_thread_count $::env(THREADS)
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
 
-# Nets named in a violation report, and the report's count
+# Violation count of a report, and the signal nets of its shorts, or of
+# every violation where there is no short
 proc report_nets {report} {
-  set names {}
+  set shorts {}
+  set others {}
   set count 0
+  set kind ""
   set file [open $report]
   foreach line [split [read $file] "\n"] {
-    if {[string match "violation type:*" $line]} {
+    if {[regexp {^violation type: (.*)} $line -> kind]} {
       incr count
     }
     if {[regexp {srcs:(.*)} $line -> sources]} {
       foreach source $sources {
-        if {[string match net:* $source]} {
-          dict set names [string range $source 4 end] 1
+        if {![string match net:* $source]} {
+          continue
         }
+        set name [string range $source 4 end]
+        if {$name in {VDD VSS}} {
+          continue
+        }
+        if {$kind eq "Short"} {
+          dict set shorts $name 1
+        }
+        dict set others $name 1
       }
     }
   }
   close $file
-  list $count [dict keys $names]
+  list $count [dict keys [expr {[dict size $shorts] > 0 ? $shorts : $others}]]
 }
 
 # ============================================================================
 # Reroute rounds
 # ============================================================================
 
-# Each round tears up the wires of every signal net in a violation and
-# routes them again around the rest. The first round on the cluster took
-# the violations from 176 to 75, and later rounds gained nothing, so a round
-# that doesn't gain ends the stage, and the best layout is kept.
+# A round tears up the wires of the shorted nets and routes them again, and
+# the router then works on every violation left around them. On the cluster,
+# tearing up the ten nets of five shorts took the violations from 71 to 3,
+# where tearing up every net in a violation after a new global route had
+# walled pins in and left thousands. A round that doesn't gain ends the
+# stage, and the best layout is kept.
 file copy -force $results/route.drc.rpt $results/eco.drc.rpt
 lassign [report_nets $results/eco.drc.rpt] best names
 puts "violations before the reroute: $best"
 write_db $results/eco.odb
 
-global_route -allow_congestion
 for {set round 1} {$round <= 3 && $best > 0} {incr round} {
-  set nets {}
+  global_route -start_incremental
+  set torn 0
   foreach name $names {
     set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      lappend nets $net
-    }
-  }
-  global_route -start_incremental
-  foreach net $nets {
-    if {[$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr torn
     }
   }
   global_route -end_incremental
@@ -72,7 +74,7 @@ for {set round 1} {$round <= 3 && $best > 0} {incr round} {
   set drc_report $results/eco_round.drc.rpt
   source tools/hooks/mend_report.tcl
   lassign [report_nets $results/eco_round.drc.rpt] count names
-  puts "reroute round $round: [llength $nets] nets, $count violations left"
+  puts "reroute round $round: $torn nets torn up, $count violations left"
   if {$count >= $best} {
     break
   }
@@ -80,4 +82,5 @@ for {set round 1} {$round <= 3 && $best > 0} {incr round} {
   file copy -force $results/eco_round.drc.rpt $results/eco.drc.rpt
   write_db $results/eco.odb
 }
+source tools/hooks/wiring.tcl
 puts "violations after the reroute: $best"
