@@ -44,6 +44,65 @@ proc report_nets {report} {
 }
 
 # ============================================================================
+# Walled-in pins
+# ============================================================================
+
+# A cell placed behind a memory, next to its halo, can have its pin walled
+# in, so that its net from the memory's pins is left with no wire at all.
+# Each such cell moves to the front of the memory pin it takes, 3 um out,
+# is legalized there, and the nets of every moved cell are routed again.
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc free_walled_in {nets} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set moved {}
+  foreach net $nets {
+    set target ""
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] found x y
+        set target [list [expr {$x + 3 * $dbu}] $y]
+      }
+    }
+    if {$target eq ""} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+        $inst setLocation {*}$target
+        lappend moved $inst
+      }
+    }
+  }
+  detailed_placement
+  global_route -start_incremental
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::results/eco_round.drc.rpt \
+    -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+  puts "walled-in pins: [llength $moved] cells moved"
+}
+
+# ============================================================================
 # Reroute rounds
 # ============================================================================
 
@@ -71,10 +130,14 @@ for {set round 1} {$round <= 3 && $best > 0} {incr round} {
   global_route -end_incremental
   detailed_route -output_drc $results/eco_round.drc.rpt \
     -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+  set unrouted [unrouted_nets]
+  if {[llength $unrouted] > 0} {
+    free_walled_in $unrouted
+  }
   set drc_report $results/eco_round.drc.rpt
   source tools/hooks/mend_report.tcl
   lassign [report_nets $results/eco_round.drc.rpt] count names
-  puts "reroute round $round: $torn nets torn up, $count violations left"
+  puts "reroute round $round: $torn nets torn up, $count violations left, [llength [unrouted_nets]] nets without wires"
   if {$count >= $best} {
     break
   }
@@ -82,5 +145,6 @@ for {set round 1} {$round <= 3 && $best > 0} {incr round} {
   file copy -force $results/eco_round.drc.rpt $results/eco.drc.rpt
   write_db $results/eco.odb
 }
+
 source tools/hooks/wiring.tcl
 puts "violations after the reroute: $best"
