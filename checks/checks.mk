@@ -80,6 +80,7 @@ $(addprefix function-,$(CHECK_LEVELS)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_$*
 
 include checks/own_checks.mk
+include checks/own_checks2.mk
 
 # ============================================================================
 # Integration
@@ -105,4 +106,4 @@ signoff-gemm_tile: tile
 signoff-gemm_cluster: cluster signoff-gemm_tile
 	$(SIGNOFF) run signoff/gemm_cluster.toml --out $(BUILD)/signoff/gemm_cluster
 
-signoff: signoff-gemm_tile signoff-gemm_cluster own-checks
+signoff: signoff-gemm_tile signoff-gemm_cluster own-checks own-checks2
