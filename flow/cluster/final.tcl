@@ -43,8 +43,11 @@ proc worst_slack {} {
 # Timing of the routed tile
 # ============================================================================
 
-# Shift paths are timed and repaired together with the functional ones.
-unset_case_analysis [get_ports scan_en]
+# Timed in functional mode, with scan_en held low. With scan_en free, its
+# tree to 11,000 SE pins was timed against the 680 ps clock and missed by
+# 1.5 ns, and the last repair that followed broke the routed layout. Shift
+# hold was repaired with scan_en free after the tree and at global route.
+set_case_analysis 0 [get_ports scan_en]
 extract_corners $results/route.spef
 report_corner_slack route
 
