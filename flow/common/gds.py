@@ -29,6 +29,11 @@ def arguments():
 def main():
     args = arguments()
 
+    # The reader takes relative LEF and layout paths from the DEF's folder,
+    # so every path is made absolute first.
+    args.lef = [os.path.abspath(path) for path in args.lef]
+    args.gds = [os.path.abspath(path) for path in args.gds]
+
     # Layer map and reader settings of the platform's technology file
     technology = db.Technology()
     technology.load(os.path.join(PLATFORM, "KLayout", "asap7.lyt"))
