@@ -40,7 +40,7 @@ proc worst_slack {} {
 }
 
 # ============================================================================
-# Timing of the routed tile
+# Timing of the routed cluster
 # ============================================================================
 
 # Timed in functional mode, with scan_en held low. With scan_en free, its
