@@ -74,10 +74,10 @@ health-route-fault: $(TILE)/route.odb
 $(addprefix early-,$(CHECK_LEVELS)): early-%: $(BUILD)/%/place.odb
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def $(EARLY_FLAGS_$*)
 
-# function-LEVEL: design, bench and mutants on the RTL
+# function-LEVEL: design, bench, coverage and mutants on the RTL
 .PHONY: $(addprefix function-,$(CHECK_LEVELS))
 $(addprefix function-,$(CHECK_LEVELS)): function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/function_$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_$*
 
 include checks/own_checks.mk
 include checks/own_checks2.mk
