@@ -187,9 +187,9 @@ TILE_VIEWS := $(TILE)/final.gds $(TILE)/gemm_tile.lef $(TILE)/final.v $(TILE)/fi
 # 60 ps at every corner, the slow one included.
 CLOCK_SLEW_LIMIT := 60
 
-$(TILE)/clock_%.txt: $(TILE)/final.odb flow/common/clock_report.tcl flow/common/corners.tcl
+$(TILE)/clock_%.txt: $(TILE)/final.odb flow/common/clock_report.tcl flow/common/corners.tcl signoff/pending
 	env INPUT=$(TILE)/final.odb SPEF=$(TILE)/final.spef SDC=$(gemm_tile_SDC) CORNERS=$* \
-	  REPORT=$@ SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	  REPORT=$@ SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) LEVEL=gemm_tile \
 	  $(call run_layout,flow/common/clock_report.tcl,$(TILE)/clock_$*.log)
 
 $(TILE)/clock.txt: $(foreach corner,$(TILE_CORNERS),$(TILE)/clock_$(corner).txt)

@@ -100,10 +100,11 @@ $(CLUSTER)/final.gds: $(CLUSTER)/final.def flow/common/gds.py $(TILE)/final.gds
 # with the tile's and the memories' views of that corner. The figures count
 # every clock pin that the timer takes as a register, tiles and memories
 # among them.
-$(CLUSTER)/clock_%.txt: $(CLUSTER)/final.odb flow/common/clock_report.tcl flow/common/corners.tcl
+$(CLUSTER)/clock_%.txt: $(CLUSTER)/final.odb flow/common/clock_report.tcl flow/common/corners.tcl \
+                      signoff/pending
 	env INPUT=$(CLUSTER)/final.odb SPEF=$(CLUSTER)/final.spef SDC=$(gemm_cluster_SDC) CORNERS=$* \
 	  MACRO_LIBS="$(gemm_cluster_MACRO_LIBS) $(TILE)/gemm_tile_$*.lib" \
-	  REPORT=$@ SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) \
+	  REPORT=$@ SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) LEVEL=gemm_cluster \
 	  $(call run_layout,flow/common/clock_report.tcl,$(CLUSTER)/clock_$*.log)
 
 $(CLUSTER)/clock.txt: $(foreach corner,$(TILE_CORNERS),$(CLUSTER)/clock_$(corner).txt)

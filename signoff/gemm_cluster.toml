@@ -53,8 +53,24 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [[allow]]
 what   = "unread_input"
-names  = ["test_mode"]
-reason = "every reset is synchronous and the clock gates take scan_en, so no logic needs test mode"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "fill_data[577]", "fill_data[578]",
+          "fill_data[579]", "fill_data[580]", "fill_data[581]", "fill_data[582]",
+          "fill_data[583]", "fill_data[584]", "fill_data[585]", "fill_data[586]",
+          "fill_data[587]", "fill_data[588]", "fill_data[589]", "fill_data[590]",
+          "fill_data[591]", "fill_data[592]", "fill_data[593]", "fill_data[594]",
+          "fill_data[595]", "fill_data[596]", "fill_data[597]", "fill_data[598]",
+          "fill_data[599]", "fill_data[600]", "fill_data[601]", "fill_data[602]",
+          "fill_data[603]", "fill_data[604]", "fill_data[605]", "fill_data[606]",
+          "fill_data[607]", "fill_data[608]", "fill_data[609]", "fill_data[610]",
+          "fill_data[611]", "fill_data[612]", "fill_data[613]", "fill_data[614]",
+          "fill_data[615]", "fill_data[616]", "fill_data[617]", "fill_data[618]",
+          "fill_data[619]", "fill_data[620]", "fill_data[621]", "fill_data[622]",
+          "fill_data[623]", "fill_data[624]", "fill_data[625]", "fill_data[626]",
+          "fill_data[627]", "fill_data[628]", "fill_data[629]", "fill_data[630]",
+          "fill_data[631]", "fill_data[632]", "fill_data[633]", "fill_data[634]",
+          "fill_data[635]", "fill_data[636]", "fill_data[637]", "fill_data[638]",
+          "fill_data[639]"]
+reason = "the interface leaves bits 63:1 of fill lane 9 unused and ignores the byte address bits 1:0 of APB"
 
 # ------------------------------------------------------------------------------
 # Power
@@ -62,6 +78,6 @@ reason = "every reset is synchronous and the clock gates take scan_en, so no log
 
 # The peak workload's steady window, as the bench prints it
 [power]
-workload = "test=workload"
+workload = "test=workload,seed=2"
 from_ns  = "workload_from_ns"
 to_ns    = "workload_to_ns"

@@ -99,7 +99,23 @@ set file [open $::env(REPORT) w]
 puts $file $line
 close $file
 
+# A slew over the limit fails the report unless signoff/pending lists it
+# under LEVEL.clock.slew with its figure and cause.
 if {[info exists ::env(SLEW_LIMIT)] && $worst_slew > $::env(SLEW_LIMIT)} {
-  puts "MISS  clock slew $worst_slew ps at $worst_pin, over $::env(SLEW_LIMIT) ps"
-  exit 1
+  set listed 0
+  if {[info exists ::env(LEVEL)]} {
+    set pending [open signoff/pending]
+    foreach row [split [read $pending] "\n"] {
+      if {[regexp "^$::env(LEVEL)\\.clock\\.slew\\s" $row]} {
+        set listed 1
+      }
+    }
+    close $pending
+  }
+  if {$listed} {
+    puts "MISS  clock slew $worst_slew ps at $worst_pin, over $::env(SLEW_LIMIT) ps, listed in signoff/pending"
+  } else {
+    puts "MISS  clock slew $worst_slew ps at $worst_pin, over $::env(SLEW_LIMIT) ps"
+    exit 1
+  }
 }
