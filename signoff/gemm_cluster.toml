@@ -73,6 +73,46 @@ names  = ["apb_paddr[0]", "apb_paddr[1]", "fill_data[577]", "fill_data[578]",
 reason = "the interface leaves bits 63:1 of fill lane 9 unused and ignores the byte address bits 1:0 of APB"
 
 # ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Both resets enter through two-stage synchronizers of plain flops, the core
+# reset through one beside each port and region, the APB reset through one in
+# the bridge.
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_fill_reset_sync.stage", "u_registers_reset_sync.stage", "u_reset_sync.stage",
+          "u_result_reset_sync.stage"]
+reason = "rst_n is asynchronous; assertion and release are both synchronized before any flop sees it"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_apb_bridge.u_reset_sync.stage"]
+reason = "presetn is asynchronous; assertion and release are both synchronized in the bridge"
+
+# The APB handshake: request and acknowledge toggles, and the bridge's reset
+# state seen by the core
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request_q", "u_registers.acknowledge_q", "u_apb_bridge.u_reset_sync.stage[1]"]
+reason = "request and acknowledge toggles and the bridge's reset state, each through a two-stage synchronizer"
+
+# Held request fields and response registers, read only after the toggle that
+# follows them has passed its synchronizer
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.u_request.q"]
+reason = "address, write and data are held from the request toggle until its acknowledge returns, and the core takes them only on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_response.q"]
+to     = ["u_apb_bridge.error_q", "u_apb_bridge.u_read_data.q"]
+reason = "the response is written before the acknowledge toggles and held until the next request; the bridge takes it on the synchronized acknowledge"
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
