@@ -65,8 +65,12 @@ report_corner_slack groute
 # Repair on global routes
 # ============================================================================
 
-# Setup in functional mode, hold with scan_en free, as after the tree
+# Slew and capacitance with scan_en free, so that its own tree is repaired
+# too: held constant, it was passed by and left 21 pins at 358 ps at SS.
+# Setup in functional mode, hold with scan_en free, as after the tree.
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
