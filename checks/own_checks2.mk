@@ -48,7 +48,7 @@ layout-figures-fault: $(CLUSTER)/final.def $(CLUSTER)/final.v $(TILE)/gemm_tile.
 
 # Both routed netlists timed together, one session a corner, with the cluster
 # parasitics and the tile's on each of its eight instances
-FLAT_INPUTS := $(CLUSTER)/final.v $(CLUSTER)/final.spef $(TILE)/final.v $(TILE)/final.spef
+FLAT_INPUTS := $(CLUSTER)/final.v $(CLUSTER)/final.spef $(TILE)/final.v $(TILE)/final.spef signoff/pending
 
 # flat_session CORNER, SDC, OUT_DIR: one shell command
 define flat_session

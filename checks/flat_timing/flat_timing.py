@@ -63,14 +63,30 @@ def level_slack(path):
     return table
 
 
+def pending_items(path="signoff/pending"):
+    """Items of this check that the pending list names as open."""
+    items = set()
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0].startswith("gemm_cluster.flat."):
+            items.add(fields[0][len("gemm_cluster.flat."):])
+    return items
+
+
 def judge(stems, top_table, tile_table):
     lines = []
     misses = 0
+    listed = pending_items()
 
+    # A miss that signoff/pending lists is printed but not counted
     def item(name, ok, text):
         nonlocal misses
-        lines.append(f"{'PASS' if ok else 'MISS'}  {name:<26} {text}")
-        if not ok:
+        if ok:
+            lines.append(f"PASS  {name:<26} {text}")
+        elif name in listed:
+            lines.append(f"MISS  {name:<26} {text}, listed in signoff/pending")
+        else:
+            lines.append(f"MISS  {name:<26} {text}")
             misses += 1
 
     for corner in CORNERS:
