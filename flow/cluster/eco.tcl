@@ -40,7 +40,7 @@ proc report_nets {report} {
     }
   }
   close $file
-  list $count [dict keys [expr {[dict size $shorts] > 0 ? $shorts : $others}]]
+  list $count [dict keys [expr {[dict size $shorts] > 0 ? $shorts : $others}]] $shorts
 }
 
 # ============================================================================
@@ -110,14 +110,15 @@ proc free_walled_in {nets} {
 # the router then works on every violation left around them. On the cluster,
 # tearing up the ten nets of five shorts took the violations from 71 to 3,
 # where tearing up every net in a violation after a new global route had
-# walled pins in and left thousands. A round that doesn't gain ends the
-# stage, and the best layout is kept.
+# walled pins in and left thousands. Rounds run only while shorts are left,
+# since extraction refuses a layout with them, and a round that doesn't gain
+# ends the stage with the best layout kept.
 file copy -force $results/route.drc.rpt $results/eco.drc.rpt
-lassign [report_nets $results/eco.drc.rpt] best names
-puts "violations before the reroute: $best"
+lassign [report_nets $results/eco.drc.rpt] best names shorts
+puts "violations before the reroute: $best, [dict size $shorts] nets in shorts"
 write_db $results/eco.odb
 
-for {set round 1} {$round <= 3 && $best > 0} {incr round} {
+for {set round 1} {$round <= 3 && $best > 0 && [dict size $shorts] > 0} {incr round} {
   global_route -start_incremental
   set torn 0
   foreach name $names {
@@ -136,7 +137,7 @@ for {set round 1} {$round <= 3 && $best > 0} {incr round} {
   }
   set drc_report $results/eco_round.drc.rpt
   source tools/hooks/mend_report.tcl
-  lassign [report_nets $results/eco_round.drc.rpt] count names
+  lassign [report_nets $results/eco_round.drc.rpt] count names shorts
   puts "reroute round $round: $torn nets torn up, $count violations left, [llength [unrouted_nets]] nets without wires"
   if {$count >= $best} {
     break

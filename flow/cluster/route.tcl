@@ -106,6 +106,48 @@ detailed_route \
 puts "antenna violations: [check_antennas]"
 source tools/hooks/wiring.tcl
 source tools/hooks/finish_route.tcl
+
+# Shorted nets are torn up and routed again in this session, around the
+# rest of the routed layout, which the router then works on too. A later
+# session that reloaded the layout saw dozens of pins walled in by the wires
+# around them and gave up at once.
+set block [ord::get_db_block]
+proc shorted_nets {report} {
+  set names {}
+  set kind ""
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    regexp {^violation type: (.*)} $line -> kind
+    if {$kind eq "Short" && [regexp {srcs:(.*)} $line -> sources]} {
+      foreach source $sources {
+        set name [string range $source 4 end]
+        if {[string match net:* $source] && $name ni {VDD VSS}} {
+          dict set names $name 1
+        }
+      }
+    }
+  }
+  close $file
+  dict keys $names
+}
+for {set round 1} {$round <= 2} {incr round} {
+  set names [shorted_nets $results/route.drc.rpt]
+  if {[llength $names] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $results/route.drc.rpt \
+    -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+  source tools/hooks/finish_route.tcl
+  puts "short reroute round $round: [llength $names] nets"
+}
 source tools/hooks/wiring.tcl
 report_wire_length -summary -detailed_route
 
