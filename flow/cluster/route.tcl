@@ -108,16 +108,19 @@ source tools/hooks/wiring.tcl
 source tools/hooks/finish_route.tcl
 
 # Shorted nets are torn up and routed again in this session, around the
-# rest of the routed layout, which the router then works on too. A later
-# session that reloaded the layout saw dozens of pins walled in by the wires
-# around them and gave up at once.
+# rest of the routed layout, which the router then works on too. A round is
+# kept only if it leaves fewer violations: on one layout the router found
+# dozens of pins walled in when called again and gave up at once.
 set block [ord::get_db_block]
-proc shorted_nets {report} {
+proc route_report {report} {
   set names {}
+  set count 0
   set kind ""
   set file [open $report]
   foreach line [split [read $file] "\n"] {
-    regexp {^violation type: (.*)} $line -> kind
+    if {[regexp {^violation type: (.*)} $line -> kind]} {
+      incr count
+    }
     if {$kind eq "Short" && [regexp {srcs:(.*)} $line -> sources]} {
       foreach source $sources {
         set name [string range $source 4 end]
@@ -128,13 +131,18 @@ proc shorted_nets {report} {
     }
   }
   close $file
-  dict keys $names
+  list $count [dict keys $names]
 }
-for {set round 1} {$round <= 2} {incr round} {
-  set names [shorted_nets $results/route.drc.rpt]
-  if {[llength $names] == 0} {
-    break
-  }
+
+proc save_route {} {
+  write_db  $::results/route.odb
+  write_def $::results/route.def
+  file copy -force $::results/route.drc.rpt $::results/route_kept.drc.rpt
+}
+
+save_route
+lassign [route_report $results/route.drc.rpt] best names
+for {set round 1} {$round <= 2 && [llength $names] > 0} {incr round} {
   global_route -start_incremental
   foreach name $names {
     set net [$block findNet $name]
@@ -146,16 +154,15 @@ for {set round 1} {$round <= 2} {incr round} {
   detailed_route -output_drc $results/route.drc.rpt \
     -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
   source tools/hooks/finish_route.tcl
-  puts "short reroute round $round: [llength $names] nets"
+  lassign [route_report $results/route.drc.rpt] count names
+  puts "short reroute round $round: $count violations left"
+  if {$count >= $best} {
+    break
+  }
+  set best $count
+  save_route
 }
+file copy -force $results/route_kept.drc.rpt $results/route.drc.rpt
+puts "router violations kept: $best"
 source tools/hooks/wiring.tcl
 report_wire_length -summary -detailed_route
-
-# ============================================================================
-# Results
-# ============================================================================
-
-# The database is written before any extraction, which would drop the
-# router's patches.
-write_db  $results/route.odb
-write_def $results/route.def
