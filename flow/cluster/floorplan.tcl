@@ -159,13 +159,14 @@ set middle [expr {[lindex $tile_x 3] + $tile_w + $channel / 2}]
 # The fakeregfile pins lie on the left edge in R0. Every operand buffer
 # macro is mirrored, so that its pins face east. Unmirrored macros facing
 # west carried four fifths of the router violations that would not clear,
-# while the mirrored ones beside them routed clean. The 18 macros stand at
-# one pitch from the west end of the first B pair under tile 0 to the east
-# end of the last under tile 7, in the order of their tiles with the A pair
-# between tiles 3 and 4, so that each macro's logic has the same 22.7 um in
-# front of its pins. Rooms of 18 um beside the A pair had been packed full
-# and walled in the pins of the read registers there.
-set b_channel 21.6
+# while the mirrored ones beside them routed clean. Each B pair stands under
+# its tile with a 21.6 um channel for the west macro's logic, and the A pair
+# in the middle with 14 um. Macros are placed from west to east, each at
+# least 18 um past the pins of the one before, which moves the pairs next
+# to the A pair aside where they would crowd it.
+set b_channel  21.6
+set a_channel  14.04
+set logic_room 18.0
 
 # Memory pins are 24 nm wide M4 shapes on the macro edge, on the 48 nm M4
 # track pitch from the die origin. Each memory stands on a multiple of
@@ -179,25 +180,26 @@ proc pin_edge_on_track {x width} {
 }
 set buffer_y [snap [expr {$margin_y + ($south_h - $buffer_h) / 2}] $macro_grid]
 
-# Macros in order from west to east, at one pitch between the ends that the
-# B pairs centered under tiles 0 and 7 would have
-set order {}
+# Wanted west edges, in order from west to east
+set wanted {}
 for {set t 0} {$t < 8} {incr t} {
+  set center [expr {[lindex $tile_x $t] + $tile_w / 2}]
+  if {$t == 3} { set center [expr {$center - $channel / 2}] }
+  if {$t == 4} { set center [expr {$center + $channel / 2}] }
   if {$t == 4} {
-    lappend order {*}$a_buffers
+    lappend wanted [list [lindex $a_buffers 0] [expr {$middle - $a_channel / 2 - $buffer_w}]]
+    lappend wanted [list [lindex $a_buffers 1] [expr {$middle + $a_channel / 2}]]
   }
-  lappend order [lindex $b_buffers [expr {2 * $t}]] [lindex $b_buffers [expr {2 * $t + 1}]]
+  lappend wanted [list [lindex $b_buffers [expr {2 * $t}]] [expr {$center - $b_channel / 2 - $buffer_w}]]
+  lappend wanted [list [lindex $b_buffers [expr {2 * $t + 1}]] [expr {$center + $b_channel / 2}]]
 }
-set first [expr {[lindex $tile_x 0] + $tile_w / 2 - $b_channel / 2 - $buffer_w}]
-set last  [expr {[lindex $tile_x 7] + $tile_w / 2 + $b_channel / 2}]
-set pitch [expr {($last - $first) / ([llength $order] - 1)}]
-puts [format "operand buffer pitch %.3f um, %.3f um before each macro's pins" $pitch [expr {$pitch - $buffer_w}]]
 
-set index 0
-foreach inst $order {
-  set x [pin_edge_on_track [expr {$first + $index * $pitch}] $buffer_w]
+set pins_before -1e9
+foreach entry $wanted {
+  lassign $entry inst x
+  set x [pin_edge_on_track [expr {max($x, $pins_before + $logic_room)}] $buffer_w]
   place_block $inst $x $buffer_y MY
-  incr index
+  set pins_before [expr {$x + $buffer_w}]
 }
 
 # ============================================================================

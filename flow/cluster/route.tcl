@@ -65,12 +65,8 @@ report_corner_slack groute
 # Repair on global routes
 # ============================================================================
 
-# Slew and capacitance with scan_en free, so that its own tree is repaired
-# too: held constant, it was passed by and left 21 pins at 358 ps at SS.
-# Setup in functional mode, hold with scan_en free, as after the tree.
-unset_case_analysis [get_ports scan_en]
+# Setup in functional mode, hold with scan_en free, as after the tree
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 5
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
@@ -106,63 +102,14 @@ detailed_route \
 puts "antenna violations: [check_antennas]"
 source tools/hooks/wiring.tcl
 source tools/hooks/finish_route.tcl
-
-# Shorted nets are torn up and routed again in this session, around the
-# rest of the routed layout, which the router then works on too. A round is
-# kept only if it leaves fewer violations: on one layout the router found
-# dozens of pins walled in when called again and gave up at once.
-set block [ord::get_db_block]
-proc route_report {report} {
-  set names {}
-  set count 0
-  set kind ""
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^violation type: (.*)} $line -> kind]} {
-      incr count
-    }
-    if {$kind eq "Short" && [regexp {srcs:(.*)} $line -> sources]} {
-      foreach source $sources {
-        set name [string range $source 4 end]
-        if {[string match net:* $source] && $name ni {VDD VSS}} {
-          dict set names $name 1
-        }
-      }
-    }
-  }
-  close $file
-  list $count [dict keys $names]
-}
-
-proc save_route {} {
-  write_db  $::results/route.odb
-  write_def $::results/route.def
-  file copy -force $::results/route.drc.rpt $::results/route_kept.drc.rpt
-}
-
-save_route
-lassign [route_report $results/route.drc.rpt] best names
-for {set round 1} {$round <= 2 && [llength $names] > 0} {incr round} {
-  global_route -start_incremental
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $results/route.drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
-  source tools/hooks/finish_route.tcl
-  lassign [route_report $results/route.drc.rpt] count names
-  puts "short reroute round $round: $count violations left"
-  if {$count >= $best} {
-    break
-  }
-  set best $count
-  save_route
-}
-file copy -force $results/route_kept.drc.rpt $results/route.drc.rpt
-puts "router violations kept: $best"
 source tools/hooks/wiring.tcl
 report_wire_length -summary -detailed_route
+
+# ============================================================================
+# Results
+# ============================================================================
+
+# The database is written before any extraction, which would drop the
+# router's patches.
+write_db  $results/route.odb
+write_def $results/route.def
