@@ -689,16 +689,16 @@ The floorplan follows the data flow from south to north. The eight tiles stand
 in one row, all in R0 with one pin order, with plain channels of at most 12 um
 between them.
 
-The south band, about 50 um tall, holds the 18 operand buffer macros with the
-fill lanes' slice-sum units and their buffer write and read registers. The
-macros stand in the order of their tiles, each tile's B pair under it and the
-A pair between tiles 3 and 4, at one pitch of 31.1 um, so that every macro's
-logic has 22.7 um in front of its pins. Every operand buffer macro is
-mirrored, so that all their pins face east. The sequencer sits in the middle
-of the band, and the APB bridge at its west end. The register file is placed
-freely between the bridge and the sequencer, because its counters take their
-inputs from the sequencer every cycle while the bridge reaches it only through
-the synchronizers.
+The south band, about 50 um tall, holds under each tile its two B buffer
+macros with the tile's part of the slice-sum unit and its buffer write and
+read registers beside them. The two A macros and the sequencer sit in the
+middle of the band, and the APB bridge at its west end. Every operand buffer
+macro is mirrored, so that all their pins face east, and each stands at least
+18 um past the pins of the macro to its west. To keep that room, the A pair
+and the pairs under tiles 4 and 5 stand up to 26 um east of the places centered
+on their tiles. The register file is placed freely between the bridge and the
+sequencer, because its counters take their inputs from the sequencer every
+cycle while the bridge reaches it only through the synchronizers.
 
 The north band, about 55 um tall, holds each tile's store above the tile, with
 the store's write and read registers beside it. The result selection runs
