@@ -1,0 +1,50 @@
+.. ============================================================================
+.. README.rst  Table of the layout and sign-off runs
+.. ============================================================================
+
+====
+Runs
+====
+
+1 Table of runs
+===============
+
+Each row is one run of the flow or of the sign-off command on a built
+layout, with the commit it ran at. WNS and TNS are setup figures at SS, in
+ps; hold is the worst hold slack at FF. Up to the sign-off rows they are the
+flow's own figures with estimated or extracted wires; the sign-off rows give
+the sign-off command's. Overflow is the global router's last count of tracks
+over; DRC is the router's count of violations left (sign-off rows: the
+sign-off DRC). Area is the design area over the core, macros included, at
+the last stage reached.
+
+All figures of the operand buffer and store macros rest on the project's
+typical-only models with a 10% derate, and are estimates.
+
+==========  ========  =======  =============  ========  =========  ========  ========  ==============
+Run         Commit    Level    Stage reached  WNS       TNS        Hold      Overflow  DRC, area
+==========  ========  =======  =============  ========  =========  ========  ========  ==============
+Tile        7073188   tile     sign-off       +31.8     0          +8.2      0         0, 66.5%
+Cluster 1   b05ffbf   cluster  route          -404.8    -121,127   -11.5     3         1,289, 62%
+Cluster 2   6402358   cluster  route          -34.2     -591       +7.4      8         322, 62%
+Cluster 3   9a50a6b   cluster  route          -23.4     -2,719     +2.5      15        183, 62%
+Cluster 4   e090b47   cluster  route          -62.1     -4,866     +3.1      \-        3,675, 62%
+Cluster 5   8632e06   cluster  route          -53.1     -481       +7.3      \-        176, 62%
+Cluster 6   84d1ea1   cluster  route          -30.3     -3,897     +6.9      \-        126, 60%
+Cluster 7   89cd938   cluster  final, GDS     +1.4      0          +9.9      34        4, 63%
+==========  ========  =======  =============  ========  =========  ========  ========  ==============
+
+Runs 1 to 6 stopped at extraction, which refused the routed layout for its
+shorts; their WNS and TNS are at global route. Run 7 added the reroute stage
+and reached GDS; its figures are after the final repair on extracted wires.
+Cells marked \- were not read.
+
+2 Records
+=========
+
+A record of each run that decided something is kept beside this table.
+Their titles are *Trial synthesis and the choice of COLUMNS*, *First whole
+sign-off of the tile*, *Top RTL fixes for placed and tree timing*, *Closing
+the cluster's detailed route* and *First whole sign-off of the cluster*. The
+sign-off figures of every recorded run are kept in the table of recorded
+figures beside them.
