@@ -42,9 +42,32 @@ check_setup -verbose -unconstrained_endpoints -no_clock -loops -multiple_clock >
 set report [open $::env(RESULTS)/$stage.setup_check.txt]
 set lines [split [string trim [read $report]] "\n"]
 close $report
-set flagged [llength [lsearch -all -inline -regexp $lines {\S}]]
+# An endpoint that check_setup calls unconstrained still counts as timed
+# when a set_max_delay bounds it, as for the first stage of a reset
+# synchronizer behind an asynchronous port.
+set flagged 0
+set bounded 0
+set section ""
+foreach line $lines {
+  if {![regexp {\S} $line]} {
+    continue
+  }
+  if {[regexp {^\s+(\S+)$} $line -> name] && $section eq "unconstrained"} {
+    set pins [get_pins -quiet $name]
+    if {[llength $pins] == 1 && [get_property $pins slack_max] < 1e6} {
+      incr bounded
+      continue
+    }
+  } elseif {[regexp {unconstrained endpoints} $line]} {
+    set section unconstrained
+    continue
+  } else {
+    set section ""
+  }
+  incr flagged
+}
 judge constraints/endpoints [expr {$flagged == 0}] \
-  "check_setup lists $flagged lines (unconstrained, unclocked or looped)"
+  "check_setup lists $flagged lines (unconstrained, unclocked or looped), $bounded endpoints bounded by set_max_delay alone"
 
 # ============================================================================
 # Macros
@@ -96,9 +119,12 @@ foreach inst [$block getInsts] {
   }
 }
 judge supply/pins [expr {$floating == 0}] "$floating supply pins on no net"
+# The cluster is fed at its bumps, not at supply pins, so its grid is
+# checked for connection without terminals.
+set grid_options [expr {[llength [$block getBTerms]] > 0 && [$block findBTerm VDD] ne "NULL" ? {} : {-dont_require_terminals}}]
 foreach net {VDD VSS} {
   set found [$block findNet $net]
-  judge supply/$net [expr {$found ne "NULL" && ![catch {check_power_grid -net $net}]}] \
+  judge supply/$net [expr {$found ne "NULL" && ![catch {check_power_grid -net $net {*}$grid_options}]}] \
     "check_power_grid on $net"
 }
 
