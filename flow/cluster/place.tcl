@@ -198,4 +198,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/
 # ============================================================================
 
 write_db  $results/place.odb
+write_verilog $results/place.v
 write_def $results/place.def
