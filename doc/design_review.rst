@@ -61,12 +61,12 @@ target that gives them.
 |      | then off by one.                         |          |                                          |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R4   | About 25 mW over a 62 x 124 um tile is   | Serious  | The drop at peak is shared as 1.9% for   | Sign-off IR check at each      |
-|      | 3.25 W/mm2. Scaling a bump-fed ASAP7     |          | the top and 0.5% for the tile (3% at     | level (0.5% and 1.9%). Trial   |
-|      | case (1.3% at 1.6 W/mm2) gives about     |          | 1.25 times the peak). The top mesh is    | drop run over 16 bump offsets  |
-|      | 2.6% for the top alone, above the top's  |          | sized by a trial drop run at the worst   | (make gemm_cluster-ir): 1.29%  |
-|      | earlier share of 1.8%. At the worst      |          | bump offset before the floorplan is      | worst, at estimated power.     |
-|      | placement one same-rail bump feeds a     |          | fixed, and its M7 straps cross each      | Planned: IR maps at each tile  |
-|      | whole tile.                              |          | tile's M6 pin straps every few microns   | placement at 1.25 times peak.  |
+|      | 3.25 W/mm2. Scaling a bump-fed ASAP7     |          | the top and 0.5% for the tile (3% at     | level: tile 0.465%, top VDD    |
+|      | case (1.3% at 1.6 W/mm2) gives about     |          | 1.25 times the peak). The top mesh is    | passes, VSS 2.46% (open, in    |
+|      | 2.6% for the top alone, above the top's  |          | sized by a trial drop run at the worst   | signoff/pending). Drop at each |
+|      | earlier share of 1.8%. At the worst      |          | bump offset before the floorplan is      | tile placement at 1.25 times   |
+|      | placement one same-rail bump feeds a     |          | fixed, and its M7 straps cross each      | peak (make ir-placements):     |
+|      | whole tile.                              |          | tile's M6 pin straps every few microns   | every placement under 3%.      |
 |      |                                          |          | (9.3).                                   |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R5   | A handover or credit bubble inside a     | Moderate | A bank changes only in a cycle whose     | Cluster bench, run bubbles:    |
@@ -92,10 +92,10 @@ target that gives them.
 |      | and the four-state simulation shows X.   |          |                                          |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R8   | The tile outline was sized at pre-layout | Moderate | Utilization is measured on the final     | Sign-off utilization of the    |
-|      | area: 5,200 um2 of synthesized cells at  |          | routed layout, and each outline is       | routed tile (66.5%). The       |
-|      | 68% gives 7,647 um2. Scan flops add      |          | derived from the trial placement and     | floorplan check in CI (make    |
-|      | about 440 um2 and layout another 8 to    |          | fixed at RTL freeze. The first outlines  | placed-LEVEL). Planned: the    |
-|      | 24%, so the routed tile would read about |          | are about 66 x 132 um for the tile and   | routed cluster.                |
+|      | area: 5,200 um2 of synthesized cells at  |          | routed layout, and each outline is       | routed tile (66.5%), and the   |
+|      | 68% gives 7,647 um2. Scan flops add      |          | derived from the trial placement and     | routed cluster's 62.9% (make   |
+|      | about 440 um2 and layout another 8 to    |          | fixed at RTL freeze. The first outlines  | layout-figures). The floorplan |
+|      | 24%, so the routed tile would read about |          | are about 66 x 132 um for the tile and   | check in CI (placed-LEVEL).    |
 |      | 80 to 92%.                               |          | 620 x 240 um for the top (8.5).          |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R9   | Over 16 reductions of depth 256, counted | Moderate | k256_mac_pct counts from the first       | Cluster bench, run k256, and   |
