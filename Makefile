@@ -235,7 +235,7 @@ include tools/equiv.mk
 # flow/common/picture.tcl, scaled down for the README.
 doc/images/%.png: $(BUILD)/%/final.png
 	@mkdir -p $(@D)
-	convert $< -resize 400x400 -colors 64 PNG8:$@
+	convert $< -resize 800x400 -colors 64 PNG8:$@
 
 .PHONY: pictures
 pictures: doc/images/gemm_tile.png doc/images/gemm_cluster.png

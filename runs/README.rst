@@ -31,7 +31,7 @@ Cluster 3   9a50a6b   cluster  route          -23.4     -2,719     +2.5      15 
 Cluster 4   e090b47   cluster  route          -62.1     -4,866     +3.1      \-        3,675, 62%
 Cluster 5   8632e06   cluster  route          -53.1     -481       +7.3      \-        176, 62%
 Cluster 6   84d1ea1   cluster  route          -30.3     -3,897     +6.9      \-        126, 60%
-Cluster 7   89cd938   cluster  final, GDS     +1.4      0          +9.9      34        4, 63%
+Cluster 7   92a7d53   cluster  sign-off       +10.0     0          +8.2      34        5, 63%
 ==========  ========  =======  =============  ========  =========  ========  ========  ==============
 
 Runs 1 to 6 stopped at extraction, which refused the routed layout for its
