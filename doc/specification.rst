@@ -748,6 +748,11 @@ M8, M9    Not used                         Supply mesh only
 8.5 Sizes
 ---------
 
+The RTL is frozen at commit 2fd15ab. The outlines measured on the routed
+layouts are 59.616 x 117.180 um for the tile and 569.808 x 238.680 um for the
+cluster. Later RTL changes need a reason from a report, a review or a failing
+test.
+
 Utilization is measured on the final routed layout. It counts standard cells
 (scan flops, clock tree and repair buffers included, fill and decap left
 out), taps and macros over the core area. Scan flops add about 8% to the
