@@ -34,6 +34,22 @@ global_placement -density $density
 
 global_placement -incremental -timing_driven -density $density
 
+# The control regions of the floorplan only steer the global placement. Kept
+# through repair and legalization, they pulled each repair buffer into its
+# driver's group, so that legalization dragged it into the region (one moved
+# 328 um), and pushed gates that were not members out of them (one moved
+# 40 um); the repair's estimate of +39 ps became -137 ps once legalized.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # ============================================================================
 # Scan chains
 # ============================================================================
@@ -169,6 +185,13 @@ puts "scan chain 39: [llength $chain] flops"
 estimate_parasitics -placement
 buffer_ports
 repair_design
+
+# Timing repair works on the functional paths with scan_en held at 0. With
+# scan_en free it took the scan_en to SE paths, timed at 680 ps but used only
+# in shift at 10 ns, as its worst ends (-249 ps) and stopped there, leaving
+# the functional ends unrepaired. The electrical repair above keeps scan_en
+# free, so that its net still gets its buffer tree.
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 
 # ============================================================================
