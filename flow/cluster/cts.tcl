@@ -15,6 +15,9 @@ set_thread_count $::env(THREADS)
 source flow/common/cells.tcl
 set_dont_use [concat $no_scan_cells $clock_cells]
 
+# The hold buffer HB4xp67 is barred from hold repair (see route.tcl).
+set_dont_use {HB4xp67_ASAP7_75t_*}
+
 # The platform estimates clock wires at 51 ohm/um, more than twice the
 # 19 ohm/um of M5, on which the trunks run.
 set_wire_rc -clock -layer M5

@@ -17,6 +17,11 @@ set_thread_count $::env(THREADS)
 source flow/common/cells.tcl
 set_dont_use [concat $no_scan_cells $clock_cells]
 
+# The hold buffer HB4xp67 is barred from hold repair here and after: its
+# input pin left the router a same-net M1 corner-spacing fault at every one
+# of the 27 cells of it that the first route of the new placement held.
+set_dont_use {HB4xp67_ASAP7_75t_*}
+
 # Signals route on M2 to M7 and reach pins on M1. M8 and M9 carry only the
 # supply mesh. The trees stay on M4 to M7 above the register pins.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -49,6 +54,29 @@ foreach inst [$block getInsts] {
   foreach layer {M2 M3 M4} {
     set_global_routing_region_adjustment $region -layer $layer -adjustment 0.4
   }
+}
+
+# No via may land on a memory's pins. Their M4 pins are 24 nm squares at the
+# macro's edge, each in line with a supply strip of the macro 24 nm inside
+# it, and a V4 via on a pin took its M4 enclosure onto the strip: the first
+# route of the cluster's new placement left three shorts with VDD there, and
+# an earlier layout cut and end-of-line faults at the same kind of pin. An
+# M5 obstruction over the pin edge, 72 nm outside to 120 nm inside, makes
+# the router come in on M4 and climb outside it.
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {fakeregfile_128x64 fakeram7_64x256}} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {R0 MX}} {
+    set x0 [expr {[$box xMin] - 72}]
+    set x1 [expr {[$box xMin] + 120}]
+  } else {
+    set x0 [expr {[$box xMax] - 120}]
+    set x1 [expr {[$box xMax] + 72}]
+  }
+  odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
 }
 
 # The first route may end with a few tracks over, since repair moves cells
