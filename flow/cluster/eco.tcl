@@ -43,6 +43,21 @@ proc report_nets {report} {
   list $count [dict keys [expr {[dict size $shorts] > 0 ? $shorts : $others}]] $shorts
 }
 
+# Faults that stop the layout: shorts and opens in a report, and nets with
+# no wire at all. Extraction refuses a layout with shorts, and sign-off one
+# with opens.
+proc blocking_count {report} {
+  set count [llength [unrouted_nets]]
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^violation type: (Short|Open)$} $line]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+
 # ============================================================================
 # Walled-in pins
 # ============================================================================
@@ -86,6 +101,9 @@ proc free_walled_in {nets} {
       }
     }
   }
+  if {[llength $moved] == 0} {
+    return
+  }
   detailed_placement
   global_route -start_incremental
   foreach inst $moved {
@@ -102,6 +120,50 @@ proc free_walled_in {nets} {
   puts "walled-in pins: [llength $moved] cells moved"
 }
 
+# A pin that the round left without a way in, among other cells' pins, gets
+# room: its cell is padded by a site on each side and legalized, and the
+# nets of every cell that moved are routed again.
+proc free_crowded {nets} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+        lappend cells $inst
+      }
+    }
+  }
+  if {[llength $cells] == 0} {
+    return
+  }
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  set_placement_padding -instances [lmap inst $cells {$inst getName}] -left 1 -right 1
+  detailed_placement
+  set moved {}
+  foreach inst [$block getInsts] {
+    if {[dict get $before [$inst getName]] ne [$inst getLocation]} {
+      lappend moved $inst
+    }
+  }
+  global_route -start_incremental
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::results/eco_round.drc.rpt \
+    -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+  puts "crowded pins: [llength $cells] cells padded, [llength $moved] cells moved"
+}
+
 # ============================================================================
 # Reroute rounds
 # ============================================================================
@@ -111,11 +173,16 @@ proc free_walled_in {nets} {
 # tearing up the ten nets of five shorts took the violations from 71 to 3,
 # where tearing up every net in a violation after a new global route had
 # walled pins in and left thousands. Rounds run only while shorts are left,
-# since extraction refuses a layout with them, and a round that doesn't gain
-# ends the stage with the best layout kept.
+# since extraction refuses a layout with them. A round's layout is kept if
+# it has fewer shorts and opens, or as many and fewer violations in all: a
+# short traded for a few spacing violations is a gain. A round that doesn't
+# gain ends the stage with the best layout kept. A round that leaves as many
+# shorts and opens elsewhere is not kept, but the next round starts from it,
+# since its shorts lie on other nets.
 file copy -force $results/route.drc.rpt $results/eco.drc.rpt
 lassign [report_nets $results/eco.drc.rpt] best names shorts
-puts "violations before the reroute: $best, [dict size $shorts] nets in shorts"
+set best_blocking [blocking_count $results/eco.drc.rpt]
+puts "violations before the reroute: $best, [dict size $shorts] nets in shorts, $best_blocking shorts and opens"
 write_db $results/eco.odb
 
 for {set round 1} {$round <= 3 && $best > 0 && [dict size $shorts] > 0} {incr round} {
@@ -135,17 +202,25 @@ for {set round 1} {$round <= 3 && $best > 0 && [dict size $shorts] > 0} {incr ro
   if {[llength $unrouted] > 0} {
     free_walled_in $unrouted
   }
+  set unrouted [unrouted_nets]
+  if {[llength $unrouted] > 0} {
+    free_crowded $unrouted
+  }
   set drc_report $results/eco_round.drc.rpt
   source tools/hooks/mend_report.tcl
   lassign [report_nets $results/eco_round.drc.rpt] count names shorts
-  puts "reroute round $round: $torn nets torn up, $count violations left, [llength [unrouted_nets]] nets without wires"
-  if {$count >= $best} {
+  set blocking [blocking_count $results/eco_round.drc.rpt]
+  puts "reroute round $round: $torn nets torn up, $count violations left, $blocking shorts and opens, [llength [unrouted_nets]] nets without wires"
+  if {$blocking > $best_blocking} {
     break
   }
-  set best $count
-  file copy -force $results/eco_round.drc.rpt $results/eco.drc.rpt
-  write_db $results/eco.odb
+  if {$blocking < $best_blocking || $count < $best} {
+    set best $count
+    set best_blocking $blocking
+    file copy -force $results/eco_round.drc.rpt $results/eco.drc.rpt
+    write_db $results/eco.odb
+  }
 }
 
 source tools/hooks/wiring.tcl
-puts "violations after the reroute: $best"
+puts "violations after the reroute: $best, $best_blocking shorts and opens"
