@@ -16,6 +16,9 @@ set_thread_count $::env(THREADS)
 
 source flow/common/cells.tcl
 set_dont_use [concat $no_scan_cells $clock_cells]
+
+# The hold buffer HB4xp67 is barred from hold repair (see route.tcl).
+set_dont_use {HB4xp67_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/common/report_slack.tcl
 
@@ -39,6 +42,77 @@ proc worst_slack {} {
   tcl::mathfunc::min {*}$worst
 }
 
+# Signal nets named in a violation report
+proc violation_nets {report} {
+  set names {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+      foreach source $sources {
+        if {[string match net:* $source] && [string range $source 4 end] ni {VDD VSS}} {
+          dict set names [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  close $file
+  dict keys $names
+}
+
+# Worst hold slack over the loaded corners, in ps
+proc worst_hold_slack {} {
+  set worst {}
+  foreach scene [sta::scenes] {
+    lappend worst [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+  }
+  tcl::mathfunc::min {*}$worst
+}
+
+# Hold buffers on input port paths that miss a setup margin, where the
+# path's hold has room for it: the last HB1 hold buffer (the fastest kind)
+# of each such path is removed. Returns the names of the nets that lost a buffer, whose wires
+# must be made again. Hold repair after the tree and at global route put
+# four or five hold buffers on each fill port path, for the spread of the
+# tree's early and late arrivals between the port's reference register and
+# the capturing one; on the extracted layout those paths kept 50 ps of hold
+# and had 2 to 11 ps of setup, which sign-off read 7 ps lower.
+proc trim_hold_buffers {setup_limit hold_room} {
+  set nets {}
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 \
+               -slack_max $setup_limit -from [all_inputs]]
+  foreach path $paths {
+    set end [get_property $path endpoint]
+    set hold [get_property [find_timing_paths -path_delay min -to $end] slack]
+    if {$hold < $hold_room} {
+      continue
+    }
+    set fastest ""
+    foreach point [get_property $path points] {
+      set inst [get_cells -of_objects [get_property $point pin]]
+      if {[string match hold* [get_full_name $inst]]
+          && [string match HB1* [get_property $inst ref_name]]} {
+        set fastest $inst
+      }
+    }
+    if {$fastest eq ""} {
+      continue
+    }
+    set name [get_full_name $fastest]
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    remove_buffers [list $name]
+  }
+  puts "hold buffers removed from input paths: [llength $nets] nets touched"
+  return $nets
+}
+
 # ============================================================================
 # Timing of the routed cluster
 # ============================================================================
@@ -55,18 +129,44 @@ report_corner_slack route
 # Last repair
 # ============================================================================
 
-# Runs only where the extracted wires missed. Cells that repair adds, sizes
-# or moves lose their wires, and the router mends those nets alone.
-if {[worst_slack] < 0} {
+# Runs only where the extracted wires missed, or an input path is within
+# 12 ps of missing. Cells that repair adds, sizes or moves lose their
+# wires, and the router mends those nets alone.
+set port_paths [find_timing_paths -path_delay max -slack_max 12 -from [all_inputs]]
+if {[worst_slack] < 0 || [llength $port_paths] > 0} {
   set before {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
   global_route -start_incremental
+  set trimmed [trim_hold_buffers 12 30]
   repair_timing -setup -setup_margin 2
-  repair_timing -hold -hold_margin 4
+
+  # Hold is repaired here only where it fails. With a 4 ps margin, repair
+  # put in 571 hold buffers against one end 0.3 ps short of it, and the
+  # router, mending the 1,195 nets around them, left thousands of M1
+  # spacing violations.
+  if {[worst_hold_slack] < 0} {
+    repair_timing -hold -hold_margin 0
+  }
+
+  # Cells that repair left as they were are locked while the new and sized
+  # ones are legalized, so that only those move and the router mends no
+  # more nets than repair touched.
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement
 
   set touched {}
@@ -83,6 +183,12 @@ if {[worst_slack] < 0} {
       }
     }
   }
+  foreach name $trimmed {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL"} {
+      dict set touched $name $net
+    }
+  }
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -91,6 +197,26 @@ if {[worst_slack] < 0} {
   puts "last repair: [dict size $touched] nets rerouted"
   global_route -end_incremental
   detailed_route -output_drc $results/final.drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+  set drc_report $results/final.drc.rpt
+  source tools/hooks/mend_report.tcl
+
+  # A sized cell's new pins can sit too near a wire of a net that doesn't
+  # reach it, which the round above left in place. Those nets are routed
+  # once more, with the router free to go round the cell.
+  set names [violation_nets $results/final.drc.rpt]
+  if {[llength $names] > 0} {
+    global_route -start_incremental
+    foreach name $names {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $results/final.drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
+    source tools/hooks/mend_report.tcl
+    puts "last repair: [llength $names] nets in violations rerouted"
+  }
   extract_corners $results/repair.spef
   report_corner_slack repair
 }
