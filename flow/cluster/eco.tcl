@@ -116,7 +116,7 @@ proc free_walled_in {nets} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::results/eco_round.drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   puts "walled-in pins: [llength $moved] cells moved"
 }
 
@@ -160,7 +160,7 @@ proc free_crowded {nets} {
   }
   global_route -end_incremental
   detailed_route -output_drc $::results/eco_round.drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   puts "crowded pins: [llength $cells] cells padded, [llength $moved] cells moved"
 }
 
@@ -168,6 +168,12 @@ proc free_crowded {nets} {
 # Reroute rounds
 # ============================================================================
 
+# Every reroute here runs from M2 up, reaching pins on M1 only where it
+# must. Allowed to route on M1 as well, the router came back from a round
+# on five torn-up nets with 3,044 violations, 3,020 of them M1 spacing
+# between cells' pins and the rails; from M2 up the same round cleared the
+# route's one short and left none.
+#
 # A round tears up the wires of the shorted nets and routes them again, and
 # the router then works on every violation left around them. On the cluster,
 # tearing up the ten nets of five shorts took the violations from 71 to 3,
@@ -197,7 +203,7 @@ for {set round 1} {$round <= 3 && $best > 0 && [dict size $shorts] > 0} {incr ro
   }
   global_route -end_incremental
   detailed_route -output_drc $results/eco_round.drc.rpt \
-    -bottom_routing_layer M1 -top_routing_layer M7 -verbose 1
+    -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   set unrouted [unrouted_nets]
   if {[llength $unrouted] > 0} {
     free_walled_in $unrouted
