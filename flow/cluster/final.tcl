@@ -113,6 +113,53 @@ proc trim_hold_buffers {setup_limit hold_room} {
   return $nets
 }
 
+# Electrical repair of the scan_en buffer tree alone. Under set_case_analysis
+# its nets carry a constant and have no slew, so repair with scan_en held
+# passed them by (26 SE pins at 364 ps against the 320 ps limit at
+# sign-off). Here scan_en is free, and every cell and net outside the tree
+# is held with dont_touch for the call, so that only the tree's buffers are
+# sized and its nets buffered.
+proc repair_scan_enable_tree {} {
+  set block [ord::get_db_block]
+  unset_case_analysis [get_ports scan_en]
+  set tree {}
+  foreach cell [get_fanout -from [get_ports scan_en] -only_cells] {
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {$name ne "" && ![string match SDFH* $master] && ![string match ICG* $master]} {
+      dict set tree $name 1
+    }
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $tree [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    set in_tree [expr {[$net getName] eq "scan_en"}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [dict exists $tree [[$iterm getInst] getName]]} {
+        set in_tree 1
+      }
+    }
+    if {!$in_tree} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  puts "scan_en tree: [dict size $tree] buffers"
+  repair_design
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # ============================================================================
 # Timing of the routed cluster
 # ============================================================================
@@ -129,97 +176,96 @@ report_corner_slack route
 # Last repair
 # ============================================================================
 
-# Runs only where the extracted wires missed, or an input path is within
-# 12 ps of missing. Cells that repair adds, sizes or moves lose their
-# wires, and the router mends those nets alone.
-set port_paths [find_timing_paths -path_delay max -slack_max 12 -from [all_inputs]]
-if {[worst_slack] < 0 || [llength $port_paths] > 0} {
-  set before {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
+# Cells that repair adds, sizes or moves lose their wires, and the router
+# mends those nets alone. It routes them from M2 up, and reaches pins on M1
+# only where it must: allowed to route on M1 as well, it came back from
+# every mend of more than a few dozen nets with thousands of M1 spacing
+# violations between the cells' pins and the rails (2,413 after the 233
+# nets of the scan_en tree's repair, none from M2 up).
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
 
+global_route -start_incremental
+set trimmed [trim_hold_buffers 12 30]
+repair_timing -setup -setup_margin 2
+repair_scan_enable_tree
+
+# Hold is repaired here only where it fails. With a 4 ps margin, repair
+# put in 571 hold buffers against one end 0.3 ps short of it.
+if {[worst_hold_slack] < 0} {
+  repair_timing -hold -hold_margin 0
+}
+
+# Cells that repair left as they were are locked while the new and sized
+# ones are legalized, so that only those move and the router mends no
+# more nets than repair touched.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach name $trimmed {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "last repair: [dict size $touched] nets rerouted"
+global_route -end_incremental
+detailed_route -output_drc $results/final.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+set drc_report $results/final.drc.rpt
+source tools/hooks/mend_report.tcl
+
+# A sized cell's new pins can sit too near a wire of a net that doesn't
+# reach it, which the round above left in place. Those nets are routed
+# once more, with the router free to go round the cell.
+set names [violation_nets $results/final.drc.rpt]
+if {[llength $names] > 0} {
   global_route -start_incremental
-  set trimmed [trim_hold_buffers 12 30]
-  repair_timing -setup -setup_margin 2
-
-  # Hold is repaired here only where it fails. With a 4 ps margin, repair
-  # put in 571 hold buffers against one end 0.3 ps short of it, and the
-  # router, mending the 1,195 nets around them, left thousands of M1
-  # spacing violations.
-  if {[worst_hold_slack] < 0} {
-    repair_timing -hold -hold_margin 0
-  }
-
-  # Cells that repair left as they were are locked while the new and sized
-  # ones are legalized, so that only those move and the router mends no
-  # more nets than repair touched.
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-        && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
-
-  set touched {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach name $trimmed {
+  foreach name $names {
     set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL"} {
-      dict set touched $name $net
-    }
-  }
-  foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "last repair: [dict size $touched] nets rerouted"
   global_route -end_incremental
-  detailed_route -output_drc $results/final.drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
-  set drc_report $results/final.drc.rpt
+  detailed_route -output_drc $results/final.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
   source tools/hooks/mend_report.tcl
-
-  # A sized cell's new pins can sit too near a wire of a net that doesn't
-  # reach it, which the round above left in place. Those nets are routed
-  # once more, with the router free to go round the cell.
-  set names [violation_nets $results/final.drc.rpt]
-  if {[llength $names] > 0} {
-    global_route -start_incremental
-    foreach name $names {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
-    detailed_route -output_drc $results/final.drc.rpt -bottom_routing_layer M1 -top_routing_layer M7
-    source tools/hooks/mend_report.tcl
-    puts "last repair: [llength $names] nets in violations rerouted"
-  }
-  extract_corners $results/repair.spef
-  report_corner_slack repair
+  puts "last repair: [llength $names] nets in violations rerouted"
 }
+extract_corners $results/repair.spef
+report_corner_slack repair
 
 # ============================================================================
 # Fill
