@@ -41,7 +41,8 @@ $(eval $(call layout_stage,gemm_cluster,cluster,route,$(CLUSTER)/cts.odb, \
 $(eval $(call layout_stage,gemm_cluster,cluster,eco,$(CLUSTER)/route.odb, \
   flow/cluster/eco.tcl tools/hooks/mend_report.tcl tools/hooks/wiring.tcl flow/common/libraries.tcl))
 $(eval $(call layout_stage,gemm_cluster,cluster,final,$(CLUSTER)/eco.odb, \
-  flow/cluster/final.tcl tools/hooks/wiring.tcl tools/hooks/mend_report.tcl $(CLUSTER_TIMING)))
+  flow/cluster/final.tcl flow/cluster/drc_places.txt tools/hooks/wiring.tcl tools/hooks/mend_report.tcl \
+  $(CLUSTER_TIMING)))
 
 $(CLUSTER)/final.v $(CLUSTER)/final.spef: $(CLUSTER)/final.odb ;
 
