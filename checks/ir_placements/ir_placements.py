@@ -20,6 +20,11 @@ SCALE = 1.25
 SUPPLY_V = 0.70
 LIMIT_PCT = 3.0
 
+# The top's share of the drop at peak-workload power, as the requirements
+# share it out. It is judged here on the top's worst instance, at 1.0 times
+# peak, with the memories at the requirements' 3 mW and 5 mW a macro.
+TOP_LIMIT_PCT = 1.9
+
 # The solver gives a block one voltage for each rail. The top's cells within
 # this distance of a tile's edge show the grid around it, and the worse of
 # the two is taken, which can only overstate the drop at the tile's pins.
@@ -284,6 +289,16 @@ def judge(args):
                                   f"red at {LIMIT_PCT}%")
         pictures.append(picture)
 
+    lines.append("")
+    for net in NETS:
+        names, points = top[net]
+        drops = 100.0 * drop_of(net, points[:, 2], supply) / supply / SCALE
+        worst = int(np.argmax(drops))
+        ok = drops[worst] <= TOP_LIMIT_PCT
+        misses += not ok
+        lines.append(f"{'PASS' if ok else 'MISS'}  {f'top/{net}':<16} {drops[worst]:.3f}% at 1.0 times peak "
+                     f"at {names[worst]} ({points[worst, 0]:.1f}, {points[worst, 1]:.1f}), "
+                     f"at most {TOP_LIMIT_PCT:.1f} (the top's share)")
     lines += ["", "pins_% is the top's drop at the tile's supply pins, top_% the worse of that and the "
               f"top's cells within {EDGE_UM:.0f} um of the tile.", "", "Maps of the total drop over each "
               f"footprint, VDD left and VSS right, the colour bar red at {LIMIT_PCT:.0f}% and dark above:"]
