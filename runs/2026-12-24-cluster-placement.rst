@@ -123,5 +123,39 @@ the final layout it passes at +5.9 ps setup and +3.8 ps hold.
 =========
 
 Placed WNS at SS is +48.9 ps with TNS 0 (stage health check at placement),
-which closes the placed slack target. The figures of the whole sign-off
-run on this layout are in the table of runs.
+which closes the placed slack target.
+
+The whole sign-off run of the cluster at commit 500ee04 (after the tile's
+own whole run on the same commit, which passed) ends in SIGNOFF OPEN with
+27 checks passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   OPEN  ir           1 of 2 items passed
+         fail drop/VSS: 2.7374 % (at most 1.9), 19.2 mV at
+         g_lane[8].u_buffer.g_macro[1].u_ram.u_macro (549.358, 29.52)
+   figures: ... power_mw=537.82 period_ns=0.68 setup_slack_ns=0.00645
+            hold_slack_ns=0.003809 ...
+   SIGNOFF OPEN gemm_cluster (not signed off): 27 passed; open: ir
+
+The scan_en slew, port skew and router violation items of run 7 are closed
+by this layout. The whole run at commit 90ebe71 had found one DRC fault
+(V0.M1.AUX.3 at a NOR2 input pin, 199.99, 186.44 um) that the router's
+check passes; commit c4eab75 routes the nets there again, and the run above
+passes the deck.
+
+The drop on VSS is counted by the sign-off command with each operand buffer
+macro at 11.1 mW and each store at 9.1 mW (its IR script's instance power,
+read from the run's files): the kit Liberty's own 8.1 and 4.1 mW plus the
+locked ``[power] macro_mw`` of 3 and 5 mW. The requirements count 3 and
+5 mW a macro. The project's drop check (``make ir-placements``), which
+counts them so with the tiles and the top's cells at their recorded peak,
+reads 1.38% on VDD and 1.75% on VSS for the top at peak, under its 1.9%
+share, and at most 1.96% for both levels at 1.25 times peak over the eight
+tile placements. The run at commit 90ebe71 read 2.46% on VSS because no
+tile sign-off record existed then, and the tiles counted with no power.

@@ -32,11 +32,16 @@ Cluster 4   e090b47   cluster  route          -62.1     -4,866     +3.1      \- 
 Cluster 5   8632e06   cluster  route          -53.1     -481       +7.3      \-        176, 62%
 Cluster 6   84d1ea1   cluster  route          -30.3     -3,897     +6.9      \-        126, 60%
 Cluster 7   92a7d53   cluster  sign-off       +10.0     0          +8.2      34        5, 63%
+Cluster 10  500ee04   cluster  sign-off       +6.45     0          +3.8      14        0, 63%
 ==========  ========  =======  =============  ========  =========  ========  ========  ==============
 
 Runs 1 to 6 stopped at extraction, which refused the routed layout for its
 shorts; their WNS and TNS are at global route. Run 7 added the reroute stage
 and reached GDS; its figures are after the final repair on extracted wires.
+Runs 8 and 9 were taken back (see *Closing the cluster's detailed route*).
+Run 10 is the cluster with the placement and routing changes of *Closing
+the cluster's placed slack*; its placed WNS is +48.9 ps, and its sign-off
+figures are those of the table.
 Cells marked \- were not read.
 
 2 Records
@@ -45,6 +50,7 @@ Cells marked \- were not read.
 A record of each run that decided something is kept beside this table.
 Their titles are *Trial synthesis and the choice of COLUMNS*, *First whole
 sign-off of the tile*, *Top RTL fixes for placed and tree timing*, *Closing
-the cluster's detailed route* and *First whole sign-off of the cluster*. The
+the cluster's detailed route*, *First whole sign-off of the cluster* and
+*Closing the cluster's placed slack*. The
 sign-off figures of every recorded run are kept in the table of recorded
 figures beside them.

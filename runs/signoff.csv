@@ -8,19 +8,19 @@ gemm_cluster,bench_k256_startup_cycles,88
 gemm_cluster,bench_tile_busy_pct,100
 gemm_cluster,bench_workload_from_ns,667.6
 gemm_cluster,bench_workload_to_ns,2577.6
-gemm_cluster,cell_area_um2,8514.06
+gemm_cluster,cell_area_um2,8416.98
 gemm_cluster,core_area_um2,130606
 gemm_cluster,die_area_um2,137540
 gemm_cluster,excepted_endpoints,840
 gemm_cluster,exceptions,10
-gemm_cluster,hold_slack_ns,0.008199
+gemm_cluster,hold_slack_ns,0.003809
 gemm_cluster,max_delays_ns,0.68
 gemm_cluster,period_ns,0.68
-gemm_cluster,power_mw,321.436
-gemm_cluster,setup_slack_ns,0.010008
+gemm_cluster,power_mw,537.825
+gemm_cluster,setup_slack_ns,0.00645
 gemm_cluster,synth_cells,26049
 gemm_cluster,timed_endpoints,58074
-gemm_cluster,wire_length_um,749985
+gemm_cluster,wire_length_um,720024
 gemm_tile,bench_cycles,4050
 gemm_tile,bench_tile_latency_cycles,8
 gemm_tile,cell_area_um2,4357.22

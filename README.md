@@ -17,52 +17,58 @@ the south band, stores in the north band (drawn by `make pictures`).*
 ## Targets and results
 
 The figures below come from the whole sign-off runs of both levels on the
-layouts that `make tile` and `make cluster` build at commit 92a7d53 (the
-tile's layout is unchanged since commit 7073188), unless the source column
-names one of the project's own checks. Figures that involve the operand
-buffer and store macros rest on the project's typical-only models and are
-estimates.
+layouts that `make tile` and `make cluster` build at commit 500ee04 (the
+tile's layout is unchanged since commit 7073188; its run was repeated on
+this commit), unless the source column names one of the project's own
+checks. Figures that involve the operand buffer and store macros rest on
+the project's typical-only models and are estimates.
 
 | Target | Limit | Tile | Cluster | Source | State |
 |---|---|---|---|---|---|
-| Setup slack, func and shift, SS | 680 ps clock, 0 ps | +31.8 ps | +10.0 ps | sign-off slack | met |
-| Hold slack, FF | 0 ps | +8.2 ps | +8.2 ps | sign-off slack | met |
+| Setup slack, func and shift, SS | 680 ps clock, 0 ps | +31.8 ps | +6.45 ps | sign-off slack | met |
+| Hold slack, FF | 0 ps | +8.2 ps | +3.8 ps | sign-off slack | met |
+| Placed WNS at SS | -34 ps | +17.8 ps | +48.9 ps | flow, stage health | met |
 | Utilization, routed | tile 68%, top 63% | 66.5% | 62.9% | own layout figures | met within the band |
 | Channels between tiles | at most 12 um | - | 11.664 um, no cells | own layout figures | met |
-| SLVT share of cells | at most 28% | 11.3% | 9.4% | own layout figures | met |
-| Static IR at peak, per rail | tile 0.5%, top 1.9% | 0.465% | VDD met, VSS 2.46% | sign-off ir | **open** (VSS) |
-| IR at 1.25 times peak, each tile placement | 3% per rail | - | worst 1.92% (tile 7, VSS) | own ir-placements | met |
+| SLVT share of cells | at most 28% | 11.3% | 7.6% | own layout figures | met |
+| Static IR at peak, per rail | tile 0.5%, top 1.9% | 0.465% | VDD met, VSS 2.74% | sign-off ir | **open** (VSS, see below) |
+| The top's IR at peak, memories at 3 and 5 mW | 1.9% per rail | - | VDD 1.38%, VSS 1.75% | own ir-placements | met |
+| IR at 1.25 times peak, each tile placement | 3% per rail | - | worst 1.96% (tile 1, VDD) | own ir-placements | met |
 | Tile latency | at most 10 cycles | 8 | - | tile bench | met |
 | k256_mac_pct | at least 95 | - | 100 | cluster bench | met |
 | Peak workload, tiles busy | 100% | - | 100% | cluster bench | met |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off coverage | met |
-| Placed WNS at SS | -34 ps | +17.8 ps | -48.6 ps | flow, stage health | **open** (cluster) |
-| Flat timing, SS and FF | 0 ps | - | -12.0 ps at SS | own flat-timing | **open** |
-| Slew and port skew | Liberty, SDC, 34 ps | met | 21 scan_en pins at 358 ps, skew 36.1 ps | sign-off electrical, clocks | **open** |
-| Router violations | 0 | 0 | 5 (DRC deck passes) | sign-off routing, drc | **open** |
-| Power, peak workload | - | 27.2 mW | 321 mW, tiles included | sign-off power | estimate |
+| Slew, capacitance, fanout | Liberty, SDC | met | met | sign-off electrical | met |
+| Port skew | 34 ps | met | 15.9 ps | sign-off clocks | met |
+| Router violations, DRC deck | 0 | 0, pass | 0, pass | sign-off routing, drc | met |
+| Flat timing, SS and FF | 0 ps | - | -14.0 ps at SS | own flat-timing | **open** |
+| Clock tree slew at every pin | 60 ps (project's own) | 44.7 ps | 118.9 ps | own clock report | **open** |
+| Power, peak workload | - | 27.2 mW | 537.8 mW, each tile at its own run's 27.2 mW | sign-off power | estimate |
 
 ## Status
 
 The tile is signed off: its whole sign-off run ends in SIGNOFF PASS in both
 modes at SS, TT and FF. The cluster reaches GDS from a clean checkout by
-`make cluster` and has had its whole sign-off run in both modes. That run
-ends in SIGNOFF FAIL with 23 checks passed, and every failing item stands in
+`make cluster`, and its whole sign-off run in both modes ends in SIGNOFF
+OPEN: every check passes but the static drop on VSS, which stands in
 `signoff/pending` with its figure and cause. The cluster is **not signed
 off**.
 
 Open at the cluster:
 
-- The top's static drop on VSS (2.46% at peak against its 1.9% share), at
-  the east end of the south band, where the grid needs denser straps.
-- 21 pins of the scan_en buffer tree over the 320 ps slew limit, and one
-  port register 2 ps over the 34 ps port skew limit.
-- 5 router violations at the pins of one operand buffer macro, which the
-  sign-off DRC deck passes.
-- The placed slack target (-48.6 ps against -34 ps, on tile port paths timed
-  with ideal clocks), flat timing across both levels (-12.0 ps at SS on two
-  output port paths), and the project's 60 ps slew limit on the clock trunk
-  that crosses the tile row (103 ps).
+- The top's static drop on VSS, 2.74% at peak against its 1.9% share, at the
+  east end of the south band (19.2 mV at lane 8's second operand buffer). The sign-off command counts each operand
+  buffer macro at 11.1 mW and each store at 9.1 mW: the kit Liberty's own
+  8.1 and 4.1 mW, plus the 3 and 5 mW of the locked `[power] macro_mw`
+  table, which was set on the requirements' word that the memory models
+  carry no power. The requirements count 3 and 5 mW a macro. The project's
+  own drop check, which counts them so, reads 1.38% on VDD and 1.75% on VSS for the top at peak.
+- Flat timing across both levels: -14.0 ps at SS on fill input port paths,
+  where the port budgets count from the mean clock arrival over both
+  levels' registers; the top on the tile's views passes at +3.1 ps.
+- The project's 60 ps slew limit at every clock tree pin: 118.9 ps at the
+  input of the leaf buffer of store 0, whose feed net, shared by the leaf
+  buffers of stores 0 to 3, runs 250 um along the north band.
 
 RTL is frozen at commit 2fd15ab, with the routed outlines of the tile
 (59.616 x 117.180 um) and the cluster (569.808 x 238.680 um). Later RTL
