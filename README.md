@@ -66,9 +66,12 @@ Open at the cluster:
 - Flat timing across both levels: -14.0 ps at SS on fill input port paths,
   where the port budgets count from the mean clock arrival over both
   levels' registers; the top on the tile's views passes at +3.1 ps.
-- The project's 60 ps slew limit at every clock tree pin: 118.9 ps at the
-  input of the leaf buffer of store 0, whose feed net, shared by the leaf
-  buffers of stores 0 to 3, runs 250 um along the north band.
+- The project's 60 ps slew limit at every clock tree pin: 102 pins over it
+  at SS, worst 118.9 ps at the input of the leaf buffer of store 0, whose
+  feed net, shared by the leaf buffers of stores 0 to 3, runs 250 um along
+  the north band; the memories' leaf buffers, upper tree buffers and the
+  register file's clock gates make up the rest. The tree is built for
+  55 ps on estimated wires. Sign-off's own clock pin slew check passes.
 
 RTL is frozen at commit 2fd15ab, with the routed outlines of the tile
 (59.616 x 117.180 um) and the cluster (569.808 x 238.680 um). Later RTL
