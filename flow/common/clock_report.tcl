@@ -74,6 +74,7 @@ foreach register [lsort -unique $port_registers] {
 set worst_slew 0.0
 set worst_pin ""
 set tree_pins 0
+set pins_over 0
 foreach inst [get_cells *] {
   foreach pin [get_pins -of_objects $inst] {
     if {![sta::is_clock $pin]} {
@@ -81,6 +82,9 @@ foreach inst [get_cells *] {
     }
     incr tree_pins
     set slew [get_property $pin slew_max]
+    if {[info exists ::env(SLEW_LIMIT)] && $slew > $::env(SLEW_LIMIT)} {
+      incr pins_over
+    }
     if {$slew > $worst_slew} {
       set worst_slew $slew
       set worst_pin [get_full_name $pin]
@@ -113,9 +117,9 @@ if {[info exists ::env(SLEW_LIMIT)] && $worst_slew > $::env(SLEW_LIMIT)} {
     close $pending
   }
   if {$listed} {
-    puts "MISS  clock slew $worst_slew ps at $worst_pin, over $::env(SLEW_LIMIT) ps, listed in signoff/pending"
+    puts "MISS  clock slew $worst_slew ps at $worst_pin, $pins_over of $tree_pins tree pins over $::env(SLEW_LIMIT) ps, listed in signoff/pending"
   } else {
-    puts "MISS  clock slew $worst_slew ps at $worst_pin, over $::env(SLEW_LIMIT) ps"
+    puts "MISS  clock slew $worst_slew ps at $worst_pin, $pins_over of $tree_pins tree pins over $::env(SLEW_LIMIT) ps"
     exit 1
   }
 }

@@ -66,7 +66,7 @@ Open at the cluster:
 - Flat timing across both levels: -14.0 ps at SS on fill input port paths,
   where the port budgets count from the mean clock arrival over both
   levels' registers; the top on the tile's views passes at +3.1 ps.
-- The project's 60 ps slew limit at every clock tree pin: 102 pins over it
+- The project's 60 ps slew limit at every clock tree pin: 102 of 14,108 pins over it
   at SS, worst 118.9 ps at the input of the leaf buffer of store 0, whose
   feed net, shared by the leaf buffers of stores 0 to 3, runs 250 um along
   the north band; the memories' leaf buffers, upper tree buffers and the
