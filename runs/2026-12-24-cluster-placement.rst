@@ -126,7 +126,7 @@ Placed WNS at SS is +48.9 ps with TNS 0 (stage health check at placement),
 which closes the placed slack target.
 
 The whole sign-off run of the cluster at commit 500ee04 (after the tile's
-own whole run on the same commit, which passed) ends in SIGNOFF OPEN with
+own whole run on the same tile layout, which passed) ends in SIGNOFF OPEN with
 27 checks passed:
 
 .. code-block:: text

@@ -18,10 +18,11 @@ the south band, stores in the north band (drawn by `make pictures`).*
 
 The figures below come from the whole sign-off runs of both levels on the
 layouts that `make tile` and `make cluster` build at commit 500ee04 (the
-tile's layout is unchanged since commit 7073188; its run was repeated on
-this commit), unless the source column names one of the project's own
-checks. Figures that involve the operand buffer and store macros rest on
-the project's typical-only models and are estimates.
+tile's layout is unchanged since commit 7073188, and its whole run was
+repeated on it before the cluster's, with SIGNOFF PASS), unless the source
+column names one of the project's own checks. Figures that involve the
+operand buffer and store macros rest on the project's typical-only models
+and are estimates.
 
 | Target | Limit | Tile | Cluster | Source | State |
 |---|---|---|---|---|---|
