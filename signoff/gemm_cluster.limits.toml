@@ -70,12 +70,21 @@ ir_drop_pct = 1.9
 [routing]
 top_layer = "M7"
 
-# Macro power for IR, since the models carry none
+# Memory power for IR. The kit's memory views carry clock-pin energy, which
+# the peak workload turns into 8.1 mW for each 128x64 macro (two clocks) and
+# 4.1 mW for each 64x256 macro. The specification counts them at 3 and 5 mW,
+# so the difference is added to each instance.
 [power]
-macro_mw.fakeregfile_128x64 = 3.0
-macro_mw.fakeram7_64x256    = 5.0
+macro_mw.fakeregfile_128x64 = -5.1
+macro_mw.fakeram7_64x256    = 0.9
 
 # Sustained rate on 256-deep reductions, percent of 128 per cycle
 [[goal]]
 figure = "bench_k256_mac_pct"
 min    = 95
+
+# Outline at the specification's 63% utilization, with every tile at its own
+# outline at 68%
+[[goal]]
+figure = "die_area_um2"
+max    = 135400

@@ -32,3 +32,8 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_tile_latency_cycles"
 max    = 10
+
+# Outline at the specification's 68% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 6840
