@@ -27,17 +27,16 @@ HANDOFF_BUMPS_gemm_cluster  := flow/cluster/bumps.tcl
 # ============================================================================
 
 # Each view is written from a copy of its mode's constraints without input
-# drivers, clock uncertainty or the global on-chip variation derates. The
-# timing model counts the clock port's driver into every arc, and the chip
-# applies its own drivers, uncertainty and derates to the view's arcs. The
-# memories' own derate stays, since only the view knows those cells.
+# drivers and clock uncertainty. The timing model counts the clock port's
+# driver into every arc, and the chip applies its own drivers and
+# uncertainty. The derates stay, since the model's setup and hold checks
+# take them from the paths inside, while its delay arcs are written without
+# them and the chip derates those as it derates any cell.
 VIEW_CONSTRAINTS := $(HANDOFF_OUT)/constraints
 
 $(VIEW_CONSTRAINTS)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
-	sed -E -e '/^[[:space:]]*set_(driving_cell|clock_uncertainty)[[:space:]]/d' \
-	  -e '/^[[:space:]]*set_timing_derate[[:space:]]+-(early|late)[[:space:]]+[0-9.]+[[:space:]]+-(cell|net)_delay[[:space:]]*$$/d' \
-	  $< > $@
+	sed -E '/^[[:space:]]*set_(driving_cell|clock_uncertainty)[[:space:]]/d' $< > $@
 	! grep -Eq '^[[:space:]]*set_(driving_cell|clock_uncertainty)' $@
 
 # ============================================================================
@@ -111,3 +110,10 @@ $(HANDOFF_OUT)/manifest.txt: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_VIEWS_$
 
 .PHONY: handoff
 handoff: $(HANDOFF_OUT)/manifest.txt
+
+# ============================================================================
+# View check
+# ============================================================================
+
+# The check of the cluster's view stands with the views it reads
+include checks/view_check/view_check.mk

@@ -23,8 +23,9 @@ class Unreadable(Exception):
 
 def path_figure(check, lines):
     """Figure in ps of one reported path (the setup or hold that it asks at
-    the port, or the time from the clock edge to the output) and whether a
-    max_delay or min_delay bound stands in place of the capturing edge."""
+    the port, or the latest or earliest time from the clock edge to the
+    output) and whether a max_delay or min_delay bound stands in place of
+    the capturing edge."""
     edges = []
     bound = False
     port = arrival = required = None
@@ -47,7 +48,7 @@ def path_figure(check, lines):
 
     if arrival is None or required is None:
         raise Unreadable("path without arrival or required time")
-    if check == "clock_to_output":
+    if check in ("clock_to_output", "clock_to_output_min"):
         if not edges:
             raise Unreadable("output path without a launching clock edge")
         return arrival - edges[0], bound
@@ -93,7 +94,7 @@ def read_report(path):
             values = [path_figure(check, chunk.splitlines()) for chunk in paths]
         except Unreadable as error:
             raise Unreadable(f"{path}: {group} {check}: {error}")
-        figure, bound = max(values)
+        figure, bound = min(values) if check == "clock_to_output_min" else max(values)
         figures[(group, check)] = (int(ports), figure, bound or any(flag for _, flag in values))
     return corner.group(1), figures
 

@@ -48,7 +48,7 @@ foreach port [get_ports *] {
 # ============================================================================
 
 # Inputs get their worst setup and hold paths into the level, outputs their
-# latest path out of it. Each path is written whole, with its clock edges,
+# latest and earliest paths out of it. Each path is written whole, with its clock edges,
 # so that the judge can take the port's own delay and the edges out.
 set out [open $::env(OUT) w]
 puts $out "corner $::env(CORNER)"
@@ -59,7 +59,7 @@ foreach key [lsort -index 1 [dict keys $groups]] {
     set checks {setup max hold min}
     set side -from
   } else {
-    set checks {clock_to_output max}
+    set checks {clock_to_output max clock_to_output_min min}
     set side -to
   }
   foreach {check delay} $checks {
