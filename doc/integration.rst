@@ -40,7 +40,7 @@ The kit has one set of extraction rules, so one SPEF serves every corner.
 
 Until the final layout is built, the figures below come from the layouts
 built at commit 500ee04 and are marked "(layout of commit 500ee04)". They
-were read by ``make handoff view-check`` at commit ca52f43 with
+were read by ``make handoff view-check`` at commit 08516a7 with
 HANDOFF_TILE and HANDOFF_CLUSTER set to a saved copy of those layouts, by
 ``make gemm_cluster-clock`` and ``make ir-placements`` on those layouts,
 and from the cluster's whole sign-off run at 500ee04. The saved copy holds the
@@ -178,32 +178,41 @@ first stage is bounded to one core period (680 ps) without clock latency,
 and has no hold check.
 
 The timing at the pins that these budgets leave is listed in the following
-table, as the view check measured it on the routed cluster (layout of commit
-500ee04). Setup and hold are the worst of each bus, from the clock edge at
-the cluster's pin, without derates or uncertainty. A negative setup means
-that data may arrive after the edge. No port path passes through a memory,
-so these figures do not rest on the memories' models.
+two tables, as the view check measured it on the routed cluster (layout of
+commit 500ee04). Every figure is the worst of its bus, counted from the clock
+edge at the cluster's pin, with the 5% derates and without uncertainty. No
+port path passes through a memory, so these figures do not rest on the
+memories' models. The inputs ask the setup and hold of the first table. A
+negative setup means that data may arrive after the edge.
 
-===========  ==================  ====================  ============================
-Port group   Setup, SS/FF (ps)   Hold, SS/FF (ps)      Clock to output, SS/FF (ps)
-===========  ==================  ====================  ============================
-fill_data    -122.7 / -122.1     307.1 / 202.6
-fill_valid   -134.0 / -122.9     241.6 / 174.6
-res_ready    -175.4 / -140.5     299.1 / 195.9
-apb_paddr    -0.1 / -12.7        56.7 / 40.6
-apb_pwdata   3.1 / -11.0         77.8 / 50.8
-apb_psel     188.6 / 82.5        -5.2 / 11.6
-apb_penable  136.6 / 56.2        10.7 / 17.0
-apb_pwrite   -7.6 / -16.1        50.5 / 38.3
-scan_in      -12.0 / -16.3       298.4 / 205.2
-fill_ready                                             641.8 / 375.6
-res_data                                               664.1 / 390.5
-res_valid                                              609.9 / 352.9
-apb_prdata                                             319.4 / 166.3
-apb_pready                                             319.9 / 167.0
-apb_pslverr                                            321.3 / 167.3
-scan_out                                               668.3 / 382.7
-===========  ==================  ====================  ============================
+===========  ===============  ===============  ==============  ==============
+Inputs       Setup, SS (ps)   Setup, FF (ps)   Hold, SS (ps)   Hold, FF (ps)
+===========  ===============  ===============  ==============  ==============
+fill_data    -90.6            -104.2           332.7           217.5
+fill_valid   -100.1           -104.1           272.1           193.1
+res_ready    -144.3           -122.4           327.6           212.9
+apb_paddr    8.8              -7.8             65.5            45.5
+apb_pwdata   12.3             -5.9             85.3            55.1
+apb_psel     198.7            87.7             5.9             17.6
+apb_penable  143.9            60.2             20.6            22.4
+apb_pwrite   1.0              -11.2            59.5            43.3
+scan_in      -3.9             -11.6            328.5           222.8
+===========  ===============  ===============  ==============  ==============
+
+The outputs change within the window of the second table after the edge.
+
+===========  ===============  ===============  ===============  ===============
+Outputs      Latest, SS (ps)  Latest, FF (ps)  Earliest, SS     Earliest, FF
+                                               (ps)             (ps)
+===========  ===============  ===============  ===============  ===============
+fill_ready   673.9            394.4            579.5            340.6
+res_data     697.3            410.0            514.8            302.5
+res_valid    640.4            370.5            546.2            321.2
+apb_prdata   335.4            174.6            234.8            127.3
+apb_pready   335.9            175.3            270.2            143.9
+apb_pslverr  337.3            175.7            267.8            142.8
+scan_out     701.7            401.8            256.1            135.1
+===========  ===============  ===============  ===============  ===============
 
 5 Resets
 ========
@@ -310,34 +319,39 @@ Setup   shift  SS      gemm_cluster_shift_slow
 Hold    shift  SS, FF  gemm_cluster_shift_slow, gemm_cluster_shift_fast
 ======  =====  ======  ==============================================
 
-Each view is written from its mode's constraints without input drivers,
-clock uncertainty and the 5% on-chip variation derates, since the chip
-applies its own to the view's arcs. The cluster was signed off with 20 ps of
-setup and 8 ps of hold uncertainty, 5% derates on cells and nets, and
-BUFx2_ASAP7_75t_R on every input, and the chip should time the views in the
-same way. The memories' own 10% derate stays inside the views. The views of
-the cluster are built on the tile's views of the same mode and corner.
+Each view is written from its mode's constraints without input drivers and
+clock uncertainty, because the timing model would count the clock pin's
+driver into every arc, and the chip applies its own drivers and
+uncertainty. The 5% derates stay in. The views' setup and hold checks then
+hold the derated paths inside the cluster, while their delay arcs are
+written without derates, so the chip must derate those as it derates any
+cell. The cluster was signed off with 20 ps of setup and 8 ps of hold
+uncertainty, 5% derates on cells and nets, and BUFx2_ASAP7_75t_R on every
+input, and the chip should time the views in the same way. The memories'
+own 10% derate stays inside the views. The views of the cluster are built on
+the tile's views of the same mode and corner. Their minimum period of clk is
+653.9 ps at SS without uncertainty (layout of commit 500ee04).
 
 The timing model keeps the checks of every pin whatever the mode's constant
-pins, so the scan shift views match the functional views to within 0.4 ps
-(layout of commit 500ee04). Both are delivered.
+pins, so the cluster's scan shift views match its functional views to within
+0.4 ps (layout of commit 500ee04). Both are delivered.
 
 The views give rst_n and presetn a setup arc to their clock pin with the
 insertion delay inside, since a bound that ignores clock latency has no
 form in Liberty. The chip should time both resets as asynchronous inputs,
 bounded on its own side, because the cluster's sign-off covers the wire from
-the pin to the first synchronizer stage (305.3 ps at SS on rst_n, layout of
+the pin to the first synchronizer stage (320.6 ps at SS on rst_n, layout of
 commit 500ee04).
 
 ``make view-check`` compares the cluster's functional views at SS and FF
 with the routed cluster, timed on its netlist with the tile's views and its
-SPEF under the same view constraints, one corner a session. Every port
-group's setup and hold and every output group's time from the clock edge
-must agree within 5 ps or 3% of the routed figure, whichever is larger. On
-the layout of commit 500ee04 all 50 figures agree within 0.5 ps. The reset
-pairs are listed but not judged, for the reason above. ``make
-view-check-fault`` times the FF view as the SS one and must see the check
-fail, which it does on 23 figures.
+SPEF under the same view constraints, one corner a session. Every input
+group's setup and hold and every output group's latest and earliest time
+from the clock edge must agree within 5 ps or 3% of the routed figure,
+whichever is larger. On the layout of commit 500ee04 all 64 figures agree
+within 0.5 ps. The reset pairs are listed but not judged, for the reason
+above. ``make view-check-fault`` times the FF view as the SS one and must
+see the check fail, which it does on 30 figures.
 
 8 Scan and test pins
 ====================
@@ -400,7 +414,7 @@ Views of the final layout               Every figure marked (layout of commit 50
                                         569.808 x 241.380 um, and is to be read again on
                                         the final layout.
 Reset arcs of the views                 Not judged by the view check (section 7). The
-                                        view's setup on rst_n is -81.3 ps at SS, where
+                                        view's setup on rst_n is -45.7 ps at SS, where
                                         the routed cluster under its own bound gives
-                                        324.6 ps (layout of commit 500ee04).
+                                        339.9 ps (layout of commit 500ee04).
 ======================================  ===================================================
