@@ -46,37 +46,46 @@ layout-figures-fault: $(CLUSTER)/final.def $(CLUSTER)/final.v $(TILE)/gemm_tile.
 # Flat timing
 # ============================================================================
 
-# Both routed netlists timed together, one session a corner, with the cluster
-# parasitics and the tile's on each of its eight instances
-FLAT_INPUTS := $(CLUSTER)/final.v $(CLUSTER)/final.spef $(TILE)/final.v $(TILE)/final.spef signoff/pending
+# Both routed netlists timed together in each mode, one session a corner,
+# with the cluster parasitics and the tile's on each of its eight instances.
+# FLAT_CLUSTER and FLAT_TILE name the layout folders.
+FLAT_CLUSTER ?= $(CLUSTER)
+FLAT_TILE    ?= $(TILE)
+FLAT_MODES   := func shift
+FLAT_INPUTS   = $(FLAT_CLUSTER)/final.v $(FLAT_CLUSTER)/final.spef $(FLAT_TILE)/final.v \
+                $(FLAT_TILE)/final.spef signoff/pending
 
 # flat_session CORNER, SDC, OUT_DIR: one shell command
 define flat_session
 ( env CORNER=$1 SDC=$2 OUT=$3/$1 THREADS=$(THREADS) MACRO_LIBS="$(SRAM_LIBS)" \
-    TOP_NETLIST=$(CLUSTER)/final.v TOP_SPEF=$(CLUSTER)/final.spef \
-    BLOCK_NETLIST=$(TILE)/final.v BLOCK_SPEF=$(TILE)/final.spef \
+    TOP_NETLIST=$(FLAT_CLUSTER)/final.v TOP_SPEF=$(FLAT_CLUSTER)/final.spef \
+    BLOCK_NETLIST=$(FLAT_TILE)/final.v BLOCK_SPEF=$(FLAT_TILE)/final.spef \
     $(call run_layout,checks/flat_timing/flat_timing.tcl,$3/$1.log) )
 endef
 
-# flat_check SDC, OUT_DIR: one shell command
+# flat_check MODE, SDC, OUT_DIR: one shell command. The flow's slack of each
+# level, printed beside the flat figures, is of the functional mode.
 define flat_check
-( mkdir -p $2 && rm -f $2/*.figures.txt && \
-  $(call flat_session,slow,$1,$2) && $(call flat_session,fast,$1,$2) || exit 2; \
-  $(PYTHON) checks/flat_timing/flat_timing.py --slow $2/slow --fast $2/fast --sdc $1 \
-    --top-slack $(CLUSTER)/final.slack.txt --tile-slack $(TILE)/final.slack.txt --report $2/report.txt )
+( mkdir -p $3 && rm -f $3/*.figures.txt && \
+  $(call flat_session,slow,$2,$3) && $(call flat_session,fast,$2,$3) || exit 2; \
+  $(PYTHON) checks/flat_timing/flat_timing.py --mode $1 --slow $3/slow --fast $3/fast --sdc $2 \
+    $(if $(filter func,$1),--top-slack $(FLAT_CLUSTER)/final.slack.txt --tile-slack $(FLAT_TILE)/final.slack.txt) \
+    --report $3/report.txt )
 endef
 
-.PHONY: flat-timing flat-timing-fault
-flat-timing: $(FLAT_INPUTS)
-	$(call flat_check,$(gemm_cluster_SDC),$(OWN2)/flat_timing)
+.PHONY: flat-timing flat-timing-fault $(addprefix flat-timing-,$(FLAT_MODES))
+flat-timing: $(addprefix flat-timing-,$(FLAT_MODES))
+
+$(addprefix flat-timing-,$(FLAT_MODES)): flat-timing-%: $(FLAT_INPUTS)
+	$(call flat_check,$*,constraints/gemm_cluster_$*.sdc,$(OWN2)/flat_timing/$*)
 
 # The check must miss with clk shortened to 400 ps in a copy of the
-# constraints.
+# functional constraints.
 FLAT_FAULT := $(OWN2)/faults/flat_timing
 
 flat-timing-fault: $(FLAT_INPUTS)
-	$(PYTHON) tests/faults/tighten_clock.py $(gemm_cluster_SDC) $(FLAT_FAULT)/sdc --period 400
-	$(call expect_fault,$(call flat_check,$(FLAT_FAULT)/sdc/$(notdir $(gemm_cluster_SDC)),$(FLAT_FAULT)),clk shortened to 400 ps)
+	$(PYTHON) tests/faults/tighten_clock.py constraints/gemm_cluster_func.sdc $(FLAT_FAULT)/sdc --period 400
+	$(call expect_fault,$(call flat_check,func,$(FLAT_FAULT)/sdc/gemm_cluster_func.sdc,$(FLAT_FAULT)),clk shortened to 400 ps)
 
 # ============================================================================
 # Drop per tile placement

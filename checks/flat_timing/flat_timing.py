@@ -16,6 +16,14 @@ DIRECTIONS = ("into", "out_of")
 # fit its netlist leaves tens of thousands.
 UNANNOTATED_MAX = 1000
 
+# The register that the port budgets count from lies this close to the mean
+# arrival when both were measured on the same parasitics. A larger gap means
+# that the constraints were read before the SPEFs.
+REFERENCE_GAP_MAX = 2.0
+
+CLOCK_FIGURES = ("clk_mean_arrival_ps", "reference_arrival_ps", "top_registers", "top_arrival_ps",
+                 "tiles_registers", "tiles_arrival_ps", "tile_clk_pin_arrival_ps")
+
 
 class CannotRun(Exception):
     pass
@@ -31,6 +39,9 @@ def read_figures(stem):
         if len(fields) != 2:
             raise CannotRun(f"{path}: unparsed line '{line}'")
         figures[fields[0]] = fields[1]
+    for name in CLOCK_FIGURES + ("reference_pin",):
+        if name not in figures:
+            raise CannotRun(f"{path}: no figure {name}")
     for check in CHECKS:
         for name in (f"{check}_wns_ps", f"{check}_tns_ps"):
             if name not in figures:
@@ -73,7 +84,26 @@ def pending_items(path="signoff/pending"):
     return items
 
 
-def judge(stems, top_table, tile_table):
+def clock_lines(corner, figures):
+    """Where the registers of each level are clocked, and the port reference."""
+    mean = number(figures, "clk_mean_arrival_ps")
+    reference = number(figures, "reference_arrival_ps")
+    if abs(reference - mean) > REFERENCE_GAP_MAX:
+        raise CannotRun(f"the port budgets at the {corner} corner count from {figures['reference_pin']} "
+                        f"at {reference:.1f} ps, {reference - mean:+.1f} ps off the mean arrival")
+    pin = number(figures, "tile_clk_pin_arrival_ps")
+    tiles = number(figures, "tiles_arrival_ps")
+    return [
+        f"INFO  {corner + '/clk_arrival':<30} mean {mean:.1f} ps over the registers of both levels, "
+        "which the port budgets count from",
+        f"INFO  {corner + '/clk_reference':<30} {figures['reference_pin']} at {reference:.1f} ps",
+        f"INFO  {corner + '/clk_levels':<30} top {number(figures, 'top_registers'):.0f} registers at "
+        f"{number(figures, 'top_arrival_ps'):.1f} ps, tiles {number(figures, 'tiles_registers'):.0f} at "
+        f"{tiles:.1f} ps (clock pins {pin:.1f} ps, tile tree {tiles - pin:.1f} ps)",
+    ]
+
+
+def judge(stems, top_table, tile_table, mode):
     lines = []
     misses = 0
     listed = pending_items()
@@ -81,12 +111,13 @@ def judge(stems, top_table, tile_table):
     # A miss that signoff/pending lists is printed but not counted
     def item(name, ok, text):
         nonlocal misses
+        name = f"{mode}/{name}"
         if ok:
-            lines.append(f"PASS  {name:<26} {text}")
+            lines.append(f"PASS  {name:<30} {text}")
         elif name in listed:
-            lines.append(f"MISS  {name:<26} {text}, listed in signoff/pending")
+            lines.append(f"MISS  {name:<30} {text}, listed in signoff/pending")
         else:
-            lines.append(f"MISS  {name:<26} {text}")
+            lines.append(f"MISS  {name:<30} {text}")
             misses += 1
 
     for corner in CORNERS:
@@ -98,10 +129,9 @@ def judge(stems, top_table, tile_table):
         unannotated = number(figures, "unannotated_drivers")
         if unannotated > UNANNOTATED_MAX:
             raise CannotRun(f"{unannotated:.0f} drivers without parasitics at the {corner} corner")
-        lines.append(f"INFO  {corner + '/parasitics':<26} {unannotated:.0f} drivers unannotated, "
+        lines.append(f"INFO  {corner + '/parasitics':<30} {unannotated:.0f} drivers unannotated, "
                      f"{number(figures, 'partial_drivers'):.0f} partly")
-        lines.append(f"INFO  {corner + '/clk_arrival':<26} mean {number(figures, 'clk_mean_arrival_ps'):.1f} ps "
-                     "over the registers of both levels, which the port budgets count from")
+        lines += clock_lines(corner, figures)
 
         # Whole design
         for index, check in enumerate(CHECKS):
@@ -123,7 +153,7 @@ def judge(stems, top_table, tile_table):
                 value = figures[f"{direction}_tiles_{check}_ps"]
                 name = f"{check}/{corner}/{direction.replace('_', '-')}-tiles"
                 if value == "none":
-                    lines.append(f"INFO  {name:<26} no constrained path")
+                    lines.append(f"INFO  {mode + '/' + name:<30} no constrained path")
                     continue
                 slack = number(figures, f"{direction}_tiles_{check}_ps")
                 item(name, slack >= 0.0, f"worst path {slack:8.1f} ps")
@@ -137,14 +167,15 @@ def main():
     parser.add_argument("--top-slack", help="slow and fast slack of the top timed on the tile's views")
     parser.add_argument("--tile-slack", help="slow and fast slack of the tile alone")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--mode", required=True, help="mode of the constraints, which names the items")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    header = ["flat timing of gemm_cluster with eight routed gemm_tile netlists",
+    header = [f"flat timing of gemm_cluster with eight routed gemm_tile netlists, {args.mode} mode",
               f"constraints {args.sdc}", ""]
     try:
         lines, misses = judge({"slow": args.slow, "fast": args.fast},
-                              level_slack(args.top_slack), level_slack(args.tile_slack))
+                              level_slack(args.top_slack), level_slack(args.tile_slack), args.mode)
         for corner in CORNERS:
             paths = Path(f"{getattr(args, corner)}.paths.txt")
             if not paths.is_file():
@@ -155,11 +186,11 @@ def main():
         lines, misses = [f"ERROR {error}"], None
 
     if misses is None:
-        summary = "FLAT TIMING ERROR: the check could not run"
+        summary = f"FLAT TIMING ERROR {args.mode}: the check could not run"
     elif misses:
-        summary = f"FLAT TIMING FAIL: {misses} miss(es)"
+        summary = f"FLAT TIMING FAIL {args.mode}: {misses} miss(es)"
     else:
-        summary = "FLAT TIMING PASS"
+        summary = f"FLAT TIMING PASS {args.mode}"
     text = "\n".join(header + lines + ["", summary]) + "\n"
     Path(args.report).write_text(text)
     print(text, end="")

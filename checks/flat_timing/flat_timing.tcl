@@ -20,20 +20,27 @@ read_verilog $::env(TOP_NETLIST)
 link_design gemm_cluster
 set_thread_count $::env(THREADS)
 
-# The port budgets in the SDC count from the tree's mean arrival
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-
 # ============================================================================
 # Parasitics
 # ============================================================================
 
+# Both SPEFs are read before the constraints, because the port budgets
+# count from the register nearest the mean clock arrival, which the SDC
+# picks as it is read. Picked without parasitics, it can land 20 ps off the
+# extracted mean at SS.
 read_spef -corner $corner $::env(TOP_SPEF)
 set tiles [lsort -dictionary [lmap cell [get_cells -filter "ref_name == gemm_tile" *] {get_full_name $cell}]]
 foreach tile $tiles {
   read_spef -corner $corner -path $tile $::env(BLOCK_SPEF)
 }
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 set out [open $::env(OUT).figures.txt w]
 proc figure {name value} {
@@ -42,10 +49,67 @@ proc figure {name value} {
 figure corner $corner
 figure tiles  [llength $tiles]
 
-# Port budgets count from this mean, which takes in the tiles' registers
-# here, so it can differ from the top's own timing on the tile's views
+# ============================================================================
+# Clock arrivals
+# ============================================================================
+
+# A register's arrival is taken midway between its early and late latency,
+# as the port budgets take it. The mean takes in the tiles' registers here,
+# so it can differ from the top's own timing on the tile's views.
+proc midway {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+
 figure clk_mean_arrival_ps [format %.1f [mean_clock_arrival clk]]
 
+# The register that the input budgets count from, read off the clock path of
+# a fill port path, where it stands just above the external delay
+with_output_to_variable text {
+  report_checks -from [get_ports fill_valid] -path_delay max -format full_clock_expanded
+}
+set reference ""
+set previous  ""
+foreach line [split $text "\n"] {
+  if {[string match "*input external delay*" $line]} {
+    regexp {[\^v] (\S+) \(} $previous -> reference
+    break
+  }
+  set previous $line
+}
+if {$reference eq ""} {
+  puts $text
+  error "no reference register found on the fill_valid path"
+}
+figure reference_pin        $reference
+figure reference_arrival_ps [format %.1f [midway [get_pins $reference]]]
+
+# Registers of each level, and the tiles' clock pins
+set level_sum   {top 0.0 tiles 0.0}
+set level_count {top 0 tiles 0}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set level top
+  set name [get_full_name $pin]
+  foreach tile $tiles {
+    if {[string first $tile/ $name] == 0} {
+      set level tiles
+      break
+    }
+  }
+  dict incr level_count $level
+  dict set level_sum $level [expr {[dict get $level_sum $level] + [midway $pin]}]
+}
+foreach level {top tiles} {
+  set count [dict get $level_count $level]
+  figure ${level}_registers $count
+  figure ${level}_arrival_ps [format %.1f [expr {$count ? [dict get $level_sum $level] / $count : 0.0}]]
+}
+set pin_sum 0.0
+foreach tile $tiles {
+  set pin_sum [expr {$pin_sum + [midway [get_pins $tile/clk]]}]
+}
+figure tile_clk_pin_arrival_ps [format %.1f [expr {$pin_sum / [llength $tiles]}]]
+
+# Drivers without parasitics
 with_output_to_variable annotation {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
