@@ -12,8 +12,12 @@ OWN2 := $(BUILD)/own2
 # Layout figures
 # ============================================================================
 
+# FIGURES_TILE and FIGURES_CLUSTER name the layout folders.
+FIGURES_TILE    ?= $(TILE)
+FIGURES_CLUSTER ?= $(CLUSTER)
+
 FIGURES_LEFS_gemm_tile    :=
-FIGURES_LEFS_gemm_cluster  = $(SRAM_LEFS) $(TILE)/gemm_tile.lef
+FIGURES_LEFS_gemm_cluster  = $(SRAM_LEFS) $(FIGURES_TILE)/gemm_tile.lef
 
 # figures_check LEVEL, DEF, NETLIST, OUT_STEM: one shell command
 define figures_check
@@ -24,23 +28,34 @@ define figures_check
     --netlist $3 --def $2 --report $4.txt )
 endef
 
-.PHONY: layout-figures layout-figures-gemm_tile layout-figures-gemm_cluster layout-figures-fault
-layout-figures-gemm_tile: $(TILE)/final.def $(TILE)/final.v
-	$(call figures_check,gemm_tile,$(TILE)/final.def,$(TILE)/final.v,$(OWN2)/layout/gemm_tile)
+.PHONY: layout-figures layout-figures-gemm_tile layout-figures-gemm_cluster
+layout-figures-gemm_tile: $(FIGURES_TILE)/final.def $(FIGURES_TILE)/final.v
+	$(call figures_check,gemm_tile,$(FIGURES_TILE)/final.def,$(FIGURES_TILE)/final.v,$(OWN2)/layout/gemm_tile)
 
-layout-figures-gemm_cluster: $(CLUSTER)/final.def $(CLUSTER)/final.v $(TILE)/gemm_tile.lef
-	$(call figures_check,gemm_cluster,$(CLUSTER)/final.def,$(CLUSTER)/final.v,$(OWN2)/layout/gemm_cluster)
+layout-figures-gemm_cluster: $(FIGURES_CLUSTER)/final.def $(FIGURES_CLUSTER)/final.v $(FIGURES_TILE)/gemm_tile.lef
+	$(call figures_check,gemm_cluster,$(FIGURES_CLUSTER)/final.def,$(FIGURES_CLUSTER)/final.v,$(OWN2)/layout/gemm_cluster)
 
 layout-figures: layout-figures-gemm_tile layout-figures-gemm_cluster
+
+.PHONY: layout-figures-fault layout-figures-fault-channel layout-figures-fault-outline
+layout-figures-fault: layout-figures-fault-channel layout-figures-fault-outline
 
 # The check must miss on a copy of the cluster layout whose last tile was
 # moved 6 um east, which opens its channel to about 17.7 um.
 FIGURES_FAULT := $(OWN2)/faults/layout
 
-layout-figures-fault: $(CLUSTER)/final.def $(CLUSTER)/final.v $(TILE)/gemm_tile.lef
+layout-figures-fault-channel: $(FIGURES_CLUSTER)/final.def $(FIGURES_CLUSTER)/final.v $(FIGURES_TILE)/gemm_tile.lef
 	@mkdir -p $(FIGURES_FAULT)
-	$(PYTHON) tests/faults/widen_channel.py $(CLUSTER)/final.def $(FIGURES_FAULT)/final.def --microns 6
-	$(call expect_fault,$(call figures_check,gemm_cluster,$(FIGURES_FAULT)/final.def,$(CLUSTER)/final.v,$(FIGURES_FAULT)/gemm_cluster),a tile moved 6 um east)
+	$(PYTHON) tests/faults/widen_channel.py $(FIGURES_CLUSTER)/final.def $(FIGURES_FAULT)/final.def --microns 6
+	$(call expect_fault,$(call figures_check,gemm_cluster,$(FIGURES_FAULT)/final.def,$(FIGURES_CLUSTER)/final.v,$(FIGURES_FAULT)/gemm_cluster),a tile moved 6 um east)
+
+# The check must miss on a copy of the tile layout whose die and rows were
+# grown to 3% over the die area goal, with the same cells.
+layout-figures-fault-outline: $(FIGURES_TILE)/final.def $(FIGURES_TILE)/final.v
+	@mkdir -p $(FIGURES_FAULT)
+	$(PYTHON) checks/layout_figures/grow_outline.py $(FIGURES_TILE)/final.def $(FIGURES_FAULT)/grown_tile.def \
+	  --limits signoff/gemm_tile.limits.toml --over 3
+	$(call expect_fault,$(call figures_check,gemm_tile,$(FIGURES_FAULT)/grown_tile.def,$(FIGURES_TILE)/final.v,$(FIGURES_FAULT)/gemm_tile),an outline 3% over the goal)
 
 # ============================================================================
 # Flat timing

@@ -32,6 +32,7 @@ proc figure {name value} {
 # Areas
 # ============================================================================
 
+set die_um2  [area_um2 [$block getDieArea]]
 set core_um2 [area_um2 [$block getCoreArea]]
 
 # Cells by kind
@@ -67,6 +68,7 @@ foreach row [$block getRows] {
   set rows_um2 [expr {$rows_um2 + [area_um2 [$row getBBox]]}]
 }
 
+figure die_um2    [format %.3f $die_um2]
 figure core_um2   [format %.3f $core_um2]
 figure cells_um2  [format %.3f $cells_um2]
 figure taps_um2   [format %.3f $taps_um2]
