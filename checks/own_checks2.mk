@@ -108,40 +108,49 @@ flat-timing-fault: $(FLAT_INPUTS)
 
 # The tile's peak power and own drop come from its sign-off record, the top
 # cells' power from the cluster's record once it exists, and otherwise from
-# the final layout.
+# the final layout. A record counts when it was made on the layout's DEF,
+# found by content. IR_CLUSTER and IR_TILE name the layout folders.
 # The first tile record made on the current tile layout is taken.
+IR_CLUSTER     ?= $(CLUSTER)
+IR_TILE        ?= $(TILE)
 TILE_RECORDS   ?= $(BUILD)/signoff/gemm_tile $(BUILD)/signoff/gemm_tile_record
 CLUSTER_RECORD ?= $(BUILD)/signoff/gemm_cluster
-IR_OUT         := $(OWN2)/ir
-IR_INPUTS      := $(CLUSTER)/final.odb $(CLUSTER)/final.def $(CLUSTER)/final.spef $(TILE)/final.def \
-                  $(TILE)/gemm_tile_typical.lib
+IR_OUT         ?= $(OWN2)/ir
+IR_FAULT       ?= $(OWN2)/faults/ir
+IR_INPUTS      := $(IR_CLUSTER)/final.odb $(IR_CLUSTER)/final.def $(IR_CLUSTER)/final.spef $(IR_TILE)/final.def \
+                  $(IR_TILE)/gemm_tile_typical.lib
+IR_COMMAND      = make $@ IR_CLUSTER=$(IR_CLUSTER) IR_TILE=$(IR_TILE)
 
 # ir_record OUT_FILE: one shell command
 define ir_record
 ( mkdir -p $(dir $1) && $(PYTHON) checks/ir_placements/ir_placements.py record \
-    --tile-record $(TILE_RECORDS) --tile-def $(TILE)/final.def \
-    --cluster-record $(CLUSTER_RECORD) --cluster-def $(CLUSTER)/final.def --out $1 ) || exit 2
+    --tile-record $(TILE_RECORDS) --tile-def $(IR_TILE)/final.def \
+    --cluster-record $(CLUSTER_RECORD) --cluster-def $(IR_CLUSTER)/final.def --out $1 ) || exit 2
 endef
 
 # ir_check SETTINGS, OUT_DIR: one shell command
 define ir_check
 ( rm -rf $2/session && \
-  ( env INPUT=$(CLUSTER)/final.odb SPEF=$(CLUSTER)/final.spef SDC=$(gemm_cluster_SDC) \
-      MACRO_LIBS="$(SRAM_LIBS) $(TILE)/gemm_tile_typical.lib" THREADS=$(THREADS) \
+  ( env INPUT=$(IR_CLUSTER)/final.odb SPEF=$(IR_CLUSTER)/final.spef SDC=$(gemm_cluster_SDC) \
+      MACRO_LIBS="$(SRAM_LIBS) $(IR_TILE)/gemm_tile_typical.lib" THREADS=$(THREADS) \
       POWER_SETTINGS=$1 OUT=$2/session \
       $(call run_layout,checks/ir_placements/ir_placements.tcl,$2/session.log) ) || exit 2; \
   $(PYTHON) checks/ir_placements/ir_placements.py judge --settings $1 --session $2/session \
-    --layout $(CLUSTER)/final.odb --out $2 --report $2/report.txt )
+    --layout $(IR_CLUSTER)/final.odb --out $2 --report $2/report.txt \
+    --command "$(IR_COMMAND)" --commit $$(git rev-parse --short HEAD) )
 endef
 
-.PHONY: ir-placements ir-placements-fault
+.PHONY: ir-placements ir-placements-fault ir-maps
 ir-placements: $(IR_INPUTS)
 	$(call ir_record,$(IR_OUT)/settings.txt)
 	$(call ir_check,$(IR_OUT)/settings.txt,$(IR_OUT))
 
-# The check must miss with every tile drawing three times its recorded peak.
-IR_FAULT := $(OWN2)/faults/ir
+# The maps in doc/images/ir are redrawn from the check's last run.
+ir-maps: ir-placements
+	rm -f doc/images/ir/tile_*.png
+	cp $(IR_OUT)/tile_*_VDD.png $(IR_OUT)/tile_*_VSS.png doc/images/ir/
 
+# The check must miss with every tile drawing three times its recorded peak.
 ir-placements-fault: $(IR_INPUTS)
 	$(call ir_record,$(IR_FAULT)/recorded.txt)
 	$(PYTHON) tests/faults/hot_tiles.py $(IR_FAULT)/recorded.txt $(IR_FAULT)/settings.txt --factor 3

@@ -8,8 +8,11 @@ import csv
 import hashlib
 import json
 import re
+import os
 import struct
+import subprocess
 import sys
+import textwrap
 import warnings
 import zlib
 from pathlib import Path
@@ -30,6 +33,7 @@ TOP_LIMIT_PCT = 1.9
 # the two is taken, which can only overstate the drop at the tile's pins.
 EDGE_UM = 5.0
 NETS = ("VDD", "VSS")
+CONVERT = os.environ.get("CONVERT", "convert")
 DROP_ITEM = re.compile(r"^([\d.]+) %")
 
 
@@ -46,16 +50,19 @@ def sha256(path):
 
 
 def load_record(folder, layout):
-    """A sign-off run's report, provided it was made on the current layout."""
+    """A sign-off run's report, provided it was made on the current layout.
+    The layout is found by content, among the run's inputs or as the run's
+    own copy of it, which a run of some checks alone lists no input for."""
     report = Path(folder) / "report.json"
     if not report.is_file():
         return None, f"{report} missing"
+    if not Path(layout).is_file():
+        return None, f"{layout} missing"
     data = json.loads(report.read_text())
-    recorded = data.get("inputs", {}).get(layout)
-    if recorded is None:
-        return None, f"{report} names no {layout}"
-    if not Path(layout).is_file() or recorded != sha256(layout):
-        return None, f"{report} was made on another {layout}"
+    digest = sha256(layout)
+    copy = Path(folder) / "layout" / Path(layout).name
+    if digest not in data.get("inputs", {}).values() and not (copy.is_file() and sha256(copy) == digest):
+        return None, f"{report} was made on another layout than {layout}"
     return data, f"{report} ({data.get('verdict')})"
 
 
@@ -196,10 +203,11 @@ def write_png(path, rgb, text):
     Path(path).write_bytes(png)
 
 
-def footprint_panel(points, box, offset_pct, supply, net, pixels_per_um=4):
+def footprint_grid(points, box, offset_pct, supply, net):
     """Total drop over one tile footprint: the top's drop at the tile plus the
-    tile's own drop at each of its cells, scaled. Bins of 1 um take their worst
-    cell, and empty bins take their worst neighbour."""
+    tile's own drop at each of its cells, scaled. Bins of 1 um, top row first,
+    take their worst cell, and empty bins take their worst neighbour. Also
+    gives the worst cell in the cluster's coordinates."""
     width = int(np.ceil(box[2] - box[0]))
     height = int(np.ceil(box[3] - box[1]))
     grid = np.full((height, width), np.nan)
@@ -217,17 +225,135 @@ def footprint_panel(points, box, offset_pct, supply, net, pixels_per_um=4):
             around = np.nanmax(np.stack([padded[1 + dy:1 + dy + height, 1 + dx:1 + dx + width]
                                          for dy in (-1, 0, 1) for dx in (-1, 0, 1)]), axis=0)
         grid[empty] = around[empty]
-    panel = colour(grid).repeat(pixels_per_um, 0).repeat(pixels_per_um, 1)
-    panel[[0, -1], :] = 0
-    panel[:, [0, -1]] = 0
-    return panel
+    worst = int(np.argmax(drops))
+    return grid, (box[0] + points[worst, 0], box[1] + points[worst, 1], float(drops[worst]))
 
 
-def legend(height, pixels=24):
-    values = np.linspace(LIMIT_PCT * 1.1, 0.0, height)[:, None].repeat(pixels, 1)
-    bar = colour(values)
-    bar[np.abs(values[:, 0] - LIMIT_PCT).argmin(), :] = 0
-    return bar
+def read_bumps(path):
+    """Net and centre of every bump, and the pad size, from the drop session."""
+    if not Path(path).is_file():
+        raise CannotRun(f"{path} missing")
+    pad, bumps = None, []
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 2 and fields[0] == "pad_um":
+            pad = float(fields[1])
+        elif len(fields) == 3 and fields[0] in NETS:
+            bumps.append((fields[0], float(fields[1]), float(fields[2])))
+        else:
+            raise CannotRun(f"{path}: unparsed line '{line}'")
+    if pad is None or not bumps:
+        raise CannotRun(f"{path}: no pad size or no bumps")
+    return pad, bumps
+
+
+# ============================================================================
+# Maps
+# ============================================================================
+
+PIXELS_PER_UM = 4
+MARGIN_UM = 8.0
+BAR_TOP_PCT = 1.1 * LIMIT_PCT
+FONT = "DejaVu-Sans"
+
+
+def draw_ring(image, centre_x, centre_y, radius):
+    rows, columns = np.ogrid[:image.shape[0], :image.shape[1]]
+    distance = np.hypot(columns - centre_x, rows - centre_y)
+    image[(distance >= radius - 1.5) & (distance <= radius + 1.5)] = (0, 0, 0)
+    image[(distance >= radius + 1.5) & (distance <= radius + 3.0)] = (255, 255, 255)
+    image[(distance >= radius - 3.0) & (distance < radius - 1.5)] = (255, 255, 255)
+    image[int(round(centre_y)), max(0, int(centre_x - radius - 6)):int(centre_x - radius + 1)] = (0, 0, 0)
+    image[int(round(centre_y)), int(centre_x + radius):int(centre_x + radius + 7)] = (0, 0, 0)
+
+
+def draw_box(image, left, top, right, bottom, dashed, colour_rgb):
+    """Outline of a box in pixels, two pixels wide, clipped to the image."""
+    height, width, _ = image.shape
+    for edge in range(2):
+        for y in (top + edge, bottom - edge):
+            if 0 <= y < height:
+                for x in range(max(left, 0), min(right, width)):
+                    if not dashed or (x // 6) % 2 == 0:
+                        image[y, x] = colour_rgb
+        for x in (left + edge, right - edge):
+            if 0 <= x < width:
+                for y in range(max(top, 0), min(bottom, height)):
+                    if not dashed or (y // 6) % 2 == 0:
+                        image[y, x] = colour_rgb
+
+
+def draw_map(path, grid, box, net, supply, pad_um, bumps, worst, header, footer, description):
+    """One rail over one tile footprint, with the bumps around it, the worst
+    cell ringed and a colour bar in percent of the supply and in mV. The
+    text is set by ImageMagick, which the layout pictures also use."""
+    scale = PIXELS_PER_UM
+    left_um, top_um = box[0] - MARGIN_UM, box[3] + MARGIN_UM
+    panel_w = int(round((box[2] - box[0] + 2 * MARGIN_UM) * scale))
+    panel_h = int(round((box[3] - box[1] + 2 * MARGIN_UM) * scale))
+    header_h, footer_h, line_h = 46, 18 + 15 * len(footer), 15
+    origin_x, origin_y = 14, header_h
+    bar_x = origin_x + panel_w + 22
+    width, height = 600, header_h + panel_h + footer_h
+    image = np.full((height, width, 3), 255, np.uint8)
+
+    # Footprint and its margin
+    panel = np.full((panel_h, panel_w, 3), 225, np.uint8)
+    tile = colour(grid).repeat(scale, 0).repeat(scale, 1)
+    offset = int(round(MARGIN_UM * scale))
+    panel[offset:offset + tile.shape[0], offset:offset + tile.shape[1]] = tile[:panel_h - offset, :panel_w - offset]
+    draw_box(panel, offset - 1, offset - 1, offset + tile.shape[1], offset + tile.shape[0], False, (0, 0, 0))
+
+    # Bump pads over and around the tile
+    labels = []
+    half = pad_um / 2
+    for bump_net, x, y in bumps:
+        pad_left = int(round((x - half - left_um) * scale))
+        pad_top = int(round((top_um - y - half) * scale))
+        pad_size = int(round(pad_um * scale))
+        if pad_left + pad_size < 0 or pad_top + pad_size < 0 or pad_left > panel_w or pad_top > panel_h:
+            continue
+        dashed = bump_net != "VDD"
+        draw_box(panel, pad_left, pad_top, pad_left + pad_size, pad_top + pad_size, dashed, (0, 0, 0))
+        centre_x, centre_y = pad_left + pad_size / 2, pad_top + pad_size / 2
+        if 12 < centre_x < panel_w - 12 and 8 < centre_y < panel_h - 8:
+            labels.append((origin_x + centre_x - 12, origin_y + centre_y + 4, bump_net, 10))
+
+    # Worst cell
+    worst_x = (worst[0] - left_um) * scale
+    worst_y = (top_um - worst[1]) * scale
+    draw_ring(panel, worst_x, worst_y, 7)
+    image[origin_y:origin_y + panel_h, origin_x:origin_x + panel_w] = panel
+
+    # Colour bar from no drop to above the limit, in percent and mV
+    bar_top, bar_h = origin_y + offset, tile.shape[0]
+    values = np.linspace(BAR_TOP_PCT, 0.0, bar_h)[:, None].repeat(18, 1)
+    image[bar_top:bar_top + bar_h, bar_x:bar_x + 18] = colour(values)
+    texts = [(bar_x - 4, bar_top - 22, "drop, % and mV", 10)]
+    for step in range(int(round(LIMIT_PCT / 0.5)) + 1):
+        pct = 0.5 * step
+        row = bar_top + int(round((BAR_TOP_PCT - pct) / BAR_TOP_PCT * (bar_h - 1)))
+        image[row, bar_x:bar_x + 24] = 0
+        if pct == LIMIT_PCT:
+            image[row - 1:row + 2, bar_x - 4:bar_x + 24] = 0
+        texts.append((bar_x + 28, row + 4, f"{pct:.1f} %   {10 * pct * supply:.1f} mV", 10))
+    texts.append((bar_x + 28, bar_top + 10, f"above {LIMIT_PCT:.1f} %", 10))
+
+    for index, line in enumerate(header):
+        texts.append((origin_x, 16 + index * line_h, line, 11))
+    for index, line in enumerate(footer):
+        texts.append((origin_x, origin_y + panel_h + 18 + index * line_h, line, 10))
+
+    raw = Path(path).with_suffix(".raw.png")
+    write_png(raw, image, description)
+    command = [CONVERT, str(raw), "-font", FONT, "-fill", "black"]
+    for x, y, text, size in labels + texts:
+        command += ["-pointsize", str(size), "-annotate", f"+{int(x)}+{int(y)}", text.replace("%", "%%")]
+    command += ["-set", "comment", description, str(path)]
+    result = subprocess.run(command, capture_output=True, text=True)
+    raw.unlink()
+    if result.returncode != 0 or not Path(path).is_file():
+        raise CannotRun(f"{CONVERT} could not set the text of {path}: {result.stderr.strip()}")
 
 
 def judge(args):
@@ -259,11 +385,12 @@ def judge(args):
         "",
         f"{'placement':<10} {'x_um':>8} {'net':<4} {'pins_%':>7} {'top_%':>7} {'tile_%':>7} {'sum_%':>7}",
     ]
+    pad_um, bumps = read_bumps(Path(args.session) / "bumps.txt")
+    run = textwrap.wrap(f"Run: {args.command_text}, at commit {args.commit}", 92)
     results = []
     pictures = []
     misses = 0
     for index, (name, box) in enumerate(tiles):
-        panels = []
         for net in NETS:
             names, points = top[net]
             rows = [row for row, instance in enumerate(names) if instance == name]
@@ -279,15 +406,30 @@ def judge(args):
             ok = total <= LIMIT_PCT
             misses += not ok
             results.append((index, net, pins_pct, top_pct, tile_pct, total, ok))
-            panels.append(footprint_panel(own[net], box, top_pct, supply, net))
             lines.append(f"{'g_tile[%d]' % index:<10} {box[0]:8.2f} {net:<4} {pins_pct:7.3f} {top_pct:7.3f} "
                          f"{tile_pct:7.3f} {total:7.3f}")
-        gap = np.full((panels[0].shape[0], 8, 3), 255, np.uint8)
-        image = np.concatenate([panels[0], gap, panels[1], gap, legend(panels[0].shape[0])], axis=1)
-        picture = out / f"tile_{index}.png"
-        write_png(picture, image, f"g_tile[{index}] total drop at {SCALE} times peak, VDD left, VSS right, "
-                                  f"red at {LIMIT_PCT}%")
-        pictures.append(picture)
+
+            # The worst cell of the map carries the judged sum, since the top's
+            # part is one figure for the whole footprint.
+            grid, worst = footprint_grid(own[net], box, top_pct, supply, net)
+            header = [
+                f"g_tile[{index}], {net}: static drop at {SCALE} times peak, top and tile summed",
+                f"Worst {total:.3f} % = {10 * total * supply:.2f} mV at ({worst[0]:.1f}, {worst[1]:.1f}) um "
+                f"(ringed), limit {LIMIT_PCT:.1f} % = {10 * LIMIT_PCT * supply:.1f} mV: "
+                + ("pass" if ok else "MISS"),
+            ]
+            footer = [
+                f"Top {top_pct:.3f} % at the tile's pins and cells within {EDGE_UM:.0f} um, plus the tile's own "
+                f"drop at each cell (worst {tile_pct:.3f} %).",
+                f"Bump pads of {pad_um:.0f} um: VDD solid, VSS dashed. Percent of {supply:.2f} V. "
+                f"Cluster coordinates in um.",
+                f"Layout: {args.layout}",
+            ] + run
+            picture = out / f"tile_{index}_{net}.png"
+            draw_map(picture, grid, box, net, supply, pad_um, bumps, worst, header, footer,
+                     f"g_tile[{index}] {net} drop at {SCALE} times peak, worst {total:.3f} %. "
+                     f"{args.layout}. {args.command_text}, at commit {args.commit}")
+            pictures.append(picture)
 
     lines.append("")
     for net in NETS:
@@ -301,7 +443,7 @@ def judge(args):
                      f"at most {TOP_LIMIT_PCT:.1f} (the top's share)")
     lines += ["", "pins_% is the top's drop at the tile's supply pins, top_% the worse of that and the "
               f"top's cells within {EDGE_UM:.0f} um of the tile.", "", "Maps of the total drop over each "
-              f"footprint, VDD left and VSS right, the colour bar red at {LIMIT_PCT:.0f}% and dark above:"]
+              f"footprint and rail, with the bumps, the worst cell and a scale in % and mV:"]
     lines += [f"  {picture}" for picture in pictures]
     lines.append("")
     for index, net, pins_pct, top_pct, tile_pct, total, ok in results:
@@ -326,6 +468,8 @@ def main():
     second.add_argument("--layout", required=True)
     second.add_argument("--out", required=True)
     second.add_argument("--report", required=True)
+    second.add_argument("--command", dest="command_text", required=True, help="the command that ran the check")
+    second.add_argument("--commit", required=True)
     args = parser.parse_args()
 
     if args.command == "record":

@@ -129,6 +129,13 @@ close $summary
 
 source flow/cluster/bumps.tcl
 set feeds [bump_feeds $bump_origin_x $bump_origin_y]
+set bumps [open $out/bumps.txt w]
+puts $bumps "pad_um $bump_pad"
+foreach feed $feeds {
+  lassign $feed net x y
+  puts $bumps [format "%s %.3f %.3f" $net $x $y]
+}
+close $bumps
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 foreach net {VDD VSS} {
