@@ -157,6 +157,12 @@ ir-placements-fault: $(IR_INPUTS)
 	$(call expect_fault,$(call ir_check,$(IR_FAULT)/settings.txt,$(IR_FAULT)),tiles at three times their peak)
 
 # ============================================================================
+# Peak power of each tile
+# ============================================================================
+
+include checks/power/power.mk
+
+# ============================================================================
 # All checks of this file
 # ============================================================================
 
