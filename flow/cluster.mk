@@ -61,21 +61,24 @@ $(CLUSTER)/%.png: $(CLUSTER)/%.def flow/common/picture.tcl
 # ============================================================================
 
 # The trial drop run sweeps the bump array over one pitch at the placed
-# stage, or at the grid stage with IR_STAGE=grid.
-IR_STAGE ?= place
+# stage, or at the grid stage with IR_STAGE=grid. IR_LAYOUT names the layout
+# folder and IR_TRIAL the folder of the results.
+IR_STAGE  ?= place
+IR_LAYOUT ?= $(CLUSTER)
+IR_TRIAL  ?= $(IR_LAYOUT)/ir
 
-$(CLUSTER)/ir.key: $(CLUSTER)/$(IR_STAGE).odb FORCE
+$(IR_TRIAL)/ir.key: $(IR_LAYOUT)/$(IR_STAGE).odb FORCE
 	$(call update_key,$@,$< flow/cluster/ir.tcl flow/cluster/bumps.tcl,$(LAYOUT_VERSION) $(IR_STAGE))
 
-$(CLUSTER)/ir/summary.txt: $(CLUSTER)/ir.key
-	env RESULTS=$(CLUSTER) INPUT=$(CLUSTER)/$(IR_STAGE).odb THREADS=$(THREADS) \
+$(IR_TRIAL)/summary.txt: $(IR_TRIAL)/ir.key
+	env OUT=$(IR_TRIAL) INPUT=$(IR_LAYOUT)/$(IR_STAGE).odb THREADS=$(THREADS) \
 	  MACRO_LIBS="$(gemm_cluster_MACRO_LIBS)" \
-	  $(call run_layout,flow/cluster/ir.tcl,$(CLUSTER)/ir.log)
+	  $(call run_layout,flow/cluster/ir.tcl,$(IR_TRIAL)/ir.log)
 
 # The bump list for sign-off is written into the source tree on request
 # only, from the grid stage.
 .PHONY: gemm_cluster-ir gemm_cluster-sources
-gemm_cluster-ir: $(CLUSTER)/ir/summary.txt
+gemm_cluster-ir: $(IR_TRIAL)/summary.txt
 
 gemm_cluster-sources: $(CLUSTER)/grid.odb
 	env INPUT=$< SOURCES=flow/cluster/power_sources.toml \

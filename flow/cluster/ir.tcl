@@ -6,16 +6,26 @@ source flow/common/libraries.tcl
 read_db $::env(INPUT)
 set_thread_count $::env(THREADS)
 
-# Layer resistances are the kit's. It gives none for M8 and M9, which are
-# taken at 0.4 ohm a square like M7, as sign-off takes them.
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_layer_rc -layer M8 -resistance 0.01
-set_layer_rc -layer M9 -resistance 0.01
 source flow/cluster/bumps.tcl
 
 set block [ord::get_db_block]
-set out   $::env(RESULTS)/ir
+set out   $::env(OUT)
 file mkdir $out
+
+# Sheet resistances are the kit's. It gives M8 and M9 none, so they take
+# M7's 0.4 ohm a square, as the sign-off drop analysis and the check at each
+# tile placement take them. They are set on the layers themselves, because
+# set_layer_rc counts per micron of a minimum-width wire.
+set tech    [ord::get_db_tech]
+set m7_ohms [[$tech findLayer M7] getResistance]
+foreach name {M8 M9} {
+  set layer [$tech findLayer $name]
+  if {[$layer getResistance] == 0.0} {
+    $layer setResistance $m7_ohms
+  }
+}
+puts [format "IR: M7, M8 and M9 at %.3f %.3f %.3f ohm a square" \
+  {*}[lmap name {M7 M8 M9} {[$tech findLayer $name] getResistance}]]
 
 # The grid stage has no cell positions yet, so its cells get a quick
 # placement here, which is not saved.
