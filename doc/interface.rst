@@ -251,7 +251,7 @@ scan_out    out     4      Scan chain outputs
 An operand element is ``{sum[8:0], high[7:0], low[7:0]}``, where sum is the
 9-bit sum of the sign-extended slices. op_first and op_last are read only
 with op_valid. A one-deep reduction has both set. A k-step with op_valid = 0
-is a bubble and changes no bank. pp_data is undefined while pp_valid is 0.
+is a bubble and changes no bank.
 
 rst_n is sampled at every edge. From the first edge that samples it low,
 pp_valid is 0, k-steps are dropped, and a reduction cut by the reset yields
@@ -272,3 +272,12 @@ pp_valid = 1, columns 0 to COLUMNS-1 in order. Row r of column c is the
 48-bit signed sum of ``a(r) * b(c)`` over the reduction, with
 ``a = high * 2^7 + low``. The first word leaves 8 cycles after the edge that
 registers the last k-step at the tile's inputs (limit 10).
+
+pp_data holds its value while pp_valid is 0. It changes only at an edge that
+registers pp_valid = 1, where it takes the word sent, and at the first edge
+that samples rst_n low, which may still load a column of the reduction that
+the reset cuts. Between words pp_data therefore shows the last word sent, or
+that column after a reset. It is undefined from power-up until the first edge
+that samples rst_n low. The output registers are clock-gated to hold the
+value, so that the 192 wires from the north edge to the store's input
+register in the top do not toggle between words.

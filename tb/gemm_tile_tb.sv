@@ -240,6 +240,7 @@ module gemm_tile_tb;
       $finish;
     end
     check_outputs();
+    check_hold();
 
     // Synchronous reset for the next reset_left edges
     if (reset_left > 0) begin
@@ -322,6 +323,19 @@ module gemm_tile_tb;
       void'(expected.pop_front());
     end else if (pp_valid !== 1'b0) begin
       fail("pp_valid with no result due");
+    end
+  endfunction
+
+  // The edge that first samples rst_n low may still load a word that the reset cuts
+  logic [191:0] pp_held;
+
+  function automatic void check_hold();
+    if (pp_valid === 1'b1 || clk_edges == reset_edge) begin
+      pp_held = pp_data;
+    end else if (pp_data !== pp_held) begin
+      errors++;
+      $error("%s, clk edge %0d: pp_data changed to %h with pp_valid at 0, held %h", test_name, clk_edges,
+             pp_data, pp_held);
     end
   endfunction
 
