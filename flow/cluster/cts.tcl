@@ -26,42 +26,23 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 
 # ============================================================================
-# Memory clock pins
-# ============================================================================
-
-# The tree builder gives blocks without a clock path in their view a tree of
-# their own, which clocked the memories well ahead of the registers that
-# feed them. Their clock pins leave the net here and join the register tree
-# once it is built.
-set block [ord::get_db_block]
-set memory_pins {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master ni {fakeregfile_128x64 fakeram7_64x256}} {
-    continue
-  }
-  foreach name {wclk rclk clk} {
-    set iterm [$inst findITerm $name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    lappend memory_pins [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
-  }
-}
-puts "memory clock pins taken off the net: [llength $memory_pins]"
-
-# ============================================================================
 # Clock trees
 # ============================================================================
 
 # clk starts at its pin in the middle of the south edge and feeds 10,400
-# scan flops, 68 clock gates and the eight tiles. The tiles' views carry
-# their own insertion delay (213 ps at SS), which the builder balances
-# against, so a tile pin is reached that much ahead of the top's registers.
-# pclk gets a tree of its own for the 83 flops of the APB bridge. LVT
+# scan flops, 68 clock gates, the 44 clock pins of the 26 memories and the
+# eight tiles. The tiles' views carry their own insertion delay (about 235
+# ps at SS), which the builder balances against, so a tile pin is reached
+# that much ahead of the top's registers. The memory clock pins are sinks
+# like the registers', placed in the clusters beside them and balanced with
+# them. pclk gets a tree of its own for the 83 flops of the APB bridge. LVT
 # buffers keep the insertion delay, and the variation between the two
 # levels, short.
+# The builder holds -max_slew at the register pins only. Aimed at 55 ps
+# there, 65 pins higher in the tree (trunk buffers and clock gates) read 70
+# to 109 ps at placement against the 60 ps clock-path limit. A load ratio of
+# 0.35 aims the leaves at 32 ps, and every level is then built with smaller
+# loads: 2 pins stayed over, at 62 ps, for 50 ps more insertion delay.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis \
   -buf_list $tree_buffers \
@@ -69,95 +50,11 @@ clock_tree_synthesis \
   -max_slew 55 \
   -max_skew 40 \
   -sink_clustering_max_diameter 50 \
-  -sink_clustering_size 30
+  -sink_clustering_size 30 \
+  -load_ratio 0.35
 
 source flow/common/clock_tree.tcl
 buffer_bare_clock_ports BUFx4_ASAP7_75t_L
-
-# ============================================================================
-# Memories on the register tree
-# ============================================================================
-
-# A net of the register tree is one driven by a tree buffer that leads back
-# to the clock port through buffers alone, not through a clock gate.
-proc ungated_leaf {net port} {
-  while {1} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq $port} {
-        return 1
-      }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-}
-
-# Leaf nets of the ungated tree that clock registers, with their drivers
-set leaves {}
-foreach net [$block getNets] {
-  set driver ""
-  set registers 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      incr registers
-    }
-  }
-  if {$driver eq "" || $registers == 0 || ![ungated_leaf $net clk]} {
-    continue
-  }
-  lappend leaves [list $driver {*}[$driver getLocation]]
-}
-puts "register tree leaves: [llength $leaves]"
-
-# A memory clock pin loads 25 fF, as much as a leaf's whole cluster of
-# registers. Each memory therefore gets a leaf buffer of its own, beside its
-# clock pins, fed from the net two levels above the nearest leaf. Its edge
-# then comes about one tree level ahead of the registers' own, which the
-# memories' hold of 50 ps at every input and their 218 ps read both want.
-set memories {}
-foreach entry $memory_pins {
-  lassign $entry iterm old_net
-  dict lappend memories [[$iterm getInst] getName] $iterm
-}
-set dbu [$block getDbUnitsPerMicron]
-dict for {name iterms} $memories {
-  lassign [[lindex $iterms 0] getAvgXY] found x y
-  set best ""
-  set best_distance 1e30
-  foreach leaf $leaves {
-    lassign $leaf driver leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  set feed [[$best findITerm A] getNet]
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set feed [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-  set pins {}
-  foreach iterm $iterms {
-    $iterm connect $feed
-    lappend pins [get_pins "$name/[[$iterm getMTerm] getName]"]
-  }
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clkbuf_memory -net_name clk_memory
-}
-puts "memory leaf buffers: [dict size $memories]"
 
 # ============================================================================
 # Clock pin buffer

@@ -77,7 +77,7 @@ proc worst_hold_slack {} {
 # the capturing one; on the extracted layout those paths kept 50 ps of hold
 # and had 2 to 11 ps of setup, which sign-off read 7 ps lower.
 proc trim_hold_buffers {setup_limit hold_room} {
-  set nets {}
+  set chosen {}
   set paths [find_timing_paths -path_delay max -group_path_count 1000 \
                -slack_max $setup_limit -from [all_inputs]]
   foreach path $paths {
@@ -91,13 +91,19 @@ proc trim_hold_buffers {setup_limit hold_room} {
       set inst [get_cells -of_objects [get_property $point pin]]
       if {[string match hold* [get_full_name $inst]]
           && [string match HB1* [get_property $inst ref_name]]} {
-        set fastest $inst
+        set fastest [get_full_name $inst]
       }
     }
-    if {$fastest eq ""} {
-      continue
+    if {$fastest ne ""} {
+      dict set chosen $fastest 1
     }
-    set name [get_full_name $fastest]
+  }
+
+  # Removed in one call after the search, because a removal deletes pins
+  # that the paths still to be read pass through.
+  set nets {}
+  set names {}
+  foreach name [dict keys $chosen] {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
       continue
@@ -107,9 +113,12 @@ proc trim_hold_buffers {setup_limit hold_room} {
         lappend nets [[$iterm getNet] getName]
       }
     }
-    remove_buffers [list $name]
+    lappend names $name
   }
-  puts "hold buffers removed from input paths: [llength $nets] nets touched"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  puts "hold buffers removed from input paths: [llength $names], [llength $nets] nets touched"
   return $nets
 }
 
@@ -271,9 +280,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 # The nets at the places where the sign-off DRC deck found a fault that the
-# router's check does not see are routed again too. The one place listed
-# is a NOR2 input pin that the route entered by two vias 36 nm apart, one
-# on each side of the cell's V0 (rule V0.M1.AUX.3).
+# router's check does not see are routed again too. The one place once
+# listed was a NOR2 input pin that the route entered by two vias 36 nm
+# apart, one on each side of the cell's V0 (rule V0.M1.AUX.3).
 foreach name [concat $trimmed [nets_at_places flow/cluster/drc_places.txt]] {
   set net [[ord::get_db_block] findNet $name]
   if {$net ne "NULL"} {
