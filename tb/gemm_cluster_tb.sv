@@ -1458,7 +1458,10 @@ module gemm_cluster_tb;
     traffic_on = 1'b0;
     wait_results(12000, "reset_min");
 
-    // rst_n over each cycle of a drain, from the last fill word to the result block
+    // rst_n over each cycle of a drain, from the last fill word to the result block. At this length a
+    // tile that missed its reset still gives the right results, because its pipeline empties while its
+    // store is held in reset, and only resets of about 12 cycles or fewer show it. The tile bench
+    // covers the tile's own reset.
     for (int offset = 0; offset < 48; offset++) begin
       queue_reduction($urandom_range(8, 1));
       while (fill_queue.size() > 0)
