@@ -92,10 +92,23 @@ reset-x-fault-gemm_tile reset-x-fault-gemm_cluster: reset-x-fault-%:
 	$(call expect_fault,$(CHECK_ENV) checks/reset_x/reset_x.sh $* $(RESET_X_DESIGN_$*) \
 	  $(OWN_CHECKS)/reset_x_fault_$* $(RESET_X_PATCH_$*),$(RESET_X_PATCH_$*))
 
+# The cluster check must also fail on a copy of the RTL in which tile 0's
+# rst_n register is held at 1, and the miss must be that tile's reset.
+RESET_X_TILE_PATCH := tests/faults/reset_x_cluster_tile.patch
+RESET_X_TILE_FAULT := $(OWN_CHECKS)/reset_x_fault_tile_reset
+
+.PHONY: reset-x-fault-tile-reset
+reset-x-fault-tile-reset:
+	$(call expect_fault,$(CHECK_ENV) checks/reset_x/reset_x.sh gemm_cluster $(RESET_X_DESIGN_gemm_cluster) \
+	  $(RESET_X_TILE_FAULT) $(RESET_X_TILE_PATCH),$(RESET_X_TILE_PATCH))
+	@grep -q 'tile rst_n 00000001 at edge .* after rst_n fell' $(RESET_X_TILE_FAULT)/sim.log || \
+	  { echo "FAULT RUN FAILED: tile 0's reset was not the miss"; exit 1; }
+
 # ============================================================================
 # All own checks
 # ============================================================================
 
 .PHONY: own-checks own-checks-faults
 own-checks: scan-shift-gemm_tile scan-shift-gemm_cluster reset-x-gemm_tile reset-x-gemm_cluster
-own-checks-faults: scan-shift-fault reset-x-fault-gemm_tile reset-x-fault-gemm_cluster
+own-checks-faults: scan-shift-fault reset-x-fault-gemm_tile reset-x-fault-gemm_cluster \
+  reset-x-fault-tile-reset

@@ -189,6 +189,10 @@ The core reset clears every buffer, reduction, store, result and register
 of the core. It leaves the APB side running. An APB access that reaches the
 core while it is in reset ends with ``apb_pslverr`` = 1 and has no effect.
 
+The core reset reaches every tile within 4 rising ``clk`` edges after
+``rst_n`` falls. Each tile's ``rst_n`` input (section 8.1) then stays low
+until the third or fourth edge after ``rst_n`` rises.
+
 ``rst_n`` must stay low for at least 16 ``clk`` cycles.
 
 6.2 APB reset

@@ -16,6 +16,11 @@ module reset_x_cluster_tb;
   localparam int  RUN_CYCLES   = 800;
   localparam int  APB_TIMEOUT  = 40;
   localparam int  DEPTHS [4]   = '{3, 1, 8, 70};
+  // Tile reset bounds, in clk edges after rst_n falls or rises
+  localparam int  TILE_ENTRY   = 4;
+  localparam int  TILE_HOLD    = 2;
+  localparam int  TILE_RELEASE = 4;
+  localparam int  TILES        = 8;
 
   // ==========================================================================
   // Ports and design
@@ -113,6 +118,63 @@ module reset_x_cluster_tb;
     if (apb_armed && apb_pready === 1'b1) begin
       read_data_seen++;
       read_data_x += int'($isunknown(apb_prdata));
+    end
+  end
+
+  // ==========================================================================
+  // Tile resets
+  // ==========================================================================
+
+  // Every tile's rst_n pin must be 0 from TILE_ENTRY edges after rst_n falls
+  // until TILE_HOLD edges after it rises, and 1 from TILE_RELEASE edges after
+  // it rises. The pins are read inside the design because a tile that misses
+  // the reset shows nothing at the ports, since its pipeline empties while
+  // the store behind it is still in reset.
+  logic [TILES-1:0] tile_resets;
+
+  for (genvar t = 0; t < TILES; t++) begin : g_tile_reset
+    assign tile_resets[t] = dut.g_tile[t].u_tile.rst_n;
+  end
+
+  // rst_n is low from time 0, so the power-up reset falls before edge 1.
+  int clk_edges     = 0;
+  int fall_edge     = 0;
+  int rise_edge     = -1;
+  int tile_held     = 0;
+  int tile_released = 0;
+  int tile_misses   = 0;
+
+  always @(posedge clk) begin
+    clk_edges++;
+  end
+
+  always @(rst_n) begin
+    if (rst_n === 1'b0) begin
+      fall_edge = clk_edges;
+      rise_edge = -1;
+    end else if (rst_n === 1'b1) begin
+      rise_edge = clk_edges;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (clk_edges >= fall_edge + TILE_ENTRY && (rise_edge < 0 || clk_edges <= rise_edge + TILE_HOLD)) begin
+      tile_held++;
+      if (tile_resets !== '0) begin
+        tile_misses++;
+        if (tile_misses <= 4) begin
+          $error("tile rst_n %b at edge %0d after rst_n fell, expected all 0", tile_resets, clk_edges - fall_edge);
+        end
+      end
+    end
+    if (rise_edge >= 0 && clk_edges >= rise_edge + TILE_RELEASE) begin
+      tile_released++;
+      if (tile_resets !== '1) begin
+        tile_misses++;
+        if (tile_misses <= 4) begin
+          $error("tile rst_n %b at edge %0d after rst_n rose, expected all 1", tile_resets, clk_edges - rise_edge);
+        end
+      end
     end
   end
 
@@ -251,6 +313,16 @@ module reset_x_cluster_tb;
              read_data_x, read_data_seen);
     $display("  fill words sent: %0d of %0d, APB accesses: %0d, with error: %0d, timed out: %0d",
              words_sent, words_due, accesses, apb_errors, apb_timeouts);
+    $display("  tile rst_n: %0d edges held in reset, %0d released, %0d outside the bounds",
+             tile_held, tile_released, tile_misses);
+    if (tile_misses != 0) begin
+      $display("  a tile rst_n missed its bounds");
+      misses += tile_misses;
+    end
+    if (tile_held == 0 || tile_released == 0) begin
+      $display("  the tile resets were not checked both in and out of reset");
+      misses++;
+    end
     if (words_sent != words_due) begin
       $display("  the fill port did not take every word");
       misses++;
