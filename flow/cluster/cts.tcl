@@ -40,9 +40,11 @@ estimate_parasitics -placement
 # levels, short.
 # The builder holds -max_slew at the register pins only. Aimed at 55 ps
 # there, 65 pins higher in the tree (trunk buffers and clock gates) read 70
-# to 109 ps at placement against the 60 ps clock-path limit. A load ratio of
-# 0.35 aims the leaves at 32 ps, and every level is then built with smaller
-# loads: 2 pins stayed over, at 62 ps, for 50 ps more insertion delay.
+# to 109 ps at placement against the 60 ps clock-path limit. A lower load
+# ratio aims the leaves sharper, and every level is then built with smaller
+# loads. After extraction at SS, a ratio of 0.35 left 7 tree pins over 60
+# ps (66 ps at most) and 0.25 left 9, on trunk nets of three loads, while
+# 0.30 left none over 57 ps, for about 30 ps more insertion delay.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis \
   -buf_list $tree_buffers \
@@ -51,7 +53,7 @@ clock_tree_synthesis \
   -max_skew 40 \
   -sink_clustering_max_diameter 50 \
   -sink_clustering_size 30 \
-  -load_ratio 0.35
+  -load_ratio 0.30
 
 source flow/common/clock_tree.tcl
 buffer_bare_clock_ports BUFx4_ASAP7_75t_L

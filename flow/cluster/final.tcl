@@ -23,12 +23,19 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/common/report_slack.tcl
 
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners.
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. Read before extraction, they
+# picked another register than sign-off does on the extracted layout, and
+# a fill input that the last repair left at +4.2 ps of hold missed by 8.7
+# ps at sign-off. They are therefore read again on the extracted wires.
 proc extract_corners {spef} {
   extract_parasitics -ext_model_file $::rules
   write_spef $spef
   foreach corner $::corners {
     read_spef -corner $corner $spef
   }
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
 }
 
 # Worst setup and hold slack over the loaded corners, in ps
