@@ -439,6 +439,11 @@ func     680 ps     10 ns      0, 0
 shift    10 ns      10 ns      1, 1
 =======  =========  =========  =======================
 
+The top's clock tree takes every macro clock pin as a sink, balanced with the
+top's registers, and reaches each tile's clk pin earlier by the tile's own
+insertion delay (about 235 ps at SS). Every pin of the tree is held to a
+slew of 60 ps at SS, TT and FF.
+
 No flop has an asynchronous reset, since the kit has no scan flop with one.
 Each reset input passes through a two-stage synchronizer of plain flops in its
 own domain, so both its assertion and its release are synchronized, and the
@@ -748,10 +753,24 @@ M8, M9    Not used                         Supply mesh only
 8.5 Sizes
 ---------
 
-The RTL is frozen at commit 2fd15ab. The outlines measured on the routed
-layouts are 59.616 x 117.180 um for the tile and 569.808 x 238.680 um for the
-cluster. Later RTL changes need a reason from a report, a review or a failing
-test.
+The RTL is frozen at commit 2fd15ab. Later RTL changes need a reason from a
+report, a review or a failing test. The outlines follow the specification's
+utilization, tile at most 6,840 um2 and cluster at most 135,400 um2 of die.
+The outlines of the layouts from commit 4f8f927 on are given in the
+following table.
+
+==========  ====================  ====================  ==========  ==========
+Level       Die, um               Core, um              Die, um2    Core, um2
+==========  ====================  ====================  ==========  ==========
+Tile        58.320 x 116.640      56.160 x 114.480      6,802.4     6,429.2
+Cluster     559.440 x 241.380     550.800 x 232.740     135,037     128,193
+==========  ====================  ====================  ==========  ==========
+
+The sign-off command's die and core areas are those of the layout's die box
+and row area, with nothing beyond them. Its 137,540 um2 for the cluster of
+commit 500ee04 was that layout's die of 569.808 x 241.380 um (core 561.168 x
+232.740 um). The height of 238.680 um quoted with it then belonged to an
+earlier outline, before the bands were resized.
 
 Utilization is measured on the final routed layout. It counts standard cells
 (scan flops, clock tree and repair buffers included, fill and decap left
@@ -769,26 +788,26 @@ The top's core holds the eight tiles, the 26 macros and the top's own cells
 at 63%. The row of tiles and channels is at most 8 x 66 + 7 x 12 = 612 um
 wide, and the bands and the row together are about 50 + 132 + 55 = 237 um
 tall, so a core near 620 x 240 um fits. The plan's estimates and the measured
-figures are listed in the following table. The tile figures come from the
-tile's signed-off layout (tile RTL at commit c94201c), and the top's from its
-placement (flow at commit 07c2369), which the routed top will replace.
+figures are listed in the following table. The measured figures come from
+the floorplans and routed layouts of commit 4f8f927 (tile) and the cluster
+built on it.
 
 ========================================  ================================  ===============================
 Item                                      Estimate                          Measured
 ========================================  ================================  ===============================
 Tile cells, synthesized                   38,000, about 6,000 flops         27,698, 5,764 flops
-Tile outline                              66 x 132 um                       59.616 x 117.18 um
-Tile utilization, routed                  68%                               66.5%
+Tile outline                              66 x 132 um                       58.320 x 116.640 um
+Tile utilization, routed                  68%                               68.6%
 Top's own cells, synthesized              25,000                            21,657
 Macro area (18 x 281 + 8 x 1,556 um2)     17,500 um2                        17,505 um2
-Top core                                  About 150,000 um2, 620 x 240 um   561.2 x 229.0 um
-South band, north band                    50 um, 55 um                      49.1 um, 62.6 um
+Top core                                  About 150,000 um2, 620 x 240 um   550.8 x 232.7 um
+South band, north band                    50 um, 55 um                      51.3 um, 64.8 um
 Tile channel                              at most 12 um                     11.664 um
 ========================================  ================================  ===============================
 
-The tile outline comes from the trial placement: 4,222 um2 placed, 4,365 um2
-after a trial clock tree with hold repair, and 3% more for repair after
-routing give 4,495 um2, which at 68% needs 6,610 um2. The top takes its own
+The tile outline comes from the routed tile of the first outline, whose
+4,395 um2 of cells and taps at 68% need 6,463 um2. The core of 1,040 sites
+by 424 rows gives 6,429 um2, and the routed tile reads 68.6%. The top takes its own
 cells at 2.0 times their synthesized area, because its first trial placement
 measured 1.73 times (scan flops, taps beside 34 blocks and buffers on wires of
 up to 600 um), with the rest kept for the clock tree and hold buffers.
