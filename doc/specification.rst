@@ -867,27 +867,26 @@ testbench prints, so each tile has the activity that it sees at the peak. The
 op_a, op_b and pp_data columns give the mean toggles per bit and clock cycle
 at those pins. The last row is the tile testbench's workload run over its
 whole length, the activity of the tile's own sign-off run, which counts
-26.95 mW on the same layout with its own extraction and simulation. The tiles
+27.32 mW on the same layout with its own extraction and simulation. The tiles
 hold no memories, so these figures rest on no typical-only memory model.
 Glitches are not counted, because the simulations have no cell delays.
 
 =========  ===========  ============  ==========  ========  =======================  ====  ===============  =====  =====  =======
 Tile       Internal mW  Switching mW  Leakage mW  Total mW  Run                      Seed  Window ns        op_a   op_b   pp_data
 =========  ===========  ============  ==========  ========  =======================  ====  ===============  =====  =====  =======
-g_tile[0]  17.22        10.29         0.027       27.54     cluster bench, workload  2     670.4 to 2580.4  0.499  0.500  0.049
-g_tile[1]  17.23        10.30         0.027       27.56     cluster bench, workload  2     670.4 to 2580.4  0.499  0.501  0.050
-g_tile[2]  17.23        10.29         0.027       27.55     cluster bench, workload  2     670.4 to 2580.4  0.499  0.500  0.050
-g_tile[3]  17.23        10.29         0.027       27.55     cluster bench, workload  2     670.4 to 2580.4  0.499  0.501  0.050
-g_tile[4]  17.23        10.29         0.027       27.55     cluster bench, workload  2     670.4 to 2580.4  0.499  0.500  0.050
-g_tile[5]  17.22        10.29         0.027       27.54     cluster bench, workload  2     670.4 to 2580.4  0.499  0.499  0.051
-g_tile[6]  17.22        10.29         0.027       27.55     cluster bench, workload  2     670.4 to 2580.4  0.499  0.501  0.050
-g_tile[7]  17.22        10.29         0.027       27.54     cluster bench, workload  2     670.4 to 2580.4  0.499  0.502  0.051
-gemm_tile  17.03        10.17         0.027       27.23     tile bench, workload     1     0.0 to 2753.7    0.500  0.500  0.050
+g_tile[0]  17.55        10.33         0.028       27.91     cluster bench, workload  2     670.4 to 2580.4  0.499  0.500  0.049
+g_tile[1]  17.56        10.34         0.028       27.92     cluster bench, workload  2     670.4 to 2580.4  0.499  0.501  0.050
+g_tile[2]  17.55        10.33         0.028       27.91     cluster bench, workload  2     670.4 to 2580.4  0.499  0.500  0.050
+g_tile[3]  17.55        10.33         0.028       27.91     cluster bench, workload  2     670.4 to 2580.4  0.499  0.501  0.050
+g_tile[4]  17.55        10.33         0.028       27.91     cluster bench, workload  2     670.4 to 2580.4  0.499  0.500  0.050
+g_tile[5]  17.55        10.33         0.028       27.90     cluster bench, workload  2     670.4 to 2580.4  0.499  0.499  0.051
+g_tile[6]  17.55        10.33         0.028       27.91     cluster bench, workload  2     670.4 to 2580.4  0.499  0.501  0.050
+g_tile[7]  17.55        10.33         0.028       27.91     cluster bench, workload  2     670.4 to 2580.4  0.499  0.502  0.051
+gemm_tile  17.36        10.21         0.028       27.60     tile bench, workload     1     0.0 to 2753.7    0.500  0.500  0.050
 =========  ===========  ============  ==========  ========  =======================  ====  ===============  =====  =====  =======
 
-The figures come from ``make tile-power`` at commit 6e45433, with POWER_TILE
-set to the routed tile at its 58.320 x 116.640 um outline as it stood before
-commit 4f8f927. ``make tile-power-table`` writes the table again.
+The figures come from ``make tile-power`` at commit 499e4d1 on the routed
+tile of commit 4f8f927. ``make tile-power-table`` writes the table again.
 
 9.3 IR budget
 -------------
