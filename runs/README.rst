@@ -33,6 +33,9 @@ Cluster 5   8632e06   cluster  route          -53.1     -481       +7.3      \- 
 Cluster 6   84d1ea1   cluster  route          -30.3     -3,897     +6.9      \-        126, 60%
 Cluster 7   92a7d53   cluster  sign-off       +10.0     0          +8.2      34        5, 63%
 Cluster 10  500ee04   cluster  sign-off       +6.45     0          +3.8      14        0, 63%
+Tile 2      4f8f927   tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
+Cluster 11  a91f0bb   cluster  sign-off       +26.6     0          -8.7      26        0, 62.9%
+Cluster 12  28d2944   cluster  sign-off       +4.8      0          +5.1      26        1, 62.9%
 ==========  ========  =======  =============  ========  =========  ========  ========  ==============
 
 Runs 1 to 6 stopped at extraction, which refused the routed layout for its
@@ -42,6 +45,10 @@ Runs 8 and 9 were taken back (see *Closing the cluster's detailed route*).
 Run 10 is the cluster with the placement and routing changes of *Closing
 the cluster's placed slack*; its placed WNS is +48.9 ps, and its sign-off
 figures are those of the table.
+Tile 2 and clusters 11 and 12 are the layouts at the specification's
+outline goals (see *New outlines, memory clock sinks and flat timing*).
+Cluster 11 has the memory clock pins as tree sinks, cluster 12 a sharper
+tree and the last repair's port reference taken on extracted wires.
 Cells marked \- were not read.
 
 2 Records
@@ -50,7 +57,8 @@ Cells marked \- were not read.
 A record of each run that decided something is kept beside this table.
 Their titles are *Trial synthesis and the choice of COLUMNS*, *First whole
 sign-off of the tile*, *Top RTL fixes for placed and tree timing*, *Closing
-the cluster's detailed route*, *First whole sign-off of the cluster* and
-*Closing the cluster's placed slack*. The
+the cluster's detailed route*, *First whole sign-off of the cluster*,
+*Closing the cluster's placed slack* and *New outlines, memory clock sinks
+and flat timing*. The
 sign-off figures of every recorded run are kept in the table of recorded
 figures beside them.

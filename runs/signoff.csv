@@ -8,30 +8,29 @@ gemm_cluster,bench_k256_startup_cycles,88
 gemm_cluster,bench_tile_busy_pct,100
 gemm_cluster,bench_workload_from_ns,667.6
 gemm_cluster,bench_workload_to_ns,2577.6
-gemm_cluster,cell_area_um2,8416.98
-gemm_cluster,core_area_um2,130606
-gemm_cluster,die_area_um2,137540
+gemm_cluster,cell_area_um2,8385.34
+gemm_cluster,core_area_um2,128193
+gemm_cluster,die_area_um2,135038
 gemm_cluster,excepted_endpoints,840
 gemm_cluster,exceptions,10
-gemm_cluster,hold_slack_ns,0.003809
+gemm_cluster,hold_slack_ns,0.005074
 gemm_cluster,max_delays_ns,0.68
 gemm_cluster,period_ns,0.68
-gemm_cluster,power_mw,537.825
-gemm_cluster,setup_slack_ns,0.00645
+gemm_cluster,setup_slack_ns,0.004839
 gemm_cluster,synth_cells,26049
 gemm_cluster,timed_endpoints,58074
-gemm_cluster,wire_length_um,720024
+gemm_cluster,wire_length_um,695118
 gemm_tile,bench_cycles,4050
 gemm_tile,bench_tile_latency_cycles,8
-gemm_tile,cell_area_um2,4357.22
-gemm_tile,core_area_um2,6608.59
-gemm_tile,die_area_um2,6985.8
+gemm_tile,cell_area_um2,4374.64
+gemm_tile,core_area_um2,6429.2
+gemm_tile,die_area_um2,6802.44
 gemm_tile,excepted_endpoints,0
 gemm_tile,exceptions,4
-gemm_tile,hold_slack_ns,0.008184
+gemm_tile,hold_slack_ns,0.007767
 gemm_tile,period_ns,0.68
-gemm_tile,power_mw,27.1564
-gemm_tile,setup_slack_ns,0.031829
+gemm_tile,power_mw,27.3211
+gemm_tile,setup_slack_ns,0.025347
 gemm_tile,synth_cells,27698
 gemm_tile,timed_endpoints,23588
-gemm_tile,wire_length_um,111233
+gemm_tile,wire_length_um,110349

@@ -11,83 +11,83 @@ slice-pair multiply-accumulates per cycle.
 
 ![Routed cluster](doc/images/gemm_cluster.png)
 
-*The routed cluster, 569.8 x 238.7 um: tiles in one row, operand buffers in
+*The routed cluster, 559.4 x 241.4 um: tiles in one row, operand buffers in
 the south band, stores in the north band (drawn by `make pictures`).*
 
 ## Targets and results
 
-The figures below come from the whole sign-off runs of both levels on the
-layouts that `make tile` and `make cluster` build at commit 500ee04 (the
-tile's layout is unchanged since commit 7073188, and its whole run was
-repeated on it before the cluster's, with SIGNOFF PASS), unless the source
-column names one of the project's own checks. Figures that involve the
-operand buffer and store macros rest on the project's typical-only models
-and are estimates.
+The figures below come from the whole sign-off runs of the tile at commit
+4f8f927 (SIGNOFF PASS) and of the cluster at commit 28d2944, on the layouts
+that `make tile` and `make cluster` build there, unless the source column
+names one of the project's own checks, which ran on the same layouts. The
+cluster's last repair at commit 1a49a76 reroutes the nets at the one DRC
+place of that run and leaves every timing figure of the flow unchanged. The
+DRC figure and the project's drop check come from that layout (DRC by the
+sign-off command's drc check alone). Figures that
+involve the operand buffer and store macros rest on the project's
+typical-only models and are estimates.
 
 | Target | Limit | Tile | Cluster | Source | State |
 |---|---|---|---|---|---|
-| Setup slack, func and shift, SS | 680 ps clock, 0 ps | +31.8 ps | +6.45 ps | sign-off slack | met |
-| Hold slack, FF | 0 ps | +8.2 ps | +3.8 ps | sign-off slack | met |
-| Placed WNS at SS | -34 ps | +17.8 ps | +48.9 ps | flow, stage health | met |
-| Utilization, routed | tile 68%, top 63% | 66.5% | 62.9% | own layout figures | met within the band |
+| Setup slack, func and shift, SS | 680 ps clock, 0 ps | +25.3 ps | +4.8 ps | sign-off slack | met |
+| Hold slack, FF | 0 ps | +7.8 ps | +5.1 ps | sign-off slack | met |
+| Placed WNS at SS | -34 ps | +25.0 ps | +25.1 ps | flow, placement | met |
+| Die area | tile 6,840 um2, cluster 135,400 um2 | 6,802.4 um2 | 135,037.6 um2 | sign-off goals | met |
+| Utilization, routed | tile 68%, top 63% | 68.6% | 62.9% | own layout figures | met |
 | Channels between tiles | at most 12 um | - | 11.664 um, no cells | own layout figures | met |
-| SLVT share of cells | at most 28% | 11.3% | 7.6% | own layout figures | met |
-| Static IR at peak, per rail | tile 0.5%, top 1.9% | 0.465% | VDD met, VSS 2.74% | sign-off ir | **open** (VSS, see below) |
-| The top's IR at peak, memories at 3 and 5 mW | 1.9% per rail | - | VDD 1.38%, VSS 1.75% | own ir-placements | met |
-| IR at 1.25 times peak, each tile placement | 3% per rail | - | worst 1.96% (tile 1, VDD) | own ir-placements | met |
+| SLVT share of cells | at most 28% | 10.8% | 9.2% | own layout figures | met |
+| Static IR at peak, per rail | tile 0.5%, top 1.9% | 0.464%, 0.442% | not judged | sign-off ir | **open** (tool, see below) |
+| The top's IR at peak, memories at 3 and 5 mW | 1.9% per rail | - | VDD 1.133%, VSS 1.440% | own ir-placements | met |
+| IR at 1.25 times peak, each tile placement | 3% per rail | - | worst 1.732% (tile 7, VSS) | own ir-placements | met |
 | Tile latency | at most 10 cycles | 8 | - | tile bench | met |
 | k256_mac_pct | at least 95 | - | 100 | cluster bench | met |
 | Peak workload, tiles busy | 100% | - | 100% | cluster bench | met |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off coverage | met |
+| Mutants caught, control | 70% | 20 of 20 | 19 of 20 | sign-off mutants | met, one survivor |
 | Slew, capacitance, fanout | Liberty, SDC | met | met | sign-off electrical | met |
-| Port skew | 34 ps | met | 15.9 ps | sign-off clocks | met |
+| Port skew | 34 ps | 3.2 ps | 16.4 ps | sign-off clocks | met |
 | Router violations, DRC deck | 0 | 0, pass | 0, pass | sign-off routing, drc | met |
-| Flat timing, SS and FF | 0 ps | - | -14.0 ps at SS | own flat-timing | **open** |
-| Clock tree slew at every pin | 60 ps (project's own) | 44.7 ps | 118.9 ps | own clock report | **open** |
-| Power, peak workload | - | 27.2 mW | 537.8 mW, each tile at its own run's 27.2 mW | sign-off power | estimate |
+| Flat timing, SS and FF, both modes | 0 ps | - | setup +0.8 ps (SS), hold +5.4 ps (FF) | own flat-timing | met |
+| Clock tree slew at every pin, SS, TT, FF | 60 ps (project's own) | 44.1 ps | 51.3 ps | own clock report | met |
+| Hand-off views against the routed cluster | 5 ps or 3% | - | 64 of 64 figures | own view-check | met |
+| Power, peak workload | - | 27.3 mW | not judged; each tile 27.9 mW in the cluster's window | sign-off power, own tile-power | estimate |
 
 ## Status
 
 The tile is signed off: its whole sign-off run ends in SIGNOFF PASS in both
 modes at SS, TT and FF. The cluster reaches GDS from a clean checkout by
-`make cluster`, and its whole sign-off run in both modes ends in SIGNOFF
-OPEN: every check passes but the static drop on VSS, which stands in
-`signoff/pending` with its figure and cause. The cluster is **not signed
-off**.
+`make cluster`, and every timing, clock, electrical, routing and layout
+check of its whole sign-off passes, as do the project's own checks. The
+cluster is **not signed off**, because the sign-off command can't judge its
+power and static drop:
 
-Open at the cluster:
+- The locked `[power] macro_mw` table gives -5.1 mW for each 128x64 operand
+  buffer macro and +0.9 mW for each 64x256 store, to bring the kit views'
+  own 8.1 and 4.1 mW to the specification's 3 and 5 mW. The sign-off
+  command takes no value at or below zero and stops both its power and its
+  drop check ("power.macro_mw: fakeregfile_128x64 must be a macro of the
+  layout, with a power above zero"). Both stand in `signoff/pending` as
+  tool rows. The project's own drop check, which counts the memories at 3
+  and 5 mW, stands in for them: the top reads 1.133% on VDD and 1.440% on
+  VSS at peak against its 1.9% share, and every tile placement at most
+  1.732% at 1.25 times peak against 3%.
 
-- The top's static drop on VSS, 2.74% at peak against its 1.9% share, at the
-  east end of the south band (19.2 mV at lane 8's second operand buffer). The sign-off command counts each operand
-  buffer macro at 11.1 mW and each store at 9.1 mW: the kit Liberty's own
-  8.1 and 4.1 mW, plus the 3 and 5 mW of the locked `[power] macro_mw`
-  table, which was set on the requirements' word that the memory models
-  carry no power. The requirements count 3 and 5 mW a macro. The project's
-  own drop check, which counts them so, reads 1.38% on VDD and 1.75% on VSS for the top at peak.
-- Flat timing across both levels: -14.0 ps at SS on fill input port paths,
-  where the port budgets count from the mean clock arrival over both
-  levels' registers; the top on the tile's views passes at +3.1 ps.
-- The project's 60 ps slew limit at every clock tree pin: 102 of 14,108 pins over it
-  at SS, worst 118.9 ps at the input of the leaf buffer of store 0, whose
-  feed net, shared by the leaf buffers of stores 0 to 3, runs 250 um along
-  the north band; the memories' leaf buffers, upper tree buffers and the
-  register file's clock gates make up the rest. The tree is built for
-  55 ps on estimated wires. Sign-off's own clock pin slew check passes.
+One mutant survives at the cluster: tile 0's reset copy stuck at 1. With
+the specification's 16-cycle minimum core reset, a tile that misses its
+reset empties its pipeline by itself within 13 edges, so nothing differs
+at the cluster's ports, and the sign-off testbench may not look inside the
+design. The project's four-state reset check watches every tile's reset pin
+and catches it (its fault run holds that register), which the sign-off
+mutant score doesn't count. At the tile, the earlier survivor (lane 0's
+output enable stuck at 1) is now caught, since the interface specifies that
+pp_data holds its value while pp_valid is low and the tile testbench checks
+it every cycle.
 
-RTL is frozen at commit 2fd15ab, with the routed outlines of the tile
-(59.616 x 117.180 um) and the cluster (569.808 x 238.680 um). Later RTL
-changes need a reason from a report, a review or a failing test.
-
-One mutant survives at each level, inside the allowance: at the tile, lane
-0's output enable stuck at 1 (the pp_data word is then driven while pp_valid
-is low, which the specification leaves undefined), and at the cluster, the
-reset copy of tile 0 stuck at 1 (which only a reset shorter than its
-16-cycle minimum could show). They are weak spots of the benches and stay
-listed here.
-
-The sign-off command's mutant check crashed once in a CI trial on a missing
-log file of its own and passed on the next run; a crash of that kind fails
-CI.
+RTL is frozen at commit 2fd15ab. The outlines are 58.320 x 116.640 um for
+the tile and 559.440 x 241.380 um for the cluster (core 550.800 x 232.740
+um). The sign-off command's die and core areas are those of the layout's die
+box and rows; its 137,540 um2 for the cluster of commit 500ee04 was that
+layout's die, 569.808 x 241.380 um.
 
 ## Building and testing
 
@@ -111,10 +111,12 @@ Other targets:
 | `make tile` | the tile from RTL to GDS, its views and its clock report |
 | `make cluster` | the cluster from RTL to GDS with the tile as a hardened block, and its clock report |
 | `make signoff` | both whole sign-off runs, then every own check |
-| `make own-checks2` | layout figures, flat timing and the drop at each tile placement on the final layouts |
+| `make own-checks2` | layout figures, flat timing, the drop at each tile placement and the view check on the final layouts |
+| `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF for each mode, netlist, SPEF and the constraints of each mode |
+| `make view-check` | the cluster's Liberty at SS and FF against the routed cluster, per port group |
+| `make tile-power` | each tile's power in the cluster's peak window, and the tile bench's (`make tile-power-table` copies the table) |
+| `make ir-maps` | the drop check, and its maps of each tile placement and rail copied to `doc/images/ir/` |
 | `make pictures` | the layout pictures in doc/images |
-
-The maps of the drop at each tile placement in `doc/images/ir/` are written by `make ir-placements` (copied from `build/own2/ir/`).
 
 Every stage saves a database and a DEF under `build/`, and is redone only
 when the content of its inputs changes. `THREADS` (4 by default) is part of
@@ -125,7 +127,7 @@ as CI runs.
 
 The project needs the installed sign-off command `signoff` (only its
 SIGNOFF PASS counts as signed off), OpenROAD and KLayout for pictures and
-the GDS merge, Verilator, and the synthesis, layout, simulation and
+the GDS merge, ImageMagick for the pictures and the drop maps, Verilator, and the synthesis, layout, simulation and
 equivalence tools that `tools/README.rst` lists with their versions and the
 step each one runs. Nothing outside `tools/` names them.
 
@@ -134,6 +136,7 @@ step each one runs. Nothing outside `tools/` names them.
 - `doc/specification.rst`: the specification, with floorplan, clocking and
   budgets
 - `doc/interface.rst`: ports, registers, resets and ordering rules
+- `doc/integration.rst`: the integration notes of the cluster, with its views
 - `doc/design_review.rst`: the review findings and the runs that cover them
 - `runs/`: the table of runs and a record of each run that decided something
 - `signoff/pending`: every open item with its figure and cause
