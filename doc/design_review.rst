@@ -60,13 +60,13 @@ target that gives them.
 |      | last held write. Each later access was   |          | side is in reset (6.4, 6.5).             |                                |
 |      | then off by one.                         |          |                                          |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R4   | About 25 mW over a 62 x 124 um tile is   | Serious  | The drop at peak is shared as 1.9% for   | Sign-off IR check at each      |
-|      | 3.25 W/mm2. Scaling a bump-fed ASAP7     |          | the top and 0.5% for the tile (3% at     | level: tile 0.465%, top VDD    |
-|      | case (1.3% at 1.6 W/mm2) gives about     |          | 1.25 times the peak). The top mesh is    | passes, VSS 2.74% (open, in    |
-|      | 2.6% for the top alone, above the top's  |          | sized by a trial drop run at the worst   | signoff/pending). Drop at each |
-|      | earlier share of 1.8%. At the worst      |          | bump offset before the floorplan is      | tile placement at 1.25 times   |
-|      | placement one same-rail bump feeds a     |          | fixed, and its M7 straps cross each      | peak (make ir-placements):     |
-|      | whole tile.                              |          | tile's M6 pin straps every few microns   | every placement under 3%.      |
+| R4   | About 25 mW over a 62 x 124 um tile is   | Serious  | The drop at peak is shared as 1.9% for   | Sign-off IR check of the tile: |
+|      | 3.25 W/mm2. Scaling a bump-fed ASAP7     |          | the top and 0.5% for the tile (3% at     | 0.464%. At the top the command |
+|      | case (1.3% at 1.6 W/mm2) gives about     |          | 1.25 times the peak). The top mesh is    | refuses the memory power table |
+|      | 2.6% for the top alone, above the top's  |          | sized by a trial drop run at the worst   | (tool row in signoff/pending); |
+|      | earlier share of 1.8%. At the worst      |          | bump offset before the floorplan is      | make ir-placements: top 1.440% |
+|      | placement one same-rail bump feeds a     |          | fixed, and its M7 straps cross each      | at peak, each placement at     |
+|      | whole tile.                              |          | tile's M6 pin straps every few microns   | most 1.732% at 1.25 times.     |
 |      |                                          |          | (9.3).                                   |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R5   | A handover or credit bubble inside a     | Moderate | A bank changes only in a cycle whose     | Cluster bench, run bubbles:    |
