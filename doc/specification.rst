@@ -719,7 +719,9 @@ their pins for about five hold buffers per input.
 8.3 Pins
 --------
 
-The top's pins are placed as the following table lists.
+The top's pins are placed as the following table lists. The ports of the
+top's own chains 32 to 38 start in the middle of the south edge and are
+moved beside their chains' ends once the chains are stitched by location.
 
 ===============================  ======  ====================================
 Pins                             Edge    Position
@@ -729,7 +731,8 @@ fill_data lanes 0 and 9          South   Middle
 fill_valid, fill_ready           South   Middle
 clk, rst_n, scan_en, test_mode   South   Middle
 scan_in, scan_out [4t+3:4t]      South   Under tile t
-scan_in, scan_out [38:32]        South   Middle
+scan_in, scan_out [34:32]        South   Beside each chain's ends
+scan_in, scan_out [38:35]        North   Beside each chain's ends
 res_valid, res_ready, res_data   North   Middle
 apb_*, pclk, presetn             West    Beside the APB bridge
 scan_in[39], scan_out[39]        West    Beside the APB bridge

@@ -52,6 +52,29 @@ typical-only models and are estimates.
 | Hand-off views against the routed cluster | 5 ps or 3% | - | 64 of 64 figures | own view-check | met |
 | Power, peak workload | - | 27.3 mW | not judged; each tile 27.9 mW in the cluster's window | sign-off power, own tile-power | estimate |
 
+## Peak power of each tile
+
+Each tile's power at the peak workload, at TT as sign-off counts power, is
+listed below with the activity that gave it. The cluster bench's workload
+run was simulated with every tile as its routed netlist, and each tile's
+activity was taken over the bench's steady window. Toggle rates are mean
+toggles per bit and clock cycle at the tile's pins. The last row is the tile
+bench's own workload run, whose activity the tile's sign-off counts (27.32
+mW there, with the command's own extraction and simulation). The figures
+come from `make tile-power` at commit 499e4d1 on the tile of commit 4f8f927.
+
+| Tile | Internal mW | Switching mW | Leakage mW | Total mW | Run | Seed | Window ns | op_a | op_b | pp_data |
+|---|---|---|---|---|---|---|---|---|---|---|
+| g_tile[0] | 17.55 | 10.33 | 0.028 | 27.91 | cluster bench, workload | 2 | 670.4 to 2580.4 | 0.499 | 0.500 | 0.049 |
+| g_tile[1] | 17.56 | 10.34 | 0.028 | 27.92 | cluster bench, workload | 2 | 670.4 to 2580.4 | 0.499 | 0.501 | 0.050 |
+| g_tile[2] | 17.55 | 10.33 | 0.028 | 27.91 | cluster bench, workload | 2 | 670.4 to 2580.4 | 0.499 | 0.500 | 0.050 |
+| g_tile[3] | 17.55 | 10.33 | 0.028 | 27.91 | cluster bench, workload | 2 | 670.4 to 2580.4 | 0.499 | 0.501 | 0.050 |
+| g_tile[4] | 17.55 | 10.33 | 0.028 | 27.91 | cluster bench, workload | 2 | 670.4 to 2580.4 | 0.499 | 0.500 | 0.050 |
+| g_tile[5] | 17.55 | 10.33 | 0.028 | 27.90 | cluster bench, workload | 2 | 670.4 to 2580.4 | 0.499 | 0.499 | 0.051 |
+| g_tile[6] | 17.55 | 10.33 | 0.028 | 27.91 | cluster bench, workload | 2 | 670.4 to 2580.4 | 0.499 | 0.501 | 0.050 |
+| g_tile[7] | 17.55 | 10.33 | 0.028 | 27.91 | cluster bench, workload | 2 | 670.4 to 2580.4 | 0.499 | 0.502 | 0.051 |
+| gemm_tile | 17.36 | 10.21 | 0.028 | 27.60 | tile bench, workload | 1 | 0.0 to 2753.7 | 0.500 | 0.500 | 0.050 |
+
 ## Status
 
 The tile is signed off: its whole sign-off run ends in SIGNOFF PASS in both
