@@ -427,11 +427,13 @@ scan_out[39:0]      Ignore   Chain output  Chains 0 to 38 on clk, 39 on pclk
 9 Open items
 ============
 
-The cluster is not signed off. Its whole sign-off run at commit 28d2944
-ends in SIGNOFF FAIL, with 25 checks passed, the DRC check failed and the
-power and drop checks unable to run. The tile's run at commit 4f8f927 gives
-SIGNOFF PASS. The items that stand open are listed in the following table
-with their figures.
+The cluster is not signed off. The release 1.0 run (``make signoff`` on a
+clean checkout of commit c05e3b4) ends in SIGNOFF OPEN at the cluster, with
+27 checks passed and the power and drop checks unable to run, and in SIGNOFF
+PASS at the tile. The cluster's layout there differs from that of commit
+28d2944, which the figures of this datasheet come from, only in the nets
+rerouted at one DRC place, and its DRC check passes. The items that stand
+open are listed in the following table with their figures.
 
 ======================================  ===================================================
 Item                                    Figure and cause
@@ -447,11 +449,6 @@ Bump origin                             The trial sweep on the final placement f
                                         at the chosen origin (section 6.1). The drop of
                                         each tile placement was measured at the chosen
                                         origin only.
-DRC (sign-off)                          One V0.M1.AUX.3 marker (a V0 via not exactly the
-                                        width of its M1 wire) at (70.18, 45.76) um in the
-                                        top's own layout, a rule that stock blocks do not
-                                        break. The deck ran on 280 of the die's 1,400
-                                        windows.
 Reset arcs of the views                 Not judged by the view check (section 7). The
                                         view's setup on rst_n is 5.6 ps at SS, where the
                                         routed cluster under its own bound gives

@@ -165,7 +165,7 @@ Neither power nor the drop is judged at the cluster. The kit views give
 The project's own drop check, which counts 3 and 5 mW, stands in.
 
 8 Report excerpts
-================
+=================
 
 The tile's whole run at commit 4f8f927 ended as follows::
 
@@ -249,3 +249,33 @@ The cluster's whole run at commit 28d2944 ended as follows::
 The drc check alone on the layout of commit 1a49a76::
 
     PASS  drc          3 of 3 items passed, 782 s
+
+9 Release 1.0
+=============
+
+``make -j 2 signoff`` ran once on a fresh clone of commit c05e3b4 with an
+empty build folder, in 36 min 48 s. Its layouts are byte for byte those of
+the working build (final DEFs of both levels compared by digest). It gave
+the verdicts and figures in the following table, and every project check
+passed (scan shift, four-state reset, layout figures, flat timing in both
+modes, the drop at each tile placement, the view check). ``signoff run
+--release`` then ran at both levels on that build.
+
+============================  ==================  ==================================
+Figure                        Tile                Cluster
+============================  ==================  ==================================
+Whole run                     SIGNOFF PASS        SIGNOFF OPEN (27 passed, power
+                                                  and ir open as tool rows)
+Release run                   SIGNOFF PASS        SIGNOFF FAIL (27 passed, power
+                                                  and ir)
+Setup, SS                     +25.3 ps            +4.4 ps
+Hold, FF                      +7.8 ps             +5.1 ps
+Port skew                     3.2 ps              16.4 ps
+DRC deck, router              pass, 0             pass, 0
+Die, um2                      6,802.4             135,037.6
+Utilization                   68.6%               62.9%
+============================  ==================  ==================================
+
+The release run's record check compared its figures with the table of
+recorded figures and passed (16 of 16 at the tile, 23 of 23 at the
+cluster).

@@ -36,6 +36,8 @@ Cluster 10  500ee04   cluster  sign-off       +6.45     0          +3.8      14 
 Tile 2      4f8f927   tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
 Cluster 11  a91f0bb   cluster  sign-off       +26.6     0          -8.7      26        0, 62.9%
 Cluster 12  28d2944   cluster  sign-off       +4.8      0          +5.1      26        1, 62.9%
+Release     c05e3b4   tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
+Release     c05e3b4   cluster  sign-off       +4.4      0          +5.1      26        0, 62.9%
 ==========  ========  =======  =============  ========  =========  ========  ========  ==============
 
 Runs 1 to 6 stopped at extraction, which refused the routed layout for its
@@ -49,6 +51,8 @@ Tile 2 and clusters 11 and 12 are the layouts at the specification's
 outline goals (see *New outlines, memory clock sinks and flat timing*).
 Cluster 11 has the memory clock pins as tree sinks, cluster 12 a sharper
 tree and the last repair's port reference taken on extracted wires.
+The release rows (release 1.0) come from one ``make signoff`` on a clean checkout of
+commit c05e3b4, whose layouts equal those of the working build.
 Cells marked \- were not read.
 
 2 Records

@@ -16,20 +16,17 @@ the south band, stores in the north band (drawn by `make pictures`).*
 
 ## Targets and results
 
-The figures below come from the whole sign-off runs of the tile at commit
-4f8f927 (SIGNOFF PASS) and of the cluster at commit 28d2944, on the layouts
-that `make tile` and `make cluster` build there, unless the source column
-names one of the project's own checks, which ran on the same layouts. The
-cluster's last repair at commit 1a49a76 reroutes the nets at the one DRC
-place of that run and leaves every timing figure of the flow unchanged. The
-DRC figure and the project's drop check come from that layout (DRC by the
-sign-off command's drc check alone). Figures that
-involve the operand buffer and store macros rest on the project's
-typical-only models and are estimates.
+The figures below come from one `make signoff` run on a clean checkout of
+commit c05e3b4 (a fresh clone and an empty build folder): the whole sign-off
+runs of both levels (tile SIGNOFF PASS, cluster SIGNOFF OPEN) and the
+project's own checks, which all passed, unless the source column names the
+flow. The layouts of that run are byte for byte those that the working
+build gave at that commit. Figures that involve the operand buffer and
+store macros rest on the project's typical-only models and are estimates.
 
 | Target | Limit | Tile | Cluster | Source | State |
 |---|---|---|---|---|---|
-| Setup slack, func and shift, SS | 680 ps clock, 0 ps | +25.3 ps | +4.8 ps | sign-off slack | met |
+| Setup slack, func and shift, SS | 680 ps clock, 0 ps | +25.3 ps | +4.4 ps | sign-off slack | met |
 | Hold slack, FF | 0 ps | +7.8 ps | +5.1 ps | sign-off slack | met |
 | Placed WNS at SS | -34 ps | +25.0 ps | +25.1 ps | flow, placement | met |
 | Die area | tile 6,840 um2, cluster 135,400 um2 | 6,802.4 um2 | 135,037.6 um2 | sign-off goals | met |
@@ -77,23 +74,26 @@ come from `make tile-power` at commit 499e4d1 on the tile of commit 4f8f927.
 
 ## Status
 
-The tile is signed off: its whole sign-off run ends in SIGNOFF PASS in both
-modes at SS, TT and FF. The cluster reaches GDS from a clean checkout by
-`make cluster`, and every timing, clock, electrical, routing and layout
-check of its whole sign-off passes, as do the project's own checks. The
-cluster is **not signed off**, because the sign-off command can't judge its
-power and static drop:
+This is release 1.0, from commit c05e3b4 (the figures above). The tile is
+signed off: its whole sign-off run ends in SIGNOFF PASS in both modes at SS,
+TT and FF. The cluster is **not signed off**. Its whole run ends in SIGNOFF
+OPEN, with 27 checks passed and two open, power and ir, and every project
+check passes. `signoff run --release` gave SIGNOFF PASS at the tile and
+SIGNOFF FAIL, on the same two items, since a release may keep nothing open at the cluster.
 
-- The locked `[power] macro_mw` table gives -5.1 mW for each 128x64 operand
-  buffer macro and +0.9 mW for each 64x256 store, to bring the kit views'
-  own 8.1 and 4.1 mW to the specification's 3 and 5 mW. The sign-off
-  command takes no value at or below zero and stops both its power and its
-  drop check ("power.macro_mw: fakeregfile_128x64 must be a macro of the
-  layout, with a power above zero"). Both stand in `signoff/pending` as
-  tool rows. The project's own drop check, which counts the memories at 3
-  and 5 mW, stands in for them: the top reads 1.133% on VDD and 1.440% on
-  VSS at peak against its 1.9% share, and every tile placement at most
-  1.732% at 1.25 times peak against 3%.
+The two open items stand in `signoff/pending` as tool rows. The locked
+`[power] macro_mw` table gives -5.1 mW for each 128x64 operand buffer macro
+and +0.9 mW for each 64x256 store, to bring the kit views' own 8.1 and 4.1
+mW to the specification's 3 and 5 mW. The sign-off command takes no value
+at or below zero and stops both its power and its drop check
+("power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a
+power above zero"). The project's own drop check, which counts the memories
+at 3 and 5 mW, stands in for them: the top reads 1.133% on VDD and 1.440% on
+VSS at peak against its 1.9% share, and every tile placement at most 1.732%
+at 1.25 times peak against 3%.
+
+The reroute stage of the cluster leaves 5 router violations, which the last
+repair clears, and they are listed for the stage health check that CI runs.
 
 One mutant survives at the cluster: tile 0's reset copy stuck at 1. With
 the specification's 16-cycle minimum core reset, a tile that misses its
