@@ -205,9 +205,9 @@ The tile's whole run at commit 4f8f927 ended as follows::
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS gemm_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
 
-The cluster's whole run at commit 28d2944 ended as follows::
+The cluster's whole run at commit 28d2944 ended as follows (its lock check,
+not applicable in the checkout that it ran from, is left out)::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  size         2 of 2 items passed, 37 s
