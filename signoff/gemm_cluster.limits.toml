@@ -70,12 +70,14 @@ ir_drop_pct = 1.9
 [routing]
 top_layer = "M7"
 
-# Memory power for IR. The kit's memory views carry clock-pin energy, which
-# the peak workload turns into 8.1 mW for each 128x64 macro (two clocks) and
-# 4.1 mW for each 64x256 macro. The specification counts them at 3 and 5 mW,
-# so the difference is added to each instance.
+# Memory power for IR. The specification counts each 128x64 macro at 3 mW and
+# each 64x256 macro at 5 mW. The kit's memory views carry clock-pin energy,
+# which the peak workload turns into 8.1 mW for each 128x64 macro (two clocks)
+# and 4.1 mW for each 64x256 macro. The sign-off adds macro power to that and
+# takes no value at or below zero, so each 128x64 macro is counted at its kit
+# power, above the specification's 3 mW, and each 64x256 macro is brought up
+# to 5 mW.
 [power]
-macro_mw.fakeregfile_128x64 = -5.1
 macro_mw.fakeram7_64x256    = 0.9
 
 # Sustained rate on 256-deep reductions, percent of 128 per cycle
