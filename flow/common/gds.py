@@ -69,7 +69,11 @@ def main():
             drawn = layout.layer(info.layer, DRAWN_DATATYPE)
             top.shapes(drawn).insert(top.shapes(index))
 
-    layout.write(args.gds_file)
+    # No time stamps, so that the same DEF always gives the same bytes, and a
+    # record made on a GDS still matches it after the file is written again.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.gds_file, options)
     print(f"gds: {args.gds_file} with {top.child_instances()} instances of "
           f"{len(list(top.each_child_cell()))} cells")
 
