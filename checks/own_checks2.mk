@@ -128,10 +128,11 @@ define ir_record
     --cluster-record $(CLUSTER_RECORD) --cluster-def $(IR_CLUSTER)/final.def --out $1 ) || exit 2
 endef
 
-# ir_check SETTINGS, OUT_DIR: one shell command
+# ir_check SETTINGS, OUT_DIR[, BUMP_ORIGIN]: one shell command; the bump
+# array stands at the cluster flow's sign-off origin unless an origin is given
 define ir_check
 ( rm -rf $2/session && \
-  ( env INPUT=$(IR_CLUSTER)/final.odb SPEF=$(IR_CLUSTER)/final.spef SDC=$(gemm_cluster_SDC) \
+  ( env BUMP_ORIGIN="$3" INPUT=$(IR_CLUSTER)/final.odb SPEF=$(IR_CLUSTER)/final.spef SDC=$(gemm_cluster_SDC) \
       MACRO_LIBS="$(SRAM_LIBS) $(IR_TILE)/gemm_tile_typical.lib" THREADS=$(THREADS) \
       POWER_SETTINGS=$1 OUT=$2/session \
       $(call run_layout,checks/ir_placements/ir_placements.tcl,$2/session.log) ) || exit 2; \
@@ -140,15 +141,31 @@ define ir_check
     --command "$(IR_COMMAND)" --commit $$(git rev-parse --short HEAD) )
 endef
 
-.PHONY: ir-placements ir-placements-fault ir-maps
+.PHONY: ir-placements ir-placements-fault ir-maps ir-placements-origin
 ir-placements: $(IR_INPUTS)
 	$(call ir_record,$(IR_OUT)/settings.txt)
 	$(call ir_check,$(IR_OUT)/settings.txt,$(IR_OUT))
+
+# In a whole sign-off the check reads the records of that run's own sign-off
+# of both levels, so it waits for them.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ir-placements ir-placements-origin: | signoff-gemm_tile signoff-gemm_cluster
+endif
 
 # The maps in doc/images/ir are redrawn from the check's last run.
 ir-maps: ir-placements
 	rm -f doc/images/ir/tile_*.png
 	cp $(IR_OUT)/tile_*_VDD.png $(IR_OUT)/tile_*_VSS.png doc/images/ir/
+
+# Clusters that abut on the chip sit at other bump origins, since the die's
+# width is no multiple of a rail's 100 um bump period. This run measures the
+# same placements with the array at another origin, by default the worst of
+# the trial sweep, in a folder of its own; the signed-off origin is unchanged.
+IR_ORIGIN     ?= 12.5 37.5
+IR_ORIGIN_OUT ?= $(OWN2)/ir_origin
+ir-placements-origin: $(IR_INPUTS)
+	$(call ir_record,$(IR_ORIGIN_OUT)/settings.txt)
+	$(call ir_check,$(IR_ORIGIN_OUT)/settings.txt,$(IR_ORIGIN_OUT),$(IR_ORIGIN))
 
 # The check must miss with every tile drawing three times its recorded peak.
 ir-placements-fault: $(IR_INPUTS)
@@ -167,5 +184,5 @@ include checks/power/power.mk
 # ============================================================================
 
 .PHONY: own-checks2 own-checks2-faults
-own-checks2: layout-figures flat-timing ir-placements view-check
+own-checks2: layout-figures flat-timing ir-placements ir-placements-origin view-check
 own-checks2-faults: layout-figures-fault flat-timing-fault ir-placements-fault view-check-fault

@@ -233,18 +233,20 @@ def read_bumps(path):
     """Net and centre of every bump, and the pad size, from the drop session."""
     if not Path(path).is_file():
         raise CannotRun(f"{path} missing")
-    pad, bumps = None, []
+    pad, origin, bumps = None, None, []
     for line in Path(path).read_text().splitlines():
         fields = line.split()
         if len(fields) == 2 and fields[0] == "pad_um":
             pad = float(fields[1])
+        elif len(fields) == 4 and fields[0] == "origin_um" and fields[1] in ("signoff", "given"):
+            origin = (fields[1], float(fields[2]), float(fields[3]))
         elif len(fields) == 3 and fields[0] in NETS:
             bumps.append((fields[0], float(fields[1]), float(fields[2])))
         else:
             raise CannotRun(f"{path}: unparsed line '{line}'")
-    if pad is None or not bumps:
-        raise CannotRun(f"{path}: no pad size or no bumps")
-    return pad, bumps
+    if pad is None or origin is None or not bumps:
+        raise CannotRun(f"{path}: no pad size, no origin or no bumps")
+    return pad, origin, bumps
 
 
 # ============================================================================
@@ -365,6 +367,11 @@ def judge(args):
     if abs(scale - SCALE) > 1e-9 or abs(float(power["scale"]) - SCALE) > 1e-9:
         raise CannotRun(f"the session ran at {power['scale']} times peak, not {SCALE}")
 
+    try:
+        total_mw = sum(float(power[f"{kind}_mw"]) for kind in ("gemm_tile", "memories", "logic"))
+    except (KeyError, ValueError):
+        raise CannotRun(f"{args.session}/power.txt: no power of the tiles, memories or logic")
+    pad_um, origin, bumps = read_bumps(Path(args.session) / "bumps.txt")
     top = {net: read_voltages(Path(args.session) / f"{net}.voltage.csv") for net in NETS}
     own = {net: read_voltages(Path(settings["tile_voltages"]) / f"{net}.voltage.csv")[1] for net in NETS}
     out = Path(args.out)
@@ -379,13 +386,16 @@ def judge(args):
            else "computed on the final layout with every input toggling once in two cycles "
                 f"(the cluster sign-off record: {settings['cluster_source']})"),
         f"memories     {float(power['memories_mw']):.2f} mW at peak (3 mW and 5 mW a macro)",
-        f"feed points  bump array of the cluster flow at its sign-off origin",
+        f"total        {total_mw:.2f} mW at peak, {total_mw / supply:.1f} mA a rail; "
+        f"{SCALE * total_mw:.2f} mW and {SCALE * total_mw / supply:.1f} mA a rail at {SCALE} times peak",
+        f"feed points  bump array of the cluster flow at "
+        + (f"its sign-off origin ({origin[1]:.1f}, {origin[2]:.1f}) um" if origin[0] == "signoff"
+           else f"the origin ({origin[1]:.1f}, {origin[2]:.1f}) um given for this run, not the sign-off origin"),
         f"limit        {LIMIT_PCT:.1f}% of {supply:.2f} V a rail, top at the tile's supply pins "
         f"plus the tile's own worst drop, both at {SCALE} times peak",
         "",
         f"{'placement':<10} {'x_um':>8} {'net':<4} {'pins_%':>7} {'top_%':>7} {'tile_%':>7} {'sum_%':>7}",
     ]
-    pad_um, bumps = read_bumps(Path(args.session) / "bumps.txt")
     run = textwrap.wrap(f"Run: {args.command_text}, at commit {args.commit}", 92)
     results = []
     pictures = []
@@ -421,8 +431,8 @@ def judge(args):
             footer = [
                 f"Top {top_pct:.3f} % at the tile's pins and cells within {EDGE_UM:.0f} um, plus the tile's own "
                 f"drop at each cell (worst {tile_pct:.3f} %).",
-                f"Bump pads of {pad_um:.0f} um: VDD solid, VSS dashed. Percent of {supply:.2f} V. "
-                f"Cluster coordinates in um.",
+                f"Bump pads of {pad_um:.0f} um, array origin ({origin[1]:.1f}, {origin[2]:.1f}) um: VDD solid, "
+                f"VSS dashed. Percent of {supply:.2f} V. Cluster coordinates in um.",
                 f"Layout: {args.layout}",
             ] + run
             picture = out / f"tile_{index}_{net}.png"

@@ -127,10 +127,23 @@ close $summary
 # Drop from the bumps
 # ============================================================================
 
+# The bump array stands at the cluster flow's sign-off origin unless
+# BUMP_ORIGIN gives another, where a cluster abuts its neighbours on the chip.
 source flow/cluster/bumps.tcl
-set feeds [bump_feeds $bump_origin_x $bump_origin_y]
+set origin [list $bump_origin_x $bump_origin_y]
+set origin_kind signoff
+if {[info exists ::env(BUMP_ORIGIN)] && $::env(BUMP_ORIGIN) ne ""} {
+  if {[llength $::env(BUMP_ORIGIN)] != 2 || ![string is double -strict [lindex $::env(BUMP_ORIGIN) 0]]
+      || ![string is double -strict [lindex $::env(BUMP_ORIGIN) 1]]} {
+    error "BUMP_ORIGIN '$::env(BUMP_ORIGIN)' is not two numbers in um"
+  }
+  set origin $::env(BUMP_ORIGIN)
+  set origin_kind given
+}
+set feeds [bump_feeds {*}$origin]
 set bumps [open $out/bumps.txt w]
 puts $bumps "pad_um $bump_pad"
+puts $bumps [format "origin_um %s %.3f %.3f" $origin_kind {*}$origin]
 foreach feed $feeds {
   lassign $feed net x y
   puts $bumps [format "%s %.3f %.3f" $net $x $y]
