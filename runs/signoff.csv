@@ -16,6 +16,7 @@ gemm_cluster,exceptions,10
 gemm_cluster,hold_slack_ns,0.005074
 gemm_cluster,max_delays_ns,0.68
 gemm_cluster,period_ns,0.68
+gemm_cluster,power_mw,453.271
 gemm_cluster,setup_slack_ns,0.004839
 gemm_cluster,synth_cells,26049
 gemm_cluster,timed_endpoints,58074
