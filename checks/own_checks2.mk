@@ -116,6 +116,9 @@ IR_TILE        ?= $(TILE)
 TILE_RECORDS   ?= $(BUILD)/signoff/gemm_tile $(BUILD)/signoff/gemm_tile_record
 CLUSTER_RECORD ?= $(BUILD)/signoff/gemm_cluster
 IR_OUT         ?= $(OWN2)/ir
+# Memories at the specification's 3 and 5 mW (specification), or at the
+# sign-off's count (signoff): the kit views' power plus the limits' macro_mw
+IR_MEMORY_COUNT ?= specification
 IR_FAULT       ?= $(OWN2)/faults/ir
 IR_INPUTS      := $(IR_CLUSTER)/final.odb $(IR_CLUSTER)/final.def $(IR_CLUSTER)/final.spef $(IR_TILE)/final.def \
                   $(IR_TILE)/gemm_tile_typical.lib
@@ -125,7 +128,8 @@ IR_COMMAND      = make $@ IR_CLUSTER=$(IR_CLUSTER) IR_TILE=$(IR_TILE)
 define ir_record
 ( mkdir -p $(dir $1) && $(PYTHON) checks/ir_placements/ir_placements.py record \
     --tile-record $(TILE_RECORDS) --tile-def $(IR_TILE)/final.def \
-    --cluster-record $(CLUSTER_RECORD) --cluster-def $(IR_CLUSTER)/final.def --out $1 ) || exit 2
+    --cluster-record $(CLUSTER_RECORD) --cluster-def $(IR_CLUSTER)/final.def \
+    --memory-count $(IR_MEMORY_COUNT) --out $1 ) || exit 2
 endef
 
 # ir_check SETTINGS, OUT_DIR[, BUMP_ORIGIN]: one shell command; the bump
@@ -166,6 +170,27 @@ IR_ORIGIN_OUT ?= $(OWN2)/ir_origin
 ir-placements-origin: $(IR_INPUTS)
 	$(call ir_record,$(IR_ORIGIN_OUT)/settings.txt)
 	$(call ir_check,$(IR_ORIGIN_OUT)/settings.txt,$(IR_ORIGIN_OUT),$(IR_ORIGIN))
+
+# The same run at every distinct bump origin on 12.5 um steps: x over one
+# rail's 100 um period, y over 50 um, since moving the array 50 um in both
+# directions gives the same array. Each origin runs in its own folder (make
+# -j runs them side by side); a miss at one origin is kept in the table and
+# fails the sweep at its end, a run that cannot finish fails it at once.
+IR_SWEEP_OUT ?= $(OWN2)/ir_sweep
+IR_SWEEP_X   ?= 0 12.5 25 37.5 50 62.5 75 87.5
+IR_SWEEP_Y   ?= 0 12.5 25 37.5
+IR_SWEEP     := $(foreach x,$(IR_SWEEP_X),$(foreach y,$(IR_SWEEP_Y),$(IR_SWEEP_OUT)/o_$(x)_$(y)/report.txt))
+
+$(IR_SWEEP_OUT)/settings.txt: $(IR_INPUTS)
+	$(call ir_record,$@)
+
+$(IR_SWEEP_OUT)/o_%/report.txt: $(IR_SWEEP_OUT)/settings.txt
+	mkdir -p $(@D)
+	$(call ir_check,$<,$(@D),$(subst _, ,$*)) > $(@D).log 2>&1; test $$? -le 1 || { tail -5 $(@D).log; exit 2; }
+
+.PHONY: ir-origin-sweep
+ir-origin-sweep: $(IR_SWEEP)
+	$(PYTHON) checks/ir_placements/ir_placements.py sweep --out $(IR_SWEEP_OUT)/sweep.txt $(dir $(IR_SWEEP))
 
 # The check must miss with every tile drawing three times its recorded peak.
 ir-placements-fault: $(IR_INPUTS)

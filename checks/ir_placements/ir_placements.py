@@ -13,6 +13,7 @@ import struct
 import subprocess
 import sys
 import textwrap
+import tomllib
 import warnings
 import zlib
 from pathlib import Path
@@ -101,6 +102,19 @@ def record(args):
         else:
             cluster_note += ", without a passed power table"
 
+    # The memories count at the specification's 3 and 5 mW, or as the
+    # sign-off counts them: each instance's power in its table plus what the
+    # limits' macro_mw adds to each instance of that macro.
+    added = "none"
+    if args.memory_count == "signoff":
+        if instances == "none":
+            raise CannotRun(f"the sign-off's memory count needs a passed cluster power table: {cluster_note}")
+        limits = tomllib.loads(Path(args.limits).read_text())
+        table = limits.get("power", {}).get("macro_mw", {})
+        if not isinstance(table, dict) or not all(isinstance(mw, (int, float)) for mw in table.values()):
+            raise CannotRun(f"{args.limits}: unreadable [power] macro_mw table")
+        added = " ".join(f"{name}={float(mw):g}" for name, mw in sorted(table.items())) or "nothing"
+
     lines = [
         f"scale             {SCALE}",
         f"supply_v          {SUPPLY_V}",
@@ -111,6 +125,8 @@ def record(args):
         f"tile_voltages     {Path(chosen) / 'ir'}",
         f"cluster_instances {instances}",
         f"cluster_source    {cluster_note}",
+        f"memory_count      {args.memory_count}",
+        f"memory_added_mw   {added}",
     ]
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -385,7 +401,9 @@ def judge(args):
         + ("from the cluster sign-off run's power table" if power["logic_source"] == "record"
            else "computed on the final layout with every input toggling once in two cycles "
                 f"(the cluster sign-off record: {settings['cluster_source']})"),
-        f"memories     {float(power['memories_mw']):.2f} mW at peak (3 mW and 5 mW a macro)",
+        f"memories     {float(power['memories_mw']):.2f} mW at peak "
+        + ("(3 mW and 5 mW a macro)" if settings.get("memory_count", "specification") == "specification"
+           else f"(the sign-off's count: each instance's power in its table, plus {settings['memory_added_mw']})"),
         f"total        {total_mw:.2f} mW at peak, {total_mw / supply:.1f} mA a rail; "
         f"{SCALE * total_mw:.2f} mW and {SCALE * total_mw / supply:.1f} mA a rail at {SCALE} times peak",
         f"feed points  bump array of the cluster flow at "
@@ -462,6 +480,67 @@ def judge(args):
     return lines, misses
 
 
+# ============================================================================
+# Sweep: the reports of one run at each bump origin, in one table
+# ============================================================================
+
+TOP_ITEM = re.compile(r"^(PASS|MISS)  top/(VDD|VSS)\s+([\d.]+)% at 1.0 times peak at (\S+) \(([-\d.]+), ([-\d.]+)\)")
+TILE_ITEM = re.compile(r"^(PASS|MISS)  g_tile\[(\d)\]/(VDD|VSS)\s+([\d.]+)% ")
+ORIGIN_ITEM = re.compile(r"^feed points .* origin \(([-\d.]+), ([-\d.]+)\) um")
+
+
+def sweep(args):
+    """Each origin's top drop per rail at peak and worst tile placement per
+    rail at 1.25 times peak. Every report must be whole and must have run at
+    the origin that its folder names."""
+    rows, misses = [], 0
+    for folder in args.folders:
+        report = Path(folder) / "report.txt"
+        if not report.is_file():
+            raise CannotRun(f"{report} missing")
+        text = report.read_text().splitlines()
+        if not text or text[-1] not in ("IR PLACEMENTS PASS",) and not text[-1].startswith("IR PLACEMENTS FAIL"):
+            raise CannotRun(f"{report}: the check did not run to its end")
+        origin, top, tiles = None, {}, {net: [] for net in NETS}
+        for line in text:
+            if (match := ORIGIN_ITEM.match(line)):
+                origin = (float(match.group(1)), float(match.group(2)))
+            elif (match := TOP_ITEM.match(line)):
+                top[match.group(2)] = (float(match.group(3)), match.group(4), match.group(5), match.group(6))
+            elif (match := TILE_ITEM.match(line)):
+                tiles[match.group(3)].append((float(match.group(4)), int(match.group(2))))
+        wanted = tuple(float(value) for value in Path(folder).name.split("_")[1:3])
+        if origin is None or origin != wanted:
+            raise CannotRun(f"{report}: origin {origin}, the folder names {wanted}")
+        if set(top) != set(NETS) or any(len(tiles[net]) != 8 for net in NETS):
+            raise CannotRun(f"{report}: not every top and placement item found")
+        worst = {net: max(tiles[net]) for net in NETS}
+        ok = all(top[net][0] <= TOP_LIMIT_PCT and worst[net][0] <= LIMIT_PCT for net in NETS)
+        misses += not ok
+        rows.append((origin, top, worst, ok))
+
+    lines = [
+        "drop at each bump origin: the top at peak (share 1.9%) and the worst tile placement at 1.25 times peak "
+        f"(limit {LIMIT_PCT:.1f}%)",
+        "",
+        f"{'x_um':>6} {'y_um':>6}  {'top_VDD':>7} {'top_VSS':>7}  {'tile_VDD':>8} {'at':>3}  {'tile_VSS':>8} {'at':>3}",
+    ]
+    for origin, top, worst, ok in sorted(rows):
+        lines.append(f"{origin[0]:6.1f} {origin[1]:6.1f}  {top['VDD'][0]:7.3f} {top['VSS'][0]:7.3f}  "
+                     f"{worst['VDD'][0]:8.3f} {worst['VDD'][1]:3d}  {worst['VSS'][0]:8.3f} {worst['VSS'][1]:3d}"
+                     + ("" if ok else "  MISS"))
+    lines.append("")
+    for net in NETS:
+        origin, top, worst, ok = max(rows, key=lambda row: row[1][net][0])
+        lines.append(f"worst top/{net}:  {top[net][0]:.3f}% at origin ({origin[0]:.1f}, {origin[1]:.1f}), "
+                     f"at {top[net][1]} ({top[net][2]}, {top[net][3]})")
+        origin, top, worst, ok = max(rows, key=lambda row: row[2][net][0])
+        lines.append(f"worst tile/{net}: {worst[net][0]:.3f}% at origin ({origin[0]:.1f}, {origin[1]:.1f}), "
+                     f"g_tile[{worst[net][1]}]")
+    lines.append(f"{len(rows)} origins, {misses} with a miss")
+    return lines, misses
+
+
 def main():
     parser = argparse.ArgumentParser(description="Drop of both levels at each tile placement.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -472,6 +551,10 @@ def main():
     first.add_argument("--cluster-record", required=True)
     first.add_argument("--cluster-def", required=True)
     first.add_argument("--out", required=True)
+    first.add_argument("--memory-count", choices=("specification", "signoff"), default="specification",
+                       help="memories at the specification's 3 and 5 mW, or as the sign-off counts them")
+    first.add_argument("--limits", default="signoff/gemm_cluster.limits.toml",
+                       help="the limits whose [power] macro_mw the sign-off adds")
     second = commands.add_parser("judge", help="sums, table and maps")
     second.add_argument("--settings", required=True)
     second.add_argument("--session", required=True, help="folder of the drop session")
@@ -480,7 +563,22 @@ def main():
     second.add_argument("--report", required=True)
     second.add_argument("--command", dest="command_text", required=True, help="the command that ran the check")
     second.add_argument("--commit", required=True)
+    third = commands.add_parser("sweep", help="one table of the runs at each bump origin")
+    third.add_argument("--out", required=True)
+    third.add_argument("folders", nargs="+", help="folders named o_X_Y, one run each")
     args = parser.parse_args()
+
+    if args.command == "sweep":
+        try:
+            lines, misses = sweep(args)
+        except (CannotRun, OSError, ValueError) as error:
+            lines, misses = [f"ERROR {error}"], None
+        summary = ("IR ORIGIN SWEEP ERROR: the sweep could not be read" if misses is None
+                   else f"IR ORIGIN SWEEP FAIL: {misses} origin(s) with a miss" if misses else "IR ORIGIN SWEEP PASS")
+        text = "\n".join(lines + ["", summary]) + "\n"
+        Path(args.out).write_text(text)
+        print(text, end="")
+        sys.exit(2 if misses is None else 1 if misses else 0)
 
     if args.command == "record":
         try:

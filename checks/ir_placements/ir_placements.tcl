@@ -61,6 +61,26 @@ set fixed_mw [dict create \
   fakeregfile_128x64 3.0 \
   fakeram7_64x256    5.0]
 
+# Or, as the sign-off counts them, at their power in the cluster record's
+# table plus the limits' addition to each instance of the macro.
+set memories {fakeregfile_128x64 fakeram7_64x256}
+set added_mw [dict create]
+if {[dict exists $settings memory_count] && [dict get $settings memory_count] eq "signoff"} {
+  foreach master $memories {
+    dict unset fixed_mw $master
+    dict set added_mw $master 0.0
+  }
+  foreach pair [dict get $settings memory_added_mw] {
+    if {![regexp {^(\S+)=([-\d.eE+]+)$} $pair -> master mw] || ![dict exists $added_mw $master]} {
+      error "unreadable memory addition '$pair' in $::env(POWER_SETTINGS)"
+    }
+    dict set added_mw $master $mw
+  }
+  if {[dict get $settings cluster_instances] eq "none"} {
+    error "the sign-off's memory count needs the cluster record's power table"
+  }
+}
+
 # The top's own cells take the cluster sign-off run's power where it exists.
 # Otherwise the timer gives each cell its power with every input toggling
 # once in two cycles, the full-entropy data of the peak workload, and the
@@ -103,6 +123,10 @@ foreach inst [$block getInsts] {
     }
     set mw [dict get $recorded $key]
     set kind logic
+    if {$master in $memories} {
+      set mw [expr {$mw + [dict get $added_mw $master]}]
+      set kind memories
+    }
   } else {
     set mw [expr {1e3 * [lindex [sta::instance_power [sta::find_instance $name] $scene] 3]}]
     set kind logic
