@@ -38,144 +38,20 @@ manifest.txt                        The layouts the views came from and a digest
 
 The kit has one set of extraction rules, so one SPEF serves every corner.
 
-The figures below come from the final layouts, the cluster's of commit
-28d2944 and the tile's of commit 4f8f927. The views and the pin timing were
-written by ``make handoff view-check`` at commit 28d2944 on those layouts,
-and the clock figures by ``make gemm_cluster-clock`` and
-``make gemm_tile-clock`` as the layouts were built. The power and the open
-items come from the whole sign-off run of each level on the same layouts
-(``signoff run signoff/gemm_cluster.toml`` and
-``signoff run signoff/gemm_tile.toml``). Every other figure names its run
-where it is given.
-
-2 Outline and pins
-==================
-
-2.1 Outline
------------
-
-The outlines are listed in the following table. The rows start 4.320 um
-inside the cluster's die and 1.080 um inside the tile's on every side.
-
-==============  ==================  ==================
-Level           Die (um)            Core (um)
-==============  ==================  ==================
-gemm_cluster    559.440 x 241.380   550.800 x 232.740
-gemm_tile       58.320 x 116.640    56.160 x 114.480
-==============  ==================  ==================
-
-Signals route on M1 to M7 inside the cluster, and M8 and M9 carry only the
-supply mesh. The abstract blocks M1 to M9 over the whole die, so the chip
-routes no wire over the cluster and reaches its signal pins from the edge.
-
-2.2 Pin order
--------------
-
-The signal pins are placed by edge as the following table lists, with the
-position along the edge measured from the south-west corner, as the
-cluster's final DEF gives it. The east edge carries no pins.
-
-=====  =====================================  ================================  =====
-Edge   Pins                                   Position (um)                     Layer
-=====  =====================================  ================================  =====
-South  fill_data lane t+1, chains 4t to 4t+3  Under tile t, 7.7 to 546.6        M5
-South  scan_en, rst_n, test_mode, clk         257.8, 257.9, 265.2, 277.3        M5
-South  fill_data[63:0], fill_data[639:576]    280.3 to 301.6, 258.0 to 293.8    M5
-South  fill_ready, fill_valid                 288.6, 293.7                      M5
-South  scan_in, scan_out [34:32]              46.9 to 471.2                     M5
-North  res_data, res_valid, res_ready         251.3 to 307.7                    M5
-North  scan_in, scan_out [38:35]              77.4 to 457.5                     M5
-West   scan_in[39]                            4.3                               M4
-West   apb_* (81 pins)                        30.3 to 55.6                      M4
-West   scan_out[39]                           44.0                              M4
-West   pclk, presetn                          52.6, 53.1                        M4
-=====  =====================================  ================================  =====
-
-Lane L of fill_data holds bits 64L+63 to 64L. The pins that stand under each
-tile are listed in the following table.
-
-====  ==============  ================  ========  ================
-Tile  fill_data       Position (um)     Chains    Position (um)
-====  ==============  ================  ========  ================
-0     [127:64]        24.0 to 57.1      0 to 3    7.7 to 56.7
-1     [191:128]       93.2 to 126.7     4 to 7    77.7 to 126.8
-2     [255:192]       163.0 to 197.2    8 to 11   147.7 to 196.8
-3     [319:256]       223.7 to 256.7    12 to 15  217.6 to 255.4
-4     [383:320]       335.3 to 341.9    16 to 19  302.8 to 336.6
-5     [447:384]       387.7 to 411.9    20 to 23  357.6 to 406.6
-6     [511:448]       442.8 to 476.9    24 to 27  427.6 to 476.4
-7     [575:512]       510.1 to 546.5    28 to 31  497.6 to 546.6
-====  ==============  ================  ========  ================
-
-The top's own core chains 32 to 38 are moved to the ends of their stitched
-paths, three on the south edge and four on the north.
-
-3 Clocks
-========
-
-The cluster has two clock pins, clk (core, 680 ps) and pclk (APB, 10 ns),
-which are asynchronous. clk must run at least four times as fast as pclk
-(*Norham-GEMM cluster interface*, section 1). Both pins drive their own
-clock trees, and every arc of the timing views counts from the edge at the
-pin, with the insertion delay inside.
-
-The insertion delay and skew of the core clock are listed in the following
-table, from the clock reports of the final layout
-(``make gemm_cluster-clock`` at commit 28d2944). A register's arrival is
-taken midway between its early and late latency, derates included. The
-spread is the first to the last of all 11,777 clock pins that the timer
-takes as registers, tile and memory pins included, and the port spread is
-the largest distance of one of the 1,117 registers next to the ports from
-the mean.
-
-=======  ===========  ===========  ==========  ================
-Corner   Mean (ps)    Spread (ps)  Port (ps)   Worst slew (ps)
-=======  ===========  ===========  ==========  ================
-SS       482.0        278.1        16.3        51.3
-TT       359.8        211.0        12.4        46.4
-FF       290.4        171.7        11.6        44.6
-=======  ===========  ===========  ==========  ================
-
-The worst slew is taken over every pin of the tree (buffers, gates and clock
-pins), so every tree pin is within the project's 60 ps at each corner.
-
-The timing views give the earliest and the latest insertion from each clock
-pin to the registers at a rising edge with zero input slew, without
-derates, as the following table lists (views of ``make handoff`` at commit
-28d2944).
-
-=======  ======================  ======================
-Corner   clk, min to max (ps)    pclk, min to max (ps)
-=======  ======================  ======================
-SS       442.3 to 517.2          111.8 to 121.3
-TT       330.4 to 391.3          83.3 to 91.4
-FF       266.5 to 318.4          67.6 to 74.0
-=======  ======================  ======================
-
-The tile's own tree adds 234.5 ps at SS, 173.7 ps at TT and 139.6 ps at FF
-from its clk pin, with a skew of 12.9, 11.1 and 10.1 ps
-(``make gemm_tile-clock`` at commit 4f8f927).
-
-4 Port budgets
-==============
-
-The cluster was signed off with the port budgets of the following table.
-Every delay counts from the mean clock arrival at the registers next to the
-ports. Minimum delays are 0, every input is driven by BUFx2_ASAP7_75t_R and
-every output carries 4 fF.
-
-=================================  =====  ======  =======  =====
-Ports                              Clock  Input   Output   Mode
-=================================  =====  ======  =======  =====
-fill_valid, fill_data              clk    300 ps           func
-fill_ready                         clk            300 ps   func
-res_ready                          clk    340 ps           func
-res_valid, res_data                clk            340 ps   func
-apb_*                              pclk   4 ns    4 ns     func
-scan_en, test_mode, scan_*[38:0]   clk    340 ps  340 ps   func
-scan_in[39], scan_out[39]          pclk   340 ps  340 ps   func
-Every port                         any    4 ns    4 ns     shift
-=================================  =====  ======  =======  =====
+The figures below come from the final layouts of release 1.1, which are
+those of release 1.0 byte for byte; the cluster's differs from that of
+commit 28d2944 only in the nets rerouted at one DRC place. The views were
+written again by ``make handoff view-check`` on the release 1.1 build, since
+the GDS files are now written without time stamps; the cluster's SPEF and
+Liberty also differ from those of commit 28d2944 by that reroute. On the
+release build the view check gives each of the 64 pin figures below, first
+measured at commit 28d2944, to within 0.05 ps, and flat timing the same
+least margins (section 7). The clock figures come
+from ``make gemm_cluster-clock`` and ``make gemm_tile-clock`` as the layouts
+were built. The power, the drop and the open items come from the whole
+sign-off run of each level in the release 1.1 run (``signoff run
+signoff/gemm_cluster.toml`` and ``signoff run signoff/gemm_tile.toml``).
+Every other figure names its run where it is given.
 
 rst_n and presetn are asynchronous. The wire from each to its synchronizer's
 first stage is bounded to one core period (680 ps) without clock latency,
@@ -183,7 +59,8 @@ and has no hold check.
 
 The timing at the pins that these budgets leave is listed in the following
 two tables, as the view check measured it on the routed cluster
-(``make view-check`` at commit 28d2944). Every figure is the worst of its
+(``make view-check`` at commit 28d2944, and again in the release 1.1 run with
+the same figures). Every figure is the worst of its
 bus, counted from the clock edge at the cluster's pin, with the 5% derates
 and without uncertainty. No port path passes through a memory, so these
 figures do not rest on the memories' models. The inputs ask the setup and
@@ -259,69 +136,121 @@ four M9 straps of its own net wherever it falls.
 The grid is signed off with the array origin, the centre of a VDD bump, at
 (25.0, 37.5) um from the cluster's south-west corner. The abstract's supply
 pins are the M9 strap pieces under each pad at that origin, 28 VDD and 27
-VSS pads (``make handoff`` at commit 28d2944).
+VSS pads (``make handoff`` in the release 1.1 run).
 
 The origin was chosen by a trial drop run over one pitch, at origins 0,
 12.5, 25 and 37.5 um in each direction, which found the worst drop there on
-the placement of commit 500ee04. On the final placement the same run
+the placement of commit 500ee04. On the final placement that trial run
 (``make gemm_cluster-ir`` at commit 9d071c9, with its fixed estimate of 25 mW
 a tile and 70 mW of top logic) finds the top's worst drop at (12.5, 37.5),
-1.38% on VSS, against 1.09% at the chosen origin. Every origin of the sweep
-stays within the top's 1.9% share. The drop of each tile placement with the
-tile's own drop added (section 6.2) was measured at the chosen origin only.
+1.38% on VSS, against 1.09% at the chosen origin.
 
-At another origin the same mesh connects every pad, but the pads then stand
-elsewhere over the tiles, which changes each tile placement's drop. The
-drop at origins off the sweep's 12.5 um steps was not analysed. Where the
-chip's array puts a cluster at another origin, the bump list is rewritten
-from the grid at that origin (``make gemm_cluster-sources`` after setting
-the origin in the cluster flow's bump settings), the drop of each tile
-placement is measured again (``make ir-placements``), and ``make handoff``
-draws the abstract's supply pins at the new pads. Clusters that stand
-multiples of 100 um apart in each direction share one origin.
+Clusters that abut on the chip do not share one origin, since the cluster is
+559.44 um wide, no multiple of the 100 um period of each rail's bumps.
+``make ir-origin-sweep`` therefore measures the top and every tile placement
+at each of the 32 distinct origins on 12.5 um steps (x from 0 to 87.5 um, y
+from 0 to 37.5 um, since moving the array 50 um in both directions gives the
+same array), each in a folder of its own, at 1.25 times the peak with the
+tile's own drop added, as ``make ir-placements`` does at the signed-off
+origin. ``make ir-placements-origin`` runs the single origin (12.5, 37.5).
+The results on the release 1.1 layouts are listed in the following table.
+
+=========================  ==================  ===================  ==================  ==================
+Run                        Memory count        Top at peak, worst   Placements at       Origins over a
+                                                                    1.25 x, worst       limit
+=========================  ==================  ===================  ==================  ==================
+ir-placements-origin,      3 and 5 mW          1.533% VSS           2.171% (tile 7,     none
+(12.5, 37.5)                                                        VSS)
+ir-origin-sweep            3 and 5 mW          1.811% VSS at        2.503% (tile 7,     none of 32
+                                               (62.5, 0.0)          VSS) at (62.5, 0)
+ir-origin-sweep,           as the sign-off     3.035% VSS at        3.565% (tile 7,     18 of 32 over the
+IR_MEMORY_COUNT=signoff    counts them         (62.5, 0.0)          VSS) at (62.5, 0)   top's 1.9%, 2 of
+                                                                                        them over 3% at a
+                                                                                        placement
+=========================  ==================  ===================  ==================  ==================
+
+On the specification's count of 3 mW a 128x64 buffer and 5 mW a store, 3%
+per rail holds at every tile placement at each of the 32 origins, and the
+top stays within its 1.9% share. On the sign-off's count, with each buffer
+at its kit view's 8.1 mW, the project's check finds two origins over 3% at a
+placement, both on VSS at tile 7, beside the south-east corner of the south
+band: (62.5, 0.0) with 3.565%, which stays over 3% even without the 0.23
+points by which the check reads above the sign-off at the signed-off origin
+(section 6.2), and (12.5, 37.5) with 3.031%, which might not. At the
+signed-off origin that count gives 2.400% (tile 7, VSS). The sign-off's own
+drop check was run at the signed-off origin only, and origins off the 12.5
+um steps were not analysed.
+
+The placement rule therefore stays a requirement of the chip, since the
+sign-off counts the buffers at their kit power: clusters stand multiples of
+100 um apart in each direction (for instance on a 600 x 300 um pitch), so
+that every cluster sees the signed-off origin. Where the chip's array puts a
+cluster at another origin, the bump list is rewritten from the grid at that
+origin (``make gemm_cluster-sources`` after setting the origin in the
+cluster flow's bump settings), the drop of each placement is measured again
+(``make ir-placements``), and ``make handoff`` draws the abstract's supply
+pins at the new pads. If the buffers draw the specification's 3 mW, every
+origin of the sweep keeps 3%.
 
 6.2 Peak current
 ----------------
 
 The peak workload has every tile accumulating full-entropy slices in every
 cycle while both ports stream. Its power at the typical corner and the
-current of each rail at 0.70 V are listed in the following table. Both rails
-carry the same current.
+current of each rail at 0.70 V are listed in the following table, in two
+counts that differ only in the memories. The sign-off's count is that of
+the sign-off's power check, on which its drop check rests: each 128x64
+operand buffer at its kit view's power (8.06 to 8.10 mW; the view carries
+clock-pin energy only) and each 64x256 store at its view's 4.10 to 4.12 mW
+plus the locked limits' 0.9 mW. The specification's count takes 3 mW a
+buffer and 5 mW a store, and is that of ``make ir-placements``. Both count
+each tile at its own sign-off power, 27.32 mW from the tile bench's workload
+run, and the top's logic at its power in the sign-off's instance table with
+the cluster bench's workload activity. Both rails carry the same current.
+The memories' views are typical-only, so all figures are estimates. They
+come from the release 1.1 run.
 
-Each tile is counted at its own sign-off power, 27.32 mW from the tile
-bench's workload run (sign-off run of the tile of commit 4f8f927). The top's
-logic is the sum over the instance power table of the cluster's sign-off
-run at commit 28d2944, taken with the cluster bench's workload activity,
-of every instance other than the tiles and the memories. The 26 memory
-instances in that table carry the kit views' 8.1 and 4.1 mW, and are
-counted instead at the specification's 3 mW for each 128x64 macro and 5 mW
-for each 64x256 macro. The figures rest on fixed memory powers and the
-tile's own peak, and are estimates.
+=====================================  =========================  =========================
+Count                                  Sign-off's count           Specification's count
+=====================================  =========================  =========================
+Tiles, 8 x 27.32 mW                    218.57 mW                  218.57 mW
+Top logic                              49.24 mW                   49.24 mW
+Operand buffers, 18                    145.39 mW                  54.00 mW
+Stores, 8                              40.08 mW                   40.00 mW
+Cluster                                453.27 mW                  361.80 mW
+Per rail at peak                       647.5 mA                   516.9 mA
+Per rail at 1.25 x peak                809.4 mA                   646.1 mA
+Mean per VDD pad (28), per VSS (27)    23.1 mA, 24.0 mA           18.5 mA, 19.1 mA
+=====================================  =========================  =========================
 
-=======================================  =========  ==========  ==============
-Count                                    Power      Per rail    At 1.25 x peak
-=======================================  =========  ==========  ==============
-Tiles, 8 x 27.32 mW                      218.57 mW  312.2 mA    390.3 mA
-Top logic                                49.24 mW   70.3 mA     87.9 mA
-Memories, 18 x 3 mW and 8 x 5 mW         94.00 mW   134.3 mA    167.9 mA
-Cluster                                  361.80 mW  516.9 mA    646.1 mA
-=======================================  =========  ==========  ==============
-
-Each VDD pad thus carries 18.5 mA and each VSS pad 19.1 mA on average at
-peak. The current of each pad was not measured. Each tile's power from its
-own activity in the cluster bench's peak window is 27.90 to 27.92 mW
+The current of each pad was not measured. Each tile's power from its own
+activity in the cluster bench's peak window is 27.90 to 27.92 mW
 (*Norham-GEMM cluster specification*, section 9.2), which would add 4.7 mW
-to the cluster.
+to either count.
 
-The drop at peak is measured by ``make ir-placements`` at commit 9d071c9,
-run on a copy of the cluster layout of commit 28d2944 and on the tile of
-commit 4f8f927. It counts the tiles and the memories as above, but takes
-the top's logic at 116.68 mW, computed on the layout with every input
-toggling once in two cycles, because it reads the sign-off power table only
-from a passed power check. Its drop thus rests on 429.25 mW in all. The top
-alone drops 1.13% on VDD and 1.44% on VSS at peak, against its 1.9% share.
-With the tile's own drop added, the drop at 1.25 times the peak reaches at
-most 1.73% of 0.70 V (tile 7, VSS) at any tile placement, against 3%.
+The drop at the signed-off origin is listed in the following table. The
+sign-off's drop check judges the top on its own count; ``make
+ir-placements`` judges the top at peak and each tile placement at 1.25 times
+the peak with the tile's own drop added, and was also run with the memories
+as the sign-off counts them (``IR_MEMORY_COUNT=signoff``). It reads 0.20 and
+0.23 points above the sign-off on the same count, so its figures err on the
+high side.
+
+=======================================  ==============  ==============  =====
+Figure                                   VDD             VSS             Limit
+=======================================  ==============  ==============  =====
+Top at peak, sign-off                    1.464%          1.898%          1.9%
+Top at peak, 3 and 5 mW                  1.054%          1.224%          1.9%
+Top at peak, as the sign-off counts      1.667%          2.124%          1.9%
+Placements at 1.25 x, 3 and 5 mW         1.656% (t. 0)   1.710% (t. 7)   3%
+Placements at 1.25 x, as sign-off        2.098% (t. 5)   2.400% (t. 7)   3%
+=======================================  ==============  ==============  =====
+
+The worst drop of the top is at clock leaf buffers in the south band: on VDD
+at (378.6, 22.4) um, on VSS at its south-east corner, (542.6, 8.6) um on the
+sign-off's count and (542.9, 5.9) um on the specification's. The sign-off's
+VSS figure stands 0.002 points under the top's share. The maps of each
+placement and rail on the specification's count are in doc/images/ir.
 
 7 Timing views
 ==============
@@ -365,7 +294,8 @@ the tile's views of the same mode and corner. Their minimum period of clk is
 Timed flat, with the routed netlists and parasitics of the eight tiles in
 place of their views, the cluster meets setup and hold in both modes at SS
 and FF. The least margins are 0.8 ps of setup at SS and 5.4 ps of hold at FF
-in the functional mode (``make flat-timing`` at commit 28d2944).
+in the functional mode (``make flat-timing`` at commit 28d2944, and again in
+the release 1.1 run with the same margins).
 
 The timing model keeps the checks of every pin whatever the mode's constant
 pins, so the cluster's scan shift views match its functional views to within
@@ -427,28 +357,28 @@ scan_out[39:0]      Ignore   Chain output  Chains 0 to 38 on clk, 39 on pclk
 9 Open items
 ============
 
-The cluster is not signed off. The release 1.0 run (``make signoff`` on a
-clean checkout of commit c05e3b4) ends in SIGNOFF OPEN at the cluster, with
-27 checks passed and the power and drop checks unable to run, and in SIGNOFF
-PASS at the tile. The cluster's layout there differs from that of commit
-28d2944, which the figures of this datasheet come from, only in the nets
-rerouted at one DRC place, and its DRC check passes. The items that stand
-open are listed in the following table with their figures.
+Both levels are signed off in release 1.1: its run (``make signoff`` on a
+clean checkout of the commit that the README names) ends in SIGNOFF PASS at
+the tile and at the cluster, and ``signoff run --release`` gives SIGNOFF
+PASS at both. Its layouts are those of release 1.0 byte for byte (final
+DEFs and databases compared by digest), whose cluster differs from that of
+commit 28d2944, which the timing and clock figures of this datasheet come
+from, only in the nets rerouted at one DRC place. The GDS files differ from
+release 1.0 in their time stamps alone, which are no longer written, so the
+views were written again in the release run. The items that stand open are
+listed in the following table with their figures.
 
 ======================================  ===================================================
 Item                                    Figure and cause
 ======================================  ===================================================
-Power and static drop (sign-off)        Not judged. The locked macro power table brings
-                                        the kit views' 8.1 and 4.1 mW a memory down to
-                                        the specification's 3 and 5 mW with values below
-                                        zero, and the sign-off command refuses any value
-                                        at or below zero. The project's drop check at
-                                        each tile placement stands in (section 6.2).
-Bump origin                             The trial sweep on the final placement finds its
-                                        worst drop at (12.5, 37.5), 1.38% on VSS, and not
-                                        at the chosen origin (section 6.1). The drop of
-                                        each tile placement was measured at the chosen
-                                        origin only.
+Drop margin on VSS (sign-off)           1.898% against the top's 1.9% share, on the
+                                        sign-off's count with each operand buffer at its
+                                        kit view's 8.1 mW (section 6.2). On the
+                                        specification's 3 mW it is 1.224%.
+Bump origin                             On the sign-off's count of the memories, two of
+                                        32 origins break 3% at a placement by the
+                                        project's check (section 6.1): clusters must
+                                        stand at the signed-off origin.
 Reset arcs of the views                 Not judged by the view check (section 7). The
                                         view's setup on rst_n is 5.6 ps at SS, where the
                                         routed cluster under its own bound gives

@@ -845,21 +845,39 @@ along M6 between the levels.
 9.2 Power
 ---------
 
-The power estimate at the peak workload is listed in the following table. The
-macros' models carry no power, so each is counted at a fixed figure.
+The power at the peak workload is listed in the following table in two
+counts, at the typical corner (TT, 0.7 V, 25 C) at which sign-off counts
+power. Both take each tile at its own sign-off power (27.32 mW from the tile
+bench's workload run) and the top's own cells at their power in the cluster
+sign-off's instance table, taken with the cluster bench's workload activity
+(run workload, seed 2, 667.6 to 2577.6 ns). They differ in the memories. The
+sign-off's count, on which its power total and its drop check rest, takes
+each macro at the power of its kit view, which carries clock-pin energy
+only, and adds the locked limits' 0.9 mW to each store: each operand buffer
+then draws 8.06 to 8.10 mW, 5.1 mW above this specification's 3 mW, and
+each store 5.00 to 5.02 mW. The specification's count takes the 3 mW and
+5 mW of the plan, and is the count of the project's drop check at each tile
+placement. Both rails carry the same current, the power over 0.70 V.
 
-=================================  ======  ==========
-Consumer                           Count   Power
-=================================  ======  ==========
-Tile                               8       25 mW each
-Operand buffer macro               18      3 mW each
-Store macro                        8       5 mW each
-Top's own logic (the remainder)    1       26 mW
-Cluster                                    320 mW
-=================================  ======  ==========
+=================================  =====  ======================  ======================
+Consumer                           Count  Sign-off's count        Specification's count
+=================================  =====  ======================  ======================
+Tile                               8      27.32 mW each           27.32 mW each
+Top's own logic                    1      49.24 mW                49.24 mW
+Operand buffer macro               18     8.06 to 8.10 mW each,   3 mW each, 54.00 mW
+                                          145.39 mW
+Store macro                        8      5.00 to 5.02 mW each,   5 mW each, 40.00 mW
+                                          40.08 mW
+Cluster                                   453.27 mW               361.80 mW
+Current per rail at peak                  647.5 mA                516.9 mA
+Current per rail at 1.25 x peak           809.4 mA                646.1 mA
+=================================  =====  ======================  ======================
 
-A tile thus draws near 3 W/mm2. These figures are estimates, to be replaced by
-the power of the peak workload on the final netlists.
+The sign-off's count is its power check's total in the release 1.1 run (a
+``make signoff`` on a clean checkout of the commit that the README names);
+the specification's count is the report of ``make ir-placements`` in that
+run. The memories' views are typical-only, so both counts are estimates. A
+tile draws near 4 W/mm2 at 27.32 mW over its 6,802 um2.
 
 The power of each tile at the peak workload is listed in the following table.
 It is counted on the routed tile netlist with its extracted parasitics, at the
@@ -916,6 +934,45 @@ block, which scales to about 2.4% at this density, more than the top's
 same-rail bump can fall over a whole tile. The top's mesh is therefore sized
 by a trial drop run at the worst bump offset before the floorplan is fixed,
 and the drop is checked at each of the eight tile placements.
+
+9.4 Measured drop
+-----------------
+
+The static drop at peak on the final layouts, with the bump array at the
+signed-off origin (25.0, 37.5) um, is listed in the following table. The
+sign-off rows come from the sign-off's drop check of each level, on the
+sign-off's count of section 9.2; the other rows from ``make ir-placements``,
+on the specification's count unless the row says otherwise. The placement
+rows add the top's drop at the tile's pins and nearby cells to the tile's
+own drop, both at 1.25 times the peak, and give the worst of the eight
+placements. All come from the release 1.1 run.
+
+=====================================  ========  ========  =====  ============================
+Figure                                 VDD       VSS       Limit  Worst place
+=====================================  ========  ========  =====  ============================
+Tile, sign-off                         0.464%    0.442%    0.5%   Tile's clock root buffers,
+                                                                  (24.7, 32.1) and (21.2,
+                                                                  21.1) um in the tile
+Top, sign-off                          1.464%    1.898%    1.9%   Clock leaf buffers in the
+                                                                  south band, VSS at its
+                                                                  south-east corner
+                                                                  (542.6, 8.6) um
+Top, memories at 3 and 5 mW            1.054%    1.224%    1.9%   The same band, VSS at
+                                                                  (542.9, 5.9) um
+Placements at 1.25 x, 3 and 5 mW       1.656%    1.710%    3%     Tile 0 (VDD), tile 7 (VSS)
+Top, memories as sign-off counts them  1.667%    2.124%    1.9%   As the sign-off row
+Placements at 1.25 x, as sign-off      2.098%    2.400%    3%     Tile 5 (VDD), tile 7 (VSS)
+=====================================  ========  ========  =====  ============================
+
+The sign-off's VSS figure stands 0.002 points under the top's share, at the
+corner of the south band farthest from a VSS bump. The project's drop check
+reads 0.20 and 0.23 points more than the sign-off on the same count, so
+its figures err on the high side; on that count it finds the top's VSS drop
+over the share (2.124%), where the sign-off finds 1.898%. The cause of the
+difference was not traced. On the specification's count every placement
+keeps the 3% limit with 1.29 points to spare, and 0.60 on the sign-off's. The drop at other bump origins, which clusters that abut
+on the chip take, is given in *Norham-GEMM cluster integration*, section
+6.1.
 
 10 Timing budgets
 =================
