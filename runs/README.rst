@@ -38,6 +38,8 @@ Cluster 11  a91f0bb   cluster  sign-off       +26.6     0          -8.7      26 
 Cluster 12  28d2944   cluster  sign-off       +4.8      0          +5.1      26        1, 62.9%
 Release     c05e3b4   tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
 Release     c05e3b4   cluster  sign-off       +4.4      0          +5.1      26        0, 62.9%
+Rel. 1.1    b6287aa   tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
+Rel. 1.1    b6287aa   cluster  sign-off       +4.4      0          +5.1      26        0, 62.9%
 ==========  ========  =======  =============  ========  =========  ========  ========  ==============
 
 Runs 1 to 6 stopped at extraction, which refused the routed layout for its
@@ -52,7 +54,9 @@ outline goals (see *New outlines, memory clock sinks and flat timing*).
 Cluster 11 has the memory clock pins as tree sinks, cluster 12 a sharper
 tree and the last repair's port reference taken on extracted wires.
 The release rows (release 1.0) come from one ``make signoff`` on a clean checkout of
-commit c05e3b4, whose layouts equal those of the working build.
+commit c05e3b4, whose layouts equal those of the working build. The release
+1.1 rows (Rel. 1.1) come from one on a clean checkout of commit b6287aa, whose layouts
+equal those of release 1.0; both levels ended in SIGNOFF PASS there.
 Cells marked \- were not read.
 
 2 Records
@@ -62,7 +66,7 @@ A record of each run that decided something is kept beside this table.
 Their titles are *Trial synthesis and the choice of COLUMNS*, *First whole
 sign-off of the tile*, *Top RTL fixes for placed and tree timing*, *Closing
 the cluster's detailed route*, *First whole sign-off of the cluster*,
-*Closing the cluster's placed slack* and *New outlines, memory clock sinks
-and flat timing*. The
+*Closing the cluster's placed slack*, *New outlines, memory clock sinks
+and flat timing* and *Cluster power and drop at sign-off, and release 1.1*. The
 sign-off figures of every recorded run are kept in the table of recorded
 figures beside them.

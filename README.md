@@ -17,12 +17,12 @@ the south band, stores in the north band (drawn by `make pictures`).*
 ## Targets and results
 
 The figures below come from one `make signoff` run on a clean checkout of
-commit c05e3b4 (a fresh clone and an empty build folder): the whole sign-off
-runs of both levels (tile SIGNOFF PASS, cluster SIGNOFF OPEN) and the
-project's own checks, which all passed, unless the source column names the
-flow. The layouts of that run are byte for byte those that the working
-build gave at that commit. Figures that involve the operand buffer and
-store macros rest on the project's typical-only models and are estimates.
+commit b6287aa (a fresh clone and an empty build folder): the whole sign-off
+runs of both levels, which ended in SIGNOFF PASS at both, and the project's
+own checks, which all passed, unless the source column names the flow. The
+layouts of that run are byte for byte those of release 1.0 (final DEFs and
+databases). Figures that involve the operand buffer and store macros rest
+on the project's typical-only models and are estimates.
 
 | Target | Limit | Tile | Cluster | Source | State |
 |---|---|---|---|---|---|
@@ -33,9 +33,10 @@ store macros rest on the project's typical-only models and are estimates.
 | Utilization, routed | tile 68%, top 63% | 68.6% | 62.9% | own layout figures | met |
 | Channels between tiles | at most 12 um | - | 11.664 um, no cells | own layout figures | met |
 | SLVT share of cells | at most 28% | 10.8% | 9.2% | own layout figures | met |
-| Static IR at peak, per rail | tile 0.5%, top 1.9% | 0.464%, 0.442% | not judged | sign-off ir | **open** (tool, see below) |
-| The top's IR at peak, memories at 3 and 5 mW | 1.9% per rail | - | VDD 1.133%, VSS 1.440% | own ir-placements | met |
-| IR at 1.25 times peak, each tile placement | 3% per rail | - | worst 1.732% (tile 7, VSS) | own ir-placements | met |
+| Static IR at peak, per rail | tile 0.5%, top 1.9% | 0.464%, 0.442% | VDD 1.464%, VSS 1.898% | sign-off ir | met, VSS by 0.002 points |
+| The top's IR at peak, memories at 3 and 5 mW | 1.9% per rail | - | VDD 1.054%, VSS 1.224% | own ir-placements | met |
+| IR at 1.25 times peak, each tile placement, memories at 3 and 5 mW | 3% per rail | - | worst 1.710% (tile 7, VSS) | own ir-placements | met |
+| The same at bump origin (12.5, 37.5) | 3% per rail | - | worst 2.171% (tile 7, VSS) | own ir-placements-origin | met |
 | Tile latency | at most 10 cycles | 8 | - | tile bench | met |
 | k256_mac_pct | at least 95 | - | 100 | cluster bench | met |
 | Peak workload, tiles busy | 100% | - | 100% | cluster bench | met |
@@ -47,7 +48,7 @@ store macros rest on the project's typical-only models and are estimates.
 | Flat timing, SS and FF, both modes | 0 ps | - | setup +0.8 ps (SS), hold +5.4 ps (FF) | own flat-timing | met |
 | Clock tree slew at every pin, SS, TT, FF | 60 ps (project's own) | 44.1 ps | 51.3 ps | own clock report | met |
 | Hand-off views against the routed cluster | 5 ps or 3% | - | 64 of 64 figures | own view-check | met |
-| Power, peak workload | - | 27.3 mW | not judged; each tile 27.9 mW in the cluster's window | sign-off power, own tile-power | estimate |
+| Power, peak workload, TT | - | 27.3 mW | 453.3 mW (buffers at their kit 8.1 mW; 361.8 mW at 3 and 5 mW) | sign-off power, own ir-placements | estimate |
 
 ## Peak power of each tile
 
@@ -74,26 +75,51 @@ come from `make tile-power` at commit 499e4d1 on the tile of commit 4f8f927.
 
 ## Status
 
-This is release 1.0, from commit c05e3b4 (the figures above). The tile is
-signed off: its whole sign-off run ends in SIGNOFF PASS in both modes at SS,
-TT and FF. The cluster is **not signed off**. Its whole run ends in SIGNOFF
-OPEN, with 27 checks passed and two open, power and ir, and every project
-check passes. `signoff run --release` gave SIGNOFF PASS at the tile and
-SIGNOFF FAIL, on the same two items, since a release may keep nothing open at the cluster.
+This is release 1.1, from commit b6287aa (the figures above). Both levels are
+signed off: the whole sign-off run ends in SIGNOFF PASS at the tile (27
+checks passed) and at the cluster (29 checks passed), in both modes at
+SS, TT and FF, and `signoff run --release` gives SIGNOFF PASS at both. The
+checks that the command found not applicable are listed in the record of
+the release run (the lock check is not applicable outside the project's own
+checkout). Every project check passes. No layout changed from release 1.0;
+the GDS files are now written without time stamps, so their bytes differ,
+and the views were written again (`make handoff view-check`).
 
-The two open items stand in `signoff/pending` as tool rows. The locked
-`[power] macro_mw` table gives -5.1 mW for each 128x64 operand buffer macro
-and +0.9 mW for each 64x256 store, to bring the kit views' own 8.1 and 4.1
-mW to the specification's 3 and 5 mW. The sign-off command takes no value
-at or below zero and stops both its power and its drop check
-("power.macro_mw: fakeregfile_128x64 must be a macro of the layout, with a
-power above zero"). The project's own drop check, which counts the memories
-at 3 and 5 mW, stands in for them: the top reads 1.133% on VDD and 1.440% on
-VSS at peak against its 1.9% share, and every tile placement at most 1.732%
-at 1.25 times peak against 3%.
+The locked memory power table now adds 0.9 mW to each 64x256 store only, and
+the sign-off counts each 128x64 operand buffer at its kit view's power,
+8.06 to 8.10 mW at the peak workload, 5.1 mW over the specification's 3 mW.
+On that count the cluster draws 453.3 mW at peak (647.5 mA a rail), and the
+top's VSS drop is 1.898% at a clock leaf buffer at the south-east corner of
+the south band (542.6, 8.6 um), 0.002 points under its 1.9% share. With the
+memories at 3 and 5 mW the cluster draws 361.8 mW (516.9 mA a rail) and the
+same drop is 1.224%. The integration notes (section 6) give both counts.
 
-The reroute stage of the cluster leaves 5 router violations, which the last
-repair clears, and they are listed for the stage health check that CI runs.
+Clusters that abut on the chip sit at other bump origins. At the trial
+sweep's worst origin, (12.5, 37.5) um, every tile placement stays within 3%
+at 1.25 times peak (worst 2.171%), and so it does at all 32 origins on
+12.5 um steps (`make ir-origin-sweep`, worst 2.503%), with the memories at
+3 and 5 mW. With the buffers counted as the sign-off counts them, the same
+sweep finds 2.400% at the signed-off origin but two origins over 3% (3.565%
+at (62.5, 0.0), 3.031% at (12.5, 37.5)), so clusters must stand multiples of
+100 um apart to share the signed-off origin. That rule stays a requirement
+of the chip.
+
+Items that stay open, each with its figure and cause:
+
+- The reroute stage of the cluster leaves 5 router violations, which the
+  last repair clears; they are listed for the stage health check that CI
+  runs (`signoff/pending`).
+- One mutant survives the sign-off's mutant check at the cluster (19 of 20
+  control mutants caught), as described below.
+- Margins that are thin but met: the top's VSS drop (0.002 points at the
+  sign-off), flat setup at SS (+0.8 ps), cluster setup at SS (+4.4 ps).
+- The project's drop check reads 0.20 (VDD) and 0.23 (VSS) points above the
+  sign-off's on the same memory count; the cause was not traced. Run with
+  the memories as the sign-off counts them (`IR_MEMORY_COUNT=signoff`), it
+  therefore fails the top's 1.9% share on VSS (2.124%) where the sign-off
+  passes (1.898%); `make signoff` runs it on the specification's count.
+- The bump-origin rule above: on the sign-off's memory count, origins
+  (62.5, 0.0) and (12.5, 37.5) give 3.565% and 3.031% at tile 7 (VSS).
 
 One mutant survives at the cluster: tile 0's reset copy stuck at 1. With
 the specification's 16-cycle minimum core reset, a tile that misses its
@@ -134,11 +160,13 @@ Other targets:
 | `make tile` | the tile from RTL to GDS, its views and its clock report |
 | `make cluster` | the cluster from RTL to GDS with the tile as a hardened block, and its clock report |
 | `make signoff` | both whole sign-off runs, then every own check |
-| `make own-checks2` | layout figures, flat timing, the drop at each tile placement and the view check on the final layouts |
+| `make own-checks2` | layout figures, flat timing, the drop at each tile placement (at the signed-off bump origin and at 12.5, 37.5 um) and the view check on the final layouts |
 | `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF for each mode, netlist, SPEF and the constraints of each mode |
 | `make view-check` | the cluster's Liberty at SS and FF against the routed cluster, per port group |
 | `make tile-power` | each tile's power in the cluster's peak window, and the tile bench's (`make tile-power-table` copies the table) |
 | `make ir-maps` | the drop check, and its maps of each tile placement and rail copied to `doc/images/ir/` |
+| `make ir-placements-origin` | the drop check with the bump array at another origin (`IR_ORIGIN`, default 12.5 37.5) |
+| `make ir-origin-sweep` | the drop check at all 32 distinct bump origins on 12.5 um steps, in one table (`make -j 4` runs them side by side; `IR_MEMORY_COUNT=signoff` counts the memories as the sign-off does) |
 | `make pictures` | the layout pictures in doc/images |
 
 Every stage saves a database and a DEF under `build/`, and is redone only
