@@ -136,7 +136,7 @@ four M9 straps of its own net wherever it falls.
 The grid is signed off with the array origin, the centre of a VDD bump, at
 (25.0, 37.5) um from the cluster's south-west corner. The abstract's supply
 pins are the M9 strap pieces under each pad at that origin, 28 VDD and 27
-VSS pads (``make handoff`` in the release 1.1 run).
+VSS pads (``make handoff`` on the release 1.1 build).
 
 The origin was chosen by a trial drop run over one pitch, at origins 0,
 12.5, 25 and 37.5 um in each direction, which found the worst drop there on
