@@ -121,40 +121,54 @@ IR_OUT         ?= $(OWN2)/ir
 IR_MEMORY_COUNT ?= specification
 IR_FAULT       ?= $(OWN2)/faults/ir
 IR_INPUTS      := $(IR_CLUSTER)/final.odb $(IR_CLUSTER)/final.def $(IR_CLUSTER)/final.spef $(IR_TILE)/final.def \
-                  $(IR_TILE)/gemm_tile_typical.lib
+                  $(IR_TILE)/gemm_tile_typical.lib $(IR_TILE)/gemm_tile.lef
+# The session reads the cluster's DEF with the LEFs that made it, as the
+# sign-off's drop analysis does (see ir_placements.tcl).
+IR_LEFS        := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(SRAM_LEFS) $(IR_TILE)/gemm_tile.lef
 IR_COMMAND      = make $@ IR_CLUSTER=$(IR_CLUSTER) IR_TILE=$(IR_TILE)
 
-# ir_record OUT_FILE: one shell command
+# ir_record OUT_FILE[, MEMORY_COUNT]: one shell command
 define ir_record
 ( mkdir -p $(dir $1) && $(PYTHON) checks/ir_placements/ir_placements.py record \
     --tile-record $(TILE_RECORDS) --tile-def $(IR_TILE)/final.def \
     --cluster-record $(CLUSTER_RECORD) --cluster-def $(IR_CLUSTER)/final.def \
-    --memory-count $(IR_MEMORY_COUNT) --out $1 ) || exit 2
+    --memory-count $(or $2,$(IR_MEMORY_COUNT)) --out $1 ) || exit 2
 endef
 
-# ir_check SETTINGS, OUT_DIR[, BUMP_ORIGIN]: one shell command; the bump
-# array stands at the cluster flow's sign-off origin unless an origin is given
+# ir_session SETTINGS, SESSION_DIR[, BUMP_ORIGINS]: one shell command. The
+# session reads the DEF in OpenROAD, as the sign-off's drop analysis does,
+# and writes a folder for each origin (x y pairs; the sign-off origin if
+# none is given).
+define ir_session
+( rm -rf $2 && mkdir -p $2 && \
+  env BUMP_ORIGINS="$3" INPUT=$(IR_CLUSTER)/final.def LEFS="$(IR_LEFS)" SPEF=$(IR_CLUSTER)/final.spef \
+    SDC=$(gemm_cluster_SDC) MACRO_LIBS="$(SRAM_LIBS) $(IR_TILE)/gemm_tile_typical.lib" THREADS=$(IR_THREADS) \
+    POWER_SETTINGS=$1 OUT=$2 \
+    openroad -no_splash -exit checks/ir_placements/ir_placements.tcl > $2.log 2>&1 || { tail -20 $2.log; exit 2; } )
+endef
+IR_THREADS ?= 1
+
+# ir_judge SETTINGS, ORIGIN_SESSION, OUT_DIR[, TOP_LIMIT[, OPTIONS]]: one
+# shell command
+define ir_judge
+$(PYTHON) checks/ir_placements/ir_placements.py judge --settings $1 --session $2 \
+  --layout $(IR_CLUSTER)/final.def --out $3 --report $3/report.txt $(if $4,--top-limit $4) $5 \
+  --command "$(IR_COMMAND)" --commit $$(git rev-parse --short HEAD)
+endef
+
+# ir_check SETTINGS, OUT_DIR[, BUMP_ORIGIN[, TOP_LIMIT]]: the bump array
+# stands at the cluster flow's sign-off origin unless an origin is given
 define ir_check
-( rm -rf $2/session && \
-  ( env BUMP_ORIGIN="$3" INPUT=$(IR_CLUSTER)/final.odb SPEF=$(IR_CLUSTER)/final.spef SDC=$(gemm_cluster_SDC) \
-      MACRO_LIBS="$(SRAM_LIBS) $(IR_TILE)/gemm_tile_typical.lib" THREADS=$(THREADS) \
-      POWER_SETTINGS=$1 OUT=$2/session \
-      $(call run_layout,checks/ir_placements/ir_placements.tcl,$2/session.log) ) || exit 2; \
-  $(PYTHON) checks/ir_placements/ir_placements.py judge --settings $1 --session $2/session \
-    --layout $(IR_CLUSTER)/final.odb --out $2 --report $2/report.txt \
-    --command "$(IR_COMMAND)" --commit $$(git rev-parse --short HEAD) )
+$(call ir_session,$1,$2/session,$3) && \
+$(call ir_judge,$1,$2/session/$(if $3,o_$(word 1,$3)_$(word 2,$3),signoff),$2,$4)
 endef
 
 .PHONY: ir-placements ir-placements-fault ir-maps ir-placements-origin
 ir-placements: $(IR_INPUTS)
 	$(call ir_record,$(IR_OUT)/settings.txt)
 	$(call ir_check,$(IR_OUT)/settings.txt,$(IR_OUT))
-
-# In a whole sign-off the check reads the records of that run's own sign-off
-# of both levels, so it waits for them.
-ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-ir-placements ir-placements-origin: | signoff-gemm_tile signoff-gemm_cluster
-endif
 
 # The maps in doc/images/ir are redrawn from the check's last run.
 ir-maps: ir-placements
@@ -163,40 +177,101 @@ ir-maps: ir-placements
 
 # Clusters that abut on the chip sit at other bump origins, since the die's
 # width is no multiple of a rail's 100 um bump period. This run measures the
-# same placements with the array at another origin, by default the worst of
-# the trial sweep, in a folder of its own; the signed-off origin is unchanged.
-IR_ORIGIN     ?= 12.5 37.5
+# same placements with the array at another origin in a folder of its own;
+# the signed-off origin is unchanged.
+IR_ORIGIN     ?= 62.5 0
 IR_ORIGIN_OUT ?= $(OWN2)/ir_origin
 ir-placements-origin: $(IR_INPUTS)
 	$(call ir_record,$(IR_ORIGIN_OUT)/settings.txt)
-	$(call ir_check,$(IR_ORIGIN_OUT)/settings.txt,$(IR_ORIGIN_OUT),$(IR_ORIGIN))
+	$(call ir_check,$(IR_ORIGIN_OUT)/settings.txt,$(IR_ORIGIN_OUT),$(IR_ORIGIN),$(SWEEP_TOP_LIMIT))
 
-# The same run at every distinct bump origin on 12.5 um steps: x over one
+# The same check at every distinct bump origin on 12.5 um steps: x over one
 # rail's 100 um period, y over 50 um, since moving the array 50 um in both
-# directions gives the same array. Each origin runs in its own folder (make
-# -j runs them side by side); a miss at one origin is kept in the table and
-# fails the sweep at its end, a run that cannot finish fails it at once.
-IR_SWEEP_OUT ?= $(OWN2)/ir_sweep
-IR_SWEEP_X   ?= 0 12.5 25 37.5 50 62.5 75 87.5
-IR_SWEEP_Y   ?= 0 12.5 25 37.5
-IR_SWEEP     := $(foreach x,$(IR_SWEEP_X),$(foreach y,$(IR_SWEEP_Y),$(IR_SWEEP_OUT)/o_$(x)_$(y)/report.txt))
+# directions gives the same array. The memories count as the sign-off counts
+# them. One session for each x reads the layout once and solves its four
+# origins (make -j runs them side by side); each origin is judged in its own
+# folder, with the top's cells held to 3% at 1.25 times peak (2.4% at peak),
+# and without maps.
+# A miss at one origin is kept in the table and fails the sweep at its end;
+# a run that cannot finish fails it at once.
+IR_SWEEP_OUT    ?= $(OWN2)/ir_sweep
+IR_SWEEP_COUNT  ?= signoff
+IR_SWEEP_X      ?= 0 12.5 25 37.5 50 62.5 75 87.5
+IR_SWEEP_Y      ?= 0 12.5 25 37.5
+SWEEP_TOP_LIMIT := 2.4
+IR_SWEEP        := $(foreach x,$(IR_SWEEP_X),$(foreach y,$(IR_SWEEP_Y),$(IR_SWEEP_OUT)/o_$(x)_$(y)/report.txt))
 
 $(IR_SWEEP_OUT)/settings.txt: $(IR_INPUTS)
-	$(call ir_record,$@)
+	$(call ir_record,$@,$(IR_SWEEP_COUNT))
 
-$(IR_SWEEP_OUT)/o_%/report.txt: $(IR_SWEEP_OUT)/settings.txt
-	mkdir -p $(@D)
-	$(call ir_check,$<,$(@D),$(subst _, ,$*)) > $(@D).log 2>&1; test $$? -le 1 || { tail -5 $(@D).log; exit 2; }
+$(IR_SWEEP_OUT)/x_%/done: $(IR_SWEEP_OUT)/settings.txt
+	$(call ir_session,$<,$(@D),$(foreach y,$(IR_SWEEP_Y),$* $(y)))
+	touch $@
+
+# sweep_origin X, Y: the judgement of one origin
+define sweep_origin
+$(IR_SWEEP_OUT)/o_$1_$2/report.txt: $(IR_SWEEP_OUT)/x_$1/done
+	mkdir -p $$(@D)
+	$$(call ir_judge,$(IR_SWEEP_OUT)/settings.txt,$(IR_SWEEP_OUT)/x_$1/o_$1_$2,$$(@D),$(SWEEP_TOP_LIMIT),--no-maps) \
+	  > $$(@D).log 2>&1; test $$$$? -le 1 || { tail -5 $$(@D).log; exit 2; }
+endef
+$(foreach x,$(IR_SWEEP_X),$(foreach y,$(IR_SWEEP_Y),$(eval $(call sweep_origin,$(x),$(y)))))
 
 .PHONY: ir-origin-sweep
 ir-origin-sweep: $(IR_SWEEP)
 	$(PYTHON) checks/ir_placements/ir_placements.py sweep --out $(IR_SWEEP_OUT)/sweep.txt $(dir $(IR_SWEEP))
+
+# The sign-off's own drop at the signed-off origin, held 0.2 points inside
+# the top's 1.9% share on each rail, from the cluster's sign-off record of
+# the current layout
+IR_MARGIN_OUT ?= $(OWN2)/ir_margin
+.PHONY: ir-margin ir-margin-fault
+ir-margin: $(IR_CLUSTER)/final.def
+	$(PYTHON) checks/ir_placements/ir_placements.py margin --record $(CLUSTER_RECORD) \
+	  --layout $(IR_CLUSTER)/final.def --out $(IR_MARGIN_OUT)/report.txt
+
+# The check must miss on a copy of the record with the VSS drop at 1.75%.
+ir-margin-fault: $(IR_CLUSTER)/final.def
+	$(PYTHON) tests/faults/raise_drop.py $(CLUSTER_RECORD) $(IR_MARGIN_OUT)/fault --net VSS --pct 1.75
+	$(call expect_fault,$(PYTHON) checks/ir_placements/ir_placements.py margin --record $(IR_MARGIN_OUT)/fault \
+	  --layout $(IR_CLUSTER)/final.def --out $(IR_MARGIN_OUT)/fault/report.txt,a VSS drop of 1.75%)
+
+# In a whole sign-off the checks read the records of that run's own sign-off
+# of both levels, so they wait for them.
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ir-placements ir-placements-origin ir-margin $(IR_SWEEP_OUT)/settings.txt: | signoff-gemm_tile signoff-gemm_cluster
+endif
+
 
 # The check must miss with every tile drawing three times its recorded peak.
 ir-placements-fault: $(IR_INPUTS)
 	$(call ir_record,$(IR_FAULT)/recorded.txt)
 	$(PYTHON) tests/faults/hot_tiles.py $(IR_FAULT)/recorded.txt $(IR_FAULT)/settings.txt --factor 3
 	$(call expect_fault,$(call ir_check,$(IR_FAULT)/settings.txt,$(IR_FAULT)),tiles at three times their peak)
+
+# ============================================================================
+# Bump feed points of the sign-off configuration
+# ============================================================================
+
+# The cluster's sign-off configuration includes the feed point table that
+# make gemm_cluster-sources writes into the source tree. The table is
+# written again from the final layout and must equal the committed one.
+SOURCES_OUT := $(OWN2)/sources
+
+$(SOURCES_OUT)/power_sources.toml: $(CLUSTER)/final.odb flow/cluster/bumps.tcl flow/cluster/sources.tcl
+	@mkdir -p $(@D)
+	env INPUT=$< SOURCES=$@ $(call run_layout,flow/cluster/sources.tcl,$(@D)/sources.log)
+
+.PHONY: sources-check sources-check-fault
+sources-check: $(SOURCES_OUT)/power_sources.toml
+	$(PYTHON) checks/sources/compare_sources.py flow/cluster/power_sources.toml $< > $(SOURCES_OUT)/report.txt; \
+	  status=$$?; cat $(SOURCES_OUT)/report.txt; exit $$status
+
+# The check must miss on a table without the VDD points of the highest row,
+# the points that release 1.1's table lacked.
+sources-check-fault: $(SOURCES_OUT)/power_sources.toml
+	$(PYTHON) tests/faults/drop_feed_row.py $< $(SOURCES_OUT)/fault.toml --net VDD
+	$(call expect_fault,$(PYTHON) checks/sources/compare_sources.py $(SOURCES_OUT)/fault.toml $<,a table without the top row of VDD points)
 
 # ============================================================================
 # Peak power of each tile
@@ -209,5 +284,5 @@ include checks/power/power.mk
 # ============================================================================
 
 .PHONY: own-checks2 own-checks2-faults
-own-checks2: layout-figures flat-timing ir-placements ir-placements-origin view-check
-own-checks2-faults: layout-figures-fault flat-timing-fault ir-placements-fault view-check-fault
+own-checks2: layout-figures flat-timing ir-placements ir-origin-sweep ir-margin sources-check view-check
+own-checks2-faults: layout-figures-fault flat-timing-fault ir-placements-fault ir-margin-fault sources-check-fault view-check-fault

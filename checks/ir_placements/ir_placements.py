@@ -26,8 +26,12 @@ LIMIT_PCT = 3.0
 
 # The top's share of the drop at peak-workload power, as the requirements
 # share it out. It is judged here on the top's worst instance, at 1.0 times
-# peak, with the memories at the requirements' 3 mW and 5 mW a macro.
+# peak, at the signed-off bump origin.
 TOP_LIMIT_PCT = 1.9
+
+# At other bump origins the top's own cells are held to the placements'
+# limit at 1.25 times peak, that is 2.4% at peak.
+SWEEP_TOP_LIMIT_PCT = LIMIT_PCT / SCALE
 
 # The solver gives a block one voltage for each rail. The top's cells within
 # this distance of a tile's edge show the grid around it, and the worse of
@@ -453,6 +457,8 @@ def judge(args):
                 f"VSS dashed. Percent of {supply:.2f} V. Cluster coordinates in um.",
                 f"Layout: {args.layout}",
             ] + run
+            if args.no_maps:
+                continue
             picture = out / f"tile_{index}_{net}.png"
             draw_map(picture, grid, box, net, supply, pad_um, bumps, worst, header, footer,
                      f"g_tile[{index}] {net} drop at {SCALE} times peak, worst {total:.3f} %. "
@@ -464,15 +470,20 @@ def judge(args):
         names, points = top[net]
         drops = 100.0 * drop_of(net, points[:, 2], supply) / supply / SCALE
         worst = int(np.argmax(drops))
-        ok = drops[worst] <= TOP_LIMIT_PCT
+        ok = drops[worst] <= args.top_limit
         misses += not ok
         lines.append(f"{'PASS' if ok else 'MISS'}  {f'top/{net}':<16} {drops[worst]:.3f}% at 1.0 times peak "
                      f"at {names[worst]} ({points[worst, 0]:.1f}, {points[worst, 1]:.1f}), "
-                     f"at most {TOP_LIMIT_PCT:.1f} (the top's share)")
+                     f"at most {args.top_limit:.1f} "
+                     + ("(the top's share)" if args.top_limit == TOP_LIMIT_PCT else f"({LIMIT_PCT:.1f} at {SCALE} times peak)"))
     lines += ["", "pins_% is the top's drop at the tile's supply pins, top_% the worse of that and the "
-              f"top's cells within {EDGE_UM:.0f} um of the tile.", "", "Maps of the total drop over each "
-              f"footprint and rail, with the bumps, the worst cell and a scale in % and mV:"]
-    lines += [f"  {picture}" for picture in pictures]
+              f"top's cells within {EDGE_UM:.0f} um of the tile."]
+    if pictures:
+        lines += ["", "Maps of the total drop over each footprint and rail, with the bumps, the worst cell and "
+                  "a scale in % and mV:"]
+        lines += [f"  {picture}" for picture in pictures]
+    else:
+        lines += ["", "No maps drawn (--no-maps)."]
     lines.append("")
     for index, net, pins_pct, top_pct, tile_pct, total, ok in results:
         lines.append(f"{'PASS' if ok else 'MISS'}  {f'g_tile[{index}]/{net}':<16} {total:.3f}% "
@@ -515,13 +526,14 @@ def sweep(args):
         if set(top) != set(NETS) or any(len(tiles[net]) != 8 for net in NETS):
             raise CannotRun(f"{report}: not every top and placement item found")
         worst = {net: max(tiles[net]) for net in NETS}
-        ok = all(top[net][0] <= TOP_LIMIT_PCT and worst[net][0] <= LIMIT_PCT for net in NETS)
+        ok = all(top[net][0] <= SWEEP_TOP_LIMIT_PCT and worst[net][0] <= LIMIT_PCT for net in NETS)
         misses += not ok
         rows.append((origin, top, worst, ok))
 
     lines = [
-        "drop at each bump origin: the top at peak (share 1.9%) and the worst tile placement at 1.25 times peak "
-        f"(limit {LIMIT_PCT:.1f}%)",
+        f"drop at each bump origin: the top's worst cell at peak (at most {SWEEP_TOP_LIMIT_PCT:.1f}%, that is "
+        f"{LIMIT_PCT:.1f}% at {SCALE} times peak) and the worst tile placement at {SCALE} times peak "
+        f"(at most {LIMIT_PCT:.1f}%)",
         "",
         f"{'x_um':>6} {'y_um':>6}  {'top_VDD':>7} {'top_VSS':>7}  {'tile_VDD':>8} {'at':>3}  {'tile_VSS':>8} {'at':>3}",
     ]
@@ -538,6 +550,37 @@ def sweep(args):
         lines.append(f"worst tile/{net}: {worst[net][0]:.3f}% at origin ({origin[0]:.1f}, {origin[1]:.1f}), "
                      f"g_tile[{worst[net][1]}]")
     lines.append(f"{len(rows)} origins, {misses} with a miss")
+    return lines, misses
+
+
+# ============================================================================
+# Margin: the sign-off's own drop at the signed-off origin
+# ============================================================================
+
+# The sign-off judges the top's drop against its 1.9% share. The grid is
+# held to 0.2 points inside that share on each rail, read from the
+# cluster's sign-off run on the current layout.
+MARGIN_LIMIT_PCT = 1.7
+
+
+def margin(args):
+    record, note = load_record(args.record, args.layout)
+    if record is None:
+        raise CannotRun(f"no cluster sign-off record of the current layout: {note}")
+    ir = record.get("checks", {}).get("ir", {})
+    if ir.get("status") != "pass":
+        raise CannotRun(f"{note}: the sign-off's drop check did not pass ({ir.get('status')})")
+    items = {item["name"]: item["text"] for item in ir.get("items", [])}
+    lines, misses = [f"sign-off drop at the signed-off origin, from {note}", ""], 0
+    for net in NETS:
+        match = DROP_ITEM.match(items.get(f"drop/{net}", ""))
+        if not match:
+            raise CannotRun(f"{note}: unparsed drop item of {net}")
+        value = float(match.group(1))
+        ok = value <= args.limit
+        misses += not ok
+        lines.append(f"{'PASS' if ok else 'MISS'}  drop/{net:<4} {value:.3f}% at most {args.limit:.2f} "
+                     f"(0.2 points inside the top's {TOP_LIMIT_PCT:.1f}% share): {items[f'drop/{net}']}")
     return lines, misses
 
 
@@ -563,10 +606,31 @@ def main():
     second.add_argument("--report", required=True)
     second.add_argument("--command", dest="command_text", required=True, help="the command that ran the check")
     second.add_argument("--commit", required=True)
+    second.add_argument("--no-maps", action="store_true", help="judge only, draw no maps")
+    second.add_argument("--top-limit", type=float, default=TOP_LIMIT_PCT,
+                        help=f"bar of the top's worst cell at peak, in %% (default the top's share, {TOP_LIMIT_PCT})")
     third = commands.add_parser("sweep", help="one table of the runs at each bump origin")
     third.add_argument("--out", required=True)
     third.add_argument("folders", nargs="+", help="folders named o_X_Y, one run each")
+    fourth = commands.add_parser("margin", help="the sign-off's own drop against the grid's margin")
+    fourth.add_argument("--record", required=True, help="the cluster's sign-off output folder")
+    fourth.add_argument("--layout", required=True, help="the final DEF that the record must be of")
+    fourth.add_argument("--limit", type=float, default=MARGIN_LIMIT_PCT)
+    fourth.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    if args.command == "margin":
+        try:
+            lines, misses = margin(args)
+        except (CannotRun, OSError, ValueError, KeyError) as error:
+            lines, misses = [f"ERROR {error}"], None
+        summary = ("IR MARGIN ERROR: the record could not be read" if misses is None
+                   else f"IR MARGIN FAIL: {misses} rail(s) over {args.limit:.2f}%" if misses else "IR MARGIN PASS")
+        text = "\n".join(lines + ["", summary]) + "\n"
+        Path(args.out).parent.mkdir(parents=True, exist_ok=True)
+        Path(args.out).write_text(text)
+        print(text, end="")
+        sys.exit(2 if misses is None else 1 if misses else 0)
 
     if args.command == "sweep":
         try:

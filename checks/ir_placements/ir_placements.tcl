@@ -3,22 +3,24 @@
 # ============================================================================
 
 # Writes the voltage of every instance pin of each rail, the block outlines
-# and the power of each kind of instance into OUT. The levels are summed and
-# the maps drawn by ir_placements.py.
+# and the power of each kind of instance into one folder for each bump
+# origin under OUT. The levels are summed and the maps drawn by
+# ir_placements.py.
+#
+# The layout is read as a database (INPUT=*.odb) or as DEF with its LEFs
+# (INPUT=*.def, LEFS). The sign-off's drop analysis reads DEF in OpenROAD,
+# whose solver joins the shapes of a macro's supply pin into one node; the
+# router's own solver gives each shape an equal share of the macro's
+# current instead, and read 0.17 to 0.20 points more at the top's worst
+# cell of the release 1.1 layout (Norham-GEMM cluster integration, section
+# 6.3). The make targets run this script in OpenROAD on the DEF, so that its
+# figures are the sign-off's where both measure the same thing.
 
 set out $::env(OUT)
 file mkdir $out
 
-# Peak power is counted at the typical corner, as for sign-off
-set ::env(CORNERS) typical
-source flow/common/corners.tcl
-read_db $::env(INPUT)
-set_thread_count $::env(THREADS)
-
-set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-set dbu   [$block getDbUnitsPerMicron]
-
+set block_input $::env(INPUT)
+set from_def [string match *.def $block_input]
 # ============================================================================
 # Settings
 # ============================================================================
@@ -39,16 +41,67 @@ foreach key {scale supply_v tile_mw cluster_instances} {
 }
 set scale  [dict get $settings scale]
 set supply [dict get $settings supply_v]
+set vectorless [expr {[dict get $settings cluster_instances] eq "none"}]
 
-# The kit gives M8 and M9 no resistance. They take M7's sheet resistance,
-# 0.4 ohm a square, as the sign-off drop analysis does.
-set m7_ohms [[$tech findLayer M7] getResistance]
-foreach name {M8 M9} {
-  set layer [$tech findLayer $name]
-  if {[$layer getResistance] == 0.0} {
-    $layer setResistance $m7_ohms
+# ============================================================================
+# Layout
+# ============================================================================
+
+# Without the cluster record's power table the top's cells get their power
+# from the timer, at the typical corner as for sign-off, which needs the
+# database and the Liberty views.
+if {$vectorless} {
+  if {$from_def} {
+    error "the top's power without a record needs the database, not DEF"
+  }
+  set ::env(CORNERS) typical
+  source flow/common/corners.tcl
+}
+if {$from_def} {
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  read_def $block_input
+} else {
+  read_db $block_input
+}
+set_thread_count $::env(THREADS)
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Resistances are the kit's: each metal's per-micron value in the
+# platform's RC settings times the layer's minimum width gives its sheet
+# resistance, and each via's value is per cut, in kilohms. A database that
+# holds other values is refused. The kit gives M8 and M9 none; they take
+# M7's sheet resistance, 0.4 ohm a square, as the sign-off's drop analysis
+# takes them.
+set rc [open $::env(FLOW_HOME)/platforms/asap7/setRC.tcl]
+set kit_ohms [dict create]
+foreach line [split [read $rc] "\n"] {
+  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+)} $line -> name per_um]} {
+    set width [expr {[[$tech findLayer $name] getWidth] / double($dbu)}]
+    dict set kit_ohms $name [expr {1e3 * $per_um * $width}]
+  } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> name kilohms]} {
+    dict set kit_ohms $name [expr {1e3 * $kilohms}]
   }
 }
+close $rc
+foreach name {M8 M9} {
+  dict set kit_ohms $name [dict get $kit_ohms M7]
+}
+set ohms [open $out/ohms.txt w]
+dict for {name value} $kit_ohms {
+  set layer [$tech findLayer $name]
+  set held [$layer getResistance]
+  if {$held != 0.0 && abs($held - $value) > 1e-6 * $value} {
+    error "$name holds $held ohm in the layout, the kit gives $value"
+  }
+  $layer setResistance $value
+  puts $ohms [format "%-3s %.6f" $name $value]
+}
+close $ohms
 
 # ============================================================================
 # Peak-workload power
@@ -104,7 +157,9 @@ if {[dict get $settings cluster_instances] ne "none"} {
   set_power_activity -input -activity 0.5 -duty 0.5
 }
 
-set scene [lindex [sta::scenes] 0]
+if {$vectorless} {
+  set scene [lindex [sta::scenes] 0]
+}
 set power_mw [dict create gemm_tile 0.0 memories 0.0 logic 0.0]
 set missing 0
 foreach inst [$block getInsts] {
@@ -148,40 +203,6 @@ puts $summary [format "%-12s %.3f" supply_v $supply]
 close $summary
 
 # ============================================================================
-# Drop from the bumps
-# ============================================================================
-
-# The bump array stands at the cluster flow's sign-off origin unless
-# BUMP_ORIGIN gives another, where a cluster abuts its neighbours on the chip.
-source flow/cluster/bumps.tcl
-set origin [list $bump_origin_x $bump_origin_y]
-set origin_kind signoff
-if {[info exists ::env(BUMP_ORIGIN)] && $::env(BUMP_ORIGIN) ne ""} {
-  if {[llength $::env(BUMP_ORIGIN)] != 2 || ![string is double -strict [lindex $::env(BUMP_ORIGIN) 0]]
-      || ![string is double -strict [lindex $::env(BUMP_ORIGIN) 1]]} {
-    error "BUMP_ORIGIN '$::env(BUMP_ORIGIN)' is not two numbers in um"
-  }
-  set origin $::env(BUMP_ORIGIN)
-  set origin_kind given
-}
-set feeds [bump_feeds {*}$origin]
-set bumps [open $out/bumps.txt w]
-puts $bumps "pad_um $bump_pad"
-puts $bumps [format "origin_um %s %.3f %.3f" $origin_kind {*}$origin]
-foreach feed $feeds {
-  lassign $feed net x y
-  puts $bumps [format "%s %.3f %.3f" $net $x $y]
-}
-close $bumps
-set_pdnsim_net_voltage -net VDD -voltage $supply
-set_pdnsim_net_voltage -net VSS -voltage 0.0
-foreach net {VDD VSS} {
-  set volts [expr {$net eq "VDD" ? $supply : 0.0}]
-  write_vsrc $feeds $net $volts $out/$net.vsrc
-  analyze_power_grid -net $net -vsrc $out/$net.vsrc -voltage_file $out/$net.voltage.csv
-}
-
-# ============================================================================
 # Outlines
 # ============================================================================
 
@@ -200,4 +221,89 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 close $outlines
+
+# ============================================================================
+# Drop from the bumps
+# ============================================================================
+
+# The bump array stands at the cluster flow's sign-off origin, or at each
+# origin that BUMP_ORIGINS lists (x y pairs in um), where a cluster abuts its
+# neighbours on the chip. Each origin's results go into OUT/signoff or
+# OUT/o_X_Y, with X and Y as given.
+source flow/cluster/bumps.tcl
+set origins [list [list signoff $bump_origin_x $bump_origin_y]]
+if {[info exists ::env(BUMP_ORIGINS)] && [string trim $::env(BUMP_ORIGINS)] ne ""} {
+  set given $::env(BUMP_ORIGINS)
+  if {[llength $given] % 2 != 0} {
+    error "BUMP_ORIGINS '$given' is not a list of x y pairs in um"
+  }
+  set origins {}
+  foreach {x y} $given {
+    if {![string is double -strict $x] || ![string is double -strict $y]} {
+      error "BUMP_ORIGINS '$given' is not a list of x y pairs in um"
+    }
+    lappend origins [list given $x $y]
+  }
+}
+
+# Each net is fed as the sign-off feeds it: the feed points become the
+# boxes of one pin of the net, a square as wide as the strap under each
+# point, and the solver holds every node inside them at the rail's voltage.
+# A net that has pins of its own would be fed there too, so none may.
+foreach net {VDD VSS} {
+  set supply_net [$block findNet $net]
+  if {[llength [$supply_net getBTerms]] > 0} {
+    error "$net has pins of its own in the layout; the check feeds it only at the bumps"
+  }
+  set feed_term($net) [odb::dbBTerm_create $supply_net ir_feed_$net]
+}
+set m9 [$tech findLayer M9]
+
+set_pdnsim_net_voltage -net VDD -voltage $supply
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+foreach origin $origins {
+  lassign $origin origin_kind origin_x origin_y
+  set folder [expr {$origin_kind eq "signoff" ? "$out/signoff" : "$out/o_${origin_x}_${origin_y}"}]
+  file mkdir $folder
+  file copy -force $out/power.txt $out/outlines.txt $out/ohms.txt $folder
+
+  set feeds [bump_feeds $origin_x $origin_y]
+  set bumps [open $folder/bumps.txt w]
+  puts $bumps "pad_um $bump_pad"
+  puts $bumps [format "origin_um %s %.3f %.3f" $origin_kind $origin_x $origin_y]
+  foreach feed $feeds {
+    lassign $feed net x y
+    puts $bumps [format "%s %.3f %.3f" $net $x $y]
+  }
+  close $bumps
+
+  foreach net {VDD VSS} {
+    foreach pin [$feed_term($net) getBPins] {
+      odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $feed_term($net)]
+    set count 0
+    foreach feed $feeds {
+      lassign $feed feed_net x y points
+      if {$feed_net ne $net} {
+        continue
+      }
+      foreach point $points {
+        lassign $point point_x point_y width
+        set half [expr {round($width * $dbu / 2.0)}]
+        set centre_x [expr {round($point_x * $dbu)}]
+        set centre_y [expr {round($point_y * $dbu)}]
+        odb::dbBox_create $pin $m9 [expr {$centre_x - $half}] [expr {$centre_y - $half}] \
+          [expr {$centre_x + $half}] [expr {$centre_y + $half}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      error "no feed point of $net at origin ($origin_x, $origin_y)"
+    }
+    $pin setPlacementStatus FIRM
+    puts "feed points of $net at origin ($origin_x, $origin_y): $count"
+    analyze_power_grid -net $net -voltage_file $folder/$net.voltage.csv
+  }
+}
 puts "drop analysis written to $out"

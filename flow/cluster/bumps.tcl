@@ -52,7 +52,7 @@ proc bump_feeds {origin_x origin_y} {
         foreach dy [list [expr {-$half * 2 / 3}] 0.0 [expr {$half * 2 / 3}]] {
           set point_y [expr {$y + $dy}]
           if {$point_y >= $y0 && $point_y <= $y1} {
-            lappend points [list $center_x $point_y]
+            lappend points [list $center_x $point_y [expr {$x1 - $x0}]]
           }
         }
       }
@@ -71,7 +71,7 @@ proc write_vsrc {feeds net volts path} {
     lassign $feed feed_net x y points
     if {$feed_net ne $net} { continue }
     foreach point $points {
-      puts $out [format "%.3f, %.3f, %.3f, %.3f" {*}$point 1.0 $volts]
+      puts $out [format "%.3f, %.3f, %.3f, %.3f" {*}[lrange $point 0 1] 1.0 $volts]
     }
   }
   close $out
@@ -85,7 +85,7 @@ proc write_sources_toml {feeds path origin_x origin_y} {
   puts $out "# ============================================================================"
   puts $out ""
   puts $out "# The cluster sign-off configuration includes this table. Written by"
-  puts $out "# sources.tcl from the grid stage."
+  puts $out "# sources.tcl from the final layout."
   puts $out [format "# Bump array origin %.1f, %.1f um, pitch %.0f um, pads %.0f um." \
     $origin_x $origin_y $::bump_pitch $::bump_pad]
   puts $out ""
@@ -96,7 +96,7 @@ proc write_sources_toml {feeds path origin_x origin_y} {
       lassign $feed feed_net x y points
       if {$feed_net ne $net} { continue }
       foreach point $points {
-        lappend entries [format {["M9", %.3f, %.3f]} {*}$point]
+        lappend entries [format {["M9", %.3f, %.3f]} {*}[lrange $point 0 1]]
       }
     }
     puts $out "sources.$net = \["
