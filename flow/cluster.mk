@@ -40,9 +40,14 @@ $(eval $(call layout_stage,gemm_cluster,cluster,route,$(CLUSTER)/cts.odb, \
   flow/cluster/route.tcl tools/hooks/wiring.tcl tools/hooks/finish_route.tcl $(CLUSTER_TIMING)))
 $(eval $(call layout_stage,gemm_cluster,cluster,eco,$(CLUSTER)/route.odb, \
   flow/cluster/eco.tcl tools/hooks/mend_report.tcl tools/hooks/wiring.tcl flow/common/libraries.tcl))
-$(eval $(call layout_stage,gemm_cluster,cluster,final,$(CLUSTER)/eco.odb, \
-  flow/cluster/final.tcl flow/cluster/drc_places.txt tools/hooks/wiring.tcl tools/hooks/mend_report.tcl \
+$(eval $(call layout_stage,gemm_cluster,cluster,repair,$(CLUSTER)/eco.odb, \
+  flow/cluster/repair.tcl flow/cluster/drc_places.txt tools/hooks/wiring.tcl tools/hooks/mend_report.tcl \
   $(CLUSTER_TIMING)))
+
+# The top-metal grid: M8, M9 and their vias on the repaired database, which
+# the sign-off's frozen check takes as the start
+$(eval $(call layout_stage,gemm_cluster,cluster,final,$(CLUSTER)/repair.odb, \
+  flow/cluster/final.tcl $(CLUSTER_TIMING)))
 
 $(CLUSTER)/final.v $(CLUSTER)/final.spef: $(CLUSTER)/final.odb ;
 
@@ -51,7 +56,7 @@ $(CLUSTER)/final.v $(CLUSTER)/final.spef: $(CLUSTER)/final.odb ;
 # inputs change.
 $(CLUSTER)/floorplan.key: $(TILE_LEF)
 $(CLUSTER)/place.key: $(TILE_LIBS)
-$(CLUSTER)/cts.key $(CLUSTER)/route.key $(CLUSTER)/final.key: $(TILE_LIBS)
+$(CLUSTER)/cts.key $(CLUSTER)/route.key $(CLUSTER)/repair.key $(CLUSTER)/final.key: $(TILE_LIBS)
 
 $(CLUSTER)/%.png: $(CLUSTER)/%.def flow/common/picture.tcl
 	$(call picture,gemm_cluster,$*)
@@ -76,11 +81,12 @@ $(IR_TRIAL)/summary.txt: $(IR_TRIAL)/ir.key
 	  $(call run_layout,flow/cluster/ir.tcl,$(IR_TRIAL)/ir.log)
 
 # The bump list for sign-off is written into the source tree on request
-# only, from the grid stage.
+# only, from the final layout, whose top-metal grid the feed points land on;
+# make sources-check compares the committed list with the layout's.
 .PHONY: gemm_cluster-ir gemm_cluster-sources
 gemm_cluster-ir: $(IR_TRIAL)/summary.txt
 
-gemm_cluster-sources: $(CLUSTER)/grid.odb
+gemm_cluster-sources: $(CLUSTER)/final.odb
 	env INPUT=$< SOURCES=flow/cluster/power_sources.toml \
 	  $(call run_layout,flow/cluster/sources.tcl,$(CLUSTER)/sources.log)
 

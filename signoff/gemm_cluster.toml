@@ -121,3 +121,23 @@ reason = "the response is written before the acknowledge toggles and held until 
 workload = "test=workload,seed=2"
 from_ns  = "workload_from_ns"
 to_ns    = "workload_to_ns"
+
+# ------------------------------------------------------------------------------
+# Frozen: the top-metal grid stage
+# ------------------------------------------------------------------------------
+
+# The final stage changes only M8, M9 and the vias V7 and V8 of the repaired
+# layout. Everything else must be as the repaired layout has it: ports,
+# cells, connections, clock tree, places, base layers, pins, their order and
+# the outline, and every wire and via on the layers listed, the routing
+# layers M1 to M7 and the vias V1 to V6 between them. The check takes a via
+# as lying on its cut layer and on both of its metals, so the V7 vias that
+# the stage replaces count as changes of VDD and VSS on M7; the exception
+# allows those two nets only. The stage itself compares every supply shape
+# of M1 to M7 and V1 to V6 before and after, and stops on a difference.
+[frozen]
+start  = "build/gemm_cluster/repair.def"
+keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+except = ["VDD", "VSS"]
+reason = "the top grid stage replaces the vias between M7 and M8 of the supply nets, which the check counts on M7"

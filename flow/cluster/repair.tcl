@@ -1,5 +1,6 @@
 # ============================================================================
-# final.tcl  Cluster extraction, last repair, fill and final timing
+# repair.tcl  Cluster last repair and fill, the routed database that the
+#             top-metal grid stage (final.tcl) starts from
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7
@@ -303,14 +304,14 @@ foreach net [dict values $touched] {
 }
 puts "last repair: [dict size $touched] nets rerouted"
 global_route -end_incremental
-detailed_route -output_drc $results/final.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
-set drc_report $results/final.drc.rpt
+detailed_route -output_drc $results/repair.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+set drc_report $results/repair.drc.rpt
 source tools/hooks/mend_report.tcl
 
 # A sized cell's new pins can sit too near a wire of a net that doesn't
 # reach it, which the round above left in place. Those nets are routed
 # once more, with the router free to go round the cell.
-set names [violation_nets $results/final.drc.rpt]
+set names [violation_nets $results/repair.drc.rpt]
 if {[llength $names] > 0} {
   global_route -start_incremental
   foreach name $names {
@@ -320,7 +321,7 @@ if {[llength $names] > 0} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $results/final.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+  detailed_route -output_drc $results/repair.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
   source tools/hooks/mend_report.tcl
   puts "last repair: [llength $names] nets in violations rerouted"
 }
@@ -343,12 +344,7 @@ source tools/hooks/wiring.tcl
 # Results
 # ============================================================================
 
-write_db  $results/final.odb
-write_def $results/final.def
-write_verilog -remove_cells {TAPCELL* FILLER*} $results/final.v
-
-extract_corners $results/final.spef
-report_corner_slack final
-report_clock_skew
-report_design_area
-report_wire_length -summary -detailed_route
+# The final stage changes the top-metal grid of this database, and extracts
+# and reports the final layout.
+write_db  $results/repair.odb
+write_def $results/repair.def
