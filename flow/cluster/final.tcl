@@ -175,9 +175,11 @@ foreach shape $held_v6 {
   odb::dbSBox_create $net_swire($net) $via $x $y $type
 }
 
-# A new M7 to M8 via must lie on an M7 strap as it was: one that the
-# generator placed on a strap end it had moved is removed. The held straps
-# are looked up by the micron of x that they cover.
+# A new M7 to M8 via must lie on an M7 strap as it was. Where the generator
+# placed one on a strap end that it had moved, the via is made again with
+# as many rows of cuts as the strap's overlap with the M8 strap holds, or
+# removed if that is none. The held straps are looked up by the micron of
+# x that they cover.
 set m7_bins [dict create]
 foreach shape $held_m7 {
   lassign $shape net x0 y0 x1 y1
@@ -185,31 +187,87 @@ foreach shape $held_m7 {
     dict lappend m7_bins "$net $bin" [list $x0 $y0 $x1 $y1]
   }
 }
-proc on_held_m7 {net box} {
+
+# The held strap under a via, as {x0 y0 x1 y1}: the one that holds it whole
+# if there is one, else the one that it overlaps most; {} if none
+proc held_strap {net box} {
   set key "$net [expr {[$box xCenter] / $::dbu}]"
   if {![dict exists $::m7_bins $key]} {
-    return 0
+    return {}
   }
+  set best {}
+  set best_overlap 0
   foreach strap [dict get $::m7_bins $key] {
     lassign $strap x0 y0 x1 y1
-    if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
-      return 1
+    if {[$box xMin] < $x0 || [$box xMax] > $x1} {
+      continue
+    }
+    set overlap [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+    if {$overlap > $best_overlap} {
+      set best $strap
+      set best_overlap $overlap
     }
   }
-  return 0
+  return $best
 }
+
+# A via of the same kind with ROWS rows of cuts
+proc via_with_rows {via rows} {
+  set name "[$via getName]_r$rows"
+  set fitted [$::block findVia $name]
+  if {$fitted eq "NULL"} {
+    set params [$via getViaParams]
+    $params setNumCutRows $rows
+    set fitted [odb::dbVia_create $::block $name]
+    $fitted setViaGenerateRule [$via getViaGenerateRule]
+    $fitted setViaParams $params
+  }
+  return $fitted
+}
+
+set refitted 0
 set dropped 0
 foreach net {VDD VSS} {
   foreach wire [[$block findNet $net] getSWires] {
     foreach box [$wire getWires] {
-      if {[shape_key $box] eq "M7-M8" && ![on_held_m7 $net $box]} {
-        odb::dbSBox_destroy $box
-        incr dropped
+      if {[shape_key $box] ne "M7-M8"} {
+        continue
       }
+      set strap [held_strap $net $box]
+      if {$strap ne {} && [$box yMin] >= [lindex $strap 1] && [$box yMax] <= [lindex $strap 3]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      set type [$box getWireShapeType]
+      set centre_x [lindex [$box getViaXY] 0]
+      # The overlap of the M8 strap (the via's height) and the held strap
+      if {$strap ne {}} {
+        set low  [expr {max([$box yMin], [lindex $strap 1])}]
+        set high [expr {min([$box yMax], [lindex $strap 3])}]
+      }
+      odb::dbSBox_destroy $box
+      if {$strap eq {}} {
+        incr dropped
+        continue
+      }
+      set params  [$via getViaParams]
+      set rows    [$params getNumCutRows]
+      set cut     [$params getYCutSize]
+      set spacing [$params getYCutSpacing]
+      set enclose [expr {max([$params getYBottomEnclosure], [$params getYTopEnclosure])}]
+      while {$rows > 0 && $rows * $cut + ($rows - 1) * $spacing + 2 * $enclose > $high - $low} {
+        incr rows -1
+      }
+      if {$rows == 0} {
+        incr dropped
+        continue
+      }
+      odb::dbSBox_create $net_swire($net) [via_with_rows $via $rows] $centre_x [expr {($low + $high) / 2}] $type
+      incr refitted
     }
   }
 }
-puts "top grid: $dropped M7 to M8 vias off the held M7 straps removed"
+puts "top grid: $refitted M7 to M8 vias made again to fit the held M7 strap ends, $dropped removed"
 
 # ============================================================================
 # M9 out to the die's north and south edges
