@@ -170,10 +170,17 @@ ir-placements: $(IR_INPUTS)
 	$(call ir_record,$(IR_OUT)/settings.txt)
 	$(call ir_check,$(IR_OUT)/settings.txt,$(IR_OUT))
 
-# The maps in doc/images/ir are redrawn from the check's last run.
-ir-maps: ir-placements
-	rm -f doc/images/ir/tile_*.png
+# The maps in doc/images/ir are redrawn from the check's last run, with the
+# maps of the sweep's worst placement (both rails) at its origin.
+ir-maps: ir-placements ir-origin-sweep
+	rm -f doc/images/ir/tile_*.png doc/images/ir/worst_origin_*.png
 	cp $(IR_OUT)/tile_*_VDD.png $(IR_OUT)/tile_*_VSS.png doc/images/ir/
+	read folder tile net value < $(IR_SWEEP_OUT)/worst.txt && \
+	  x=$$(echo $$folder | cut -d_ -f2) && \
+	  $(call ir_judge,$(IR_SWEEP_OUT)/settings.txt,$(IR_SWEEP_OUT)/x_$$x/$$folder,$(IR_SWEEP_OUT)/worst_maps,$(SWEEP_TOP_LIMIT)) \
+	    > $(IR_SWEEP_OUT)/worst_maps.log; test $$? -le 1 && \
+	  for rail in VDD VSS; do \
+	    cp $(IR_SWEEP_OUT)/worst_maps/tile_$${tile}_$$rail.png doc/images/ir/worst_origin_tile_$${tile}_$$rail.png; done
 
 # Clusters that abut on the chip sit at other bump origins, since the die's
 # width is no multiple of a rail's 100 um bump period. This run measures the

@@ -504,7 +504,7 @@ def sweep(args):
     """Each origin's top drop per rail at peak and worst tile placement per
     rail at 1.25 times peak. Every report must be whole and must have run at
     the origin that its folder names."""
-    rows, misses = [], 0
+    rows, misses, folders = [], 0, {}
     for folder in args.folders:
         report = Path(folder) / "report.txt"
         if not report.is_file():
@@ -529,6 +529,7 @@ def sweep(args):
         ok = all(top[net][0] <= SWEEP_TOP_LIMIT_PCT and worst[net][0] <= LIMIT_PCT for net in NETS)
         misses += not ok
         rows.append((origin, top, worst, ok))
+        folders[origin] = Path(folder).name
 
     lines = [
         f"drop at each bump origin: the top's worst cell at peak (at most {SWEEP_TOP_LIMIT_PCT:.1f}%, that is "
@@ -550,6 +551,11 @@ def sweep(args):
         lines.append(f"worst tile/{net}: {worst[net][0]:.3f}% at origin ({origin[0]:.1f}, {origin[1]:.1f}), "
                      f"g_tile[{worst[net][1]}]")
     lines.append(f"{len(rows)} origins, {misses} with a miss")
+
+    # The worst placement of all, for its maps: folder, tile and rail
+    origin, net, index, value = max(((row[0], net, row[2][net][1], row[2][net][0]) for row in rows for net in NETS),
+                                    key=lambda entry: entry[3])
+    Path(args.out).with_name("worst.txt").write_text(f"{folders[origin]} {index} {net} {value:.3f}\n")
     return lines, misses
 
 
