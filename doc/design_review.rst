@@ -61,15 +61,17 @@ target that gives them.
 |      | then off by one.                         |          |                                          |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R4   | About 25 mW over a 62 x 124 um tile is   | Serious  | The drop at peak is shared as 1.9% for   | Sign-off IR check of the tile: |
-|      | 3.25 W/mm2. Scaling a bump-fed ASAP7     |          | the top and 0.5% for the tile (3% at     | 0.464%; of the top: 1.464% VDD |
-|      | case (1.3% at 1.6 W/mm2) gives about     |          | 1.25 times the peak). The top mesh is    | and 1.898% VSS at peak, the    |
-|      | 2.6% for the top alone, above the top's  |          | sized by a trial drop run at the worst   | buffers at their kit power.    |
-|      | earlier share of 1.8%. At the worst      |          | bump offset before the floorplan is      | make ir-placements (3 and 5 mW |
-|      | placement one same-rail bump feeds a     |          | fixed, and its M7 straps cross each      | a memory): top 1.224%, each    |
-|      | whole tile.                              |          | tile's M6 pin straps every few microns   | placement at most 1.710% at    |
-|      |                                          |          | (9.3).                                   | 1.25 times; make               |
-|      |                                          |          |                                          | ir-origin-sweep: worst 2.503%  |
-|      |                                          |          |                                          | over 32 bump origins.          |
+|      | 3.25 W/mm2. Scaling a bump-fed ASAP7     |          | the top and 0.5% for the tile (3% at     | 0.464%; of the top: 1.491% VDD |
+|      | case (1.3% at 1.6 W/mm2) gives about     |          | 1.25 times the peak). The top mesh is    | and 1.690% VSS at peak, the    |
+|      | 2.6% for the top alone, above the top's  |          | sized by a trial drop run at the worst   | buffers at their kit power,    |
+|      | earlier share of 1.8%. At the worst      |          | bump offset before the floorplan is      | within the project's 1.70%.    |
+|      | placement one same-rail bump feeds a     |          | fixed, and its M7 straps cross each      | make ir-origin-sweep on that   |
+|      | whole tile.                              |          | tile's M6 pin straps every few microns   | count at 32 bump origins: top  |
+|      |                                          |          | (9.3). M8 and M9 stand at the density    | at most 2.091%, each placement |
+|      |                                          |          | that the wide-strap spacing rule allows, | at most 2.584% at 1.25 times.  |
+|      |                                          |          | and M9 runs to the die's north and south | make ir-placements (3 and 5 mW |
+|      |                                          |          | edges (9.1).                             | a memory): top 0.975%,         |
+|      |                                          |          |                                          | placements at most 1.685%.     |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R5   | A handover or credit bubble inside a     | Moderate | A bank changes only in a cycle whose     | Cluster bench, run bubbles:    |
 |      | 256-deep reduction. With the rule of     |          | product carries a set valid bit, which   | random gaps inside reductions  |

@@ -824,20 +824,44 @@ up to 600 um), with the rest kept for the clock tree and hold buffers.
 Supply comes from flip-chip bumps on a 50 um pitch over the whole cluster,
 with VDD and VSS alternating in a checkerboard, and 20 um pads. The tile pitch
 (one tile and one channel, about 78 um) is not a multiple of 50 um, so each of
-the eight tiles sits at a different offset under the bumps. The grid is built
-as the following table lists.
+the eight tiles sits at a different offset under the bumps. The grid as built
+is listed in the following table. Widths and pitches are in um; each pitch
+holds one strap of each net, and the density is the share of the layer that
+each net covers.
 
-=======  ========  ===========================================================
-Level    Layers    Use
-=======  ========  ===========================================================
-Top      M9, M8    Mesh under the bumps
-Top      M7        Straps onto the tiles' M6 supply pins and the top's M6,
-                   crossing each tile's M6 pin straps every few microns
-Top      M5, M6    Straps over the macros, down to their M4 supply pins
-Top      M1, M2    Rails of the top's own cells
-Tile     M5, M6    Straps, with the supply pins on M6
-Tile     M1, M2    Rails
-=======  ========  ===========================================================
+=======  ====  =====  =====  =====  ============================================
+Layer    Dir.  Width  Pitch  Net    Where and why
+=======  ====  =====  =====  =====  ============================================
+M9       V     2.0    6.0    33%    Whole die, to 0.5 um from the north and
+                                    south edges: the bumps' landing layer. A
+                                    pad partly off either edge feeds the straps
+                                    under its part on the die.
+M8       H     2.0    6.0    33%    Over the core: spreads current across the
+                                    M9 straps and down to M7.
+M7       V     0.544  5.4    10%    Over the top's own cells and macros.
+M7       V     0.544  2.7    20%    Over each tile, crossing its M6 pin straps
+                                    every 2.7 um.
+M6       H     0.288  2.7    11%    Whole core.
+M5       V     0.12   2.7    4%     Whole core; and at 1.0 um over the
+                                    memory macros, down to their M4 pins.
+M1, M2   H     0.018  rows   \-     Rails of the top's own cells.
+=======  ====  =====  =====  =====  ============================================
+
+The vias join every crossing of one net's straps: V8 in arrays of cuts on
+a 0.114 um pitch, V7 in arrays of seven columns across each M7 strap, V6 on
+a 0.078 um pitch. Inside a tile the grid is the tile's own: M5 and M6
+straps with the supply pins on M6, and M1 and M2 rails.
+
+M8 and M9 stand at the highest density that the kit's spacing rule for
+wide straps allows: straps of 1 um or more need 1 um between them (M8.S.8,
+M9.S.8), and no strap may be wider than 2 um (M8.W.5, M9.W.5), so one
+strap of each net in a pitch covers at most 2 / 6 of the layer. Release
+1.1 had 1.6 um straps on a 5.2 um pitch (31%), and its M9 straps ended at
+the core, 4.5 um (VDD) and 7.1 um (VSS) inside the die, so that a pad
+half off the south edge fed VDD at one point a strap and VSS at none. The
+M8 and M9 layers were changed on the routed layout, by the final stage of
+the cluster flow; M1 to M7 are as they were routed (*Norham-GEMM cluster
+integration*, section 6.1, gives the drop at every bump origin).
 
 The close crossing of M7 over the tiles' M6 straps keeps current from running
 along M6 between the levels.
@@ -868,12 +892,12 @@ Operand buffer macro               18     8.06 to 8.10 mW each,   3 mW each, 54.
                                           145.39 mW
 Store macro                        8      5.00 to 5.02 mW each,   5 mW each, 40.00 mW
                                           40.08 mW
-Cluster                                   453.27 mW               361.80 mW
+Cluster                                   453.28 mW               361.81 mW
 Current per rail at peak                  647.5 mA                516.9 mA
 Current per rail at 1.25 x peak           809.4 mA                646.1 mA
 =================================  =====  ======================  ======================
 
-The sign-off's count is its power check's total in the release 1.1 run (a
+The sign-off's count is its power check's total in the release 1.2 run (a
 ``make signoff`` on a clean checkout of the commit that the README names);
 the specification's count is the report of ``make ir-placements`` in that
 run. The memories' views are typical-only, so both counts are estimates. A
@@ -941,11 +965,11 @@ and the drop is checked at each of the eight tile placements.
 The static drop at peak on the final layouts, with the bump array at the
 signed-off origin (25.0, 37.5) um, is listed in the following table. The
 sign-off rows come from the sign-off's drop check of each level, on the
-sign-off's count of section 9.2; the other rows from ``make ir-placements``,
-on the specification's count unless the row says otherwise. The placement
-rows add the top's drop at the tile's pins and nearby cells to the tile's
-own drop, both at 1.25 times the peak, and give the worst of the eight
-placements. All come from the release 1.1 run.
+sign-off's count of section 9.2; the other rows from the project's drop
+check, which solves the grid as the sign-off does, on the count that the
+row names. The placement rows add the top's drop at the tile's pins and
+nearby cells to the tile's own drop, both at 1.25 times the peak, and give
+the worst of the eight placements. All come from the release 1.2 run.
 
 =====================================  ========  ========  =====  ============================
 Figure                                 VDD       VSS       Limit  Worst place
@@ -953,26 +977,26 @@ Figure                                 VDD       VSS       Limit  Worst place
 Tile, sign-off                         0.464%    0.442%    0.5%   Tile's clock root buffers,
                                                                   (24.7, 32.1) and (21.2,
                                                                   21.1) um in the tile
-Top, sign-off                          1.464%    1.898%    1.9%   Clock leaf buffers in the
-                                                                  south band, VSS at its
-                                                                  south-east corner
-                                                                  (542.6, 8.6) um
-Top, memories at 3 and 5 mW            1.054%    1.224%    1.9%   The same band, VSS at
-                                                                  (542.9, 5.9) um
-Placements at 1.25 x, 3 and 5 mW       1.656%    1.710%    3%     Tile 0 (VDD), tile 7 (VSS)
-Top, memories as sign-off counts them  1.667%    2.124%    1.9%   As the sign-off row
-Placements at 1.25 x, as sign-off      2.098%    2.400%    3%     Tile 5 (VDD), tile 7 (VSS)
+Top, sign-off                          1.491%    1.690%    1.9%   VDD: clock leaf buffer in
+                                                                  the south band (378.6,
+                                                                  22.4) um; VSS: operand
+                                                                  buffer macro at the band's
+                                                                  south-east corner (539.7,
+                                                                  29.5) um
+Top, memories as sign-off counts them  1.491%    1.689%    1.9%   As the sign-off row
+Placements at 1.25 x, as sign-off      1.966%    2.039%    3%     Tile 5 (VDD), tile 7 (VSS)
+Top, memories at 3 and 5 mW            0.927%    0.975%    1.9%   VDD as above; VSS at
+                                                                  (313.8, 47.0) um
+Placements at 1.25 x, 3 and 5 mW       1.685%    1.669%    3%     Tile 1 (VDD), tile 6 (VSS)
 =====================================  ========  ========  =====  ============================
 
-The sign-off's VSS figure stands 0.002 points under the top's share, at the
-corner of the south band farthest from a VSS bump. The project's drop check
-reads 0.20 and 0.23 points more than the sign-off on the same count, so
-its figures err on the high side; on that count it finds the top's VSS drop
-over the share (2.124%), where the sign-off finds 1.898%. The cause of the
-difference was not traced. On the specification's count every placement
-keeps the 3% limit with 1.29 points to spare, and 0.60 on the sign-off's. The drop at other bump origins, which clusters that abut
-on the chip take, is given in *Norham-GEMM cluster integration*, section
-6.1.
+The sign-off's drop stands within the project's bar of 1.70% a rail, 0.2
+points inside the top's share, on VSS by 0.010 points; the project's check
+reproduces the sign-off's figures on the same count. Release 1.1 had 1.464% and
+1.898% on the same count, 0.002 points under the share; the change is the
+top-metal grid of section 9.1. The drop at the other bump origins, which
+clusters that abut on the chip take, is given in *Norham-GEMM cluster
+integration*, section 6.1.
 
 10 Timing budgets
 =================

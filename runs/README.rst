@@ -40,6 +40,9 @@ Release     c05e3b4   tile     sign-off       +25.3     0          +7.8      0  
 Release     c05e3b4   cluster  sign-off       +4.4      0          +5.1      26        0, 62.9%
 Rel. 1.1    b6287aa   tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
 Rel. 1.1    b6287aa   cluster  sign-off       +4.4      0          +5.1      26        0, 62.9%
+Cluster 13  dbe11d6   cluster  sign-off       +4.9      0          +5.0      26        0, 62.9%
+Rel. 1.2    44c66d8   tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
+Rel. 1.2    44c66d8   cluster  sign-off       +4.9      0          +5.0      26        0, 62.9%
 ==========  ========  =======  =============  ========  =========  ========  ========  ==============
 
 Runs 1 to 6 stopped at extraction, which refused the routed layout for its
@@ -57,6 +60,12 @@ The release rows (release 1.0) come from one ``make signoff`` on a clean checkou
 commit c05e3b4, whose layouts equal those of the working build. The release
 1.1 rows (Rel. 1.1) come from one on a clean checkout of commit b6287aa, whose layouts
 equal those of release 1.0; both levels ended in SIGNOFF PASS there.
+Cluster 13 is the first top-metal grid stage on release 1.1's routed
+layout, whose VSS drop (1.781%) missed the project's 1.70%; the release
+1.2 rows (Rel. 1.2) come from one ``make signoff`` on a clean checkout of
+commit 44c66d8, with the stage's vias made again at the held M7 strap
+ends, and the tile's layout of release 1.1 (see *Top-metal grid for every
+bump origin, and release 1.2*).
 Cells marked \- were not read.
 
 2 Records
@@ -67,6 +76,7 @@ Their titles are *Trial synthesis and the choice of COLUMNS*, *First whole
 sign-off of the tile*, *Top RTL fixes for placed and tree timing*, *Closing
 the cluster's detailed route*, *First whole sign-off of the cluster*,
 *Closing the cluster's placed slack*, *New outlines, memory clock sinks
-and flat timing* and *Cluster power and drop at sign-off, and release 1.1*. The
+and flat timing*, *Cluster power and drop at sign-off, and release 1.1*
+and *Top-metal grid for every bump origin, and release 1.2*. The
 sign-off figures of every recorded run are kept in the table of recorded
 figures beside them.

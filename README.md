@@ -17,36 +17,42 @@ the south band, stores in the north band (drawn by `make pictures`).*
 ## Targets and results
 
 The figures below come from one `make signoff` run on a clean checkout of
-commit b6287aa (a fresh clone and an empty build folder): the whole sign-off
+commit 44c66d8 (a fresh clone and an empty build folder): the whole sign-off
 runs of both levels, which ended in SIGNOFF PASS at both, and the project's
 own checks, which all passed, unless the source column names the flow. The
-layouts of that run are byte for byte those of release 1.0 (final DEFs and
-databases). Figures that involve the operand buffer and store macros rest
-on the project's typical-only models and are estimates.
+tile's layout and GDS are byte for byte those of release 1.1; the cluster's
+final layout differs from release 1.1's only on M8, M9 and the vias V7 and
+V8 (the sign-off's frozen check against the repaired layout, which is byte
+for byte release 1.1's final layout). Figures that involve the operand
+buffer and store macros rest on the project's typical-only models and are
+estimates.
 
 | Target | Limit | Tile | Cluster | Source | State |
 |---|---|---|---|---|---|
-| Setup slack, func and shift, SS | 680 ps clock, 0 ps | +25.3 ps | +4.4 ps | sign-off slack | met |
-| Hold slack, FF | 0 ps | +7.8 ps | +5.1 ps | sign-off slack | met |
+| Setup slack, func and shift, SS | 680 ps clock, 0 ps | +25.3 ps | +4.9 ps | sign-off slack | met |
+| Hold slack, FF | 0 ps | +7.8 ps | +5.0 ps | sign-off slack | met |
 | Placed WNS at SS | -34 ps | +25.0 ps | +25.1 ps | flow, placement | met |
 | Die area | tile 6,840 um2, cluster 135,400 um2 | 6,802.4 um2 | 135,037.6 um2 | sign-off goals | met |
 | Utilization, routed | tile 68%, top 63% | 68.6% | 62.9% | own layout figures | met |
 | Channels between tiles | at most 12 um | - | 11.664 um, no cells | own layout figures | met |
 | SLVT share of cells | at most 28% | 10.8% | 9.2% | own layout figures | met |
-| Static IR at peak, per rail | tile 0.5%, top 1.9% | 0.464%, 0.442% | VDD 1.464%, VSS 1.898% | sign-off ir | met, VSS by 0.002 points |
-| The top's IR at peak, memories at 3 and 5 mW | 1.9% per rail | - | VDD 1.054%, VSS 1.224% | own ir-placements | met |
-| IR at 1.25 times peak, each tile placement, memories at 3 and 5 mW | 3% per rail | - | worst 1.710% (tile 7, VSS) | own ir-placements | met |
-| The same at bump origin (12.5, 37.5) | 3% per rail | - | worst 2.171% (tile 7, VSS) | own ir-placements-origin | met |
+| Static IR at peak, per rail | tile 0.5%, top 1.9% | 0.464%, 0.442% | VDD 1.491%, VSS 1.690% | sign-off ir | met |
+| The top's sign-off IR, the project's bar | 1.70% per rail | - | VDD 1.491%, VSS 1.690% | own ir-margin | met, VSS by 0.01 points |
+| IR at every bump origin on 12.5 um steps, memories as the sign-off counts them | top 2.4% at peak, each tile placement 3% at 1.25 times peak | - | worst top 2.091% (VDD) and 2.089% (VSS), worst placement 2.584% (tile 7, VSS); 0 of 32 origins over a limit | own ir-origin-sweep | met |
+| The same sweep, memories at 3 and 5 mW | as above | - | worst top 1.226% (VDD) and 1.266% (VSS), worst placement 1.903% (tile 7, VSS); 0 of 32 origins over a limit | own ir-origin-sweep (`IR_SWEEP_COUNT=specification`), run on the release build after the release run | met |
+| The top's IR at peak, memories at 3 and 5 mW | 1.9% per rail | - | VDD 0.927%, VSS 0.975% | own ir-placements | met |
+| IR at 1.25 times peak, each tile placement, memories at 3 and 5 mW | 3% per rail | - | worst 1.685% (tile 1, VDD) | own ir-placements | met |
+| Top-metal grid stage against the repaired layout | M8, M9, V7, V8 only | - | 0 cells added, removed, resized or moved; 2 nets (VDD, VSS) rerouted | sign-off frozen | met |
 | Tile latency | at most 10 cycles | 8 | - | tile bench | met |
 | k256_mac_pct | at least 95 | - | 100 | cluster bench | met |
 | Peak workload, tiles busy | 100% | - | 100% | cluster bench | met |
 | Line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off coverage | met |
 | Mutants caught, control | 70% | 20 of 20 | 19 of 20 | sign-off mutants | met, one survivor |
 | Slew, capacitance, fanout | Liberty, SDC | met | met | sign-off electrical | met |
-| Port skew | 34 ps | 3.2 ps | 16.4 ps | sign-off clocks | met |
+| Port skew | 34 ps | 3.2 ps | 16.0 ps | sign-off clocks | met |
 | Router violations, DRC deck | 0 | 0, pass | 0, pass | sign-off routing, drc | met |
-| Flat timing, SS and FF, both modes | 0 ps | - | setup +0.8 ps (SS), hold +5.4 ps (FF) | own flat-timing | met |
-| Clock tree slew at every pin, SS, TT, FF | 60 ps (project's own) | 44.1 ps | 51.3 ps | own clock report | met |
+| Flat timing, SS and FF, both modes | 0 ps | - | setup +0.04 ps (SS), hold +5.3 ps (FF) | own flat-timing | met |
+| Clock tree slew at every pin, SS, TT, FF | 60 ps (project's own) | 44.1 ps | 51.8 ps | own clock report | met |
 | Hand-off views against the routed cluster | 5 ps or 3% | - | 64 of 64 figures | own view-check | met |
 | Power, peak workload, TT | - | 27.3 mW | 453.3 mW (buffers at their kit 8.1 mW; 361.8 mW at 3 and 5 mW) | sign-off power, own ir-placements | estimate |
 
@@ -75,34 +81,41 @@ come from `make tile-power` at commit 499e4d1 on the tile of commit 4f8f927.
 
 ## Status
 
-This is release 1.1, from commit b6287aa (the figures above). Both levels are
-signed off: the whole sign-off run ends in SIGNOFF PASS at the tile (27
-checks passed) and at the cluster (29 checks passed), in both modes at
-SS, TT and FF, and `signoff run --release` gives SIGNOFF PASS at both. The
-checks that the command found not applicable are listed in the record of
-the release run (the lock check is not applicable outside the project's own
-checkout). Every project check passes. No layout changed from release 1.0;
-the GDS files are now written without time stamps, so their bytes differ,
-and the views were written again (`make handoff view-check`).
+This is release 1.2, from commit 44c66d8 (the figures above). Both levels
+are signed off: the whole sign-off run ends in SIGNOFF PASS at the tile (27
+checks passed) and at the cluster (30 checks passed, the frozen check among
+them), in both modes at SS, TT and FF, and `signoff run --release` gives
+SIGNOFF PASS at both. The checks that the command found not applicable are
+listed in the record of the release run (the lock check is not applicable
+outside the project's own checkout). Every project check passes.
 
-The locked memory power table now adds 0.9 mW to each 64x256 store only, and
-the sign-off counts each 128x64 operand buffer at its kit view's power,
-8.06 to 8.10 mW at the peak workload, 5.1 mW over the specification's 3 mW.
-On that count the cluster draws 453.3 mW at peak (647.5 mA a rail), and the
-top's VSS drop is 1.898% at a clock leaf buffer at the south-east corner of
-the south band (542.6, 8.6 um), 0.002 points under its 1.9% share. With the
-memories at 3 and 5 mW the cluster draws 361.8 mW (516.9 mA a rail) and the
-same drop is 1.224%. The integration notes (section 6) give both counts.
+The cluster's top-metal grid was changed on the routed layout, by a stage of
+its own after the last repair: M8 and M9 straps of 2.0 um on a 6.0 um pitch,
+the densest that the kit's spacing rule for wide straps allows, in place of
+1.6 um on 5.2 um, and M9 straps run to 0.5 um from the die's north and south
+edges, so that pads partly off those edges feed both rails. M1 to M7, the
+cells and their places are as routed in release 1.1, as the sign-off's
+frozen check shows. The top's sign-off drop went from 1.898% to 1.690% on
+VSS, within the project's bar of 1.70%, and from 1.464% to 1.491% on VDD,
+since the wider M9 pitch leaves 262 VDD feed points under the pads at the
+signed-off origin where there were 274. Every bump origin on 12.5 um steps
+keeps 3% at each tile placement and 2.4% at the top's own cells with the
+memories as the sign-off counts them (worst 2.584% at tile 7 and 2.091% at
+the top; on release 1.1's layout the same check found 3.226% and 2.651% at
+one origin). The placement rule of release 1.1, that clusters stand
+multiples of 100 um apart, is withdrawn (integration notes, section 6.1).
+Setup slack at SS went from +4.4 to +4.9 ps, hold at FF from +5.1 to +5.0
+ps, and flat setup at SS from +0.8 to +0.04 ps.
 
-Clusters that abut on the chip sit at other bump origins. At the trial
-sweep's worst origin, (12.5, 37.5) um, every tile placement stays within 3%
-at 1.25 times peak (worst 2.171%), and so it does at all 32 origins on
-12.5 um steps (`make ir-origin-sweep`, worst 2.503%), with the memories at
-3 and 5 mW. With the buffers counted as the sign-off counts them, the same
-sweep finds 2.400% at the signed-off origin but two origins over 3% (3.565%
-at (62.5, 0.0), 3.031% at (12.5, 37.5)), so clusters must stand multiples of
-100 um apart to share the signed-off origin. That rule stays a requirement
-of the chip.
+The project's drop check now solves the grid as the sign-off's does
+(OpenROAD, on the DEF, each feed point a square as wide as its strap), and
+reproduces release 1.1's sign-off figures; the router's own solver, which
+it used before, gives each shape of a macro's supply pin an equal share of
+the macro's current, where OpenROAD joins them into one node, and read 0.17
+to 0.20 points more at the top's worst cell. The sign-off's feed table had
+been written from an earlier grid and lacked 22 VDD points at the north
+edge; `make sources-check` now compares it with the layout's. Both are
+traced in the integration notes, section 6.3.
 
 Items that stay open, each with its figure and cause:
 
@@ -111,15 +124,13 @@ Items that stay open, each with its figure and cause:
   runs (`signoff/pending`).
 - One mutant survives the sign-off's mutant check at the cluster (19 of 20
   control mutants caught), as described below.
-- Margins that are thin but met: the top's VSS drop (0.002 points at the
-  sign-off), flat setup at SS (+0.8 ps), cluster setup at SS (+4.4 ps).
-- The project's drop check reads 0.20 (VDD) and 0.23 (VSS) points above the
-  sign-off's on the same memory count; the cause was not traced. Run with
-  the memories as the sign-off counts them (`IR_MEMORY_COUNT=signoff`), it
-  therefore fails the top's 1.9% share on VSS (2.124%) where the sign-off
-  passes (1.898%); `make signoff` runs it on the specification's count.
-- The bump-origin rule above: on the sign-off's memory count, origins
-  (62.5, 0.0) and (12.5, 37.5) give 3.565% and 3.031% at tile 7 (VSS).
+- Margins that are thin but met: the top's VSS drop at 1.690% against the
+  project's 1.70% (1.9% for the sign-off), flat setup at SS (+0.04 ps),
+  cluster setup at SS (+4.9 ps).
+- Bump origins off the 12.5 um steps were not analysed.
+- The sign-off's DRC deck ran on 280 of the die's 1,400 windows, as it does
+  by default; the vias that the grid stage made again at M7 strap ends lie
+  along the bands' edges, and were not all in the windows drawn.
 
 One mutant survives at the cluster: tile 0's reset copy stuck at 1. With
 the specification's 16-cycle minimum core reset, a tile that misses its
@@ -158,15 +169,17 @@ Other targets:
 | Target | What it builds |
 |---|---|
 | `make tile` | the tile from RTL to GDS, its views and its clock report |
-| `make cluster` | the cluster from RTL to GDS with the tile as a hardened block, and its clock report |
+| `make cluster` | the cluster from RTL to GDS with the tile as a hardened block (the last repair in `repair.odb`, the top-metal grid and extraction in the final stage), and its clock report |
 | `make signoff` | both whole sign-off runs, then every own check |
-| `make own-checks2` | layout figures, flat timing, the drop at each tile placement (at the signed-off bump origin and at 12.5, 37.5 um) and the view check on the final layouts |
+| `make own-checks2` | layout figures, flat timing, the drop at each tile placement at the signed-off bump origin and at every origin on 12.5 um steps, the sign-off drop against the project's bar, the feed table against the layout, and the view check on the final layouts |
 | `make handoff` | the hand-off views of both levels in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF for each mode, netlist, SPEF and the constraints of each mode |
 | `make view-check` | the cluster's Liberty at SS and FF against the routed cluster, per port group |
 | `make tile-power` | each tile's power in the cluster's peak window, and the tile bench's (`make tile-power-table` copies the table) |
-| `make ir-maps` | the drop check, and its maps of each tile placement and rail copied to `doc/images/ir/` |
-| `make ir-placements-origin` | the drop check with the bump array at another origin (`IR_ORIGIN`, default 12.5 37.5) |
-| `make ir-origin-sweep` | the drop check at all 32 distinct bump origins on 12.5 um steps, in one table (`make -j 4` runs them side by side; `IR_MEMORY_COUNT=signoff` counts the memories as the sign-off does) |
+| `make ir-maps` | the drop check and the sweep, with the maps of each tile placement and rail and of the sweep's worst placement copied to `doc/images/ir/` |
+| `make ir-placements-origin` | the drop check with the bump array at another origin (`IR_ORIGIN`, default 62.5 0) |
+| `make ir-origin-sweep` | the drop check at all 32 distinct bump origins on 12.5 um steps, in one table, with the memories as the sign-off counts them (`IR_SWEEP_COUNT=specification` for 3 and 5 mW); eight sessions of four origins, which `make -j 8` runs side by side in about 4 GB each |
+| `make ir-margin` | the cluster sign-off's own drop against the project's 1.70% a rail |
+| `make sources-check` | the committed bump feed table against one written from the final layout (`make gemm_cluster-sources` writes it) |
 | `make pictures` | the layout pictures in doc/images |
 
 Every stage saves a database and a DEF under `build/`, and is redone only
