@@ -48,13 +48,13 @@ $(EQUIV)/gemm_cluster/ref.v: $(gemm_cluster_FILES) $(gemm_cluster_MACRO_LIBS) $(
 # Proves NETLIST, less the named outputs, against LEVEL's reference in
 # build/equiv/NAME.
 define equiv_job
-$(EQUIV)/$1/passed: $(EQUIV)/$2/ref.v $3 tools/equiv/$2.yaml tools/remove_ports.py
+$(EQUIV)/$1/passed: $(EQUIV)/$2/ref.v $3 tools/equiv/$(firstword $(subst -, ,$2)).yaml tools/remove_ports.py
 	@rm -rf $(EQUIV)/$1 && mkdir -p $(EQUIV)/$1/in
 	cp $(EQUIV)/$2/ref.v $(EQUIV)/$2/ref.v.boxes $(EQUIV)/$1/in/
 	$(if $4,$(PYTHON) tools/remove_ports.py $3 $(EQUIV)/$1/in/netlist.v --top $2 $(foreach port,$4,--port $(port)), \
 	  cp $3 $(EQUIV)/$1/in/netlist.v)
 	sed -e "s|@LIBERTY@|$(call quoted_list,$5)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
-	  -e "s|@THREADS@|$(THREADS)|" tools/equiv/$2.yaml > $(EQUIV)/$1/job.yaml
+	  -e "s|@THREADS@|$(THREADS)|" tools/equiv/$(firstword $(subst -, ,$2)).yaml > $(EQUIV)/$1/job.yaml
 	cd $(realpath $(BUILD))/equiv/$1 || exit 1; \
 	  start=$$$$(date +%s); \
 	  eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
@@ -71,6 +71,37 @@ $(eval $(call equiv_job,gemm_tile_synth,gemm_tile,$(TILE)/synth.v,scan_out,$(EQU
 $(eval $(call equiv_job,gemm_tile_final,gemm_tile,$(TILE)/final.v,scan_out,$(EQUIV_CELLS)))
 $(eval $(call equiv_job,gemm_cluster_synth,gemm_cluster,$(BUILD)/synth/gemm_cluster/gemm_cluster.v,, \
   $(EQUIV_CELLS) $(gemm_cluster_MACRO_LIBS)))
+
+# ============================================================================
+# Revision 1
+# ============================================================================
+
+# The reference of the changed RTL, the patched copy in the build folder
+$(EQUIV)/$(REVISION)/ref.v: $(REV_SRC)/applied $(gemm_cluster_MACRO_LIBS) $(EQUIV_SEQ)
+	@mkdir -p $(@D)
+	gatesyn ref --top gemm_cluster --lib $(EQUIV_SEQ) $(foreach lib,$(gemm_cluster_MACRO_LIBS),--lib $(lib)) \
+	  --blackbox gemm_tile --findings $(@D)/findings.txt -o $@ $(REV_RTL) > $(@D)/ref.log 2>&1 \
+	  || { cat $(@D)/ref.log; exit 1; }
+
+# The patch applied to release 1.2's synthesized netlist without layout
+# (CI), and the ECO's final netlist, both against the changed RTL
+$(eval $(call equiv_job,revision1_patch,$(REVISION),$(REV_PROOF)/patched.v,, \
+  $(EQUIV_CELLS) $(gemm_cluster_MACRO_LIBS)))
+$(eval $(call equiv_job,revision1_final,$(REVISION),$(REV)/final.v,scan_out, \
+  $(EQUIV_CELLS) $(gemm_cluster_MACRO_LIBS)))
+$(eval $(call equiv_job,revision1_dropped,$(REVISION),$(REV_PROOF)/dropped.v,, \
+  $(EQUIV_CELLS) $(gemm_cluster_MACRO_LIBS)))
+
+# The proof must fail on the patch with one connection dropped. eqcheck
+# ends with exit 3 on a rejected netlist; any other end is no catch.
+.PHONY: revision1-patch-fault
+revision1-patch-fault:
+	@$(MAKE) --no-print-directory equiv-revision1_dropped > $(REV_PROOF)/dropped.log 2>&1; \
+	if grep -q 'revision1_dropped: exit 3 ' $(EQUIV)/revision1_dropped/time.txt 2>/dev/null; then \
+	  echo "FAULT FOUND: the proof rejected the patch with $(REV_DROPPED) left open"; \
+	else \
+	  cat $(REV_PROOF)/dropped.log; echo "FAULT MISSED OR NOT RUN: the proof of the patch with $(REV_DROPPED) left open"; exit 1; \
+	fi
 
 .PHONY: equiv-gemm_tile equiv-gemm_cluster
 equiv-gemm_tile: equiv-gemm_tile_synth equiv-gemm_tile_final
