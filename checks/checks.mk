@@ -75,9 +75,14 @@ $(addprefix early-,$(CHECK_LEVELS)): early-%: $(BUILD)/%/place.odb
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def $(EARLY_FLAGS_$*)
 
 # function-LEVEL: design, bench, coverage and mutants on the RTL
-.PHONY: $(addprefix function-,$(CHECK_LEVELS))
+.PHONY: $(addprefix function-,$(CHECK_LEVELS)) function-revision1
 $(addprefix function-,$(CHECK_LEVELS)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_$*
+
+# The same on the RTL of revision 1, the patched copy
+function-revision1: $(REV_SRC)/applied
+	$(SIGNOFF) run signoff/$(REVISION).toml --only lock,design,bench,coverage,mutants \
+	  --out $(BUILD)/signoff/function_$(REVISION)
 
 include checks/own_checks.mk
 include checks/own_checks2.mk
@@ -87,23 +92,31 @@ include checks/own_checks2.mk
 # ============================================================================
 
 .PHONY: check check-function check-layout
-check-function: $(addprefix function-,$(CHECK_LEVELS))
+check-function: $(addprefix function-,$(CHECK_LEVELS)) function-revision1
 check-layout: $(foreach level,$(CHECK_LEVELS),placed-$(level) health-$(level) health-route-$(level) \
   early-$(level) equiv-$(level) \
-  scan-shift-$(level) reset-x-$(level)) placed-fault health-route-fault own-checks-faults
+  scan-shift-$(level) reset-x-$(level)) placed-fault health-route-fault own-checks-faults \
+  equiv-revision1_patch revision1-patch-fault reset-x-revision1
 check: check-function check-layout
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# The whole sign-off of both levels from the built layouts, the tile first,
-# then the project's own checks. One whole run at a time fits this machine.
-.PHONY: signoff signoff-gemm_tile signoff-gemm_cluster
+# The whole sign-off of the tile and of the cluster of release 1.3 (the
+# revision 1 ECO on release 1.2's final layout), the tile first, then the
+# project's own checks. One whole run at a time fits this machine. The
+# cluster of release 1.2, the ECO's start, is checked to be release 1.2's
+# layout byte for byte; its own sign-off (signoff-gemm_cluster) was run for
+# that release and is not part of this target.
+.PHONY: signoff signoff-gemm_tile signoff-gemm_cluster signoff-revision1
 signoff-gemm_tile: tile
 	$(SIGNOFF) run signoff/gemm_tile.toml --out $(BUILD)/signoff/gemm_tile
 
 signoff-gemm_cluster: cluster signoff-gemm_tile
 	$(SIGNOFF) run signoff/gemm_cluster.toml --out $(BUILD)/signoff/gemm_cluster
 
-signoff: signoff-gemm_tile signoff-gemm_cluster own-checks own-checks2
+signoff-revision1: cluster signoff-gemm_tile revision1-start revision1-frozen-check
+	$(SIGNOFF) run signoff/$(REVISION).toml --out $(BUILD)/signoff/$(REVISION)
+
+signoff: signoff-gemm_tile signoff-revision1 own-checks own-checks2 equiv-revision1_final

@@ -105,10 +105,27 @@ reset-x-fault-tile-reset:
 	  { echo "FAULT RUN FAILED: tile 0's reset was not the miss"; exit 1; }
 
 # ============================================================================
+# Revision 1
+# ============================================================================
+
+# Scan shift through every chain of the ECO's final netlist, the chains that
+# took the new flops among them, and the four-state reset check on the
+# changed RTL with the new registers watched.
+.PHONY: scan-shift-revision1 reset-x-revision1
+scan-shift-revision1: $(REV)/final.odb $(TILE)/place.odb $(OWN_CHECKS)/cells/models.f
+	$(CHECK_ENV) MORE_FILES="$(SCAN_CLUSTER_FILES)" checks/scan_shift/scan_shift.sh gemm_cluster \
+	  $(REV)/final.v $(OWN_CHECKS)/scan_shift_revision1 $(SCAN_CLUSTER_OPTIONS)
+
+reset-x-revision1: $(REV_SRC)/applied
+	$(CHECK_ENV) RESET_X_DEFINES=checks/reset_x/revision1_registers.sv \
+	  checks/reset_x/reset_x.sh gemm_cluster eco/design.json $(OWN_CHECKS)/reset_x_revision1
+
+# ============================================================================
 # All own checks
 # ============================================================================
 
 .PHONY: own-checks own-checks-faults
-own-checks: scan-shift-gemm_tile scan-shift-gemm_cluster reset-x-gemm_tile reset-x-gemm_cluster
+own-checks: scan-shift-gemm_tile scan-shift-gemm_cluster reset-x-gemm_tile reset-x-gemm_cluster \
+  scan-shift-revision1 reset-x-revision1
 own-checks-faults: scan-shift-fault reset-x-fault-gemm_tile reset-x-fault-gemm_cluster \
   reset-x-fault-tile-reset

@@ -246,7 +246,7 @@ ir-margin-fault: $(IR_CLUSTER)/final.def
 # In a whole sign-off the checks read the records of that run's own sign-off
 # of both levels, so they wait for them.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-ir-placements ir-placements-origin ir-margin $(IR_SWEEP_OUT)/settings.txt: | signoff-gemm_tile signoff-gemm_cluster
+ir-placements ir-placements-origin ir-margin $(IR_SWEEP_OUT)/settings.txt: | signoff-gemm_tile signoff-revision1
 endif
 
 
@@ -263,9 +263,10 @@ ir-placements-fault: $(IR_INPUTS)
 # The cluster's sign-off configuration includes the feed point table that
 # make gemm_cluster-sources writes into the source tree. The table is
 # written again from the final layout and must equal the committed one.
-SOURCES_OUT := $(OWN2)/sources
+SOURCES_OUT    := $(OWN2)/sources
+SOURCES_LAYOUT ?= $(CLUSTER)
 
-$(SOURCES_OUT)/power_sources.toml: $(CLUSTER)/final.odb flow/cluster/bumps.tcl flow/cluster/sources.tcl
+$(SOURCES_OUT)/power_sources.toml: $(SOURCES_LAYOUT)/final.odb flow/cluster/bumps.tcl flow/cluster/sources.tcl
 	@mkdir -p $(@D)
 	env INPUT=$< SOURCES=$@ $(call run_layout,flow/cluster/sources.tcl,$(@D)/sources.log)
 

@@ -119,23 +119,33 @@ when:
 Read data is 0 with ``apb_pslverr`` = 1. Bits [1:0] of ``apb_paddr`` are
 ignored, and reserved bits read 0 and ignore writes.
 
+The core carries out each access at one rising ``clk`` edge, the third
+after the rising ``pclk`` edge that ends the access's setup phase (the
+fourth where a synchronizer resolves late). A read returns the register as
+it stood before that edge, and a write takes effect at it.
+
 5.2 Register map
 ----------------
 
-The registers are listed in the following table. Offsets are byte addresses.
+The map is revision 1, which ID.REVISION shows. Revision 1 adds FILL_STALLS
+and RESULT_STALLS to the map of revision 0 and leaves the other registers
+and the ports as they were. The registers are listed in the following
+table. Offsets are byte addresses, and 0x028 and above are not in the map.
 
-======  ============  ======  ============  ========================================================
-Offset  Name          Access  Reset         Fields
-======  ============  ======  ============  ========================================================
-0x000   ID            RO      0x4E47_0004   [31:16] 0x4E47, [3:0] COLUMNS
-0x004   CTRL          RW      0x0000_0003   [0] RUN, [1] COUNT, [2] CLEAR (write 1, reads 0)
-0x008   STATUS        RO      0x0000_0001   [0] IDLE
-0x00C   ERROR         W1C     0x0000_0000   [0] DEPTH
-0x010   KSTEPS        RO      0x0000_0000   k-steps issued to the tiles while COUNT was 1
-0x014   ISSUE_CYCLES  RO      0x0000_0000   cycles from the first to the latest counted k-step
-0x018   REDUCTIONS    RO      0x0000_0000   reductions issued to the tiles since reset
-0x01C   SCRATCH       RW      0x0000_0000   [31:0] free for software
-======  ============  ======  ============  ========================================================
+======  =============  ======  ============  ========================================================
+Offset  Name           Access  Reset         Fields
+======  =============  ======  ============  ========================================================
+0x000   ID             RO      0x4E47_0104   [31:16] 0x4E47, [11:8] REVISION, [3:0] COLUMNS
+0x004   CTRL           RW      0x0000_0003   [0] RUN, [1] COUNT, [2] CLEAR (write 1, reads 0)
+0x008   STATUS         RO      0x0000_0001   [0] IDLE
+0x00C   ERROR          W1C     0x0000_0000   [0] DEPTH
+0x010   KSTEPS         RO      0x0000_0000   k-steps issued to the tiles while COUNT was 1
+0x014   ISSUE_CYCLES   RO      0x0000_0000   cycles from the first to the latest counted k-step
+0x018   REDUCTIONS     RO      0x0000_0000   reductions issued to the tiles since reset
+0x01C   SCRATCH        RW      0x0000_0000   [31:0] free for software
+0x020   FILL_STALLS    RO      0x0000_0000   fill port stalls while COUNT was 1
+0x024   RESULT_STALLS  RO      0x0000_0000   result port stalls while COUNT was 1
+======  =============  ======  ============  ========================================================
 
 RUN
     The sequencer issues k-steps to the tiles only while RUN is 1. Clearing
@@ -150,14 +160,42 @@ RUN
     uninterrupted run.
 
 COUNT and CLEAR
-    KSTEPS and ISSUE_CYCLES change only while COUNT is 1. Writing 1 to
-    CLEAR sets both to 0 at the same edge. ISSUE_CYCLES is the number of
-    ``clk`` cycles from the first k-step issued after the clear to the latest
-    issued k-step, both inclusive, so KSTEPS / ISSUE_CYCLES is the tiles'
-    busy fraction over that window. A write that clears COUNT freezes both
-    registers at the same edge, so that they can be read as a pair. Cycles
-    while COUNT is 0 are not counted, so setting COUNT again without CLEAR
-    continues the window as if the stopped cycles had not been.
+    KSTEPS, ISSUE_CYCLES, FILL_STALLS and RESULT_STALLS change only while
+    COUNT is 1. Writing 1 to CLEAR sets all four to 0 at the edge of the
+    write, also where one of them would count at that edge. ISSUE_CYCLES is
+    the number of ``clk`` cycles from the first k-step issued after the
+    clear to the latest issued k-step, both inclusive, so KSTEPS /
+    ISSUE_CYCLES is the tiles' busy fraction over that window. A write that
+    clears COUNT freezes all four at its own edge, so that they can be read
+    together. Cycles while COUNT is 0 are not counted, so setting COUNT
+    again without CLEAR continues the window as if the stopped cycles had
+    not been.
+
+FILL_STALLS and RESULT_STALLS
+    FILL_STALLS counts the rising ``clk`` edges at which ``fill_valid`` is 1
+    and ``fill_ready`` is 0, and RESULT_STALLS those at which ``res_valid``
+    is 1 and ``res_ready`` is 0. Both wrap at 2^32. The state of the ports at
+    edge e is counted at edge e+2, if COUNT is 1 before that edge and no
+    write at that edge clears COUNT or sets CLEAR.
+
+    The stall counters therefore lag KSTEPS and ISSUE_CYCLES by two edges.
+    After a write at edge C that sets CLEAR and COUNT, and a later write at
+    edge F that clears COUNT, KSTEPS and ISSUE_CYCLES count the k-steps
+    issued at edges C+1 to F-1, and the stall counters count the ports at
+    edges C-1 to F-3. Both spans are F-C-1 edges long, so the four counters
+    read after F describe one window of that length, and the ports' window
+    starts and ends two edges before the tiles'.
+
+    The counters read 0 after a core reset and count from then on, with
+    COUNT set. From the first edge at which the core refuses accesses
+    (section 6.1) until the first edge A at which it carries them out again,
+    the counters cannot be read. Edge A is the first counting edge, and it
+    counts the ports at edge A-2. Edges A-2 and A-1 add no stall to either
+    counter: the fill flag is formed from the fill port's own registers,
+    which are still in reset there, and ``res_valid`` is 0 while the result
+    port is closed. Where a reset synchronizer resolves an edge later than
+    another, a stall at the edge at which the fill port opens may be left
+    out.
 
 IDLE
     The buffer holds no word, no reduction is in the tiles or the stores,
@@ -169,6 +207,9 @@ DEPTH
 
 REDUCTIONS
     Counts the k-steps issued with the last flag. It wraps at 2^32.
+
+REVISION
+    The revision of this register map, 1.
 
 6 Resets
 ========

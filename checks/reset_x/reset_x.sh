@@ -40,6 +40,9 @@ fi
   $python -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" \
     | sed "s|^|$root/|"
   echo checks/reset_x/reset_x_watch.sv
+  if [ -n "${RESET_X_DEFINES:-}" ]; then
+    echo "$RESET_X_DEFINES"
+  fi
   echo "checks/reset_x/reset_x_${level#gemm_}_tb.sv"
 } > "$out/files.f"
 

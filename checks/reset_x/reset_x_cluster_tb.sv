@@ -122,6 +122,25 @@ module reset_x_cluster_tb;
   end
 
   // ==========================================================================
+  // Registers added by an ECO
+  // ==========================================================================
+
+  // The run of a revised RTL names the registers that its ECO added in
+  // ECO_REGISTERS, a concatenation defined in a file of its own. Every bit
+  // of them must be known at each clk edge from the release of the core's
+  // reset on.
+  int eco_samples = 0;
+  int eco_unknown = 0;
+`ifdef ECO_REGISTERS
+  always @(posedge clk) begin
+    if (core_armed && !core_reset) begin
+      eco_samples++;
+      eco_unknown += int'($isunknown(`ECO_REGISTERS));
+    end
+  end
+`endif
+
+  // ==========================================================================
   // Tile resets
   // ==========================================================================
 
@@ -315,6 +334,13 @@ module reset_x_cluster_tb;
              words_sent, words_due, accesses, apb_errors, apb_timeouts);
     $display("  tile rst_n: %0d edges held in reset, %0d released, %0d outside the bounds",
              tile_held, tile_released, tile_misses);
+`ifdef ECO_REGISTERS
+    $display("  ECO registers: %0d of %0d edges after release with unknown bits", eco_unknown, eco_samples);
+    if (eco_unknown != 0 || eco_samples == 0) begin
+      $display("  a register of the ECO was unknown after reset, or none was sampled");
+      misses += eco_unknown + int'(eco_samples == 0);
+    end
+`endif
     if (tile_misses != 0) begin
       $display("  a tile rst_n missed its bounds");
       misses += tile_misses;
