@@ -51,7 +51,7 @@ define equiv_job
 $(EQUIV)/$1/passed: $(EQUIV)/$2/ref.v $3 tools/equiv/$(firstword $(subst -, ,$2)).yaml tools/remove_ports.py
 	@rm -rf $(EQUIV)/$1 && mkdir -p $(EQUIV)/$1/in
 	cp $(EQUIV)/$2/ref.v $(EQUIV)/$2/ref.v.boxes $(EQUIV)/$1/in/
-	$(if $4,$(PYTHON) tools/remove_ports.py $3 $(EQUIV)/$1/in/netlist.v --top $2 $(foreach port,$4,--port $(port)), \
+	$(if $4,$(PYTHON) tools/remove_ports.py $3 $(EQUIV)/$1/in/netlist.v --top $(firstword $(subst -, ,$2)) $(foreach port,$4,--port $(port)), \
 	  cp $3 $(EQUIV)/$1/in/netlist.v)
 	sed -e "s|@LIBERTY@|$(call quoted_list,$5)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
 	  -e "s|@THREADS@|$(THREADS)|" tools/equiv/$(firstword $(subst -, ,$2)).yaml > $(EQUIV)/$1/job.yaml
@@ -83,11 +83,19 @@ $(EQUIV)/$(REVISION)/ref.v: $(REV_SRC)/applied $(gemm_cluster_MACRO_LIBS) $(EQUI
 	  --blackbox gemm_tile --findings $(@D)/findings.txt -o $@ $(REV_RTL) > $(@D)/ref.log 2>&1 \
 	  || { cat $(@D)/ref.log; exit 1; }
 
+# The reference without scan_out, for the final netlist, whose chains drive
+# it
+$(EQUIV)/$(REVISION)-final/ref.v: $(REV_SRC)/applied $(gemm_cluster_MACRO_LIBS) $(EQUIV_SEQ)
+	@mkdir -p $(@D)
+	gatesyn ref --top gemm_cluster --lib $(EQUIV_SEQ) $(foreach lib,$(gemm_cluster_MACRO_LIBS),--lib $(lib)) \
+	  --blackbox gemm_tile --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(REV_RTL) \
+	  > $(@D)/ref.log 2>&1 || { cat $(@D)/ref.log; exit 1; }
+
 # The patch applied to release 1.2's synthesized netlist without layout
 # (CI), and the ECO's final netlist, both against the changed RTL
 $(eval $(call equiv_job,revision1_patch,$(REVISION),$(REV_PROOF)/patched.v,, \
   $(EQUIV_CELLS) $(gemm_cluster_MACRO_LIBS)))
-$(eval $(call equiv_job,revision1_final,$(REVISION),$(REV)/final.v,scan_out, \
+$(eval $(call equiv_job,revision1_final,$(REVISION)-final,$(REV)/final.v,scan_out, \
   $(EQUIV_CELLS) $(gemm_cluster_MACRO_LIBS)))
 $(eval $(call equiv_job,revision1_dropped,$(REVISION),$(REV_PROOF)/dropped.v,, \
   $(EQUIV_CELLS) $(gemm_cluster_MACRO_LIBS)))
