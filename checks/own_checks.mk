@@ -120,6 +120,21 @@ reset-x-revision1: $(REV_SRC)/applied
 	$(CHECK_ENV) RESET_X_DEFINES=checks/reset_x/revision1_registers.sv \
 	  checks/reset_x/reset_x.sh gemm_cluster eco/design.json $(OWN_CHECKS)/reset_x_revision1
 
+# The check must fail on a copy of the patched RTL whose counter segments
+# neither reset nor clear.
+REV_RESET_FAULT := $(OWN_CHECKS)/reset_x_fault_revision1
+
+.PHONY: reset-x-fault-revision1
+reset-x-fault-revision1: $(REV_SRC)/applied
+	rm -rf $(REV_RESET_FAULT)
+	mkdir -p $(REV_RESET_FAULT)
+	cp -r $(REV_SRC)/rtl $(REV_RESET_FAULT)/
+	patch -d $(REV_RESET_FAULT) -p1 --quiet < tests/faults/reset_x_revision1.patch
+	sed 's|$(REV_SRC)/rtl/|$(REV_RESET_FAULT)/rtl/|' eco/design.json > $(REV_RESET_FAULT)/design.json
+	$(call expect_fault,$(CHECK_ENV) RESET_X_DEFINES=checks/reset_x/revision1_registers.sv \
+	  checks/reset_x/reset_x.sh gemm_cluster $(REV_RESET_FAULT)/design.json $(REV_RESET_FAULT)/run, \
+	  counter segments that neither reset nor clear)
+
 # ============================================================================
 # All own checks
 # ============================================================================
@@ -128,4 +143,4 @@ reset-x-revision1: $(REV_SRC)/applied
 own-checks: scan-shift-gemm_tile scan-shift-gemm_cluster reset-x-gemm_tile reset-x-gemm_cluster \
   scan-shift-revision1 reset-x-revision1
 own-checks-faults: scan-shift-fault reset-x-fault-gemm_tile reset-x-fault-gemm_cluster \
-  reset-x-fault-tile-reset
+  reset-x-fault-tile-reset reset-x-fault-revision1
