@@ -69,7 +69,8 @@
       "+test=core_reset +seed=5",
       "+test=apb_reset +seed=6",
       "+test=reset_min +seed=7",
-      "+test=control +seed=8"
+      "+test=control +seed=8",
+      "+test=stall_count +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

@@ -50,17 +50,6 @@ class Patch:
         self.changed = sorted(set(self.changed))
         self.targets = set(self.added) | set(self.changed)
 
-        # Nets that feed a data pin of a register that stays as it is: such a
-        # net keeps its function, so the patch takes the base's net there.
-        self.held_data = {}
-        for key, instance in self.new_registers.items():
-            if key in self.targets:
-                continue
-            for pin in DATA_PINS:
-                net = new.pins[instance].get(pin)
-                if net and key in self.base_registers:
-                    self.held_data.setdefault(net, (key, pin))
-
         self.net_map = {}
         self.cells_added = {}     # instance -> master
         self.nets_added = set()
@@ -79,14 +68,12 @@ class Patch:
             raise SystemExit(f"port {port} is not in the base netlist")
         return self.tap(port, f"port_{port}")
 
-    def tap(self, net, name=None):
-        """In the layout, a start net that feeds the patch's gates (a port,
-        or the data net of a register that stays) drives them through one
-        buffer of the patch's own, so that it gains one small input and no
-        long wire."""
+    def tap(self, net, name):
+        """In the layout, an input port that feeds the patch's gates drives
+        them through one buffer of the patch's own, so that the port net
+        gains one small input and no long wire."""
         if not self.layout:
             return net
-        name = name or f"tap_{net}"
         buffer = f"{self.prefix}buffer_{name}"
         if buffer not in self.cells_added:
             self.cells_added[buffer] = TAP_BUFFER
@@ -126,11 +113,6 @@ class Patch:
                 raise SystemExit(f"{base_instance} has no net on {pin}")
             self.boundary[mapped] = f"{pin} of {key}"
             return mapped
-        if net in self.held_data:
-            key, data_pin = self.held_data[net]
-            mapped = self.base.pins[self.base_registers[key]][data_pin]
-            self.boundary[mapped] = f"{data_pin} of {key}, which stays"
-            return self.tap(mapped)
         # A gate of the cone: copy it under the patch's prefix
         copy = self.prefix + instance
         mapped = self.add_net(net)
@@ -254,9 +236,16 @@ class Patch:
     # ------------------------------------------------------------------------
 
     def write_tcl(self, path, drop=None):
+        # The layout database keeps the brackets of a name that are not a
+        # bus index escaped, as the base's own names have them; the patch's
+        # new cells and nets are named the same way.
+        created = set(self.cells_added) | set(self.nets_added)
+
         def braced(text):
             if "{" in text or "}" in text:
                 raise SystemExit(f"name {text} cannot be braced")
+            if text in created:
+                text = text.replace("[", "\\[").replace("]", "\\]")
             return "{" + text + "}"
 
         lines = ["set eco_block [ord::get_db_block]", "set eco_db [ord::get_db]", ""]

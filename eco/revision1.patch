@@ -853,7 +853,77 @@ diff -ruN a/tb/gemm_cluster_tb.sv b/tb/gemm_cluster_tb.sv
    endtask
  
    // ==========================================================================
-@@ -1487,6 +1673,8 @@
+@@ -1475,6 +1661,69 @@
+   endtask
+ 
+   // ==========================================================================
++  // Run: stall_count
++  // ==========================================================================
++
++  // Both ports stall for long enough that each counter carries into bit 18
++  localparam longint LONG_STALL    = 300000;
++  localparam longint STALL_MINIMUM = 64'h4_0000;
++
++  task automatic test_stall_count();
++    logic [31:0] fill;
++    logic [31:0] result;
++    longint      accepted;
++    longint      sent;
++    longint      limit;
++
++    cycle_limit   = LONG_STALL + 40000;
++    res_ready_pct = 0;
++    fill_enable   = 1'b1;
++    expect_write(REG_CTRL, CTRL_RUN | CTRL_COUNT | CTRL_CLEAR, 1'b0, "CTRL");
++
++    // One short reduction left waiting at the result port
++    queue_reduction(4);
++    limit = clk_edges + 2000;
++    while (res_valid !== 1'b1 && clk_edges < limit)
++      @(posedge clk);
++    if (res_valid !== 1'b1)
++      fail("no result word offered for the first reduction");
++    expect_write(REG_CTRL, CTRL_COUNT, 1'b0, "CTRL");
++
++    // Buffer filled with RUN clear
++    for (int i = 0; i < 4; i++)
++      queue_reduction(HALF_WORDS);
++    wait_cycles(600);
++    if (fill_valid !== 1'b1 || fill_ready !== 1'b0 || res_valid !== 1'b1)
++      fail($sformatf("ports not stalled with the buffer full: fill_valid %b, fill_ready %b, res_valid %b",
++                     fill_valid, fill_ready, res_valid));
++
++    // Long stall at both ports
++    accepted = fill_transfers;
++    sent     = res_transfers;
++    wait_cycles(LONG_STALL);
++    if (fill_transfers != accepted || res_transfers != sent)
++      fail("a word moved during the long stall");
++
++    // Counters frozen, then read twice
++    expect_write(REG_CTRL, 32'h0, 1'b0, "CTRL");
++    read_value(REG_FILL_STALLS, "FILL_STALLS", fill);
++    read_value(REG_RESULT_STALLS, "RESULT_STALLS", result);
++    $display("stall_count: FILL_STALLS %0d, RESULT_STALLS %0d after %0d stalled cycles", fill, result,
++             LONG_STALL);
++    if (fill < STALL_MINIMUM || result < STALL_MINIMUM)
++      fail($sformatf("stall counters %0d and %0d below %0d", fill, result, STALL_MINIMUM));
++    wait_cycles(200);
++    expect_read(REG_FILL_STALLS, fill, "FILL_STALLS while frozen");
++    expect_read(REG_RESULT_STALLS, result, "RESULT_STALLS while frozen");
++
++    // Traffic released
++    res_ready_pct = 100;
++    expect_write(REG_CTRL, CTRL_RUN | CTRL_COUNT, 1'b0, "CTRL");
++    wait_results(8000, "after the long stall");
++    check_stalls();
++  endtask
++
++  // ==========================================================================
+   // Main
+   // ==========================================================================
+ 
+@@ -1487,6 +1736,8 @@
        if (value !== 32'h1)
          fail($sformatf("STATUS reads %h at the end", value));
      end
@@ -862,7 +932,7 @@ diff -ruN a/tb/gemm_cluster_tb.sv b/tb/gemm_cluster_tb.sv
      $display("FIGURE cycles %0d", clk_edges);
      if (errors == 0)
        $display("BENCH PASS");
-@@ -1512,7 +1700,8 @@
+@@ -1512,7 +1763,8 @@
      clk_period  = real'(4 * longint'(clk_period * 250.0)) / 1000.0;
      pclk_period = real'(4 * longint'(pclk_period * 250.0)) / 1000.0;
      void'($urandom(seed));
@@ -872,3 +942,29 @@ diff -ruN a/tb/gemm_cluster_tb.sv b/tb/gemm_cluster_tb.sv
  
      if (pclk_period < 4.0 * clk_period)
        fail($sformatf("pclk period %0.3f ns is under four clk periods", pclk_period));
+@@ -1531,15 +1783,16 @@
+       initial_reset(20, 5);
+ 
+     case (test_name)
+-      "k256":       test_k256();
+-      "workload":   test_workload();
+-      "depths":     test_depths();
+-      "bubbles":    test_bubbles();
+-      "core_reset": test_core_reset();
+-      "apb_reset":  test_apb_reset();
+-      "reset_min":  test_reset_min();
+-      "control":    test_control();
+-      default:      fail($sformatf("no run named %s", test_name));
++      "k256":        test_k256();
++      "workload":    test_workload();
++      "depths":      test_depths();
++      "bubbles":     test_bubbles();
++      "core_reset":  test_core_reset();
++      "apb_reset":   test_apb_reset();
++      "reset_min":   test_reset_min();
++      "control":     test_control();
++      "stall_count": test_stall_count();
++      default:       fail($sformatf("no run named %s", test_name));
+     endcase
+     finish_run();
+   end

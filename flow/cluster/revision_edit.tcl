@@ -262,10 +262,12 @@ foreach inst $eco_cells {
   dict set neighbours [$inst getName] $list
 }
 
-# The result stall flag is registered beside the pin of res_ready, which it
-# taps, and the patch's buffers on port inputs stand at their pins, so
-# that the taps add little wire to the port nets.
+# Each stall flag is registered beside its port: the fill flag beside the
+# fill port's register that it reads, the result flag beside the pin of
+# res_ready, which it taps. The patch's buffers on port inputs stand at
+# their pins, so that the taps add little wire to the port nets.
 set anchors {
+  fill_stall_q    u_buffer_control.offer_q
   result_stall_q  res_ready
 }
 
@@ -284,18 +286,19 @@ foreach inst $eco_cells {
     dict set anchors [$inst getName] $port
   }
 }
-dict for {key port} $anchors {
-  set bterm [$block findBTerm $port]
-  if {$bterm eq "NULL"} {
-    error "no port $port"
-  }
-  set box [$bterm getBBox]
+dict for {key beside} $anchors {
   set inst [$block findInst $key]
   if {$inst eq "NULL"} {
     set inst [find_register $key]
   }
-  dict set anchor_cells [$inst getName] \
-    [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  set bterm [$block findBTerm $beside]
+  if {$bterm ne "NULL"} {
+    set box [$bterm getBBox]
+    set place [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  } else {
+    set place [center [find_register $beside]]
+  }
+  dict set anchor_cells [$inst getName] $place
 }
 
 # Each new cell goes to the mean place of its neighbours, the new ones
@@ -874,6 +877,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Hold buffers are kept out of setup repair, which took them as slow
 # repeaters.
+# Setup is repaired to a margin, since the new nets, routed around held
+# wires, come out longer than placement estimates them; hold to the
+# flow's 8 ps.
 proc repair_new {margin} {
   estimate_parasitics -placement
   set_case_analysis 0 [get_ports scan_en]
@@ -884,7 +890,7 @@ proc repair_new {margin} {
   set_dont_use {HB4xp67_ASAP7_75t_*}
   unset_case_analysis [get_ports scan_en]
   set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin 8
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
 }
@@ -913,7 +919,7 @@ proc adopt_new {} {
 
 
 report_new_slack "patch at its targets"
-repair_new 50
+repair_new 100
 adopt_new
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -1051,7 +1057,7 @@ foreach pass {first second third} {
         $inst setPlacementStatus LOCKED
       }
     }
-    repair_new 50
+    repair_new 100
     adopt_new
     foreach inst [$block getInsts] {
       set name [$inst getName]
