@@ -15,9 +15,9 @@ counts against the floorplan, timing budgets across boundaries and corners,
 the clock, reset and power plans, and the design's own hazards. Its budgets
 were recomputed, and only faults shown by a failing case were reported
 (R1 to R9). Later changes to the architecture were reviewed in the same way,
-which gave cases C1 to C3.
+which gave cases C1 to C3, and register map revision 1 gave C4.
 
-All twelve findings were accepted, and their fixes are part of the
+All thirteen findings were accepted, and their fixes are part of the
 specification. The fix of R6 was replaced by that of C1, and the fix of R1
 was amended by that of C2. A serious finding breaks the function or a target
 in normal use, and a moderate one breaks it in a corner case or through an
@@ -131,4 +131,16 @@ target that gives them.
 |      | misaligned.                              |          | with the last flag, are read out of the  |                                |
 |      |                                          |          | buffer and discarded, so each last flag  |                                |
 |      |                                          |          | yields one result block (4.3).           |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C4   | Register map revision 1 as an ECO on     | Serious  | The flags are formed from copies of the  | make check: the proof of the   |
+|      | release 1.2's routed cluster. With the   |          | port registers (fill_ready_copy,         | patch against the changed RTL  |
+|      | stall flags tapped at the ports' ready   |          | offer_q, out_valid_copy_q), so no port   | (equiv-revision1_patch) and    |
+|      | and valid registers, fill_valid to       |          | path gains load, and reach the counters  | its fault run, and the cluster |
+|      | fill_ready_q, the cluster's slowest path |          | two edges after the ports sample, the    | bench on the changed RTL, both |
+|      | at +2.3 ps, lost 15 ps and missed the    |          | result flag through a relay register.    | counters read against the      |
+|      | clock (layout trial). A 32-bit           |          | res_ready feeds its flag through one     | model. Flow slack +2.0 ps at   |
+|      | incrementer placed in the free sites     |          | buffer of the ECO's own. Each counter    | SS. Sign-off of                |
+|      | around the register file missed by 15 to |          | steps in four 8-bit segments, each of    | gemm_cluster-revision1: XX.    |
+|      | 60 ps.                                   |          | which registers that it holds all ones   |                                |
+|      |                                          |          | (4.8, 8.6).                              |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+

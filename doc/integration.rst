@@ -38,7 +38,8 @@ manifest.txt                        The layouts the views came from and a digest
 
 The kit has one set of extraction rules, so one SPEF serves every corner.
 
-The figures below come from the final layouts of release 1.2. The tile's
+The figures below come from the final layouts of release 1.2, except where
+they name release 1.3, whose changes are given in section 2. The tile's
 is release 1.1's byte for byte; the cluster's differs from release 1.1's
 only on M8, M9 and the vias V7 and V8, and its parasitics were extracted
 again, so the views were written again by ``make handoff view-check`` on the
@@ -91,6 +92,197 @@ apb_pready   338.7            182.6            273.8            150.7
 apb_pslverr  360.1            189.8            286.6            153.6
 scan_out     729.1            417.4            262.0            140.4
 ===========  ===============  ===============  ===============  ===============
+
+2 Release 1.3
+=============
+
+Release 1.3 adds register map revision 1 (*Norham-GEMM cluster interface*,
+section 5.2) as a functional ECO on the routed cluster of release 1.2
+(section 3). The tile is release 1.2's byte for byte. What changes for the
+chip is listed in the following table.
+
+===============================  ===================================================
+Item                             Release 1.3 against release 1.2
+===============================  ===================================================
+Outline, pins and pin order      Unchanged, as the sign-off's frozen check keeps them
+Supply grid and bump feed table  Unchanged (``make sources-check`` passes on the
+                                 layout of release 1.3)
+ID register                      0x4E47_0104, REVISION 1 (0x4E47_0004 in release 1.2)
+Register map                     FILL_STALLS at 0x020 and RESULT_STALLS at 0x024,
+                                 and an access at 0x028 or above ends with
+                                 apb_pslverr
+Scan chains                      Chains 32, 33, 35 and 37 longer by 1, 3, 70 and 2
+                                 flops; chains 32 and 33 no longer invert
+                                 (section 8)
+Clock tree                       11,853 sinks (11,777), the 76 new flops among
+                                 them, and the last arrival at SS 551.7 ps
+                                 (518.6 ps)
+Abstract (LEF)                   Written again from release 1.3's layout. Against
+                                 release 1.2's: XX
+Timing views, netlist, SPEF      Written again from release 1.3's layout
+===============================  ===================================================
+
+Software can tell the revisions apart by ID.REVISION. On a release 1.2
+cluster an access to 0x020 or 0x024 ends with apb_pslverr and has no effect.
+
+``make handoff`` writes the views of release 1.3 from the ECO's final layout
+(``build/gemm_cluster-revision1``). Its new registers sit behind a clock gate
+and a leaf buffer each, so their clock arrives latest, and the worst slew of
+the tree, 54.4 ps at SS, is at one of the new clock gates (clock report
+``make revision1-clock`` on the ECO's flow layout, against the project's 60
+ps). The pin timing of section 1, the drop of section 6 and the flat timing
+of section 7 are release 1.2's. On release 1.3's layout the view check gives
+XX of 64 figures within its limits, the least flat margins are +0.6 ps of
+setup at SS and +5.3 ps of hold at FF (own flat timing on the flow layout),
+and the sign-off's drop is XX (VDD) and XX (VSS).
+
+3 ECO procedure
+===============
+
+3.1 Principle
+-------------
+
+A functional ECO changes the routed layout of a released cluster without
+rebuilding it. The released design's RTL, scripts and settings stay as they
+are, so that make still builds its layout. Any change of the RTL, the
+reference model or the testbench is a patch in ``eco/``, which make applies
+to a copy in the build folder. The ECO runs as scripts on the released
+layout, and the result is signed off with its own configuration, with the
+released design's limits and a frozen table that names what it may change.
+
+For release 1.3 the start is release 1.2's final layout in
+``build/gemm_cluster``, whose DEF and GDS ``make revision1-start`` checks
+byte for byte against release 1.2's digests. ``eco/revision1.patch`` is
+applied to a copy in ``build/eco/revision1``, and the changed RTL is
+synthesized into ``build/synth/gemm_cluster-revision1``. The ECO's layout is
+written to ``build/gemm_cluster-revision1``, and ``make cluster`` builds
+both layouts.
+
+3.2 Steps
+---------
+
+The steps run as follows.
+
+1. The patched RTL is synthesized, which gives the new netlist.
+2. ``eco/patch_netlist.py`` compares the new netlist with the base, which
+   is release 1.2's final netlist for the layout and release 1.2's
+   synthesized netlist for the proof without layout. Registers are matched
+   by name without the suffix that synthesis gives their kind. New
+   registers are those of the new netlist alone (84 in revision 1, clock
+   gates included), and changed registers are named on the command line
+   (``u_registers.u_response.q*``, 33 registers). The script copies the
+   fan-in cone of each new and changed register from the new netlist, back
+   to registers and ports. Copied gates and nets take
+   the prefix ``eco_``, and new registers keep the new netlist's names. The
+   changed registers' data pins are connected to the copied cones, and the
+   gates that are then left unread are removed (145 cells). In the layout
+   an input port that feeds the patch drives it through one buffer of the
+   patch's own at the pin, so that the port net gains one small load and no
+   long wire. The same script writes the patched netlist
+   for the proof or an edit script for the layout.
+3. CI (``make check``) proves the patch applied to release 1.2's
+   synthesized netlist equal to the changed RTL (``make
+   equiv-revision1_patch``, 3 s). Its fault run ``make
+   revision1-patch-fault`` leaves the D connection of result_stall_q out of
+   the patch, and the proof must reject it.
+4. The layout stages run on release 1.2's final database, with every start
+   cell's place recorded and checked after each step.
+
+   - ``flow/cluster/revision_edit.tcl`` applies the patch. Each new cell
+     aims at the mean place of its neighbours, and the result flag at the
+     res_ready pin. Each new bank, a clock gate and its flops, moves as a
+     whole to the nearest 15 um square whose free sites hold three times
+     its flops. Fill is removed only in a window around each new cell, and
+     only where no held M1 or M2 wire lies over it, because the new flops
+     and clock gates have M1 and M2 shapes of their own. Legalization runs
+     with every start cell locked. New flops are scan flops. Their clock
+     comes from the leaf net of the nearest ungated start flop on clk, and
+     each new clock gate is an ICGx4DC on such a leaf with one BUFx12f leaf
+     buffer for its bank. Scan enable comes from the nearest flop. New
+     flops are stitched in groups into the nearest of the top's chains that
+     stays within 2,000 flops, never ahead of a synchronizer stage or a
+     chain's first flop, each group entered through a hold buffer. Repair
+     (sizing, buffering and hold) works only on the new cells and nets,
+     with every start cell and net held, in three rounds with legalization.
+     Setup is repaired to a margin of 100 ps, because the new nets, routed
+     around held wires, run longer than placement estimates them, and hold
+     to the flow's 8 ps.
+     The empty sites are then filled again.
+   - ``flow/cluster/revision_route.tcl`` routes only the new nets and the
+     start nets whose pins changed (846 nets, 225 of them start nets), in
+     a scratch session in which every other net is made special wiring, so
+     that the router can neither move nor rip it up.
+     ``eco/splice_routes.py`` copies these routes into the edited DEF.
+   - ``flow/cluster/revision_final.tcl`` reads the spliced layout, checks
+     its routes (0 router violations), extracts and times it.
+
+5. The sign-off's frozen check compares the final layout with release 1.2's
+   final DEF. It keeps ports, pins, pin order, outline, placement and every
+   layer from M1 to M9 with V1 to V8, except the names of the frozen table:
+   the prefix ``eco_`` (the patch's new nets), the removed cells and nets,
+   and the 225 start nets whose pins changed. Added cells, the new
+   registers among them, and the fill that the new cells replaced are no
+   change to the items kept, and the check fails on a name of the table
+   that matches no change. ``eco/frozen_table.py`` writes the table from the stages' lists
+   (``make revision1-frozen-table``), and ``make revision1-frozen-check``
+   fails where the committed table differs from the build's.
+
+The make targets of the ECO are listed in the following table.
+
+================================  ===================================================
+Target                            What it does
+================================  ===================================================
+``make revision1-sources``        The patched copy of rtl/, model/ and tb/
+``make revision1-start``          Release 1.2's final DEF and GDS against their
+                                  digests
+``make revision1``                The ECO's layout to GDS, with its picture and
+                                  clock report
+``make revision1-frozen-table``   The frozen table written from the build
+``make revision1-frozen-check``   The committed frozen table against the build's
+``make equiv-revision1_patch``    The patch on release 1.2's synthesized netlist
+                                  against the changed RTL (CI)
+``make revision1-patch-fault``    The same proof on a patch with one connection
+                                  left out, which must fail (CI)
+``make equiv-revision1_final``    The ECO's final netlist against the changed RTL
+``make function-revision1``       The sign-off's design, bench, coverage and mutant
+                                  checks on the changed RTL (CI)
+``make reset-x-revision1``        Four-state reset check of the changed RTL, the
+                                  new registers watched from the first CTRL write
+                                  (CI)
+``make reset-x-fault-revision1``  The same check on a copy whose counter segments
+                                  neither reset nor clear, which must fail (CI)
+``make scan-shift-revision1``     Scan shift through every chain of the ECO's final
+                                  netlist
+``make signoff-revision1``        The whole sign-off of gemm_cluster-revision1
+================================  ===================================================
+
+``make signoff`` runs the tile's sign-off and that of release 1.3
+(``signoff-revision1``), then the project's own checks, which run on the
+ECO's layout. The sign-off of release 1.2's cluster (``signoff-gemm_cluster``)
+is not run again, since ``make revision1-start`` shows that its layout is
+the one signed off. The configuration ``signoff/gemm_cluster-revision1.toml``
+includes the cluster's locked limits, names the patched copy's design and
+the changed RTL's netlist, and takes the frozen table
+``signoff/gemm_cluster-revision1.frozen.toml``.
+
+4 The next ECO
+==============
+
+The next ECO is made the same way, on the release then signed off.
+
+- Its RTL, model and testbench change is a new patch,
+  ``eco/revisionN.patch``, against the RTL of that release, applied to a
+  copy in a folder of its own.
+- It has its own make targets, layout folder, sign-off configuration and
+  frozen table, with the same limits.
+- Its changed registers are listed for the patch script, as
+  ``u_registers.u_response.q*`` was for revision 1.
+- Its start is the final layout of that release, checked against that
+  release's digests, and it runs the same scripts.
+
+A register whose next state changes must be listed, or the patch script
+keeps its old cone. The proof against the changed RTL would then fail, and
+CI runs it for that reason.
 
 5 Resets
 ========
@@ -420,22 +612,31 @@ check fail, which it does on 30 of the 64 figures on the final layouts.
 Scan is full in both clock domains, with 40 chains. In scan shift mode
 scan_en and test_mode are 1 and both clocks run at 10 ns. Every scan flop
 inverts, so a chain with an odd number of flops delivers its input inverted
-at its scan_out, and chains 34 and 38, which have an even number, deliver it
-true. The chains are listed in the following table, from the shift check's
-chain trace of the final netlists of the cluster of commit 28d2944 and the
-tile of commit 4f8f927. The shift simulation itself was not repeated on
-these netlists.
+at its scan_out, and chains with an even number (32, 33, 34 and 38 in
+release 1.3) deliver it true. The chains of release 1.3 are listed in the following table, with
+release 1.2's lengths beside them. The figures come from the shift check of
+the ECO's final netlist (``make scan-shift-revision1``), which shifted
+through all 58,014 flops of the 40 chains with no miss. Release 1.2's
+lengths are those of the shift check's chain trace of the cluster of commit
+28d2944, which release 1.2 keeps.
 
-=================  ======  ======  ============================  ========
-Chains             Clock   Flops   Route                         scan_out
-=================  ======  ======  ============================  ========
-0 to 31            clk     1,441   Chain i of tile t is 4t + i   Inverted
-32, 33             clk     1,949   Top's core domain             Inverted
-34                 clk     1,948   Top's core domain             True
-35 to 37           clk     1,475   Top's core domain             Inverted
-38                 clk     1,472   Top's core domain             True
-39                 pclk    83      APB bridge                    Inverted
-=================  ======  ======  ============================  ========
+=========  ======  =============  =============  ============================  ========
+Chains     Clock   Flops, 1.3     Flops, 1.2     Route                         scan_out
+=========  ======  =============  =============  ============================  ========
+0 to 31    clk     1,441 each     1,441 each     Chain i of tile t is 4t + i   Inverted
+32, 33     clk     1,950, 1,952   1,949 each     Top's core domain             True
+34         clk     1,948          1,948          Top's core domain             True
+35         clk     1,545          1,475          Top's core domain             Inverted
+36         clk     1,475          1,475          Top's core domain             Inverted
+37         clk     1,477          1,475          Top's core domain             Inverted
+38         clk     1,472          1,472          Top's core domain             True
+39         pclk    83             83             APB bridge                    Inverted
+=========  ======  =============  =============  ============================  ========
+
+The 76 new flops of release 1.3 joined the chains of the start flops
+nearest to them, within 2,000 flops a chain. Chains 32 and 33 grew by 1 and
+3 flops, so their scan_out now delivers the input true where release 1.2's
+inverted it. Chains 35 and 37 grew by an even number and keep theirs.
 
 The test pins are listed in the following table.
 
@@ -462,6 +663,10 @@ the vias V7 and V8, by the final stage of the flow (the sign-off's frozen
 check against the repaired layout, which is release 1.1's final layout byte
 for byte), so its GDS, its LEF's supply pins (the M9 pieces under each pad)
 and its extracted parasitics changed, and the views were written again.
+
+The whole sign-off of release 1.3's cluster (``make signoff-revision1``)
+gives XX, with setup slack XX at SS, hold slack XX at FF, XX cells and XX
+nets under the frozen table's names, and a drop of XX (VDD) and XX (VSS).
 The items that stand open are listed in the following table with their
 figures.
 
@@ -478,4 +683,17 @@ Reset arcs of the views                 Not judged by the view check (section 7)
                                         view's setup on rst_n is 5.6 ps at SS, where the
                                         routed cluster under its own bound gives
                                         444.2 ps.
+Clock tree slew, release 1.3            54.4 ps at SS at a new clock gate's CLK pin,
+                                        against the project's 60 ps (51.8 ps in release
+                                        1.2), on the ECO's flow layout.
+COUNT in four-state simulation          Unknown after a core reset until the first
+                                        write of CTRL, and the stall counters with it,
+                                        because the APB crossing's request synchronizer
+                                        and acknowledge register have no reset. This is
+                                        release 1.2's behaviour for COUNT. The four-state
+                                        check watches the new registers from that write.
+Stall at the fill port's opening        Where the reset synchronizers resolve an edge
+                                        apart, a fill stall at the edge at which the
+                                        port opens may be left out of FILL_STALLS
+                                        (*Norham-GEMM cluster interface*, section 5.2).
 ======================================  ===================================================

@@ -30,6 +30,10 @@ reduction therefore yields a block of 4 x 32 results, and the cluster performs
 registers are specified in *Norham-GEMM cluster interface*, and are not
 repeated here.
 
+Release 1.3 adds register map revision 1, two counters of port stalls, as a
+functional ECO on the routed cluster of release 1.2 (sections 4.8 and 8.6).
+The tile is unchanged.
+
 The main figures are listed in the following table.
 
 ==================================  ==========================================
@@ -328,6 +332,77 @@ The register file, specified in the interface's section 5, lies in the clk
 domain beside the sequencer. The APB bridge lies in the pclk domain at the
 west end of the south band, and passes each access to the register file
 through the handshake of section 6.4.
+
+4.8 Stall counters
+------------------
+
+Register map revision 1 adds FILL_STALLS and RESULT_STALLS, which count the
+edges at which a port offers a word that the other side refuses, and sets
+ID.REVISION to 1 (*Norham-GEMM cluster interface*, section 5.2). Each port's
+stall is registered as a one-bit flag near the port and carried to the
+register file through registers, where it is counted. No pin is added or
+moved.
+
+The flags are formed from copies of the port registers, not from the
+registers themselves. A flag must add no load to a net that drives a port
+output, and the path from fill_valid to the data pin of fill_ready_q is the
+cluster's slowest, with a flow slack of +2.3 ps at SS in release 1.2. Layout
+trials that tapped that data net, or the fill_valid net at its pin, lost 5
+to 35 ps on it. The registers that form and carry the flags are listed in
+the following table.
+
+=====================  ======================  ===========================================
+Register               Module                  Next state
+=====================  ======================  ===========================================
+ready_reset_q          cluster_buffer_control  The buffer control's rst_n, so it holds the
+                                               reset that fill_ready_q's last step saw
+fill_ready_seen_q      gemm_cluster            fill_ready_copy, fill_ready_q formed again
+                                               from registers that take the same step
+fill_stall_q           gemm_cluster            offer_q (the port register's copy of
+                                               fill_valid) and not fill_ready_seen_q
+out_valid_copy_q       cluster_result_fifo     out_valid_q formed again from the FIFO's
+                                               registers and res_ready
+result_stall_q         gemm_cluster            out_valid_copy_q and not res_ready
+result_stall_relay_q   gemm_cluster            result_stall_q
+=====================  ======================  ===========================================
+
+fill_ready_copy is ``ready_reset_q & (~port_valid_q | ~stage_valid_q |
+write_q)``, which equals fill_ready_q at every edge, since fill_ready_q is
+formed from the same terms before they are registered. fill_ready_seen_q
+therefore holds the fill_ready that the port sampled at the last edge, and
+fill_stall_q is formed one edge after the port samples. The result flag is
+formed at the edge at which the port samples, and passes the relay register
+because its wire to the register file is about twice as long (section 8.6).
+Both flags therefore reach the counters two edges after the port samples
+(*Norham-GEMM cluster interface*, section 5.2). out_valid_copy_q leaves out
+the result port's reset synchronizer, and differs from out_valid_q only at
+the edges at which the cluster enters reset. res_ready, the one port that a
+flag still reads, reaches result_stall_q through one buffer of its own at
+the pin.
+
+Stalls at the two edges before the register file carries out accesses
+again after a core reset are not counted, because the fill port's registers
+are still in reset there and res_valid is 0 while the result port is
+closed. Where the reset synchronizers resolve an edge apart, a stall at the
+edge at which the fill port opens may be left out, as the interface allows.
+
+Each counter (cluster_event_counter) holds 32 bits in four segments of 8
+bits. A segment steps when the flag is counted and every segment below it
+holds all ones, and each segment registers that it holds all ones with its
+own step, so no edge waits on a carry through 32 bits. The longest path of
+a counter is then an 8-bit increment and the AND of the lower segments'
+flags. This matters because the counters are placed in the free sites
+around the register file, beside logic that stays where release 1.2 put it.
+Each segment is a clock-gated bank with reset (cluster_gated_bank_reset),
+enabled by its step or by CLEAR. Nothing reads the top segment's full
+flag, which synthesis removes, so each counter has 35 flops and 4 clock
+gates.
+
+In four-state simulation COUNT, and the counters that it gates, are unknown
+after a core reset until the first write of CTRL, because the request
+synchronizer and the acknowledge register of the APB crossing have no
+reset (section 6.4). The counters are known from that write on. This is the
+behaviour of release 1.2 for COUNT, and the ECO does not change it.
 
 5 Throughput and workloads
 ==========================
@@ -757,10 +832,11 @@ M8, M9    Not used                         Supply mesh only
 ---------
 
 The RTL is frozen at commit 2fd15ab. Later RTL changes need a reason from a
-report, a review or a failing test. The outlines follow the specification's
-utilization, tile at most 6,840 um2 and cluster at most 135,400 um2 of die.
-The outlines of the layouts from commit 4f8f927 on are given in the
-following table.
+report, a review or a failing test. Register map revision 1 leaves the RTL as
+it is and is carried as a patch (section 8.6). The outlines follow the
+specification's utilization, tile at most 6,840 um2 and cluster at most
+135,400 um2 of die. The outlines of the layouts from commit 4f8f927 on are
+given in the following table.
 
 ==========  ====================  ====================  ==========  ==========
 Level       Die, um               Core, um              Die, um2    Core, um2
@@ -814,6 +890,87 @@ by 424 rows gives 6,429 um2, and the routed tile reads 68.6%. The top takes its 
 cells at 2.0 times their synthesized area, because its first trial placement
 measured 1.73 times (scan flops, taps beside 34 blocks and buffers on wires of
 up to 600 um), with the rest kept for the clock tree and hold buffers.
+
+8.6 Register map revision 1 in the layout
+-----------------------------------------
+
+Release 1.3 is the routed cluster of release 1.2 with the logic of register
+map revision 1 (section 4.8) added by a functional ECO. Release 1.2's RTL,
+scripts and layout stay as they are, and make builds that layout first and
+checks its final DEF and GDS against release 1.2's byte for byte. The
+changed RTL is a patch that is applied to a copy and synthesized on its
+own. The registers that it adds or changes, with the gates that feed them,
+are copied into release 1.2's final layout and placed in its free sites.
+Every start cell keeps its place, every start wire stays, and only the new
+nets and the start nets whose pins changed are routed. The procedure is
+given in *Norham-GEMM cluster integration*, section 3. The size of the
+patch is listed in the following table, from the patch report and the stage
+logs of the ECO's flow at commit 2694fbe.
+
+==============================================  ==========================
+Item                                            Count
+==============================================  ==========================
+Registers added, flops and clock gates          84 (76 flops, 8 gates)
+Registers changed (u_registers.u_response.q)    33
+Cells added by the patch                        456, 372 of them gates
+Unread cells of the old read path, removed      145
+Nets routed                                     846, of which 225 start
+                                                nets whose pins changed
+==============================================  ==========================
+
+The new logic is placed as the following table lists, with the centres
+rounded to 1 um, on the same layout.
+
+================================================  ==============================
+Logic                                             Place (um)
+================================================  ==============================
+offer_q, fill_ready_q (both of release 1.2),      South edge beside the buffer
+ready_reset_q, fill_ready_seen_q, fill_stall_q    control, x 317 to 324, y 7 to 22
+out_valid_copy_q                                  Beside out_valid_q, (280, 227)
+result_stall_q and its buffer on res_ready        North edge beside the res_ready
+                                                  pin, (279, 236)
+result_stall_relay_q                              South band, (120, 53)
+FILL_STALLS and RESULT_STALLS counters            Register file at the west end of
+                                                  the south band, x 57 to 79,
+                                                  y 22 to 48
+================================================  ==============================
+
+The fill flag's inputs lie about 250 um east of the register file, which
+one cycle of 680 ps covers with the buffers that repair adds, so the fill
+flag needs no relay. fill_stall_q stands beside the fill port's register
+that it reads, and its wire reaches the counters within the cycle. The result flag has about
+420 um to go, including the crossing of the tiles' row, which has no cell
+rows, so it takes two registers, one at the pin and one in the south band.
+
+The new flops are scan flops. Each takes its clock from the leaf net of the
+nearest ungated start flop on clk, and its scan enable from that flop. Each
+new clock gate is an ICGx4DC on such a leaf and drives its bank through one
+BUFx12f leaf buffer beside the flops, as the tree builder made the start
+banks' branches. The new flops join the nearest of the top's chains that
+stays within 2,000 flops, chains 32, 33, 35 and 37. The figures of the
+layout are listed in the following table, from the flow's final timing
+and the project's own checks on each release's final layout, beside the
+sign-off's figures of release 1.2. Those of release 1.3 are pending.
+
+====================================  =================  =================
+Figure                                Release 1.2        Release 1.3
+====================================  =================  =================
+Setup slack at SS, flow               +2.3 ps            +2.0 ps
+Hold slack at SS and FF, flow         +22.0 ps, +5.3 ps  +22.0 ps, +5.3 ps
+Flat timing, setup SS and hold FF     +0.04 ps, +5.3 ps  +0.6 ps, +5.3 ps
+Utilization, routed                   62.9%              62.94%
+SLVT share of cells                   9.2%               9.39%
+Clock sinks at SS                     11,777             11,853
+Last clock arrival at SS              518.6 ps           551.7 ps
+Port offset of the clock at SS        16.0 ps            15.5 ps
+Worst clock tree slew at SS           51.8 ps            54.4 ps
+Setup SS and hold FF, sign-off        +4.9 ps, +5.0 ps   XX, XX
+====================================  =================  =================
+
+The layout figures check accepts a utilization of 62.78 to 65.00%, and the
+channels between tiles stay empty. The latest clock arrivals are those of
+the new banks, which sit behind their gate and leaf buffer. The worst slew
+is at a new clock gate's CLK pin, 5.6 ps under the project's 60 ps.
 
 9 Power grid and IR drop
 ========================
@@ -1071,9 +1228,11 @@ an estimate. No more than 28% of the cells at each level may be SLVT.
 ===================
 
 gemm_tile is signed off first, and then gemm_cluster with the tile as a
-hardened block. Both levels are timed in func and shift mode at SS and FF,
-with extracted parasitics and 5% OCV. The specification's limits are listed
-in the following table.
+hardened block. The cluster of release 1.3 is signed off as
+gemm_cluster-revision1, with the same limits and a frozen table that names
+what the ECO may change (section 8.6). Both levels are timed in func and
+shift mode at SS and FF, with extracted parasitics and 5% OCV. The
+specification's limits are listed in the following table.
 
 ==============================  ========================  ========================
 Target                          Tile                      Top
