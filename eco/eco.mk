@@ -115,11 +115,29 @@ $(REV)/route.key: $(REV)/revision_edit.odb FORCE
 	  flow/cluster/revision_route.tcl eco/splice_routes.py tools/hooks/mend_report.tcl \
 	  tools/hooks/wiring.tcl $(SRAM_LEFS) $(TILE_LEF),$(LAYOUT_VERSION))
 
-$(REV)/revision_route.def: $(REV)/route.key
-	$(REV_ENV) INPUT=$(REV)/revision_edit.def ROUTE_NETS=$(REV)/revision_route_nets.txt \
-	  $(call run_layout,flow/cluster/revision_route.tcl,$(REV)/route.log)
-	$(PYTHON) eco/splice_routes.py $(REV)/revision_edit.def $(REV)/revision_route_scratch.def \
-	  $(REV)/revision_route_nets.txt $@
+# The routes are checked in OpenROAD (revision_check.tcl); where one breaks
+# a rule against a held wire, the place is kept out and the nets are routed
+# again, in up to three rounds.
+$(REV)/revision_route.def: $(REV)/route.key flow/cluster/revision_check.tcl eco/route_check.py
+	rm -f $(REV)/revision_avoid.txt $(REV)/revision_check.rpt.*
+	touch $(REV)/revision_avoid.txt
+	for round in 1 2 3; do \
+	  $(REV_ENV) INPUT=$(REV)/revision_edit.def ROUTE_NETS=$(REV)/revision_route_nets.txt \
+	    AVOID=$(REV)/revision_avoid.txt \
+	    $(call run_layout,flow/cluster/revision_route.tcl,$(REV)/route.log) || exit 1; \
+	  $(PYTHON) eco/splice_routes.py $(REV)/revision_edit.def $(REV)/revision_route_scratch.def \
+	    $(REV)/revision_route_nets.txt $@.new || exit 1; \
+	  $(PYTHON) eco/route_check.py boxes $@.new $(REV)/revision_route_nets.txt $(REV)/revision_check_boxes.txt \
+	    || exit 1; \
+	  rm -f $(REV)/revision_check.rpt.*; \
+	  env INPUT=$@.new MACRO_LEFS="$(SRAM_LEFS) $(TILE_LEF)" THREADS=$(THREADS) \
+	    BOXES=$(REV)/revision_check_boxes.txt REPORT=$(REV)/revision_check.rpt \
+	    openroad -exit flow/cluster/revision_check.tcl > $(REV)/check_$$round.log 2>&1 \
+	    || { tail -20 $(REV)/check_$$round.log; exit 1; }; \
+	  if $(PYTHON) eco/route_check.py faults $(REV)/revision_check.rpt $(REV)/revision_route_nets.txt \
+	       --avoid $(REV)/revision_avoid.txt; then mv $@.new $@; exit 0; fi; \
+	done; \
+	echo "the ECO's routes still break rules after three rounds"; exit 1
 
 # Final: the routed layout read again, checked, extracted and timed
 $(REV)/final.key: $(REV)/revision_route.def FORCE

@@ -116,12 +116,28 @@ proc eco_disconnect {name pin} {
   [eco_iterm $name $pin] disconnect
 }
 
+# A swept cell's sites are filled with half-site fill, so that the new
+# cells take them only where no held wire lies over them, like any other
+# fill site.
+set swept_fill 0
 proc eco_remove_cell {name} {
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
     error "no cell $name to remove"
   }
+  set box    [$inst getBBox]
+  set x0     [$box xMin]
+  set x1     [$box xMax]
+  set y0     [$box yMin]
+  set orient [$inst getOrient]
   odb::dbInst_destroy $inst
+  set fill [$::db findMaster FILLERxp5_ASAP7_75t_R]
+  for {set x $x0} {$x < $x1} {incr x [$fill getWidth]} {
+    set filler [odb::dbInst_create $::block $fill eco_FILLER_SWEPT_[incr ::swept_fill]]
+    $filler setOrient $orient
+    $filler setLocation $x $y0
+    $filler setPlacementStatus PLACED
+  }
 }
 
 report_new_slack "start layout"
@@ -574,6 +590,7 @@ proc nearest_flop {inst need_leaf} {
 }
 
 set scan_new {}
+set enable_pins {}
 foreach entry $eco_deferred {
   lassign $entry name pin kind
   set inst [$block findInst $name]
@@ -582,7 +599,7 @@ foreach entry $eco_deferred {
       [$inst findITerm $pin] connect [[[nearest_flop $inst 1] findITerm CLK] getNet]
     }
     scan_en {
-      [$inst findITerm $pin] connect [[[nearest_flop $inst 0] findITerm SE] getNet]
+      lappend enable_pins [$inst findITerm $pin]
     }
     scan_chain {
       lappend scan_new $inst
@@ -591,6 +608,47 @@ foreach entry $eco_deferred {
       error "unknown pin kind $kind of $name/$pin"
     }
   }
+}
+
+# Scan enable reaches every new pin through one buffer of the patch's own,
+# which taps the scan enable net of the start flop nearest to the new pins'
+# mean place. One start net then gains one pin, and repair buffers the new
+# net. Taps on several start nets had each of them routed again.
+if {[llength $enable_pins] > 0} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $enable_pins {
+    lassign [center [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set probe [lindex $enable_pins 0]
+  set mean_x [expr {$sum_x / [llength $enable_pins]}]
+  set mean_y [expr {$sum_y / [llength $enable_pins]}]
+  set tapped {}
+  set best_distance 1e18
+  foreach entry $leaf_flops {
+    lassign $entry fx fy flop
+    set distance [expr {abs($fx - $mean_x) + abs($fy - $mean_y)}]
+    if {$distance < $best_distance} {
+      set tapped $flop
+      set best_distance $distance
+    }
+  }
+  set enable_buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] eco_buffer_scan_en]
+  set enable_net [odb::dbNet_create $block eco_scan_en]
+  [$enable_buffer findITerm A] connect [[$tapped findITerm SE] getNet]
+  [$enable_buffer findITerm Y] connect $enable_net
+  foreach iterm $enable_pins {
+    $iterm connect $enable_net
+  }
+  lassign [center $tapped] x y
+  set master [$enable_buffer getMaster]
+  $enable_buffer setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  $enable_buffer setPlacementStatus PLACED
+  dict set is_new [$enable_buffer getName] 1
+  lappend eco_cells $enable_buffer
+  puts "revision: scan enable of [llength $enable_pins] new pins from [[[$tapped findITerm SE] getNet] getName]"
 }
 
 # ============================================================================
@@ -808,15 +866,16 @@ foreach group $groups {
     set order [linsert $order 0 $member]
     lassign [center $member] px py
   }
-  # The group is entered through a hold buffer of its own, so that hold
-  # repair can work on the new net behind it.
+  # The group is entered through a hold buffer of its own beside the start
+  # flop, so that the start net keeps its length, and repair can work on
+  # the new net behind it.
   set scan_in [$next_flop findITerm SI]
   set entry [odb::dbInst_create $block [$db findMaster HB1xp67_ASAP7_75t_R] eco_scan_entry_[llength $stitched_before]]
   set entry_net [odb::dbNet_create $block eco_scan_entry_net_[llength $stitched_before]]
   [$entry findITerm A] connect [$scan_in getNet]
   [$entry findITerm Y] connect $entry_net
   set master [$entry getMaster]
-  lassign [center [lindex $order 0]] x y
+  lassign [center $next_flop] x y
   $entry setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
   $entry setPlacementStatus PLACED
   dict set is_new [$entry getName] 1
@@ -900,7 +959,7 @@ proc adopt_new {} {
   set ::eco_cells {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {[dict exists $::start_places $name]} {
+    if {[dict exists $::start_places $name] || [string match FILLER* [[$inst getMaster] getName]]} {
       continue
     }
     if {![dict exists $::is_new $name] && ![string match eco_* $name]} {
@@ -919,7 +978,7 @@ proc adopt_new {} {
 
 
 report_new_slack "patch at its targets"
-repair_new 100
+repair_new 150
 adopt_new
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -1057,7 +1116,7 @@ foreach pass {first second third} {
         $inst setPlacementStatus LOCKED
       }
     }
-    repair_new 100
+    repair_new 150
     adopt_new
     foreach inst [$block getInsts] {
       set name [$inst getName]

@@ -84,6 +84,30 @@ if {$routed != [dict size $route]} {
 puts "revision route: $held nets held as special, $routed to route"
 
 # ============================================================================
+# Keep-outs
+# ============================================================================
+
+# Places where an earlier round's route broke a rule against a held wire,
+# which the router here does not see as a fault, are kept out of the next
+# round on their layer.
+set dbu [$block getDbUnitsPerMicron]
+set kept_out 0
+if {[info exists ::env(AVOID)] && [file exists $::env(AVOID)]} {
+  set file [open $::env(AVOID)]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line layer x0 y0 x1 y1
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    incr kept_out
+  }
+  close $file
+}
+puts "revision route: $kept_out places kept out"
+
+# ============================================================================
 # Routes
 # ============================================================================
 
