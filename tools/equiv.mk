@@ -55,7 +55,7 @@ $(EQUIV)/$1/passed: $(EQUIV)/$2/ref.v $3 tools/equiv/$(firstword $(subst -, ,$2)
 	  cp $3 $(EQUIV)/$1/in/netlist.v)
 	sed -e "s|@LIBERTY@|$(call quoted_list,$5)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
 	  -e "s|@THREADS@|$(THREADS)|" tools/equiv/$(firstword $(subst -, ,$2)).yaml > $(EQUIV)/$1/job.yaml
-	cd $(realpath $(BUILD))/equiv/$1 || exit 1; \
+	cd "$$$$(realpath $(BUILD))/equiv/$1" || exit 1; \
 	  start=$$$$(date +%s); \
 	  eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
 	  echo "$1: exit $$$$status after $$$$(( $$$$(date +%s) - start )) s" | tee time.txt; \
@@ -104,6 +104,7 @@ $(eval $(call equiv_job,revision1_dropped,$(REVISION),$(REV_PROOF)/dropped.v,, \
 # ends with exit 3 on a rejected netlist; any other end is no catch.
 .PHONY: revision1-patch-fault
 revision1-patch-fault:
+	@mkdir -p $(REV_PROOF)
 	@$(MAKE) --no-print-directory equiv-revision1_dropped > $(REV_PROOF)/dropped.log 2>&1; \
 	if grep -q 'revision1_dropped: exit 3 ' $(EQUIV)/revision1_dropped/time.txt 2>/dev/null; then \
 	  echo "FAULT FOUND: the proof rejected the patch with $(REV_DROPPED) left open"; \
