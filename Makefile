@@ -240,4 +240,4 @@ doc/images/%.png: $(BUILD)/%/final.png
 	convert $< -resize 800x400 -colors 64 PNG8:$@
 
 .PHONY: pictures
-pictures: doc/images/gemm_tile.png doc/images/gemm_cluster.png
+pictures: doc/images/gemm_tile.png doc/images/gemm_cluster.png doc/images/gemm_cluster-revision1.png
