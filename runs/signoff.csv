@@ -30,19 +30,19 @@ gemm_cluster-revision1,bench_k256_startup_cycles,88
 gemm_cluster-revision1,bench_tile_busy_pct,100
 gemm_cluster-revision1,bench_workload_from_ns,667.6
 gemm_cluster-revision1,bench_workload_to_ns,2577.6
-gemm_cluster-revision1,cell_area_um2,8458.76
+gemm_cluster-revision1,cell_area_um2,8464.36
 gemm_cluster-revision1,core_area_um2,128193
 gemm_cluster-revision1,die_area_um2,135038
 gemm_cluster-revision1,excepted_endpoints,1152
 gemm_cluster-revision1,exceptions,10
-gemm_cluster-revision1,hold_slack_ns,0.004996
+gemm_cluster-revision1,hold_slack_ns,0.003546
 gemm_cluster-revision1,max_delays_ns,0.68
 gemm_cluster-revision1,period_ns,0.68
-gemm_cluster-revision1,power_mw,453.37
-gemm_cluster-revision1,setup_slack_ns,0.004408
+gemm_cluster-revision1,power_mw,453.376
+gemm_cluster-revision1,setup_slack_ns,0.004291
 gemm_cluster-revision1,synth_cells,26689
 gemm_cluster-revision1,timed_endpoints,58394
-gemm_cluster-revision1,wire_length_um,703384
+gemm_cluster-revision1,wire_length_um,703606
 gemm_tile,bench_cycles,4050
 gemm_tile,bench_tile_latency_cycles,8
 gemm_tile,cell_area_um2,4374.64
