@@ -138,9 +138,9 @@ target that gives them.
 |      | and valid registers, fill_valid to       |          | path gains load, and reach the counters  | its fault run, and the cluster |
 |      | fill_ready_q, the cluster's slowest path |          | two edges after the ports sample, the    | bench on the changed RTL, both |
 |      | at +2.3 ps, lost 15 ps and missed the    |          | result flag through a relay register.    | counters read against the      |
-|      | clock (layout trial). A 32-bit           |          | res_ready feeds its flag through one     | model. Flow slack +2.0 ps at   |
+|      | clock (layout trial). A 32-bit           |          | res_ready feeds its flag through one     | model. Flow slack +0.7 ps at   |
 |      | incrementer placed in the free sites     |          | buffer of the ECO's own. Each counter    | SS. Sign-off of                |
-|      | around the register file missed by 15 to |          | steps in four 8-bit segments, each of    | gemm_cluster-revision1: XX.    |
-|      | 60 ps.                                   |          | which registers that it holds all ones   |                                |
-|      |                                          |          | (4.8, 8.6).                              |                                |
+|      | around the register file missed by 15 to |          | steps in four 8-bit segments, each of    | gemm_cluster-revision1 at      |
+|      | 60 ps.                                   |          | which registers that it holds all ones   | d63915f: PASS, setup +4.3 ps,  |
+|      |                                          |          | (4.8, 8.6).                              | hold +3.5 ps.                  |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+

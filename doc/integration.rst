@@ -51,6 +51,133 @@ each level in the release 1.2 run (``signoff run signoff/gemm_cluster.toml``
 and ``signoff run signoff/gemm_tile.toml``). Every other figure names its
 run where it is given.
 
+1.1 Outline and pins
+--------------------
+
+The outlines are listed in the following table. The rows start 4.320 um
+inside the cluster's die and 1.080 um inside the tile's on every side. Both
+are unchanged since release 1.0, and the sign-off's frozen check keeps the
+cluster's outline, pins and pin order in release 1.3.
+
+==============  ==================  ==================
+Level           Die (um)            Core (um)
+==============  ==================  ==================
+gemm_cluster    559.440 x 241.380   550.800 x 232.740
+gemm_tile       58.320 x 116.640    56.160 x 114.480
+==============  ==================  ==================
+
+Signals route on M1 to M7 inside the cluster, and M8 and M9 carry only the
+supply mesh. The abstract blocks M1 to M9 over the whole die, so the chip
+routes no wire over the cluster and reaches its signal pins from the edge.
+
+The signal pins are placed by edge as the following table lists, with the
+position along the edge measured from the south-west corner, as the
+cluster's final DEF gives it (commit 28d2944, the same in every release
+since). The east edge carries no pins.
+
+=====  =====================================  ================================  =====
+Edge   Pins                                   Position (um)                     Layer
+=====  =====================================  ================================  =====
+South  fill_data lane t+1, chains 4t to 4t+3  Under tile t, 7.7 to 546.6        M5
+South  scan_en, rst_n, test_mode, clk         257.8, 257.9, 265.2, 277.3        M5
+South  fill_data[63:0], fill_data[639:576]    280.3 to 301.6, 258.0 to 293.8    M5
+South  fill_ready, fill_valid                 288.6, 293.7                      M5
+South  scan_in, scan_out [34:32]              46.9 to 471.2                     M5
+North  res_data, res_valid, res_ready         251.3 to 307.7                    M5
+North  scan_in, scan_out [38:35]              77.4 to 457.5                     M5
+West   scan_in[39]                            4.3                               M4
+West   apb_* (81 pins)                        30.3 to 55.6                      M4
+West   scan_out[39]                           44.0                              M4
+West   pclk, presetn                          52.6, 53.1                        M4
+=====  =====================================  ================================  =====
+
+Lane L of fill_data holds bits 64L+63 to 64L. The pins that stand under each
+tile are listed in the following table.
+
+====  ==============  ================  ========  ================
+Tile  fill_data       Position (um)     Chains    Position (um)
+====  ==============  ================  ========  ================
+0     [127:64]        24.0 to 57.1      0 to 3    7.7 to 56.7
+1     [191:128]       93.2 to 126.7     4 to 7    77.7 to 126.8
+2     [255:192]       163.0 to 197.2    8 to 11   147.7 to 196.8
+3     [319:256]       223.7 to 256.7    12 to 15  217.6 to 255.4
+4     [383:320]       335.3 to 341.9    16 to 19  302.8 to 336.6
+5     [447:384]       387.7 to 411.9    20 to 23  357.6 to 406.6
+6     [511:448]       442.8 to 476.9    24 to 27  427.6 to 476.4
+7     [575:512]       510.1 to 546.5    28 to 31  497.6 to 546.6
+====  ==============  ================  ========  ================
+
+The top's own core chains 32 to 38 are moved to the ends of their stitched
+paths, three on the south edge and four on the north.
+
+1.2 Clocks
+----------
+
+The cluster has two clock pins, clk (core, 680 ps) and pclk (APB, 10 ns),
+which are asynchronous. clk must run at least four times as fast as pclk
+(*Norham-GEMM cluster interface*, section 1). Both pins drive their own
+clock trees, and every arc of the timing views counts from the edge at the
+pin, with the insertion delay inside.
+
+The insertion delay and skew of the core clock of release 1.3 are listed in
+the following table, from the clock report of the ECO's final layout
+(``make revision1-clock`` in the release 1.3 build of commit d63915f). A
+register's arrival is taken midway between its early and late latency,
+derates included. The spread is the first to the last of all 11,853 clock
+pins that the timer takes as registers, tile and memory pins included, and
+the port spread is the largest distance of one of the 1,119 registers next
+to the ports from the mean.
+
+=======  ===========  ===========  ==========  ================
+Corner   Mean (ps)    Spread (ps)  Port (ps)   Worst slew (ps)
+=======  ===========  ===========  ==========  ================
+SS       482.9        310.8        15.5        54.9
+TT       360.4        228.5        11.6        47.0
+FF       290.9        181.5        11.0        45.2
+=======  ===========  ===========  ==========  ================
+
+The worst slew is taken over every pin of the tree (buffers, gates and clock
+pins), so every tree pin is within the project's 60 ps at each corner.
+
+The timing views give the earliest and the latest insertion from each clock
+pin to the registers at a rising edge with zero input slew, without
+derates, as the following table lists. These figures come from the views
+of ``make handoff`` at commit 28d2944 and were not read again from the
+views of later releases.
+
+=======  ======================  ======================
+Corner   clk, min to max (ps)    pclk, min to max (ps)
+=======  ======================  ======================
+SS       442.3 to 517.2          111.8 to 121.3
+TT       330.4 to 391.3          83.3 to 91.4
+FF       266.5 to 318.4          67.6 to 74.0
+=======  ======================  ======================
+
+The tile's own tree adds 234.5 ps at SS, 173.7 ps at TT and 139.6 ps at FF
+from its clk pin, with a skew of 12.9, 11.1 and 10.1 ps
+(``make gemm_tile-clock`` at commit 4f8f927).
+
+1.3 Port budgets and pin timing
+-------------------------------
+
+The cluster was signed off with the port budgets of the following table.
+Every delay counts from the mean clock arrival at the registers next to the
+ports. Minimum delays are 0, every input is driven by BUFx2_ASAP7_75t_R and
+every output carries 4 fF.
+
+=================================  =====  ======  =======  =====
+Ports                              Clock  Input   Output   Mode
+=================================  =====  ======  =======  =====
+fill_valid, fill_data              clk    300 ps           func
+fill_ready                         clk            300 ps   func
+res_ready                          clk    340 ps           func
+res_valid, res_data                clk            340 ps   func
+apb_*                              pclk   4 ns    4 ns     func
+scan_en, test_mode, scan_*[38:0]   clk    340 ps  340 ps   func
+scan_in[39], scan_out[39]          pclk   340 ps  340 ps   func
+Every port                         any    4 ns    4 ns     shift
+=================================  =====  ======  =======  =====
+
 rst_n and presetn are asynchronous. The wire from each to its synchronizer's
 first stage is bounded to one core period (680 ps) without clock latency,
 and has no hold check.
@@ -115,10 +242,11 @@ Scan chains                      Chains 32, 33, 35 and 37 longer by 1, 3, 70 and
                                  flops; chains 32 and 33 no longer invert
                                  (section 8)
 Clock tree                       11,853 sinks (11,777), the 76 new flops among
-                                 them, and the last arrival at SS 551.7 ps
+                                 them, and the last arrival at SS 551.5 ps
                                  (518.6 ps)
-Abstract (LEF)                   Written again from release 1.3's layout. Against
-                                 release 1.2's: XX
+Abstract (LEF)                   Written again from release 1.3's layout, and
+                                 byte for byte release 1.2's (the same
+                                 ``make handoff`` on both final layouts)
 Timing views, netlist, SPEF      Written again from release 1.3's layout
 ===============================  ===================================================
 
@@ -128,13 +256,14 @@ cluster an access to 0x020 or 0x024 ends with apb_pslverr and has no effect.
 ``make handoff`` writes the views of release 1.3 from the ECO's final layout
 (``build/gemm_cluster-revision1``). Its new registers sit behind a clock gate
 and a leaf buffer each, so their clock arrives latest, and the worst slew of
-the tree, 54.4 ps at SS, is at one of the new clock gates (clock report
-``make revision1-clock`` on the ECO's flow layout, against the project's 60
-ps). The pin timing of section 1, the drop of section 6 and the flat timing
-of section 7 are release 1.2's. On release 1.3's layout the view check gives
-XX of 64 figures within its limits, the least flat margins are +0.6 ps of
-setup at SS and +5.3 ps of hold at FF (own flat timing on the flow layout),
-and the sign-off's drop is XX (VDD) and XX (VSS).
+the tree, 54.9 ps at SS, is at one of the new clock gates (clock report
+``make revision1-clock`` on the ECO's final layout, against the project's
+60 ps). The pin timing of section 1, the drop of section 6 and the flat
+timing of section 7 are release 1.2's. On release 1.3's layout (the
+clean-checkout ``make signoff`` of commit d63915f) the view check gives 64
+of 64 figures within its limits, the least flat margins are +0.7 ps of
+setup at SS and +3.8 ps of hold at FF (own flat timing), and the
+sign-off's drop is 1.491% (VDD) and 1.690% (VSS), as in release 1.2.
 
 3 ECO procedure
 ===============
@@ -192,27 +321,36 @@ The steps run as follows.
      aims at the mean place of its neighbours, and the result flag at the
      res_ready pin. Each new bank, a clock gate and its flops, moves as a
      whole to the nearest 15 um square whose free sites hold three times
-     its flops. Fill is removed only in a window around each new cell, and
-     only where no held M1 or M2 wire lies over it, because the new flops
-     and clock gates have M1 and M2 shapes of their own. Legalization runs
+     its flops. Fill is removed in a window around each new cell, and only
+     where no held M1 or M2 wire lies over it, because the new flops and
+     clock gates have M1 and M2 shapes of their own; the swept cells' sites
+     are filled at once, so that no new flop lands under a held M2 wire
+     end there. The first of three passes clears its windows around the
+     new cells' places before legalization, which in release 1.3 took
+     127,964 fill cells, most of the die's (section 9). Legalization runs
      with every start cell locked. New flops are scan flops. Their clock
      comes from the leaf net of the nearest ungated start flop on clk, and
      each new clock gate is an ICGx4DC on such a leaf with one BUFx12f leaf
-     buffer for its bank. Scan enable comes from the nearest flop. New
-     flops are stitched in groups into the nearest of the top's chains that
-     stays within 2,000 flops, never ahead of a synchronizer stage or a
-     chain's first flop, each group entered through a hold buffer. Repair
+     buffer for its bank. Scan enable comes from one buffer of the ECO's own
+     on one start net of scan_en. New flops are stitched in groups into the
+     nearest of the top's chains that stays within 2,000 flops, never ahead
+     of a synchronizer stage or a chain's first flop, each group entered
+     through one buffer beside the start flop that it follows. Repair
      (sizing, buffering and hold) works only on the new cells and nets,
      with every start cell and net held, in three rounds with legalization.
-     Setup is repaired to a margin of 100 ps, because the new nets, routed
+     Setup is repaired to a margin of 150 ps, because the new nets, routed
      around held wires, run longer than placement estimates them, and hold
      to the flow's 8 ps.
-     The empty sites are then filled again.
+     The empty sites are then filled again, over the whole die.
    - ``flow/cluster/revision_route.tcl`` routes only the new nets and the
-     start nets whose pins changed (846 nets, 225 of them start nets), in
+     start nets whose pins changed (902 nets, 215 of them start nets), in
      a scratch session in which every other net is made special wiring, so
      that the router can neither move nor rip it up.
      ``eco/splice_routes.py`` copies these routes into the edited DEF.
+     OpenROAD's check (``flow/cluster/revision_check.tcl``) then checks the
+     spliced routes against the held wires; where one breaks a rule, its
+     place is kept out and the nets are routed again, three rounds at most
+     (the release build needed one).
    - ``flow/cluster/revision_final.tcl`` reads the spliced layout, checks
      its routes (0 router violations), extracts and times it.
 
@@ -220,7 +358,7 @@ The steps run as follows.
    final DEF. It keeps ports, pins, pin order, outline, placement and every
    layer from M1 to M9 with V1 to V8, except the names of the frozen table:
    the prefix ``eco_`` (the patch's new nets), the removed cells and nets,
-   and the 225 start nets whose pins changed. Added cells, the new
+   and the 215 start nets whose pins changed. Added cells, the new
    registers among them, and the fill that the new cells replaced are no
    change to the items kept, and the check fails on a name of the table
    that matches no change. ``eco/frozen_table.py`` writes the table from the stages' lists
@@ -283,6 +421,14 @@ The next ECO is made the same way, on the release then signed off.
 A register whose next state changes must be listed, or the patch script
 keeps its old cone. The proof against the changed RTL would then fail, and
 CI runs it for that reason.
+
+Before the next ECO, the edit stage should clear fill only at the new
+cells' legal places, not in windows around their first places, and refill
+only the sites it cleared: in release 1.3 it replaced the fill of most of
+the die (section 9). Its new clock gates should also go on leaves whose
+other sinks have hold margin to spare: three gates on one leaf took
+release 1.3's worst hold path from +19.4 to +3.8 ps at FF in OpenROAD's
+timing of both final layouts (specification, section 8.6).
 
 5 Resets
 ========
@@ -654,19 +800,20 @@ scan_out[39:0]      Ignore   Chain output  Chains 0 to 38 on clk, 39 on pclk
 9 Open items
 ============
 
-Both levels are signed off in release 1.2: its run (``make signoff`` on a
-clean checkout of the commit that the README names) ends in SIGNOFF PASS at
-the tile and at the cluster, and ``signoff run --release`` gives SIGNOFF
+Both levels are signed off in release 1.3: its run (``make signoff`` on a
+clean checkout of commit d63915f) ends in SIGNOFF PASS at the tile (27
+checks passed) and at the cluster of register map revision 1 (30 passed,
+the frozen check among them), and ``signoff run --release`` gives SIGNOFF
 PASS at both. The tile's layout and GDS are those of release 1.1 byte for
-byte. The cluster's layout differs from release 1.1's only on M8, M9 and
-the vias V7 and V8, by the final stage of the flow (the sign-off's frozen
-check against the repaired layout, which is release 1.1's final layout byte
-for byte), so its GDS, its LEF's supply pins (the M9 pieces under each pad)
-and its extracted parasitics changed, and the views were written again.
+byte. The cluster's layout is release 1.2's final layout with the ECO of
+section 3: 687 cells added (the patch's registers and gates with the
+repair, clock and scan buffers of the stage), 145 removed, 0 resized, 0 moved, and 902 nets routed (687
+new, 215 start nets whose pins changed), every other wire as release 1.2
+drew it. The sign-off gives setup slack +4.3 ps at SS, hold slack +3.5 ps
+at FF, power 453.4 mW at TT and a drop of 1.491% (VDD) and 1.690% (VSS).
+Release 1.2's layout stays buildable: ``make cluster`` builds it first and
+checks its final DEF and GDS against release 1.2's digests.
 
-The whole sign-off of release 1.3's cluster (``make signoff-revision1``)
-gives XX, with setup slack XX at SS, hold slack XX at FF, XX cells and XX
-nets under the frozen table's names, and a drop of XX (VDD) and XX (VSS).
 The items that stand open are listed in the following table with their
 figures.
 
@@ -683,15 +830,27 @@ Reset arcs of the views                 Not judged by the view check (section 7)
                                         view's setup on rst_n is 5.6 ps at SS, where the
                                         routed cluster under its own bound gives
                                         444.2 ps.
-Clock tree slew, release 1.3            54.4 ps at SS at a new clock gate's CLK pin,
+Clock tree slew, release 1.3            54.9 ps at SS at a new clock gate's CLK pin,
                                         against the project's 60 ps (51.8 ps in release
-                                        1.2), on the ECO's flow layout.
+                                        1.2), on the ECO's final layout.
+Hold margin, release 1.3                +3.5 ps at FF at sign-off (release 1.2: +5.0
+                                        ps): three new clock gates load the leaf
+                                        clknet_leaf_71_clk and delay its other sinks'
+                                        clock (specification, section 8.6).
 COUNT in four-state simulation          Unknown after a core reset until the first
                                         write of CTRL, and the stall counters with it,
                                         because the APB crossing's request synchronizer
                                         and acknowledge register have no reset. This is
                                         release 1.2's behaviour for COUNT. The four-state
                                         check watches the new registers from that write.
+Fill replaced over the die, release     The ECO's edit stage cleared 127,964 fill
+1.3                                     cells around the new cells' first places, and
+                                        the fill stage filled every free site again:
+                                        139,242 of release 1.2's fill cells became
+                                        136,820 of the ECO's. Fill holds no wire, and
+                                        every start cell and wire is kept (frozen
+                                        check), but the ECO should take out fill only
+                                        where its cells go (section 3).
 Stall at the fill port's opening        Where the reset synchronizers resolve an edge
                                         apart, a fill stall at the edge at which the
                                         port opens may be left out of FILL_STALLS

@@ -905,7 +905,7 @@ Every start cell keeps its place, every start wire stays, and only the new
 nets and the start nets whose pins changed are routed. The procedure is
 given in *Norham-GEMM cluster integration*, section 3. The size of the
 patch is listed in the following table, from the patch report and the stage
-logs of the ECO's flow at commit 2694fbe.
+lists of the ECO's flow in the release 1.3 build (commit d63915f).
 
 ==============================================  ==========================
 Item                                            Count
@@ -914,12 +914,12 @@ Registers added, flops and clock gates          84 (76 flops, 8 gates)
 Registers changed (u_registers.u_response.q)    33
 Cells added by the patch                        456, 372 of them gates
 Unread cells of the old read path, removed      145
-Nets routed                                     846, of which 225 start
+Nets routed                                     902, of which 215 start
                                                 nets whose pins changed
 ==============================================  ==========================
 
-The new logic is placed as the following table lists, with the centres
-rounded to 1 um, on the same layout.
+The new logic is placed as the following table lists, with the cells'
+origins rounded to 1 um, on the same layout.
 
 ================================================  ==============================
 Logic                                             Place (um)
@@ -931,8 +931,8 @@ result_stall_q and its buffer on res_ready        North edge beside the res_read
                                                   pin, (279, 236)
 result_stall_relay_q                              South band, (120, 53)
 FILL_STALLS and RESULT_STALLS counters            Register file at the west end of
-                                                  the south band, x 57 to 79,
-                                                  y 22 to 48
+                                                  the south band, x 57 to 78,
+                                                  y 21 to 46
 ================================================  ==============================
 
 The fill flag's inputs lie about 250 um east of the register file, which
@@ -943,34 +943,55 @@ that it reads, and its wire reaches the counters within the cycle. The result fl
 rows, so it takes two registers, one at the pin and one in the south band.
 
 The new flops are scan flops. Each takes its clock from the leaf net of the
-nearest ungated start flop on clk, and its scan enable from that flop. Each
+nearest ungated start flop on clk, and all take scan enable from one buffer
+of the ECO's own on one start net of scan_en (a tap on each nearest flop's
+net had made one start net long enough to break the slew limit). Each
 new clock gate is an ICGx4DC on such a leaf and drives its bank through one
 BUFx12f leaf buffer beside the flops, as the tree builder made the start
 banks' branches. The new flops join the nearest of the top's chains that
-stays within 2,000 flops, chains 32, 33, 35 and 37. The figures of the
-layout are listed in the following table, from the flow's final timing
-and the project's own checks on each release's final layout, beside the
-sign-off's figures of release 1.2. Those of release 1.3 are pending.
+stays within 2,000 flops, chains 32, 33, 35 and 37, each group entered
+through one buffer beside the start flop that it follows. The figures of
+the layout are listed in the following table, from the flow's final
+timing, the project's own checks and the whole sign-off run on each
+release's final layout (release 1.3: the clean-checkout run of commit
+d63915f).
 
 ====================================  =================  =================
 Figure                                Release 1.2        Release 1.3
 ====================================  =================  =================
-Setup slack at SS, flow               +2.3 ps            +2.0 ps
-Hold slack at SS and FF, flow         +22.0 ps, +5.3 ps  +22.0 ps, +5.3 ps
-Flat timing, setup SS and hold FF     +0.04 ps, +5.3 ps  +0.6 ps, +5.3 ps
-Utilization, routed                   62.9%              62.94%
-SLVT share of cells                   9.2%               9.39%
+Setup slack at SS, flow               +2.3 ps            +0.7 ps
+Hold slack at SS and FF, flow         +22.0 ps, +5.3 ps  +22.0 ps, +3.8 ps
+Flat timing, setup SS and hold FF     +0.04 ps, +5.3 ps  +0.7 ps, +3.8 ps
+Utilization, routed                   62.9%              62.95%
+SLVT share of cells                   9.2%               9.25%
 Clock sinks at SS                     11,777             11,853
-Last clock arrival at SS              518.6 ps           551.7 ps
+Last clock arrival at SS              518.6 ps           551.5 ps
 Port offset of the clock at SS        16.0 ps            15.5 ps
-Worst clock tree slew at SS           51.8 ps            54.4 ps
-Setup SS and hold FF, sign-off        +4.9 ps, +5.0 ps   XX, XX
+Worst clock tree slew at SS           51.8 ps            54.9 ps
+Setup SS and hold FF, sign-off        +4.9 ps, +5.0 ps   +4.3 ps, +3.5 ps
+Static drop VDD and VSS, sign-off     1.491%, 1.690%     1.491%, 1.690%
 ====================================  =================  =================
 
 The layout figures check accepts a utilization of 62.78 to 65.00%, and the
 channels between tiles stay empty. The latest clock arrivals are those of
 the new banks, which sit behind their gate and leaf buffer. The worst slew
-is at a new clock gate's CLK pin, 5.6 ps under the project's 60 ps.
+is at a new clock gate's CLK pin, 5.1 ps under the project's 60 ps.
+
+The sign-off's worst setup path at SS in release 1.3 is a scan input's
+path into a fill port register, scan_in[33] to
+g_lane[3].u_fill.u_port.q[38] (+4.3 ps), a path that the ECO did not touch;
+the flow's timing gives it +2.3 ps in release 1.2 and +2.0 ps in release
+1.3. Hold at FF fell by 1.5 ps at sign-off: three of the RESULT_STALLS
+banks' clock gates hang on the leaf net clknet_leaf_71_clk, whose other
+sinks then take their clock later and with a slower edge, so the scan link
+from u_scratch.q[28] to g_lane[1].u_buffer.write_address_q[0] has +3.8 ps
+in the flow's timing at FF (it is not among release 1.2's five worst,
+which end at +9.5 ps) and +3.5 ps at sign-off, the cluster's worst hold. On
+the paths of the new logic the worst setup slack is the flow's +0.7 ps at
+SS (res_ready to out_valid_copy_q, through three hold buffers that repair
+added), the cluster's worst flow path; at TT it is the sign-off's worst
+setup path (+105.2 ps). No path of the new logic is among the flow's five
+worst hold paths at FF, so each has +9.0 ps or more.
 
 9 Power grid and IR drop
 ========================

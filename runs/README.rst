@@ -43,6 +43,8 @@ Rel. 1.1    b6287aa   cluster  sign-off       +4.4      0          +5.1      26 
 Cluster 13  dbe11d6   cluster  sign-off       +4.9      0          +5.0      26        0, 62.9%
 Rel. 1.2    44c66d8   tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
 Rel. 1.2    44c66d8   cluster  sign-off       +4.9      0          +5.0      26        0, 62.9%
+Rel. 1.3    d63915f   tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
+Rel. 1.3    d63915f   cluster  sign-off       +4.3      0          +3.5      \-        0, 62.95%
 ==========  ========  =======  =============  ========  =========  ========  ========  ==============
 
 Runs 1 to 6 stopped at extraction, which refused the routed layout for its
@@ -65,8 +67,13 @@ layout, whose VSS drop (1.781%) missed the project's 1.70%; the release
 1.2 rows (Rel. 1.2) come from one ``make signoff`` on a clean checkout of
 commit 44c66d8, with the stage's vias made again at the held M7 strap
 ends, and the tile's layout of release 1.1 (see *Top-metal grid for every
-bump origin, and release 1.2*).
-Cells marked \- were not read.
+bump origin, and release 1.2*). The release 1.3 rows (Rel. 1.3) come from
+one ``make signoff`` on a clean checkout of commit d63915f: the tile of
+release 1.1, and the cluster of register map revision 1, an ECO on release
+1.2's routed layout whose router routed only the ECO's nets, so no global
+route overflow stands for it (see *Register map revision 1 as an ECO, and
+release 1.3*).
+Cells marked \- were not read or do not apply.
 
 2 Records
 =========
@@ -76,7 +83,8 @@ Their titles are *Trial synthesis and the choice of COLUMNS*, *First whole
 sign-off of the tile*, *Top RTL fixes for placed and tree timing*, *Closing
 the cluster's detailed route*, *First whole sign-off of the cluster*,
 *Closing the cluster's placed slack*, *New outlines, memory clock sinks
-and flat timing*, *Cluster power and drop at sign-off, and release 1.1*
-and *Top-metal grid for every bump origin, and release 1.2*. The
+and flat timing*, *Cluster power and drop at sign-off, and release 1.1*,
+*Top-metal grid for every bump origin, and release 1.2* and *Register map
+revision 1 as an ECO, and release 1.3*. The
 sign-off figures of every recorded run are kept in the table of recorded
 figures beside them.
