@@ -82,3 +82,5 @@ tile-power-fault: tile-power
 	$(call expect_fault,$(PYTHON) checks/power/tile_power.py table --dir $(POWER_FAULT) --names tile_0 \
 	  --runs cluster:workload --seeds 2 --start-ps 0 --layout $(POWER_TILE) --commit none --command none \
 	  --table $(POWER_FAULT)/table.rst --report $(POWER_FAULT)/report.txt,the ports of tile 0 alone annotated)
+
+include checks/power/breakdown.mk
