@@ -215,6 +215,7 @@ clean-gemm_tile:
 
 -include flow/cluster.mk
 include eco/eco.mk
+include flow/recovered.mk
 include flow/handoff.mk
 
 # ============================================================================

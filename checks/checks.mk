@@ -70,6 +70,25 @@ health-route-fault: $(TILE)/route.odb
 
 # early-LEVEL: the sign-off command's checks of constraints and taps on the
 # placed DEF
+# The recovered tile is the tile that is signed off, and its stages are
+# checked against the tile's targets and its functional constraints.
+.PHONY: placed-recovered health-recovered health-route-recovered early-recovered
+placed-recovered: $(RECOVERED)/place.odb
+	env LEVEL=gemm_tile DEF=$(RECOVERED)/place.def EXTRA_LEFS="" \
+	  LAYOUT_SETTINGS=flow/tile-recovered/floorplan.tcl \
+	  $(call run_layout,checks/placed_design.tcl,$(RECOVERED)/placed_check.log)
+	@grep -E '^(PASS|MISS)' $(RECOVERED)/placed_check.log
+
+health-recovered health-route-recovered: health-%recovered: $(RECOVERED)/place.odb $(RECOVERED)/route.odb
+	env LEVEL=gemm_tile STAGE=$(if $*,route,place) INPUT=$(RECOVERED)/$(if $*,route,place).odb \
+	  SDC=$(gemm_tile_SDC) RESULTS=$(RECOVERED) MACRO_LIBS="" \
+	  $(call run_layout,checks/stage_health.tcl,$(RECOVERED)/health_$(if $*,route,place).log)
+	@grep -E '^(PASS|MISS)' $(RECOVERED)/health_$(if $*,route,place).log
+	@! grep -E 'STA-(0366|0367|0368|0369|0370|0371|0471)|not found' $(RECOVERED)/health_$(if $*,route,place).log
+
+early-recovered: $(RECOVERED)/place.odb
+	$(SIGNOFF) run signoff/gemm_tile.toml --early $(RECOVERED)/place.def $(EARLY_FLAGS_gemm_tile)
+
 .PHONY: $(addprefix early-,$(CHECK_LEVELS))
 $(addprefix early-,$(CHECK_LEVELS)): early-%: $(BUILD)/%/place.odb
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def $(EARLY_FLAGS_$*)

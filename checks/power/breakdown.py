@@ -23,9 +23,9 @@ REGISTER_UNITS = [
     (r"\.bank_(high|low|sum)\[",                                      "bank registers",      "accumulate adders"),
     (r"^u_south\.",                                                   "operand registers",   "operand registers"),
     (r"^g_lane\[\d+\]\.u_lane\.input_(high|low|sum)\[",               "drain muxes",         "drain muxes"),
-    (r"^g_lane\[\d+\]\.u_lane\.(middle|carried_high|carried_low|result|output_row)\[",
+    (r"^g_lane\[\d+\]\.u_lane\.(middle|carried_high|carried_low|result|delayed_result|output_row)\[",
                                                                       "recombination lanes", "recombination lanes"),
-    (r"^u_control\.|^g_lane\[\d+\]\.u_lane\.(load_enable|difference_enable|result_enable|output_enable|drain)\b"
+    (r"^u_control\.|^g_lane\[\d+\]\.u_lane\.(load_enable|difference_enable|result_enable|delay_enable|output_enable|drain)\b"
      r"|\.product_first\b",                                           "control",             "control"),
 ]
 

@@ -1,0 +1,21 @@
+// ============================================================================
+// tile_multiplier.sv  Signed single-cycle slice multiplier
+// ============================================================================
+
+module tile_multiplier #(
+  parameter int WIDTH = 8
+) (
+  input  logic                 product_clk,
+  input  logic [WIDTH-1:0]     multiplicand,
+  input  logic [WIDTH-1:0]     multiplier,
+  output logic [2*WIDTH-1:0]   product
+);
+
+  // The product is formed in one cycle. A carry-save register after the
+  // partial products would hold nearly twice the product's bits, and its
+  // flops would draw more power than the logic they split.
+  always_ff @(posedge product_clk) begin
+    product <= $signed(multiplicand) * $signed(multiplier);
+  end
+
+endmodule
