@@ -34,6 +34,12 @@ $(EQUIV)/gemm_tile/ref.v: $(gemm_tile_FILES) $(EQUIV_SEQ)
 	  --findings $(@D)/findings.txt -o $@ $(gemm_tile_FILES) > $(@D)/ref.log 2>&1 \
 	  || { cat $(@D)/ref.log; exit 1; }
 
+$(EQUIV)/gemm_tile-recovered/ref.v: $(RECOVERED_RTL) $(EQUIV_SEQ)
+	@mkdir -p $(@D)
+	gatesyn ref --top gemm_tile --lib $(EQUIV_SEQ) --remove-port scan_out \
+	  --findings $(@D)/findings.txt -o $@ $(RECOVERED_RTL) > $(@D)/ref.log 2>&1 \
+	  || { cat $(@D)/ref.log; exit 1; }
+
 $(EQUIV)/gemm_cluster/ref.v: $(gemm_cluster_FILES) $(gemm_cluster_MACRO_LIBS) $(EQUIV_SEQ)
 	@mkdir -p $(@D)
 	gatesyn ref --top gemm_cluster --lib $(EQUIV_SEQ) $(foreach lib,$(gemm_cluster_MACRO_LIBS),--lib $(lib)) \
@@ -69,6 +75,8 @@ endef
 
 $(eval $(call equiv_job,gemm_tile_synth,gemm_tile,$(TILE)/synth.v,scan_out,$(EQUIV_CELLS)))
 $(eval $(call equiv_job,gemm_tile_final,gemm_tile,$(TILE)/final.v,scan_out,$(EQUIV_CELLS)))
+$(eval $(call equiv_job,recovered_synth,gemm_tile-recovered,$(RECOVERED)/synth.v,scan_out,$(EQUIV_CELLS)))
+$(eval $(call equiv_job,recovered_final,gemm_tile-recovered,$(RECOVERED)/final.v,scan_out,$(EQUIV_CELLS)))
 $(eval $(call equiv_job,gemm_cluster_synth,gemm_cluster,$(BUILD)/synth/gemm_cluster/gemm_cluster.v,, \
   $(EQUIV_CELLS) $(gemm_cluster_MACRO_LIBS)))
 
