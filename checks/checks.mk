@@ -112,9 +112,10 @@ include checks/own_checks2.mk
 
 .PHONY: check check-function check-layout
 check-function: $(addprefix function-,$(CHECK_LEVELS)) function-revision1
-check-layout: $(foreach level,$(CHECK_LEVELS),placed-$(level) health-$(level) health-route-$(level) \
-  early-$(level) equiv-$(level) \
-  scan-shift-$(level) reset-x-$(level)) placed-fault health-route-fault own-checks-faults \
+check-layout: placed-recovered health-recovered health-route-recovered early-recovered \
+  placed-gemm_cluster health-gemm_cluster health-route-gemm_cluster early-gemm_cluster \
+  $(foreach level,$(CHECK_LEVELS),equiv-$(level) scan-shift-$(level) reset-x-$(level)) \
+  placed-fault health-route-fault own-checks-faults \
   equiv-revision1_patch revision1-patch-fault reset-x-revision1
 check: check-function check-layout
 
@@ -122,14 +123,16 @@ check: check-function check-layout
 # Sign-off
 # ============================================================================
 
-# The whole sign-off of the tile and of the cluster of release 1.3 (the
-# revision 1 ECO on release 1.2's final layout), the tile first, then the
-# project's own checks. One whole run at a time fits this machine. The
-# cluster of release 1.2, the ECO's start, is checked to be release 1.2's
-# layout byte for byte; its own sign-off (signoff-gemm_cluster) was run for
-# that release and is not part of this target.
+# The whole sign-off of the recovered tile and of the cluster of release
+# 1.4 (the revision 1 ECO on release 1.2's final layout, with the recovered
+# tile's views), the tile first, then the project's own checks. One whole
+# run at a time fits this machine. The cluster of release 1.2, the ECO's
+# start, is checked to be release 1.2's layout byte for byte; its own
+# sign-off (signoff-gemm_cluster) was run for that release and is not part
+# of this target. Release 1.3's tile is built too, as the cluster's layout
+# is made with its views.
 .PHONY: signoff signoff-gemm_tile signoff-gemm_cluster signoff-revision1
-signoff-gemm_tile: tile
+signoff-gemm_tile: tile recovered budgets-check
 	$(SIGNOFF) run signoff/gemm_tile.toml --out $(BUILD)/signoff/gemm_tile
 
 signoff-gemm_cluster: cluster signoff-gemm_tile

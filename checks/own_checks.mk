@@ -46,20 +46,20 @@ $(OWN_CHECKS)/cells/models.f: $(KIT_MODELS)
 # The tile runs from its placed netlist. At the cluster, each tile is
 # modelled by that same netlist, so chains 0 to 31 are shifted through the
 # tiles and the pass-through wiring of the top.
-SCAN_NETLIST_gemm_tile    ?= $(TILE)/place.v
+SCAN_NETLIST_gemm_tile    ?= $(RELEASE_TILE)/place.v
 SCAN_NETLIST_gemm_cluster ?= $(CLUSTER)/place.v
-SCAN_BLOCK                ?= $(TILE)/place.v
+SCAN_BLOCK                ?= $(RELEASE_TILE)/place.v
 
 SCAN_CLUSTER_OPTIONS = --block $(SCAN_BLOCK) \
   --lef $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeram7_64x256.lef $(TILE)/gemm_tile.lef
 SCAN_CLUSTER_FILES   = macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv $(SCAN_BLOCK)
 
 .PHONY: scan-shift-gemm_tile scan-shift-gemm_cluster scan-shift-fault
-scan-shift-gemm_tile: $(TILE)/place.odb $(OWN_CHECKS)/cells/models.f
+scan-shift-gemm_tile: $(RELEASE_TILE)/place.odb $(OWN_CHECKS)/cells/models.f
 	$(CHECK_ENV) checks/scan_shift/scan_shift.sh gemm_tile $(SCAN_NETLIST_gemm_tile) \
 	  $(OWN_CHECKS)/scan_shift_gemm_tile
 
-scan-shift-gemm_cluster: $(CLUSTER)/place.odb $(TILE)/place.odb $(OWN_CHECKS)/cells/models.f
+scan-shift-gemm_cluster: $(CLUSTER)/place.odb $(RELEASE_TILE)/place.odb $(OWN_CHECKS)/cells/models.f
 	$(CHECK_ENV) MORE_FILES="$(SCAN_CLUSTER_FILES)" checks/scan_shift/scan_shift.sh gemm_cluster \
 	  $(SCAN_NETLIST_gemm_cluster) $(OWN_CHECKS)/scan_shift_gemm_cluster $(SCAN_CLUSTER_OPTIONS)
 
@@ -67,7 +67,7 @@ scan-shift-gemm_cluster: $(CLUSTER)/place.odb $(TILE)/place.odb $(OWN_CHECKS)/ce
 # its chain.
 SCAN_FAULT := $(OWN_CHECKS)/scan_shift_fault
 
-scan-shift-fault: $(TILE)/place.odb $(OWN_CHECKS)/cells/models.f
+scan-shift-fault: $(RELEASE_TILE)/place.odb $(OWN_CHECKS)/cells/models.f
 	@mkdir -p $(SCAN_FAULT)
 	$(PYTHON) tests/faults/break_scan_chain.py $(SCAN_NETLIST_gemm_tile) $(SCAN_FAULT)/place.v
 	$(call expect_fault,$(CHECK_ENV) checks/scan_shift/scan_shift.sh gemm_tile \
@@ -79,7 +79,7 @@ scan-shift-fault: $(TILE)/place.odb $(OWN_CHECKS)/cells/models.f
 
 RESET_X_DESIGN_gemm_tile    := designs/gemm_tile.json
 RESET_X_DESIGN_gemm_cluster := design.json
-RESET_X_PATCH_gemm_tile     := tests/faults/reset_x_tile.patch
+RESET_X_PATCH_gemm_tile     := tests/faults/reset_x_recovered_tile.patch
 RESET_X_PATCH_gemm_cluster  := tests/faults/reset_x_cluster.patch
 
 .PHONY: reset-x-gemm_tile reset-x-gemm_cluster reset-x-fault-gemm_tile reset-x-fault-gemm_cluster
@@ -112,7 +112,7 @@ reset-x-fault-tile-reset:
 # took the new flops among them, and the four-state reset check on the
 # changed RTL with the new registers watched.
 .PHONY: scan-shift-revision1 reset-x-revision1
-scan-shift-revision1: $(REV)/final.odb $(TILE)/place.odb $(OWN_CHECKS)/cells/models.f
+scan-shift-revision1: $(REV)/final.odb $(RELEASE_TILE)/place.odb $(OWN_CHECKS)/cells/models.f
 	$(CHECK_ENV) MORE_FILES="$(SCAN_CLUSTER_FILES)" checks/scan_shift/scan_shift.sh gemm_cluster \
 	  $(REV)/final.v $(OWN_CHECKS)/scan_shift_revision1 $(SCAN_CLUSTER_OPTIONS)
 

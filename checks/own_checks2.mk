@@ -13,7 +13,7 @@ OWN2 := $(BUILD)/own2
 # ============================================================================
 
 # FIGURES_TILE and FIGURES_CLUSTER name the layout folders.
-FIGURES_TILE    ?= $(TILE)
+FIGURES_TILE    ?= $(RELEASE_TILE)
 FIGURES_CLUSTER ?= $(CLUSTER)
 
 FIGURES_LEFS_gemm_tile    :=
@@ -65,7 +65,7 @@ layout-figures-fault-outline: $(FIGURES_TILE)/final.def $(FIGURES_TILE)/final.v
 # with the cluster parasitics and the tile's on each of its eight instances.
 # FLAT_CLUSTER and FLAT_TILE name the layout folders.
 FLAT_CLUSTER ?= $(CLUSTER)
-FLAT_TILE    ?= $(TILE)
+FLAT_TILE    ?= $(RELEASE_TILE)
 FLAT_MODES   := func shift
 FLAT_INPUTS   = $(FLAT_CLUSTER)/final.v $(FLAT_CLUSTER)/final.spef $(FLAT_TILE)/final.v \
                 $(FLAT_TILE)/final.spef signoff/pending
@@ -112,7 +112,7 @@ flat-timing-fault: $(FLAT_INPUTS)
 # found by content. IR_CLUSTER and IR_TILE name the layout folders.
 # The first tile record made on the current tile layout is taken.
 IR_CLUSTER     ?= $(CLUSTER)
-IR_TILE        ?= $(TILE)
+IR_TILE        ?= $(RELEASE_TILE)
 TILE_RECORDS   ?= $(BUILD)/signoff/gemm_tile $(BUILD)/signoff/gemm_tile_record
 CLUSTER_RECORD ?= $(BUILD)/signoff/gemm_cluster
 IR_OUT         ?= $(OWN2)/ir

@@ -3,12 +3,12 @@
   "files": [
     "build/eco/revision1/rtl/clock_gate.sv",
     "build/eco/revision1/rtl/synchronizer.sv",
-    "build/eco/revision1/rtl/tile_multiplier.sv",
-    "build/eco/revision1/rtl/tile_cell.sv",
+    "rtl/recovered/tile_multiplier.sv",
+    "rtl/recovered/tile_cell.sv",
     "build/eco/revision1/rtl/tile_south.sv",
-    "build/eco/revision1/rtl/tile_control.sv",
-    "build/eco/revision1/rtl/tile_lane.sv",
-    "build/eco/revision1/rtl/gemm_tile.sv",
+    "rtl/recovered/tile_control.sv",
+    "rtl/recovered/tile_lane.sv",
+    "rtl/recovered/gemm_tile.sv",
     "build/eco/revision1/rtl/operand_buffer_ram.sv",
     "build/eco/revision1/rtl/store_ram.sv",
     "build/eco/revision1/rtl/cluster_gated_bank.sv",

@@ -106,3 +106,6 @@ recovered: $(RECOVERED)/final.png $(RECOVERED)/final.share.txt $(RECOVERED)/fina
 clean-recovered:
 	rm -rf $(RECOVERED) $(RECOVERED_SYN)
 
+
+# The tile that is signed off and handed off: release 1.4's recovered tile
+RELEASE_TILE := $(RECOVERED)

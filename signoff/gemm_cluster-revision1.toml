@@ -4,7 +4,9 @@
 
 # The same limits as the cluster's, on the layout that the ECO made from
 # release 1.2's final layout. The RTL, model and bench are the patched copy
-# in the build folder; files.synth is the changed RTL's netlist.
+# in the build folder, with the recovered tile's RTL; files.synth is the
+# changed RTL's netlist. The tile's views are the recovered tile's, whose
+# abstract is release 1.3's byte for byte.
 include  = ["signoff/gemm_cluster.limits.toml", "flow/cluster/power_sources.toml",
             "signoff/gemm_cluster-revision1.frozen.toml"]
 name     = "gemm_cluster-revision1"
@@ -34,9 +36,9 @@ sdc  = ["constraints/gemm_cluster_shift.sdc"]
 
 [[macro]]
 name  = "gemm_tile"
-lef   = "build/gemm_tile/gemm_tile.lef"
-gds   = "build/gemm_tile/final.gds"
-lib   = { slow = "build/gemm_tile/gemm_tile_slow.lib", typical = "build/gemm_tile/gemm_tile_typical.lib", fast = "build/gemm_tile/gemm_tile_fast.lib" }
+lef   = "build/gemm_tile-recovered/gemm_tile.lef"
+gds   = "build/gemm_tile-recovered/final.gds"
+lib   = { slow = "build/gemm_tile-recovered/gemm_tile_slow.lib", typical = "build/gemm_tile-recovered/gemm_tile_typical.lib", fast = "build/gemm_tile-recovered/gemm_tile_fast.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"
