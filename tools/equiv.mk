@@ -121,5 +121,5 @@ revision1-patch-fault:
 	fi
 
 .PHONY: equiv-gemm_tile equiv-gemm_cluster
-equiv-gemm_tile: equiv-gemm_tile_synth equiv-gemm_tile_final
+equiv-gemm_tile: equiv-recovered_synth equiv-recovered_final
 equiv-gemm_cluster: equiv-gemm_cluster_synth
