@@ -14,6 +14,18 @@ RECOVERED_SYN := $(BUILD)/synth/gemm_tile-recovered
 
 recovered_script = $(firstword $(wildcard flow/tile-recovered/$1.tcl) flow/tile/$1.tcl)
 
+$(RECOVERED_SYN)/gemm_tile.key: FORCE
+	$(call update_key,$@,$(RECOVERED_RTL) $(gemm_tile_SDC_FILES) $(SYNTH_INPUT),$(SYNTH_VERSION) $(SYNTH_EFFORT))
+
+$(RECOVERED_SYN)/gemm_tile.v: $(RECOVERED_SYN)/gemm_tile.key
+	$(call run_synth,gemm_tile,$(RECOVERED_SYN),$(RECOVERED_RTL),$(gemm_tile_SDC),,,)
+	$(PYTHON) flow/common/count_cells.py $@ --max-slvt 28 > $(RECOVERED_SYN)/gemm_tile.share.txt \
+	  || { cat $(RECOVERED_SYN)/gemm_tile.share.txt; exit 1; }
+
+$(RECOVERED)/synth.v: $(RECOVERED_SYN)/gemm_tile.v
+	@mkdir -p $(@D)
+	cp $< $@
+
 # The layout stages read the common constraints with per-port budgets
 # (flow/tile-recovered/flow.sdc), taken from release 1.3's routed tile and
 # the cluster's slack at each tile pin, so that the cluster's held layout
