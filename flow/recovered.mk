@@ -69,7 +69,7 @@ $(RECOVERED)/$1.def: $(RECOVERED)/$1.odb ;
 endef
 
 $(eval $(call recovered_stage,floorplan,$(RECOVERED)/synth.v, \
-  flow/tile-recovered/pins.tcl flow/tile/power.tcl $(TILE)/gemm_tile.lef $(TILE_COMMON)))
+  flow/tile-recovered/pins.tcl flow/tile-recovered/power.tcl $(TILE)/gemm_tile.lef $(TILE_COMMON)))
 $(eval $(call recovered_stage,place,$(RECOVERED)/floorplan.odb,$(TILE_COMMON)))
 $(eval $(call recovered_stage,cts,$(RECOVERED)/place.odb,flow/common/clock_tree.tcl $(TILE_TIMING)))
 $(eval $(call recovered_stage,route,$(RECOVERED)/cts.odb,tools/hooks/wiring.tcl $(TILE_TIMING)))
@@ -121,3 +121,8 @@ clean-recovered:
 
 # The tile that is signed off and handed off: release 1.4's recovered tile
 RELEASE_TILE := $(RECOVERED)
+
+# The README's tile picture is the recovered tile's
+doc/images/gemm_tile.png: $(RELEASE_TILE)/final.png
+	@mkdir -p $(@D)
+	convert $< -resize 800x400 -colors 64 PNG8:$@

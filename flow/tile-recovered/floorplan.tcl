@@ -70,7 +70,7 @@ puts "scan flops swapped: [scan_swap_flops]"
 # Power grid
 # ============================================================================
 
-source flow/tile/power.tcl
+source flow/tile-recovered/power.tcl
 
 # ============================================================================
 # Results
