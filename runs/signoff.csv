@@ -45,15 +45,15 @@ gemm_cluster-revision1,timed_endpoints,58394
 gemm_cluster-revision1,wire_length_um,703606
 gemm_tile,bench_cycles,4050
 gemm_tile,bench_tile_latency_cycles,8
-gemm_tile,cell_area_um2,4374.64
+gemm_tile,cell_area_um2,3916.04
 gemm_tile,core_area_um2,6429.2
 gemm_tile,die_area_um2,6802.44
 gemm_tile,excepted_endpoints,0
 gemm_tile,exceptions,4
-gemm_tile,hold_slack_ns,0.007767
+gemm_tile,hold_slack_ns,0.007924
 gemm_tile,period_ns,0.68
-gemm_tile,power_mw,27.3211
-gemm_tile,setup_slack_ns,0.025347
-gemm_tile,synth_cells,27698
-gemm_tile,timed_endpoints,23588
-gemm_tile,wire_length_um,110349
+gemm_tile,power_mw,22.871
+gemm_tile,setup_slack_ns,0.024226
+gemm_tile,synth_cells,27088
+gemm_tile,timed_endpoints,18884
+gemm_tile,wire_length_um,116400
