@@ -38,7 +38,7 @@ gemm_cluster-revision1,exceptions,10
 gemm_cluster-revision1,hold_slack_ns,0.003546
 gemm_cluster-revision1,max_delays_ns,0.68
 gemm_cluster-revision1,period_ns,0.68
-gemm_cluster-revision1,power_mw,453.376
+gemm_cluster-revision1,power_mw,417.868
 gemm_cluster-revision1,setup_slack_ns,0.004291
 gemm_cluster-revision1,synth_cells,26689
 gemm_cluster-revision1,timed_endpoints,58394
