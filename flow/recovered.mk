@@ -56,7 +56,7 @@ budgets-check: $(RECOVERED)/budgets.sdc
 
 # recovered_stage STAGE, INPUT, SCRIPTS
 define recovered_stage
-$(RECOVERED)/$1.key: $2 FORCE
+$(RECOVERED)/$1.key: $2 $3 FORCE
 	$$(call update_key,$$@,$2 $(call recovered_script,$1) $3 $(RECOVERED_SDC) $$(gemm_tile_SDC_FILES) \
 	  /opt/signoff/sdc.tcl,$(LAYOUT_VERSION))
 
