@@ -15,9 +15,10 @@ counts against the floorplan, timing budgets across boundaries and corners,
 the clock, reset and power plans, and the design's own hazards. Its budgets
 were recomputed, and only faults shown by a failing case were reported
 (R1 to R9). Later changes to the architecture were reviewed in the same way,
-which gave cases C1 to C3, and register map revision 1 gave C4.
+which gave cases C1 to C3, register map revision 1 gave C4, and the tile's
+power recovery C5.
 
-All thirteen findings were accepted, and their fixes are part of the
+All fourteen findings were accepted, and their fixes are part of the
 specification. The fix of R6 was replaced by that of C1, and the fix of R1
 was amended by that of C2. A serious finding breaks the function or a target
 in normal use, and a moderate one breaks it in a corner case or through an
@@ -143,4 +144,15 @@ target that gives them.
 |      | around the register file missed by 15 to |          | steps in four 8-bit segments, each of    | gemm_cluster-revision1 at      |
 |      | 60 ps.                                   |          | which registers that it holds all ones   | d63915f: PASS, setup +4.3 ps,  |
 |      |                                          |          | (4.8, 8.6).                              | hold +3.5 ps.                  |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C5   | A new tile netlist under the held        | Serious  | Every signal pin is placed from release  | make budgets-check, which      |
+|      | cluster layout (power recovery). Its     |          | 1.3's abstract. Each port's layout       | writes the budgets again from  |
+|      | port paths, placed anew, moved the       |          | budget lets it lose no more than the     | both layouts; the cluster's    |
+|      | tile's timing arcs by up to 80 ps, and   |          | cluster's least slack at that pin, less  | sign-off with the recovered    |
+|      | the cluster's setup into the tiles       |          | 8 ps, and is never looser than the       | views (setup +4.3 ps, hold     |
+|      | failed at SS (scan_in, -13.5 ps). A      |          | common one. A trim stage picks the       | +3.5 ps) and own flat timing   |
+|      | tile clock arrival off by 1 ps at SS     |          | threshold flavor of the tree's upper     | (setup +1.9 ps SS, hold +3.8   |
+|      | moves the flat check's port reference    |          | levels to hold the mean arrival at       | ps FF). Sign-off of gemm_tile: |
+|      | past the cluster's thinnest port paths   |          | release 1.3's (9.5).                     | PASS, 22.87 mW.                |
+|      | (+0.65 and +1.68 ps).                    |          |                                          |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+

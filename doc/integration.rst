@@ -39,8 +39,9 @@ manifest.txt                        The layouts the views came from and a digest
 The kit has one set of extraction rules, so one SPEF serves every corner.
 
 The figures below come from the final layouts of release 1.2, except where
-they name release 1.3, whose changes are given in section 2. The tile's
-is release 1.1's byte for byte; the cluster's differs from release 1.1's
+they name release 1.3 or 1.4, whose changes are given in section 2. Up to
+release 1.3 the tile was release 1.1's byte for byte, and release 1.4's
+tile keeps its abstract; the cluster's differs from release 1.1's
 only on M8, M9 and the vias V7 and V8, and its parasitics were extracted
 again, so the views were written again by ``make handoff view-check`` on the
 release 1.2 build. The pin figures below are that view check's (they moved
@@ -220,8 +221,11 @@ apb_pslverr  360.1            189.8            286.6            153.6
 scan_out     729.1            417.4            262.0            140.4
 ===========  ===============  ===============  ===============  ===============
 
-2 Release 1.3
-=============
+2 Releases
+==========
+
+2.1 Release 1.3
+---------------
 
 Release 1.3 adds register map revision 1 (*Norham-GEMM cluster interface*,
 section 5.2) as a functional ECO on the routed cluster of release 1.2
@@ -264,6 +268,57 @@ clean-checkout ``make signoff`` of commit d63915f) the view check gives 64
 of 64 figures within its limits, the least flat margins are +0.7 ps of
 setup at SS and +3.8 ps of hold at FF (own flat timing), and the
 sign-off's drop is 1.491% (VDD) and 1.690% (VSS), as in release 1.2.
+
+2.2 Release 1.4
+---------------
+
+Release 1.4 replaces the tile with one that draws 22.87 mW at the
+sign-off's peak workload in place of 27.32 mW (*Norham-GEMM cluster
+specification*, section 9.5), and keeps the cluster's layout: release 1.2's
+layout rebuilt byte for byte with the revision 1 ECO, as in release 1.3.
+What changes for the chip is listed in the following table.
+
+===============================  ===================================================
+Item                             Release 1.4 against release 1.3
+===============================  ===================================================
+Cluster outline, pins, layout    Unchanged; ``make revision1-start`` and the
+                                 sign-off's frozen check hold them
+Tile abstract (LEF)              Byte for byte release 1.3's (``make recovered``
+                                 compares them)
+Tile GDS, netlist, SPEF          New: the recovered tile's
+Tile timing views                New; 942 of 1,234 table entries at SS differ
+                                 from release 1.3's by more than 5 ps and 3%
+Tile clock arrival, mean         235.1, 175.1 and 141.8 ps at SS, TT and FF
+                                 (234.5, 173.7 and 139.6 ps)
+Tile power, peak workload        22.87 mW (27.32 mW)
+Cluster power, sign-off's count  417.87 mW (453.38 mW)
+===============================  ===================================================
+
+The tile's views do not stay within the view check's tolerance of release
+1.3's, since the recovered tile's port paths are placed and buffered anew.
+Instead, each port was given a layout budget that lets it lose no more
+than the cluster's least slack at that pin over the eight tiles, less 8
+ps, and the cluster is shown closed with the new views: its sign-off gives
+the setup and hold slack of release 1.3 (+4.3 ps at SS, +3.5 ps at FF, on
+paths that do not touch a tile), and the project's flat timing with the
+routed tile netlists gives +1.9 ps of setup at SS and +3.8 ps of hold at FF
+(release 1.3: +0.7 and +3.8 ps). The largest changes against release 1.3
+in the direction that costs slack are 35.0 ps of setup at op_a[51], 24.0
+ps of hold at op_b[22], 54.3 ps of late output delay at pp_data[139] and
+22.3 ps of early output delay at pp_data[9]; each lies at a pin where the
+cluster had more slack than that.
+
+The flat check counts its port budgets from the mean clock arrival over
+the registers of both levels, three quarters of which are the tiles', and
+its thinnest port paths (res_data[169] +0.65 ps, res_ready +1.68 ps in
+release 1.3) let that mean move by about 1 ps at SS. The recovered tile's
+trim stage therefore picks the threshold flavor of the upper four levels
+of its tree to bring its mean arrival within -1.0 to +2.1 ps of release
+1.3's at SS.
+
+``make handoff`` writes the recovered tile's views and the cluster's.
+``make signoff`` builds release 1.3's tile too, as the cluster's layout is
+made with its views. Release 1.3 is built from its commit, d63915f.
 
 3 ECO procedure
 ===============

@@ -32,7 +32,8 @@ repeated here.
 
 Release 1.3 adds register map revision 1, two counters of port stalls, as a
 functional ECO on the routed cluster of release 1.2 (sections 4.8 and 8.6).
-The tile is unchanged.
+Release 1.4 recovers 16% of the tile's power at the same function, latency,
+pins and abstract, and keeps release 1.3's cluster layout (section 9.5).
 
 The main figures are listed in the following table.
 
@@ -126,9 +127,12 @@ the stores.
 
 The tile holds 16 cells, four lanes and the operand distribution. A cell
 contains two signed 8 x 8 multipliers (H and L), one signed 9 x 9 multiplier
-(S) and three 32-bit accumulator banks. Each multiplier is split over two
-pipeline stages. The first reduces the partial products to carry-save form,
-and the second performs the final addition.
+(S) and three 32-bit accumulator banks. Each multiplier forms its product in
+one cycle, from the partial products through their reduction and the final
+addition. Up to release 1.3 each multiplier was split over two stages, with a
+carry-save register after the reduction. Those 1,360 flops were the tile's
+largest group of registers clocked at every edge, and they were removed for
+power in release 1.4 (section 9.5).
 
 A valid bit travels beside each product from op_valid. A bank changes only in
 a cycle whose product carries a set valid bit. It then loads the
@@ -156,8 +160,10 @@ sequencer keeps this spacing (section 4.3).
 
 Each of the four lanes serves one row. Lane r takes row r's three banks of the
 drained column, forms M = S - H - L, then forms
-``R = (H << 14) + (M << 7) + L`` in 48 bits and registers R at the north
-edge. The four rows of one column leave together on pp_data with pp_valid,
+``R = (H << 14) + (M << 7) + L`` in 48 bits, holds R for one cycle in a delay
+register and registers it at the north edge. The delay register takes the
+cycle that the multipliers gave up, so the latency stays 8 cycles. It is
+clocked only while the lane drains. The four rows of one column leave together on pp_data with pp_valid,
 columns 0 to COLUMNS-1 on consecutive cycles.
 
 3.4 Pipeline and latency
@@ -172,18 +178,21 @@ Edge   Register                                    Logic ahead of it
 =====  ==========================================  ===========================
 E0     South input registers (op_*)                Input buffers
 E1     Row and column distribution registers       Fan-out to rows, stagger
-E2     Multiplier stage 1                          Partial products, carry-save
-E3     Products H, L, S                            Final addition
-E4     Banks hold the final sums                   32-bit add and select
-E5     Lane input                                  Column select, climb north
-E6     M                                           Three-input subtraction
-E7     R                                           48-bit three-input add
+E2     Products H, L, S                            Partial products, reduction
+                                                   and final addition
+E3     Banks hold the final sums                   32-bit add and select
+E4     Lane input                                  Column select, climb north
+E5     M                                           Three-input subtraction
+E6     R                                           48-bit three-input add
+E7     Delayed R                                   None
 E8     North output registers (pp_*)               Wire to the pins
 =====  ==========================================  ===========================
 
 The first result leaves 8 cycles after E0, against the specification's limit
 of 10. The two spare cycles are kept for fixes that placed timing may ask for,
-such as a register halfway up the drain or a split of the 48-bit add.
+such as a register halfway up the drain or a split of the 48-bit add. Up to
+release 1.3, E2 held the multipliers' carry-save register, E3 the products,
+and R went from E7 straight to the north output registers.
 
 4 Top
 =====
@@ -329,9 +338,9 @@ stays on the port until it is accepted.
 --------------------------------
 
 The register file, specified in the interface's section 5, lies in the clk
-domain beside the sequencer. The APB bridge lies in the pclk domain at the
-west end of the south band, and passes each access to the register file
-through the handshake of section 6.4.
+domain at the west end of the south band, beside the APB bridge. The bridge
+lies in the pclk domain and passes each access to the register file through
+the handshake of section 6.4.
 
 4.8 Stall counters
 ------------------
@@ -398,11 +407,24 @@ enabled by its step or by CLEAR. Nothing reads the top segment's full
 flag, which synthesis removes, so each counter has 35 flops and 4 clock
 gates.
 
-In four-state simulation COUNT, and the counters that it gates, are unknown
-after a core reset until the first write of CTRL, because the request
-synchronizer and the acknowledge register of the APB crossing have no
-reset (section 6.4). The counters are known from that write on. This is the
-behaviour of release 1.2 for COUNT, and the ECO does not change it.
+In four-state simulation the register file can read unknown values after
+the power-up reset. The request synchronizer and the acknowledge register of
+the APB crossing have no reset (section 6.4), and where the core leaves reset
+before the APB side's reset state has crossed into clk, they are still
+unknown when the register file starts to serve accesses. COUNT, KSTEPS,
+ISSUE_CYCLES, FILL_STALLS and RESULT_STALLS then stay unknown until CTRL is
+written with CLEAR set, and SCRATCH until it is written. In the cluster
+testbench's control test this happens for 9 of the seeds 1 to 16, those
+whose first pclk edge comes 4.83 ns or later, and a later core reset leaves
+no unknown. Release 1.2 behaves the same way.
+
+In silicon each of these flops holds a 0 or a 1, and during the core reset
+the acknowledge register follows the request, so no access is pending when
+the register file starts. The unknown is therefore a pessimism of four-state
+simulation, not a missing reset. The argument assumes that the two power-up
+resets overlap, which section 6.5 does not state. A reset on the acknowledge
+register would not remove the unknown and would break the handshake after a
+core reset alone, so none is added.
 
 5 Throughput and workloads
 ==========================
@@ -641,7 +663,9 @@ Access in the first cycle after either reset ends      Performed normally, possi
 At power-up both resets must be applied. With both low for their minimum
 lengths, from any start state, the core and the bridge reach their reset
 states, the core realigns ack to the reset req, and every control output is
-known. The order of release is free. A reset of one domain alone is defined
+known. This holds for silicon. Four-state simulation can leave the register
+file's contents unknown after the power-up reset (section 4.8). The order of
+release is free. A reset of one domain alone is defined
 from a state that both resets have reached once.
 
 rst_n must stay low for at least 16 clk cycles. The steps that the core reset
@@ -776,9 +800,10 @@ middle of the band, and the APB bridge at its west end. Every operand buffer
 macro is mirrored, so that all their pins face east, and each stands at least
 18 um past the pins of the macro to its west. To keep that room, the A pair
 and the pairs under tiles 4 and 5 stand up to 26 um east of the places centered
-on their tiles. The register file is placed freely between the bridge and the
-sequencer, because its counters take their inputs from the sequencer every
-cycle while the bridge reaches it only through the synchronizers.
+on their tiles. The register file stands just east of the APB bridge at the
+west end of the band: in the routed layout 286 of its 287 registers lie 57
+to 81 um from the die's west edge, and the bridge's 37 to 44 um. The placer
+put it there, about 200 um from the sequencer, whose figures it counts.
 
 The north band, about 55 um tall, holds each tile's store above the tile, with
 the store's write and read registers beside it. The result selection runs
@@ -1175,6 +1200,71 @@ reproduces the sign-off's figures on the same count. Release 1.1 had 1.464% and
 top-metal grid of section 9.1. The drop at the other bump origins, which
 clusters that abut on the chip take, is given in *Norham-GEMM cluster
 integration*, section 6.1.
+
+9.5 Tile power
+--------------
+
+Release 1.4 recovers power in the tile at the same function, latency,
+outline, pins and abstract. At the sign-off's peak workload (TT, the tile
+testbench's workload run) the tile draws 22.87 mW, against 27.32 mW in
+release 1.3 (internal 13.37 against 17.36 mW, switching 9.46 against 9.94
+mW, leakage 0.039 against 0.028 mW), 16.3% less, which meets the target of
+24.59 mW. The sign-off's own split gives the clock network 4.94 mW (6.85),
+the registers 10.01 mW (13.34) and the logic 7.92 mW (7.14).
+
+Where the power goes is broken down by ``make tile-power-breakdown``,
+which times every instance of the routed tile with the activity of the same
+workload run and the flow's extracted wires. Its totals lie 1.0 to 1.2%
+above the sign-off's, the difference of the two extractions' wire
+capacitance. The classes of release 1.3's tile and release 1.4's are
+listed in the following table.
+
+=====================================  ===============  ===============
+Class                                  Release 1.3, mW  Release 1.4, mW
+=====================================  ===============  ===============
+Clock tree buffers                     6.64 (738)       4.74 (518)
+Clock gates                            0.32 (69)        0.29 (57)
+Flops, clock pin                       7.73 (5,764)     5.55 (4,594)
+Flops, data and output switching       5.67             4.52
+Combinational logic                    6.07             6.95
+Port, hold and repair buffers          1.16             1.10
+Total                                  27.60            23.15
+=====================================  ===============  ===============
+
+Three changes follow from the release 1.3 breakdown, each named by its
+line.
+
+- The multipliers' carry-save registers (1,360 flops, 2.25 mW on their
+  clock pins alone) were removed, and each multiplier forms its product in
+  one cycle (section 3.1). A delay register in each lane, clocked only while
+  the lane drains, keeps the latency at 8 cycles (section 3.4). The
+  product to bank path stays the tile's accumulate loop, and the worst
+  setup path is now the one-cycle multiplier, +24.2 ps at SS.
+- The clock tree's leaf clusters hold up to 30 sinks within 40 um, where
+  release 1.3's were limited to 20 um and averaged 9.7 sinks a leaf
+  buffer. With the larger clusters the tile's supply rails needed M5
+  straps every 2.7 um, half release 1.3's pitch, to keep the tile's drop
+  within its 0.5% share (0.265% on VDD, 0.240% on VSS).
+- Power recovery resizes cells on paths with more than 15 ps of setup
+  slack in the flow. It gave no measurable saving at TT.
+
+The registers that hold an unchanged value at most edges are the banks
+(74% of their edges, the upper bits of an accumulator), whose gate is
+already the column's valid bit. A finer enable would be formed from the sum
+on the accumulate loop and was not tried.
+
+Glitches are not counted by the sign-off. An estimate that simulates one
+array cell's logic with the typical corner's cell delays beside the
+zero-delay run puts the extra toggles of the multipliers and accumulate
+adders at about 0.9 mW of switching in release 1.3 and 1.4 mW in release
+1.4, since the one-cycle multipliers settle through more levels; the
+internal power of those toggles is estimated more roughly at 1.0 and 1.3
+mW. Counted with them, the saving is about 12% rather than 16%.
+
+The cluster keeps release 1.3's layout. The recovered tile's layout is
+made with per-port budgets that let no tile pin lose more of the cluster's
+slack than the cluster has at that pin, less 8 ps, and its clock arrival
+is held at release 1.3's (*Norham-GEMM cluster integration*, section 2.2).
 
 10 Timing budgets
 =================
