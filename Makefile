@@ -121,6 +121,12 @@ endef
 
 TILE := $(BUILD)/gemm_tile
 
+# The recovered tile of release 1.4 (flow/recovered.mk) is the one signed
+# off, handed off and merged into the cluster's GDS; release 1.3's tile
+# above stays the base of the cluster's layout.
+RECOVERED    := $(BUILD)/gemm_tile-recovered
+RELEASE_TILE := $(RECOVERED)
+
 $(TILE)/synth.v: $(BUILD)/synth/gemm_tile/gemm_tile.v
 	@mkdir -p $(@D)
 	cp $< $@

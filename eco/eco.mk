@@ -151,9 +151,9 @@ $(REV)/final.odb: $(REV)/final.key
 
 $(REV)/final.def $(REV)/final.v $(REV)/final.spef: $(REV)/final.odb ;
 
-$(REV)/final.gds: $(REV)/final.def flow/common/gds.py $(TILE)/final.gds
+$(REV)/final.gds: $(REV)/final.def flow/common/gds.py $(RELEASE_TILE)/final.gds
 	$(PYTHON) flow/common/gds.py $< $@ --top gemm_cluster --lef $(SRAM_LEFS) $(TILE_LEF) \
-	  --gds $(TILE)/final.gds --allow-empty fakeregfile_ fakeram7_ > $(REV)/gds.log 2>&1 \
+	  --gds $(RELEASE_TILE)/final.gds --allow-empty fakeregfile_ fakeram7_ > $(REV)/gds.log 2>&1 \
 	  || { cat $(REV)/gds.log; exit 1; }
 
 $(REV)/final.png: $(REV)/final.def flow/common/picture.tcl

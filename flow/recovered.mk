@@ -8,7 +8,6 @@
 # take the scripts of flow/tile-recovered where they differ. A trim stage
 # between routing and the final stage holds its clock arrival at release
 # 1.3's.
-RECOVERED     := $(BUILD)/gemm_tile-recovered
 RECOVERED_RTL := $(foreach file,$(TILE_RTL),$(firstword $(wildcard rtl/recovered/$(notdir $(file))) $(file)))
 RECOVERED_SYN := $(BUILD)/synth/gemm_tile-recovered
 
@@ -118,9 +117,6 @@ recovered: $(RECOVERED)/final.png $(RECOVERED)/final.share.txt $(RECOVERED)/fina
 clean-recovered:
 	rm -rf $(RECOVERED) $(RECOVERED_SYN)
 
-
-# The tile that is signed off and handed off: release 1.4's recovered tile
-RELEASE_TILE := $(RECOVERED)
 
 # The README's tile picture is the recovered tile's
 doc/images/gemm_tile.png: $(RELEASE_TILE)/final.png
