@@ -20,6 +20,8 @@ foreach corner $corners {
   read_spef -corner $corner $::env(SPEF)
 }
 
+# No port may lose more than 60 ps, so that the views stay near release
+# 1.3's where the cluster has slack to spare.
 set reserve   8.0
 set most_room 60.0
 

@@ -31,7 +31,9 @@ read_spef $results/trim.spef
 
 # Release 1.3's tile: 234.5 ps mean arrival at the slow corner (tile clock
 # report). The aim sits 1 ps above it, inside the window of -1 to +2 ps
-# that the cluster's flat port paths leave.
+# that the cluster's flat port paths leave. The tree's slew is held 3 ps
+# under the project's 60 ps, which the final extraction may take. Four
+# levels give 81 mixes, which time in about 20 s.
 set arrival_aim    235.5
 set arrival_window {233.5 236.6}
 set slew_limit     57.0
