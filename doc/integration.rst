@@ -477,13 +477,21 @@ A register whose next state changes must be listed, or the patch script
 keeps its old cone. The proof against the changed RTL would then fail, and
 CI runs it for that reason.
 
-Before the next ECO, the edit stage should clear fill only at the new
-cells' legal places, not in windows around their first places, and refill
-only the sites it cleared: in release 1.3 it replaced the fill of most of
-the die (section 9). Its new clock gates should also go on leaves whose
-other sinks have hold margin to spare: three gates on one leaf took
-release 1.3's worst hold path from +19.4 to +3.8 ps at FF in OpenROAD's
-timing of both final layouts (specification, section 8.6).
+Two faults of release 1.3's ECO stay listed for the next one, which
+avoids them as follows.
+
+- Fill. In release 1.3 the edit stage replaced the fill of most of the die
+  (section 9), since it cleared fill in windows around the new cells'
+  first places and the fill stage then refilled every free site. The next
+  ECO legalizes its cells first, removes the fill cells that overlap their
+  legal places and nothing else, and fills only the sites so cleared, so
+  that the frozen table lists no other fill.
+- Clock gates. Three new clock gates on one leaf (clknet_leaf_71_clk) took
+  release 1.3's worst hold path from +19.4 to +3.8 ps at FF in OpenROAD's
+  timing of both final layouts (specification, section 8.6). The next ECO
+  puts each new clock gate on a leaf whose sinks have at least 10 ps of
+  hold at FF, one gate a leaf, and checks the hold of that leaf's paths
+  before routing.
 
 5 Resets
 ========
@@ -542,57 +550,60 @@ same array), with the memories as the sign-off counts them (section 6.2):
 the top's own cells at peak against 2.4% (3% at 1.25 times peak), and each
 tile placement at 1.25 times peak, with the tile's own drop added, against
 3%. It solves the grid as the sign-off's drop check does (section 6.3). The
-worst figures of each origin on the release 1.2 layout are listed in the
-following table; every origin meets both limits.
+worst figures of each origin in the release 1.4 run (release 1.3's layout
+with the recovered tile's power) are listed in the following table; every
+origin meets both limits. Release 1.3 read at most 2.091% at the top and
+2.584% at a placement.
 
 ======  ======  =======  =======  ==============  ==============
 Origin  Origin  Top VDD  Top VSS  Worst tile,     Worst tile,
 x, um   y, um   at peak  at peak  VDD, 1.25 x     VSS, 1.25 x
 ======  ======  =======  =======  ==============  ==============
-0.0     0.0     1.079%   1.082%   1.768% (t. 7)   1.801% (t. 5)
-0.0     12.5    1.323%   1.093%   1.753% (t. 7)   1.690% (t. 5)
-0.0     25.0    1.401%   1.229%   1.894% (t. 5)   1.679% (t. 2)
-0.0     37.5    1.552%   1.396%   2.071% (t. 5)   1.775% (t. 5)
-12.5    0.0     1.275%   1.318%   1.933% (t. 7)   1.814% (t. 5)
-12.5    12.5    1.311%   1.632%   1.752% (t. 5)   2.047% (t. 7)
-12.5    25.0    1.397%   1.857%   1.864% (t. 5)   2.301% (t. 7)
-12.5    37.5    1.552%   2.089%   2.068% (t. 5)   2.584% (t. 7)
-25.0    0.0     1.094%   1.131%   1.749% (t. 1)   1.774% (t. 5)
-25.0    12.5    1.284%   1.230%   1.731% (t. 1)   1.728% (t. 5)
-25.0    25.0    1.342%   1.452%   1.810% (t. 5)   1.715% (t. 7)
-25.0    37.5    1.491%   1.689%   1.966% (t. 5)   2.039% (t. 7)
-37.5    0.0     1.080%   1.092%   1.744% (t. 4)   1.671% (t. 4)
-37.5    12.5    1.197%   1.239%   1.725% (t. 4)   1.655% (t. 4)
-37.5    25.0    1.245%   1.459%   1.729% (t. 4)   1.732% (t. 5)
-37.5    37.5    1.363%   1.682%   1.860% (t. 5)   1.905% (t. 0)
-50.0    0.0     1.051%   1.117%   1.785% (t. 5)   1.663% (t. 7)
-50.0    12.5    1.199%   1.252%   1.733% (t. 7)   1.653% (t. 7)
-50.0    25.0    1.233%   1.358%   1.744% (t. 7)   1.793% (t. 5)
-50.0    37.5    1.353%   1.519%   1.860% (t. 5)   1.989% (t. 5)
-62.5    0.0     1.128%   1.433%   1.784% (t. 5)   2.063% (t. 7)
-62.5    12.5    1.720%   1.186%   2.123% (t. 7)   1.846% (t. 7)
-62.5    25.0    1.906%   1.268%   2.353% (t. 7)   1.916% (t. 7)
-62.5    37.5    2.091%   1.438%   2.576% (t. 7)   1.997% (t. 5)
-75.0    0.0     1.068%   1.148%   1.744% (t. 6)   1.677% (t. 6)
-75.0    12.5    1.402%   1.147%   1.727% (t. 6)   1.665% (t. 6)
-75.0    25.0    1.586%   1.236%   1.919% (t. 7)   1.709% (t. 5)
-75.0    37.5    1.772%   1.392%   2.164% (t. 7)   1.906% (t. 5)
-87.5    0.0     1.009%   1.100%   1.723% (t. 4)   1.670% (t. 4)
-87.5    12.5    1.391%   1.095%   1.730% (t. 5)   1.659% (t. 4)
-87.5    25.0    1.558%   1.211%   1.790% (t. 5)   1.698% (t. 4)
-87.5    37.5    1.724%   1.372%   1.974% (t. 4)   1.790% (t. 5)
-Limit           2.4%     2.4%     3%              3%
+0.0     0.0     1.047%   1.066%   1.406% (t. 5)   1.513% (t. 5)
+0.0     12.5    1.305%   1.081%   1.457% (t. 5)   1.403% (t. 5)
+0.0     25.0    1.380%   1.209%   1.612% (t. 5)   1.337% (t. 5)
+0.0     37.5    1.527%   1.370%   1.783% (t. 5)   1.470% (t. 5)
+12.5    0.0     1.241%   1.284%   1.621% (t. 7)   1.525% (t. 5)
+12.5    12.5    1.296%   1.592%   1.460% (t. 5)   1.732% (t. 7)
+12.5    25.0    1.378%   1.807%   1.588% (t. 5)   1.975% (t. 7)
+12.5    37.5    1.529%   2.024%   1.783% (t. 5)   2.239% (t. 7)
+25.0    0.0     1.065%   1.120%   1.370% (t. 3)   1.489% (t. 5)
+25.0    12.5    1.272%   1.222%   1.408% (t. 4)   1.443% (t. 5)
+25.0    25.0    1.325%   1.434%   1.538% (t. 5)   1.441% (t. 7)
+25.0    37.5    1.471%   1.657%   1.687% (t. 5)   1.742% (t. 7)
+37.5    0.0     1.049%   1.082%   1.431% (t. 4)   1.345% (t. 5)
+37.5    12.5    1.185%   1.230%   1.434% (t. 5)   1.369% (t. 5)
+37.5    25.0    1.227%   1.438%   1.445% (t. 5)   1.448% (t. 5)
+37.5    37.5    1.342%   1.646%   1.571% (t. 5)   1.602% (t. 0)
+50.0    0.0     1.035%   1.083%   1.499% (t. 5)   1.345% (t. 5)
+50.0    12.5    1.182%   1.237%   1.428% (t. 5)   1.325% (t. 5)
+50.0    25.0    1.212%   1.339%   1.445% (t. 5)   1.507% (t. 5)
+50.0    37.5    1.329%   1.497%   1.575% (t. 2)   1.697% (t. 5)
+62.5    0.0     1.107%   1.387%   1.499% (t. 5)   1.731% (t. 7)
+62.5    12.5    1.689%   1.174%   1.826% (t. 7)   1.517% (t. 7)
+62.5    25.0    1.865%   1.251%   2.045% (t. 7)   1.478% (t. 7)
+62.5    37.5    2.040%   1.419%   2.254% (t. 7)   1.706% (t. 5)
+75.0    0.0     1.041%   1.114%   1.448% (t. 5)   1.354% (t. 3)
+75.0    12.5    1.391%   1.135%   1.428% (t. 0)   1.255% (t. 6)
+75.0    25.0    1.565%   1.219%   1.642% (t. 7)   1.434% (t. 5)
+75.0    37.5    1.741%   1.369%   1.872% (t. 7)   1.619% (t. 5)
+87.5    0.0     0.994%   1.066%   1.373% (t. 5)   1.370% (t. 4)
+87.5    12.5    1.376%   1.088%   1.455% (t. 5)   1.330% (t. 5)
+87.5    25.0    1.535%   1.196%   1.513% (t. 4)   1.384% (t. 5)
+87.5    37.5    1.692%   1.350%   1.693% (t. 4)   1.498% (t. 5)
 ======  ======  =======  =======  ==============  ==============
 
-The table comes from ``make ir-origin-sweep`` in the release 1.2 run. The
-worst figures are 2.091% (VDD, origin (62.5, 37.5)) and 2.089% (VSS,
+The table comes from ``make ir-origin-sweep`` in the release 1.4 run. The
+worst figures are 2.040% (VDD, origin (62.5, 37.5)) and 2.024% (VSS,
 (12.5, 37.5)) at the top, at an operand buffer macro at the south band's
-south-east corner, and 2.584% at tile 7 (VSS, (12.5, 37.5)); the maps of
+south-east corner, and 2.254% at tile 7 (VDD, (62.5, 37.5)); the maps of
 that placement are ``doc/images/ir/worst_origin_tile_7_VDD.png`` and
-``_VSS.png``. With the memories at the specification's 3 and 5 mW the same
-sweep (``IR_SWEEP_COUNT=specification``, run on the release build after
-the release run) gives at most 1.226% (VDD) and 1.266% (VSS) at the top and
-1.903% at tile 7 (VSS, (12.5, 37.5)), with no origin over a limit. On release 1.1's layout the sweep on the
+``_VSS.png``. Release 1.3, with 27.32 mW tiles, read 2.091%, 2.089% and
+2.584%. With the memories at the specification's 3 and 5 mW the same
+sweep (``IR_SWEEP_COUNT=specification``) gave at most 1.226% (VDD) and
+1.266% (VSS) at the top and 1.903% at tile 7 (VSS, (12.5, 37.5)) on
+release 1.2's layout, with no origin over a limit; it was not completed on
+release 1.4. On release 1.1's layout the sweep on the
 sign-off's count found one origin over a limit, (62.5, 0.0), with 2.651%
 at the top and 3.226% at tile 7, both VSS.
 
@@ -637,32 +648,33 @@ operand buffer at its kit view's power (8.06 to 8.10 mW; the view carries
 clock-pin energy only) and each 64x256 store at its view's 4.10 to 4.12 mW
 plus the locked limits' 0.9 mW. The specification's count takes 3 mW a
 buffer and 5 mW a store, and is that of ``make ir-placements``. Both count
-each tile at its own sign-off power, 27.32 mW from the tile bench's workload
-run, and the top's logic at its power in the sign-off's instance table with
-the cluster bench's workload activity. Both rails carry the same current.
-The memories' views are typical-only, so all figures are estimates. They
-come from the release 1.2 run.
+each tile at its own sign-off power, 22.87 mW from the tile bench's workload
+run (release 1.4's tile), and the top's logic at its power in the
+sign-off's instance table with the cluster bench's workload activity. Both
+rails carry the same current. The memories' views are typical-only, so all
+figures are estimates. They come from the release 1.4 run.
 
 =====================================  =========================  =========================
 Count                                  Sign-off's count           Specification's count
 =====================================  =========================  =========================
-Tiles, 8 x 27.32 mW                    218.57 mW                  218.57 mW
-Top logic                              49.24 mW                   49.24 mW
+Tiles, 8 x 22.87 mW                    182.97 mW                  182.97 mW
+Top logic                              49.43 mW                   49.43 mW
 Operand buffers, 18                    145.39 mW                  54.00 mW
 Stores, 8                              40.08 mW                   40.00 mW
-Cluster                                453.28 mW                  361.81 mW
-Per rail at peak                       647.5 mA                   516.9 mA
-Per rail at 1.25 x peak                809.4 mA                   646.1 mA
-Mean per VDD pad (28), per VSS (27)    23.1 mA, 24.0 mA           18.5 mA, 19.1 mA
+Cluster                                417.87 mW                  326.40 mW
+Per rail at peak                       597.0 mA                   466.3 mA
+Per rail at 1.25 x peak                746.2 mA                   582.9 mA
+Mean per VDD pad (28), per VSS (27)    21.3 mA, 22.1 mA           16.7 mA, 17.3 mA
 =====================================  =========================  =========================
 
 The current of each pad was not measured. Each tile's power from its own
-activity in the cluster bench's peak window is 27.90 to 27.92 mW
-(*Norham-GEMM cluster specification*, section 9.2), which would add 4.7 mW
-to either count.
+activity in the cluster bench's peak window is 23.40 to 23.42 mW
+(*Norham-GEMM cluster specification*, section 9.2), which would add 4.3 mW
+to either count. Release 1.3's tiles drew 27.32 mW each on this count, and
+the cluster 453.28 and 361.81 mW.
 
 The drop at the signed-off origin is listed in the following table, from
-the release 1.2 run. The sign-off's drop check judges the top on its own
+the release 1.4 run. The sign-off's drop check judges the top on its own
 count against the top's 1.9% share, and the project holds it to 1.70% a
 rail (``make ir-margin``); ``make ir-placements`` judges the top at peak and
 each tile placement at 1.25 times the peak on the specification's count,
@@ -671,20 +683,20 @@ and the sweep of section 6.1 does so on the sign-off's count.
 =======================================  ==============  ==============  =====
 Figure                                   VDD             VSS             Limit
 =======================================  ==============  ==============  =====
-Top at peak, sign-off                    1.491%          1.690%          1.9%
+Top at peak, sign-off                    1.471%          1.657%          1.9%
                                                                          (1.70%)
-Top at peak, as the sign-off counts      1.491%          1.689%          1.9%
-Top at peak, 3 and 5 mW                  0.927%          0.975%          1.9%
-Placements at 1.25 x, as sign-off        1.966% (t. 5)   2.039% (t. 7)   3%
-Placements at 1.25 x, 3 and 5 mW         1.685% (t. 1)   1.669% (t. 6)   3%
+Top at peak, as the sign-off counts      1.471%          1.657%          1.9%
+Top at peak, 3 and 5 mW                  0.906%          0.943%          1.9%
+Placements at 1.25 x, as sign-off        1.687% (t. 5)   1.742% (t. 7)   3%
+Placements at 1.25 x, 3 and 5 mW         1.272% (t. 1)   1.252% (t. 6)   3%
 =======================================  ==============  ==============  =====
 
 The worst drop of the top on the sign-off's count is on VDD at a clock leaf
 buffer in the south band, (378.6, 22.4) um, and on VSS at an operand buffer
-macro at the band's south-east corner, (539.7, 29.5) um, 0.010 points under
-the project's 1.70%. On the specification's count the VSS figure lies at a
-filler at (313.8, 47.0) um. Release 1.1 gave 1.464% and 1.898% at the
-sign-off. The maps of each placement and rail on the
+macro at the band's south-east corner, (539.7, 29.5) um, 0.043 points under
+the project's 1.70% (release 1.3: 1.491% and 1.690%, with 27.32 mW tiles).
+On the specification's count the VSS figure lies at a clock leaf buffer at
+(542.6, 8.6) um. Release 1.1 gave 1.464% and 1.898% at the sign-off. The maps of each placement and rail on the
 specification's count, and of the sweep's worst placement at its origin on
 the sign-off's count, are in doc/images/ir.
 

@@ -1074,10 +1074,10 @@ along M6 between the levels.
 
 The power at the peak workload is listed in the following table in two
 counts, at the typical corner (TT, 0.7 V, 25 C) at which sign-off counts
-power. Both take each tile at its own sign-off power (27.32 mW from the tile
-bench's workload run) and the top's own cells at their power in the cluster
-sign-off's instance table, taken with the cluster bench's workload activity
-(run workload, seed 2, 667.6 to 2577.6 ns). They differ in the memories. The
+power. Both take each tile at its own sign-off power (22.87 mW from the tile
+bench's workload run, release 1.4's tile) and the top's own cells at their
+power in the cluster sign-off's instance table, taken with the cluster
+bench's workload activity (run workload, seed 2, 667.6 to 2577.6 ns). They differ in the memories. The
 sign-off's count, on which its power total and its drop check rest, takes
 each macro at the power of its kit view, which carries clock-pin energy
 only, and adds the locked limits' 0.9 mW to each store: each operand buffer
@@ -1089,22 +1089,23 @@ placement. Both rails carry the same current, the power over 0.70 V.
 =================================  =====  ======================  ======================
 Consumer                           Count  Sign-off's count        Specification's count
 =================================  =====  ======================  ======================
-Tile                               8      27.32 mW each           27.32 mW each
-Top's own logic                    1      49.24 mW                49.24 mW
+Tile                               8      22.87 mW each           22.87 mW each
+Top's own logic                    1      49.43 mW                49.43 mW
 Operand buffer macro               18     8.06 to 8.10 mW each,   3 mW each, 54.00 mW
                                           145.39 mW
 Store macro                        8      5.00 to 5.02 mW each,   5 mW each, 40.00 mW
                                           40.08 mW
-Cluster                                   453.28 mW               361.81 mW
-Current per rail at peak                  647.5 mA                516.9 mA
-Current per rail at 1.25 x peak           809.4 mA                646.1 mA
+Cluster                                   417.87 mW               326.40 mW
+Current per rail at peak                  597.0 mA                466.3 mA
+Current per rail at 1.25 x peak           746.2 mA                582.9 mA
 =================================  =====  ======================  ======================
 
-The sign-off's count is its power check's total in the release 1.2 run (a
+The sign-off's count is its power check's total in the release 1.4 run (a
 ``make signoff`` on a clean checkout of the commit that the README names);
 the specification's count is the report of ``make ir-placements`` in that
 run. The memories' views are typical-only, so both counts are estimates. A
-tile draws near 4 W/mm2 at 27.32 mW over its 6,802 um2.
+tile draws near 3.4 W/mm2 at 22.87 mW over its 6,802 um2 (release 1.3: 4.0
+W/mm2 at 27.32 mW).
 
 The power of each tile at the peak workload is listed in the following table.
 It is counted on the routed tile netlist with its extracted parasitics, at the
@@ -1115,26 +1116,28 @@ testbench prints, so each tile has the activity that it sees at the peak. The
 op_a, op_b and pp_data columns give the mean toggles per bit and clock cycle
 at those pins. The last row is the tile testbench's workload run over its
 whole length, the activity of the tile's own sign-off run, which counts
-27.32 mW on the same layout with its own extraction and simulation. The tiles
+22.87 mW on the same layout with its own extraction and simulation. The tiles
 hold no memories, so these figures rest on no typical-only memory model.
 Glitches are not counted, because the simulations have no cell delays.
 
 =========  ===========  ============  ==========  ========  =======================  ====  ===============  =====  =====  =======
 Tile       Internal mW  Switching mW  Leakage mW  Total mW  Run                      Seed  Window ns        op_a   op_b   pp_data
 =========  ===========  ============  ==========  ========  =======================  ====  ===============  =====  =====  =======
-g_tile[0]  17.55        10.33         0.028       27.91     cluster bench, workload  2     670.4 to 2580.4  0.499  0.500  0.049
-g_tile[1]  17.56        10.34         0.028       27.92     cluster bench, workload  2     670.4 to 2580.4  0.499  0.501  0.050
-g_tile[2]  17.55        10.33         0.028       27.91     cluster bench, workload  2     670.4 to 2580.4  0.499  0.500  0.050
-g_tile[3]  17.55        10.33         0.028       27.91     cluster bench, workload  2     670.4 to 2580.4  0.499  0.501  0.050
-g_tile[4]  17.55        10.33         0.028       27.91     cluster bench, workload  2     670.4 to 2580.4  0.499  0.500  0.050
-g_tile[5]  17.55        10.33         0.028       27.90     cluster bench, workload  2     670.4 to 2580.4  0.499  0.499  0.051
-g_tile[6]  17.55        10.33         0.028       27.91     cluster bench, workload  2     670.4 to 2580.4  0.499  0.501  0.050
-g_tile[7]  17.55        10.33         0.028       27.91     cluster bench, workload  2     670.4 to 2580.4  0.499  0.502  0.051
-gemm_tile  17.36        10.21         0.028       27.60     tile bench, workload     1     0.0 to 2753.7    0.500  0.500  0.050
+g_tile[0]  13.52        9.85          0.039       23.41     cluster bench, workload  2     670.4 to 2580.4  0.499  0.500  0.049
+g_tile[1]  13.53        9.85          0.039       23.42     cluster bench, workload  2     670.4 to 2580.4  0.499  0.501  0.050
+g_tile[2]  13.52        9.85          0.039       23.41     cluster bench, workload  2     670.4 to 2580.4  0.499  0.500  0.050
+g_tile[3]  13.53        9.85          0.039       23.42     cluster bench, workload  2     670.4 to 2580.4  0.499  0.501  0.050
+g_tile[4]  13.52        9.85          0.039       23.41     cluster bench, workload  2     670.4 to 2580.4  0.499  0.500  0.050
+g_tile[5]  13.52        9.84          0.039       23.40     cluster bench, workload  2     670.4 to 2580.4  0.499  0.499  0.051
+g_tile[6]  13.52        9.85          0.039       23.41     cluster bench, workload  2     670.4 to 2580.4  0.499  0.501  0.050
+g_tile[7]  13.53        9.85          0.039       23.42     cluster bench, workload  2     670.4 to 2580.4  0.499  0.502  0.051
+gemm_tile  13.37        9.74          0.039       23.15     tile bench, workload     1     0.0 to 2753.7    0.500  0.500  0.050
 =========  ===========  ============  ==========  ========  =======================  ====  ===============  =====  =====  =======
 
-The figures come from ``make tile-power`` at commit 499e4d1 on the routed
-tile of commit 4f8f927. ``make tile-power-table`` writes the table again.
+The figures come from ``make tile-power`` at commit 9a8f3b3 on the
+recovered tile of that commit, whose layout the release build repeats byte
+for byte. Release 1.3's tile drew 27.90 to 27.92 mW in the same window.
+``make tile-power-table`` writes the table again.
 
 9.3 IR budget
 -------------
@@ -1172,30 +1175,31 @@ sign-off's count of section 9.2; the other rows from the project's drop
 check, which solves the grid as the sign-off does, on the count that the
 row names. The placement rows add the top's drop at the tile's pins and
 nearby cells to the tile's own drop, both at 1.25 times the peak, and give
-the worst of the eight placements. All come from the release 1.2 run.
+the worst of the eight placements. All come from the release 1.4 run.
 
 =====================================  ========  ========  =====  ============================
 Figure                                 VDD       VSS       Limit  Worst place
 =====================================  ========  ========  =====  ============================
-Tile, sign-off                         0.464%    0.442%    0.5%   Tile's clock root buffers,
-                                                                  (24.7, 32.1) and (21.2,
-                                                                  21.1) um in the tile
-Top, sign-off                          1.491%    1.690%    1.9%   VDD: clock leaf buffer in
+Tile, sign-off                         0.265%    0.240%    0.5%   Roots of gated clock
+                                                                  branches, (38.0, 43.5) and
+                                                                  (18.1, 74.5) um in the tile
+Top, sign-off                          1.471%    1.657%    1.9%   VDD: clock leaf buffer in
                                                                   the south band (378.6,
                                                                   22.4) um; VSS: operand
                                                                   buffer macro at the band's
                                                                   south-east corner (539.7,
                                                                   29.5) um
-Top, memories as sign-off counts them  1.491%    1.689%    1.9%   As the sign-off row
-Placements at 1.25 x, as sign-off      1.966%    2.039%    3%     Tile 5 (VDD), tile 7 (VSS)
-Top, memories at 3 and 5 mW            0.927%    0.975%    1.9%   VDD as above; VSS at
-                                                                  (313.8, 47.0) um
-Placements at 1.25 x, 3 and 5 mW       1.685%    1.669%    3%     Tile 1 (VDD), tile 6 (VSS)
+Top, memories as sign-off counts them  1.471%    1.657%    1.9%   As the sign-off row
+Placements at 1.25 x, as sign-off      1.687%    1.742%    3%     Tile 5 (VDD), tile 7 (VSS)
+Top, memories at 3 and 5 mW            0.906%    0.943%    1.9%   VDD as above, VSS at
+                                                                  (542.6, 8.6) um
+Placements at 1.25 x, 3 and 5 mW       1.272%    1.252%    3%     Tile 1 (VDD), tile 6 (VSS)
 =====================================  ========  ========  =====  ============================
 
 The sign-off's drop stands within the project's bar of 1.70% a rail, 0.2
-points inside the top's share, on VSS by 0.010 points; the project's check
-reproduces the sign-off's figures on the same count. Release 1.1 had 1.464% and
+points inside the top's share, on VSS by 0.043 points (release 1.3, with
+27.32 mW tiles: 1.491% and 1.690%). The project's check reproduces the
+sign-off's figures on the same count. Release 1.1 had 1.464% and
 1.898% on the same count, 0.002 points under the share; the change is the
 top-metal grid of section 9.1. The drop at the other bump origins, which
 clusters that abut on the chip take, is given in *Norham-GEMM cluster

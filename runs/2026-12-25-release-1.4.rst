@@ -173,3 +173,90 @@ Hold at the input ports. The first final tile had +2.9 ps of flow hold at
 FF on op_b[3] to its input register: the input paths lost about 5 ps from
 global to detailed routes after route-stage repair to 8 ps. The last repair
 now also runs where the routed slack is under 6 ps.
+
+5 Release run
+=============
+
+``make -j 8 signoff`` ran on a fresh clone of commit 1b279f4 with an empty
+build folder in 90 min and ended without error. It built release 1.3's
+tile (GDS 466c9dd2..., release 1.1's to 1.3's) and release 1.2's cluster,
+whose final DEF and GDS passed the digest check against release 1.2
+(``eco/release-1.2.sha256``), then the revision 1 ECO, whose final DEF
+(8cede09b...) is release 1.3's byte for byte, and the recovered tile
+(final DEF d69825e6..., equal to the working build's), whose abstract
+equals release 1.3's and whose budgets file ``make budgets-check`` wrote
+again from the two layouts without a difference. A first clean run, of
+commit 9a8f3b3, ended in SIGNOFF FAIL at the cluster on its DRC and LVS
+checks (``gemm_tile is not drawn as in its library``): the revision 1
+cluster's GDS still merged release 1.3's tile. It now merges the recovered
+tile's (commit 1b279f4); that run's other checks all passed, with the
+figures below.
+
+============================  ==================  ==================================
+Figure                        Tile                Cluster, revision 1
+============================  ==================  ==================================
+Whole run                     SIGNOFF PASS (27    SIGNOFF PASS (30 passed, frozen
+                              passed)             among them)
+Release run                   SIGNOFF PASS (27    @RELCLUSTER@
+                              passed)
+Power at TT, peak workload    22.87 mW (27.32)    417.87 mW (453.38)
+Setup, SS                     +24.2 ps (+25.3)    +4.3 ps (+4.3)
+Hold, FF                      +7.9 ps (+7.8)      +3.5 ps (+3.5)
+Port skew                     9.7 ps (3.2)        15.4 ps (15.4)
+Static drop, VDD / VSS        0.265% / 0.240%     1.471% / 1.657% (1.491% /
+                              (0.464% / 0.442%)   1.690%)
+Utilization                   61.49% (68.6%)      62.95% (62.95%)
+SLVT share of cells           19.9% (10.8%)       9.25% (9.25%)
+Synthesized cells             27,088 (27,698)     26,689 (26,689)
+Flops                         4,594 (5,764)       -
+============================  ==================  ==================================
+
+The tile's utilization fell 7.1 points with its 1,170 flops fewer, to 0.34
+points over the floor of the project's band (61.15%, the tile's cells in the
+largest outline the goal allows), and its SLVT share rose from 10.8% to
+19.9%, under the 28% limit: the one-cycle multipliers took faster cells.
+The tile's worst setup path at SS is u_south.g_stage[1].stage_b[1] to
+g_row[0].g_column[1].u_cell.u_low.product[14] (+24.2 ps), a one-cycle
+multiplier, and its worst hold path at FF an input port to its register.
+The cluster's worst paths are release 1.3's: scan_in[33] to a fill port
+flop's scan input at SS, u_registers.u_scratch.q[28] to
+g_lane[1].u_buffer.write_address_q[0] at FF. The cluster's drop fell with
+the tiles' current.
+
+Every project check of the run passed: the budgets check (the committed
+budgets equal those written from the two layouts), the ECO's equivalence on
+the routed netlist (``revision1_final: exit 0 after 27 s``), scan shift
+(tile 4,594 of 4,594 flops; cluster release 1.2 with the recovered tile's
+netlists 48,578 of 48,578 and revision 1 48,654 of 48,654), the four-state
+reset at both levels and on revision 1, layout figures, flat timing in
+both modes (setup +1.9 ps at SS, hold +3.8 ps at FF; into the tiles +16.6
+ps of setup at SS and +11.2 ps of hold at FF), the drop at each placement
+(worst 1.272% at 1.25 times peak, tile 1 VDD, on the specification's
+count), the drop margin (1.471% and 1.657% against 1.70%), the feed table,
+the view check (64 of 64 figures) and the bump sweep on the sign-off's
+count (worst top 2.040%, worst placement 2.254% at 1.25 times peak, 0 of 32 origins over a limit). ``make tile-power`` ran at commit 9a8f3b3 on the same
+tile (23.40 to 23.42 mW a tile in the cluster bench's peak window). The
+sweep on the specification's count (memories at 3 and 5 mW) was started
+after the run, beside the release runs: one of its eight sessions was
+killed by the machine's memory limit (4.3 GB each, with ``make ir-maps``
+running too), and the rest were stopped to keep the cluster's release run,
+so it has no figures.
+
+6 Not done
+==========
+
+- The tile's views were not kept within the view check's 5 ps or 3% of
+  release 1.3's (942 of 1,234 table entries at SS differ by more); the
+  cluster's sign-off and flat timing with the new views stand instead
+  (*Norham-GEMM cluster integration*, section 2.2).
+- Fixes 1 and 2 were measured on trial layouts whose pins the placer
+  chose, before the pins were copied from release 1.3's abstract; only fix
+  3 was measured in the final flow.
+- The bump sweep with the memories at 3 and 5 mW was not completed (see
+  section 5).
+- No finer enable of the bank registers was tried, and no glitch fix:
+  sign-off counts no glitch power.
+- The four-state unknown after the power-up reset was traced and judged in
+  simulation runs by hand (specification, section 4.8); no netlist was
+  simulated four-state, and the reset order that the argument assumes is
+  not yet a requirement of the specification.

@@ -45,6 +45,8 @@ Rel. 1.2    44c66d8   tile     sign-off       +25.3     0          +7.8      0  
 Rel. 1.2    44c66d8   cluster  sign-off       +4.9      0          +5.0      26        0, 62.9%
 Rel. 1.3    d63915f   tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
 Rel. 1.3    d63915f   cluster  sign-off       +4.3      0          +3.5      \-        0, 62.95%
+Rel. 1.4    1b279f4   tile     sign-off       +24.2     0          +7.9      0         0, 61.5%
+Rel. 1.4    1b279f4   cluster  sign-off       +4.3      0          +3.5      \-        0, 62.95%
 ==========  ========  =======  =============  ========  =========  ========  ========  ==============
 
 Runs 1 to 6 stopped at extraction, which refused the routed layout for its
@@ -72,7 +74,10 @@ one ``make signoff`` on a clean checkout of commit d63915f: the tile of
 release 1.1, and the cluster of register map revision 1, an ECO on release
 1.2's routed layout whose router routed only the ECO's nets, so no global
 route overflow stands for it (see *Register map revision 1 as an ECO, and
-release 1.3*).
+release 1.3*). The release 1.4 rows (Rel. 1.4) come from one ``make
+signoff`` on a clean checkout of commit 1b279f4: the recovered tile, and
+release 1.3's cluster layout timed with that tile's views (see *Tile power
+recovery, release 1.4*).
 Cells marked \- were not read or do not apply.
 
 2 Records
@@ -84,7 +89,9 @@ sign-off of the tile*, *Top RTL fixes for placed and tree timing*, *Closing
 the cluster's detailed route*, *First whole sign-off of the cluster*,
 *Closing the cluster's placed slack*, *New outlines, memory clock sinks
 and flat timing*, *Cluster power and drop at sign-off, and release 1.1*,
-*Top-metal grid for every bump origin, and release 1.2* and *Register map
-revision 1 as an ECO, and release 1.3*. The
+*Top-metal grid for every
+bump origin, and release 1.2*, *Register map
+revision 1 as an ECO, and release 1.3* and *Tile power recovery, release
+1.4*. The
 sign-off figures of every recorded run are kept in the table of recorded
 figures beside them.
