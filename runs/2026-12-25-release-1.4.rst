@@ -197,7 +197,7 @@ Figure                        Tile                Cluster, revision 1
 ============================  ==================  ==================================
 Whole run                     SIGNOFF PASS (27    SIGNOFF PASS (30 passed, frozen
                               passed)             among them)
-Release run                   SIGNOFF PASS (27    @RELCLUSTER@
+Release run                   SIGNOFF PASS (27    SIGNOFF PASS (30 passed)
                               passed)
 Power at TT, peak workload    22.87 mW (27.32)    417.87 mW (453.38)
 Setup, SS                     +24.2 ps (+25.3)    +4.3 ps (+4.3)
