@@ -8,7 +8,7 @@
             "rtl/cluster_buffer_control.sv", "rtl/cluster_operand_buffer.sv", "rtl/cluster_sequencer.sv",
             "rtl/cluster_tile_feed.sv", "rtl/cluster_store.sv", "rtl/cluster_result_reader.sv",
             "rtl/cluster_result_select.sv", "rtl/cluster_result_fifo.sv", "rtl/cluster_apb_bridge.sv",
-            "rtl/cluster_registers.sv", "rtl/gemm_cluster.sv"],
+            "rtl/cluster_event_counter.sv", "rtl/cluster_registers.sv", "rtl/gemm_cluster.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.68, "target_ns": 0.68},
              {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}],
@@ -19,7 +19,8 @@
             "inc": [], "data": [], "seconds": 40,
             "plusargs": ["+test=k256 +seed=1", "+test=workload +seed=2", "+test=depths +seed=3",
                          "+test=bubbles +seed=4", "+test=core_reset +seed=5", "+test=apb_reset +seed=6",
-                         "+test=reset_min +seed=7", "+test=control +seed=8"]},
+                         "+test=reset_min +seed=7", "+test=control +seed=8",
+                         "+test=stall_count +seed=9"]},
   "spec": "doc/specification.rst",
   "model": "model/gemm_model_pkg.sv",
   "macros": ["fakeregfile_128x64", "fakeram7_64x256", "gemm_tile"],

@@ -1,8 +1,8 @@
 {
   "top": "gemm_tile",
-  "files": ["rtl/clock_gate.sv", "rtl/recovered/tile_multiplier.sv", "rtl/recovered/tile_cell.sv",
-            "rtl/tile_south.sv", "rtl/recovered/tile_control.sv", "rtl/recovered/tile_lane.sv",
-            "rtl/recovered/gemm_tile.sv"],
+  "files": ["rtl/clock_gate.sv", "rtl/tile_multiplier.sv", "rtl/tile_cell.sv",
+            "rtl/tile_south.sv", "rtl/tile_control.sv", "rtl/tile_lane.sv",
+            "rtl/gemm_tile.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 0.68, "target_ns": 0.68}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},

@@ -19,17 +19,20 @@ package gemm_model_pkg;
   localparam int BLOCK_WORDS = TILES * COLUMNS;
   localparam int LAST_BIT    = 64 * 9;
 
-  localparam logic [31:0] ID_VALUE = 32'h4E47_0000 | COLUMNS;
+  localparam int          REVISION = 1;
+  localparam logic [31:0] ID_VALUE = 32'h4E47_0000 | (REVISION << 8) | COLUMNS;
 
   // Register offsets
-  localparam logic [11:0] REG_ID           = 12'h000;
-  localparam logic [11:0] REG_CTRL         = 12'h004;
-  localparam logic [11:0] REG_STATUS       = 12'h008;
-  localparam logic [11:0] REG_ERROR        = 12'h00C;
-  localparam logic [11:0] REG_KSTEPS       = 12'h010;
-  localparam logic [11:0] REG_ISSUE_CYCLES = 12'h014;
-  localparam logic [11:0] REG_REDUCTIONS   = 12'h018;
-  localparam logic [11:0] REG_SCRATCH      = 12'h01C;
+  localparam logic [11:0] REG_ID            = 12'h000;
+  localparam logic [11:0] REG_CTRL          = 12'h004;
+  localparam logic [11:0] REG_STATUS        = 12'h008;
+  localparam logic [11:0] REG_ERROR         = 12'h00C;
+  localparam logic [11:0] REG_KSTEPS        = 12'h010;
+  localparam logic [11:0] REG_ISSUE_CYCLES  = 12'h014;
+  localparam logic [11:0] REG_REDUCTIONS    = 12'h018;
+  localparam logic [11:0] REG_SCRATCH       = 12'h01C;
+  localparam logic [11:0] REG_FILL_STALLS   = 12'h020;
+  localparam logic [11:0] REG_RESULT_STALLS = 12'h024;
 
   localparam logic [31:0] CTRL_RUN   = 32'h1;
   localparam logic [31:0] CTRL_COUNT = 32'h2;
@@ -270,6 +273,119 @@ package gemm_model_pkg;
       reductions++;
       depth = 0;
       clear_sums();
+    endfunction
+
+  endclass
+
+  // --------------------------------------------------------------------------
+  // Stall counters, one call per rising clk edge
+  // --------------------------------------------------------------------------
+
+  localparam int STALL_HISTORY = 1024;
+
+  class gemm_stall_model;
+
+    // Stall flags on their two registers to the register file, and rst_n at
+    // the last three edges, newest first
+    bit          fill_flags [2];
+    bit          result_flags [2];
+    bit          reset_released [3];
+
+    bit          count;
+    logic [31:0] fill_stalls;
+    logic [31:0] result_stalls;
+    longint      edge_count;
+
+    // CTRL writes by the edge at which they reach the register file
+    logic [31:0] writes [longint];
+
+    // What an access at each recent edge finds
+    longint      seen_edge     [STALL_HISTORY];
+    bit          seen_refused  [STALL_HISTORY];
+    logic [31:0] seen_fill     [STALL_HISTORY];
+    logic [31:0] seen_result   [STALL_HISTORY];
+
+    function new();
+      fill_flags     = '{0, 0};
+      result_flags   = '{0, 0};
+      reset_released = '{0, 0, 0};
+      count          = 1;
+      fill_stalls    = '0;
+      result_stalls  = '0;
+      edge_count     = 0;
+      foreach (seen_edge[i])
+        seen_edge[i] = -1;
+    endfunction
+
+    function void post_write(longint at_edge, logic [31:0] data);
+      writes[at_edge] = data;
+    endfunction
+
+    // Next edge: rst_n as it samples it, and the stall that each port shows there
+    function void clock(bit released, bit fill_stall, bit result_stall);
+      bit          in_reset;
+      bit          refused;
+      bit          write;
+      logic [31:0] data;
+      bit          count_next;
+      bit          counting;
+      int          slot;
+
+      edge_count++;
+
+      // The file is cleared from the third edge after one that samples rst_n low,
+      // and refuses accesses from the second
+      in_reset = !reset_released[2];
+      refused  = !reset_released[1] || !reset_released[2];
+      write    = writes.exists(edge_count) && !refused;
+      data     = write ? writes[edge_count] : '0;
+      if (writes.exists(edge_count))
+        writes.delete(edge_count);
+
+      slot               = int'(edge_count % STALL_HISTORY);
+      seen_edge[slot]    = edge_count;
+      seen_refused[slot] = refused;
+      seen_fill[slot]    = fill_stalls;
+      seen_result[slot]  = result_stalls;
+
+      if (in_reset) begin
+        count         = 1;
+        fill_stalls   = '0;
+        result_stalls = '0;
+      end else begin
+        count_next = write ? data[1] : count;
+        counting   = count && count_next;
+        if (write && data[2]) begin
+          fill_stalls   = '0;
+          result_stalls = '0;
+        end else if (counting) begin
+          fill_stalls   = fill_stalls + 32'(fill_flags[1]);
+          result_stalls = result_stalls + 32'(result_flags[1]);
+        end
+        count = count_next;
+      end
+
+      // Oldest stage first, since Verilator assigns a pattern of the array itself element by element
+      fill_flags[1]     = fill_flags[0];
+      // The fill flag is formed from the port register's copy of fill_valid,
+      // which is cleared at the same edges as the file
+      fill_flags[0]     = fill_stall && !in_reset;
+      result_flags[1]   = result_flags[0];
+      result_flags[0]   = result_stall;
+      reset_released[2] = reset_released[1];
+      reset_released[1] = reset_released[0];
+      reset_released[0] = released;
+    endfunction
+
+    // An access at a recent edge: refused, or the counters before that edge
+    function bit lookup(longint at_edge, output bit refused, output logic [31:0] fill,
+                        output logic [31:0] result);
+      int slot;
+      slot    = int'(at_edge % STALL_HISTORY);
+      refused = seen_refused[slot];
+      fill    = seen_fill[slot];
+      result  = seen_result[slot];
+      return at_edge > 0 && seen_edge[slot] == at_edge;
     endfunction
 
   endclass

@@ -10,6 +10,8 @@ module cluster_buffer_control (
   input  logic             fill_valid,
   input  logic             fill_last,
   output logic             fill_ready_q,
+  output logic             fill_ready_copy,
+  output logic             fill_offer_q,
   output logic             capture,
   output logic             advance,
 
@@ -170,6 +172,22 @@ module cluster_buffer_control (
     end
   end
 
+
+  // ==========================================================================
+  // Copy of fill_ready_q for the stall flag
+  // ==========================================================================
+
+  // fill_ready_q formed again from the registers that take the same step,
+  // and the port register's copy of fill_valid, so that the stall flag adds
+  // no load to the port's ready path, which is the cluster's slowest.
+  logic ready_reset_q;
+
+  always_ff @(posedge clk) begin
+    ready_reset_q <= rst_n;
+  end
+
+  assign fill_ready_copy = ready_reset_q & (~port_valid_q | ~stage_valid_q | write_q);
+  assign fill_offer_q    = offer_q;
 
   // ==========================================================================
   // Outputs

@@ -25,20 +25,25 @@ module cluster_registers #(
   input  logic        kstep_last,
   input  logic        depth_error,
   input  logic        idle,
+  input  logic        fill_stall,
+  input  logic        result_stall,
   output logic        run
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4E47_0000 | 32'(COLUMNS);
+  localparam int          REVISION = 1;
+  localparam logic [31:0] ID_VALUE = 32'h4E47_0000 | 32'(REVISION << 8) | 32'(COLUMNS);
 
   // Word offsets
-  localparam logic [9:0] ID           = 10'h000;
-  localparam logic [9:0] CTRL         = 10'h001;
-  localparam logic [9:0] STATUS       = 10'h002;
-  localparam logic [9:0] ERROR        = 10'h003;
-  localparam logic [9:0] KSTEPS       = 10'h004;
-  localparam logic [9:0] ISSUE_CYCLES = 10'h005;
-  localparam logic [9:0] REDUCTIONS   = 10'h006;
-  localparam logic [9:0] SCRATCH      = 10'h007;
+  localparam logic [9:0] ID            = 10'h000;
+  localparam logic [9:0] CTRL          = 10'h001;
+  localparam logic [9:0] STATUS        = 10'h002;
+  localparam logic [9:0] ERROR         = 10'h003;
+  localparam logic [9:0] KSTEPS        = 10'h004;
+  localparam logic [9:0] ISSUE_CYCLES  = 10'h005;
+  localparam logic [9:0] REDUCTIONS    = 10'h006;
+  localparam logic [9:0] SCRATCH       = 10'h007;
+  localparam logic [9:0] FILL_STALLS   = 10'h008;
+  localparam logic [9:0] RESULT_STALLS = 10'h009;
 
   // ==========================================================================
   // Request crossing
@@ -101,25 +106,30 @@ module cluster_registers #(
   logic [31:0] issue_cycles_q;
   logic [31:0] reductions_q;
   logic [31:0] scratch_q;
+  logic [31:0] fill_stalls_q;
+  logic [31:0] result_stalls_q;
 
-  assign mapped       = request_address[9:3] == 7'd0;
+  assign mapped       = request_address <= RESULT_STALLS;
   assign read_only    = (request_address == ID) | (request_address == STATUS)
                       | (request_address == KSTEPS) | (request_address == ISSUE_CYCLES)
-                      | (request_address == REDUCTIONS);
+                      | (request_address == REDUCTIONS) | (request_address == FILL_STALLS)
+                      | (request_address == RESULT_STALLS);
   assign access_error = ~mapped | (request_write & read_only);
   assign write        = access & request_write & ~access_error;
 
   always_comb begin
     case (request_address)
-      ID:           read_value = ID_VALUE;
-      CTRL:         read_value = {30'd0, count_q, run_q};
-      STATUS:       read_value = {31'd0, idle_q};
-      ERROR:        read_value = {31'd0, depth_q};
-      KSTEPS:       read_value = ksteps_q;
-      ISSUE_CYCLES: read_value = issue_cycles_q;
-      REDUCTIONS:   read_value = reductions_q;
-      SCRATCH:      read_value = scratch_q;
-      default:      read_value = 32'd0;
+      ID:            read_value = ID_VALUE;
+      CTRL:          read_value = {30'd0, count_q, run_q};
+      STATUS:        read_value = {31'd0, idle_q};
+      ERROR:         read_value = {31'd0, depth_q};
+      KSTEPS:        read_value = ksteps_q;
+      ISSUE_CYCLES:  read_value = issue_cycles_q;
+      REDUCTIONS:    read_value = reductions_q;
+      SCRATCH:       read_value = scratch_q;
+      FILL_STALLS:   read_value = fill_stalls_q;
+      RESULT_STALLS: read_value = result_stalls_q;
+      default:       read_value = 32'd0;
     endcase
   end
 
@@ -154,7 +164,7 @@ module cluster_registers #(
   assign clear       = write_ctrl & request_data[2];
   assign count_d     = write_ctrl ? request_data[1] : count_q;
 
-  // A write that clears COUNT stops both counters at its own edge.
+  // A write that clears COUNT stops every counter at its own edge.
   assign counting = count_q & count_d;
 
   always_ff @(posedge clk) begin
@@ -256,6 +266,26 @@ module cluster_registers #(
     .enable  (kstep & kstep_last),
     .d       (reductions_q + 32'd1),
     .q       (reductions_q)
+  );
+
+  // The stall flags arrive two edges after the ports sample them, and are
+  // counted at the edge at which they arrive.
+  cluster_event_counter u_fill_stalls (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .clear   (clear),
+    .count   (counting & fill_stall),
+    .q       (fill_stalls_q)
+  );
+
+  cluster_event_counter u_result_stalls (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .clear   (clear),
+    .count   (counting & result_stall),
+    .q       (result_stalls_q)
   );
 
 endmodule

@@ -13,6 +13,7 @@ module cluster_result_fifo #(
   input  logic [255:0] push_data,
 
   output logic         out_valid_q,
+  output logic         out_valid_copy_q,
   output logic [255:0] out_data,
   input  logic         offered,
   input  logic         ready,
@@ -132,6 +133,14 @@ module cluster_result_fifo #(
     second_q    <= ready ? taken_second : kept_second;
     select_q    <= ready ? taken_select : kept_select;
     pop_q       <= ready & taken_pop;
+  end
+
+  // out_valid_q formed again for the stall flag, from the FIFO's registers
+  // and res_ready, so that the flag adds no load to the port's valid path.
+  // It leaves out the port's reset, and differs from out_valid_q only on
+  // the edges at which the FIFO enters reset.
+  always_ff @(posedge clk) begin
+    out_valid_copy_q <= rst_n & (second_q | available | (out_valid_copy_q & ~ready));
   end
 
   // ==========================================================================

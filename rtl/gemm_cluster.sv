@@ -125,6 +125,8 @@ module gemm_cluster (
   // ==========================================================================
 
   logic             fill_ready_q;
+  logic             fill_ready_copy;
+  logic             fill_offer_q;
   logic             capture;
   logic             advance;
   logic             write_enable_d;
@@ -145,6 +147,8 @@ module gemm_cluster (
     .fill_valid      (fill_valid),
     .fill_last       (fill_data[576]),
     .fill_ready_q    (fill_ready_q),
+    .fill_ready_copy (fill_ready_copy),
+    .fill_offer_q    (fill_offer_q),
     .capture         (capture),
     .advance         (advance),
     .write_enable_d  (write_enable_d),
@@ -417,6 +421,7 @@ module gemm_cluster (
   );
 
   logic out_valid_q;
+  logic out_valid_copy_q;
 
   cluster_result_fifo #(
     .SLOTS (OUTPUT_SLOTS)
@@ -427,6 +432,7 @@ module gemm_cluster (
     .push        (west_valid | east_valid),
     .push_data   (west_data | east_data),
     .out_valid_q (out_valid_q),
+    .out_valid_copy_q (out_valid_copy_q),
     .out_data    (res_data),
     .offered     (res_valid),
     .ready       (res_ready),
@@ -434,6 +440,29 @@ module gemm_cluster (
   );
 
   assign res_valid = out_valid_q & result_port_rst_n;
+
+  // ==========================================================================
+  // Stall flags
+  // ==========================================================================
+
+  // The fill flag is formed one edge after the port samples fill_valid,
+  // from the port register's copy of it and the ready of that cycle, and
+  // the result flag is registered beside its port and again on the way to
+  // the register file. Both reach the counters two edges after the port
+  // samples them. The flags read copies of the ports' ready and valid
+  // registers, so they add no load to the port paths, and leave out the
+  // ports' reset synchronizers.
+  logic fill_ready_seen_q;
+  logic fill_stall_q;
+  logic result_stall_q;
+  logic result_stall_relay_q;
+
+  always_ff @(posedge clk) begin
+    fill_ready_seen_q    <= fill_ready_copy;
+    fill_stall_q         <= fill_offer_q & ~fill_ready_seen_q;
+    result_stall_q       <= out_valid_copy_q & ~res_ready;
+    result_stall_relay_q <= result_stall_q;
+  end
 
   // ==========================================================================
   // APB bridge and register file
@@ -501,6 +530,8 @@ module gemm_cluster (
     .kstep_last       (command_last),
     .depth_error      (depth_error),
     .idle             (buffer_idle_q & stores_idle_q & output_idle_q),
+    .fill_stall       (fill_stall_q),
+    .result_stall     (result_stall_relay_q),
     .run              (run)
   );
 

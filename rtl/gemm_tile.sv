@@ -33,14 +33,14 @@ module gemm_tile #(
   // ==========================================================================
 
   logic [COLUMNS-1:0] distribute_enable;
-  logic [COLUMNS-1:0] partial_enable;
   logic [COLUMNS-1:0] product_enable;
   logic [COLUMNS-1:0] bank_enable;
-  logic [COLUMNS-1:0] partial_first;
+  logic [COLUMNS-1:0] first;
   logic [COLUMNS-1:0] drain_next;
   logic               load_enable_next;
   logic               difference_enable_next;
   logic               result_enable_next;
+  logic               delay_enable_next;
   logic               output_enable_next;
 
   tile_control #(
@@ -52,14 +52,14 @@ module gemm_tile #(
     .op_first               (op_first),
     .op_last                (op_last),
     .distribute_enable      (distribute_enable),
-    .partial_enable         (partial_enable),
     .product_enable         (product_enable),
     .bank_enable            (bank_enable),
-    .partial_first          (partial_first),
+    .first                  (first),
     .drain_next             (drain_next),
     .load_enable_next       (load_enable_next),
     .difference_enable_next (difference_enable_next),
     .result_enable_next     (result_enable_next),
+    .delay_enable_next      (delay_enable_next),
     .output_enable_next     (output_enable_next),
     .pp_valid               (pp_valid)
   );
@@ -97,9 +97,8 @@ module gemm_tile #(
       tile_cell u_cell (
         .clk            (clk),
         .scan_en        (scan_en),
-        .partial_enable (partial_enable[c]),
         .product_enable (product_enable[c]),
-        .partial_first  (partial_first[c]),
+        .first          (first[c]),
         .bank_enable    (bank_enable[c]),
         .a_element      (column_a[c][25*r +: 25]),
         .b_element      (column_b[c]),
@@ -124,6 +123,7 @@ module gemm_tile #(
       .load_enable_next       (load_enable_next),
       .difference_enable_next (difference_enable_next),
       .result_enable_next     (result_enable_next),
+      .delay_enable_next      (delay_enable_next),
       .output_enable_next     (output_enable_next),
       .column_high            (bank_high[r]),
       .column_low             (bank_low[r]),

@@ -5,9 +5,8 @@
 module tile_cell (
   input  logic        clk,
   input  logic        scan_en,
-  input  logic        partial_enable,
   input  logic        product_enable,
-  input  logic        partial_first,
+  input  logic        first,
   input  logic        bank_enable,
   input  logic [24:0] a_element,
   input  logic [24:0] b_element,
@@ -20,16 +19,8 @@ module tile_cell (
   // Stage clocks
   // ==========================================================================
 
-  logic partial_clk;
   logic product_clk;
   logic bank_clk;
-
-  clock_gate u_partial_gate (
-    .clk         (clk),
-    .enable      (partial_enable),
-    .test_enable (scan_en),
-    .gated_clk   (partial_clk)
-  );
 
   clock_gate u_product_gate (
     .clk         (clk),
@@ -56,7 +47,6 @@ module tile_cell (
   tile_multiplier #(
     .WIDTH (8)
   ) u_high (
-    .partial_clk  (partial_clk),
     .product_clk  (product_clk),
     .multiplicand (a_element[15:8]),
     .multiplier   (b_element[15:8]),
@@ -66,7 +56,6 @@ module tile_cell (
   tile_multiplier #(
     .WIDTH (8)
   ) u_low (
-    .partial_clk  (partial_clk),
     .product_clk  (product_clk),
     .multiplicand (a_element[7:0]),
     .multiplier   (b_element[7:0]),
@@ -76,7 +65,6 @@ module tile_cell (
   tile_multiplier #(
     .WIDTH (9)
   ) u_sum (
-    .partial_clk  (partial_clk),
     .product_clk  (product_clk),
     .multiplicand (a_element[24:16]),
     .multiplier   (b_element[24:16]),
@@ -92,7 +80,7 @@ module tile_cell (
   logic product_first;
 
   always_ff @(posedge product_clk) begin
-    product_first <= partial_first;
+    product_first <= first;
   end
 
   logic [31:0] extended_high;

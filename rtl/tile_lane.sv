@@ -11,6 +11,7 @@ module tile_lane #(
   input  logic                       load_enable_next,
   input  logic                       difference_enable_next,
   input  logic                       result_enable_next,
+  input  logic                       delay_enable_next,
   input  logic                       output_enable_next,
   input  logic [COLUMNS-1:0][31:0]   column_high,
   input  logic [COLUMNS-1:0][31:0]   column_low,
@@ -30,6 +31,7 @@ module tile_lane #(
   logic               load_enable;
   logic               difference_enable;
   logic               result_enable;
+  logic               delay_enable;
   logic               output_enable;
   logic [COLUMNS-1:0] drain;
 
@@ -37,6 +39,7 @@ module tile_lane #(
     load_enable       <= load_enable_next;
     difference_enable <= difference_enable_next;
     result_enable     <= result_enable_next;
+    delay_enable      <= delay_enable_next;
     output_enable     <= output_enable_next;
     drain             <= drain_next;
   end
@@ -48,6 +51,7 @@ module tile_lane #(
   logic load_clk;
   logic difference_clk;
   logic result_clk;
+  logic delay_clk;
   logic output_clk;
 
   clock_gate u_load_gate (
@@ -69,6 +73,13 @@ module tile_lane #(
     .enable      (result_enable),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
+  );
+
+  clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (delay_enable),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
   );
 
   clock_gate u_output_gate (
@@ -143,13 +154,20 @@ module tile_lane #(
   end
 
   // ==========================================================================
-  // North output register
+  // Delay and north output registers
   // ==========================================================================
 
+  // The multipliers take one cycle, so the row waits one cycle here to keep
+  // the tile's latency. The lane is clocked only while it drains.
+  logic [46:0] delayed_result;
   logic [46:0] output_row;
 
+  always_ff @(posedge delay_clk) begin
+    delayed_result <= result;
+  end
+
   always_ff @(posedge output_clk) begin
-    output_row <= result;
+    output_row <= delayed_result;
   end
 
   assign pp_row = {output_row[46], output_row};
