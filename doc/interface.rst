@@ -239,14 +239,20 @@ until the third or fourth edge after ``rst_n`` rises.
 6.2 APB reset
 -------------
 
-``presetn`` is synchronized to ``pclk`` in the same way. While the APB side
-is in reset, ``apb_pready`` and ``apb_pslverr`` are 0, and the core keeps
-running, filling and sending results.
+``presetn`` is synchronized to ``pclk`` in the same way, and the register
+file also synchronizes it to ``clk`` through a two-stage synchronizer of its
+own. While the APB side is in reset, ``apb_pready`` and ``apb_pslverr`` are
+0, and the core keeps running, filling and sending results.
 
-An access whose request had already crossed to the core when ``presetn``
-fell is carried out exactly once. Its end is lost with the APB reset. An
-access is never carried out twice. The first access after the APB side leaves
-reset is carried out normally, possibly after more wait states.
+The core carries out no access from the third rising ``clk`` edge after
+``presetn`` falls (the fourth where its synchronizer resolves late) until
+the APB side has left reset. Of the accesses that meet the APB reset, one
+whose edge (section 5.1) comes before that edge is carried out exactly
+once, and a later one is dropped and has no effect. The end of either is
+lost with the APB reset. An access whose setup phase ends more than one
+``clk`` cycle after ``presetn`` falls is always dropped. An access is never
+carried out twice. The first access after the APB side leaves reset is
+carried out normally, possibly after more wait states.
 
 ``presetn`` must stay low for at least 4 ``pclk`` cycles.
 
@@ -254,7 +260,10 @@ reset is carried out normally, possibly after more wait states.
 ---------------
 
 With both resets low for their minimum lengths, from any start state, the
-cluster reaches the state above, with every control output known.
+cluster reaches the state above, with every control output known. The
+order in which they are released is free. In four-state simulation every
+register also reads its reset value afterwards, where ``presetn`` falls no
+later than ``rst_n`` rises.
 
 7 Scan
 ======

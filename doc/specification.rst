@@ -407,24 +407,31 @@ enabled by its step or by CLEAR. Nothing reads the top segment's full
 flag, which synthesis removes, so each counter has 35 flops and 4 clock
 gates.
 
-In four-state simulation the register file can read unknown values after
-the power-up reset. The request synchronizer and the acknowledge register of
-the APB crossing have no reset (section 6.4), and where the core leaves reset
-before the APB side's reset state has crossed into clk, they are still
-unknown when the register file starts to serve accesses. COUNT, KSTEPS,
-ISSUE_CYCLES, FILL_STALLS and RESULT_STALLS then stay unknown until CTRL is
-written with CLEAR set, and SCRATCH until it is written. In the cluster
-testbench's control test this happens for 9 of the seeds 1 to 16, those
-whose first pclk edge comes 4.83 ns or later, and a later core reset leaves
-no unknown. Release 1.2 behaves the same way.
+Every register of the file holds its reset value after the power-up reset,
+also in four-state simulation (section 6.5). The register file synchronizes
+presetn into clk itself, and counts the APB side as in reset while that
+synchronized presetn is low (section 6.4). At power-up presetn is low, so
+this state holds from the second clk edge on, and the register file
+answers no request until the bridge's own reset state has crossed into clk
+and left it again. By then req has been reset and has crossed, and ack has
+followed it. The four-state run of the cluster testbench's control test
+(make four-state-control) passes at seeds 1 to 16, and fails at 9 of them
+on a copy of the RTL without this synchronizer (make
+four-state-control-fault).
 
-In silicon each of these flops holds a 0 or a 1, and during the core reset
-the acknowledge register follows the request, so no access is pending when
-the register file starts. The unknown is therefore a pessimism of four-state
-simulation, not a missing reset. The argument assumes that the two power-up
-resets overlap, which section 6.5 does not state. A reset on the acknowledge
-register would not remove the unknown and would break the handshake after a
-core reset alone, so none is added.
+Without the synchronizer, the core saw the APB side's reset only through
+the bridge's reset state, which reaches clk two pclk edges and two clk
+edges after presetn falls. In the four-state run at seed 8 the register
+file left the power-up reset at the 24th clk edge (15.98 ns), before that
+state had crossed and while the request synchronizer still held an unknown
+value. The unknown accesses that followed wrote unknown values into CTRL,
+the counters and SCRATCH. Resetting the request synchronizer and the
+acknowledge register with the core reset would not have removed the
+unknown. The toggle that they sample is itself unknown until the bridge has
+entered reset and cleared req, at the second and third pclk edges after
+presetn falls, and with pclk edges 10 ns apart the core can leave its reset
+well before that. A core reset of the acknowledge register would also make
+a held request look pending again after a core reset alone, and replay it.
 
 5 Throughput and workloads
 ==========================
@@ -606,7 +613,8 @@ Synchronizer of ack                                    pclk    None
 Synchronizer of req                                    clk     None
 Acknowledge toggle ack                                 clk     None
 Response registers (read data, error)                  clk     None
-Synchronizer of the APB side's reset state             clk     None
+Synchronizer of the bridge's reset state               clk     None
+Synchronizer of presetn (u_apb_reset_sync)             clk     None
 =====================================================  ======  ===============
 
 An access runs in three steps:
@@ -620,13 +628,18 @@ An access runs in three steps:
    for one cycle, with apb_prdata and apb_pslverr taken from the core's
    response registers.
 
-The core's action in each state is listed in the following table. The first
-row that matches applies.
+The core counts the APB side as in reset while the synchronized presetn is
+low or the bridge's reset state is seen. The synchronized presetn starts
+that state two or three clk edges after presetn falls, well before the
+bridge's reset state can cross. The bridge's reset state ends it, since the
+bridge leaves reset at the second or third pclk edge after presetn rises,
+later than the synchronized presetn rises. The core's action in each state
+is listed in the following table. The first row that matches applies.
 
 ==================================  ==========================================
 Core state                          Action
 ==================================  ==========================================
-APB side's reset state is seen      ack <= synchronized req; no access, and
+APB side in reset                   ack <= synchronized req; no access, and
                                     the response registers keep their values
 Core in reset                       Response: error 1, read data 0. No effect.
                                     ack <= synchronized req
@@ -643,7 +656,13 @@ toggle, because ack and the response registers have no reset and req is
 reset only while the core realigns to it. An access is therefore never
 replayed (design review, R3).
 
-The outcome of an access that meets a reset is listed in the following table.
+For an APB reset, clk edges are counted from the first rising edge that
+samples presetn low, edge 1. The synchronized presetn falls at edge 2, or
+at edge 3 where the first stage resolves late, and from the next edge the
+core answers no request. A dropped request has no effect, and ack still
+follows it, so it is never performed later. A request that the bridge
+starts more than one clk cycle after presetn falls is always dropped. The
+outcome of an access that meets a reset is listed in the following table.
 
 =====================================================  ==========================================
 Case                                                   Outcome
@@ -651,8 +670,9 @@ Case                                                   Outcome
 Core reset, access performed before it                 Ends normally with its response
 Core reset, request reaches the core in reset          Ends once with apb_pslverr = 1, read data 0,
                                                        no effect
-APB reset, request had crossed when presetn fell       Performed once, its end is lost
-APB reset, request had not crossed                     Performed once or dropped, its end is lost
+APB reset, synchronized req toggles by edge 1          Performed once, its end is lost
+APB reset, synchronized req toggles at edge 2          Performed once or dropped, its end is lost
+APB reset, synchronized req toggles from edge 3 on     Dropped, its end is lost
 Access in the first cycle after either reset ends      Performed normally, possibly after more
                                                        wait states
 =====================================================  ==========================================
@@ -662,10 +682,11 @@ Access in the first cycle after either reset ends      Performed normally, possi
 
 At power-up both resets must be applied. With both low for their minimum
 lengths, from any start state, the core and the bridge reach their reset
-states, the core realigns ack to the reset req, and every control output is
-known. This holds for silicon. Four-state simulation can leave the register
-file's contents unknown after the power-up reset (section 4.8). The order of
-release is free. A reset of one domain alone is defined
+states, the core realigns ack to the reset req, and every control output
+and register holds its reset value. Four-state simulation shows the same
+where presetn falls no later than rst_n rises, since the register file
+otherwise serves requests before the APB side's state is known (section
+4.8). The order of release is free. A reset of one domain alone is defined
 from a state that both resets have reached once.
 
 rst_n must stay low for at least 16 clk cycles. The steps that the core reset
@@ -688,15 +709,22 @@ must not change the minimum.
 
 presetn must stay low for at least 4 pclk cycles. The synchronized APB reset
 then lasts at least 3 pclk cycles, since sampling can lose one at an end, and
-req is 0 from the second of them. The indicator of the APB side's reset and
-req each cross into clk through two stages in 2 or 3 clk edges. Because clk
-runs at least four times as fast as pclk, the core then sees req = 0 together
-with the indicator for at least 7 clk edges, and one edge suffices to realign
-ack. Had the indicator ended first, a stale ack would have looked like a
-pending request and replayed the held fields. At release, the indicator leaves
-the core within 3 clk edges, before the bridge's first new toggle of req,
-which comes one pclk edge after release at the earliest, can be synchronized.
-That ordering is what requires the clock ratio.
+req is 0 from the second of them. The core counts the APB side as in reset
+from 2 or 3 clk edges after presetn falls until the bridge's reset state has
+left clk (section 6.4). req and the bridge's reset state each cross into clk
+through two stages in 2 or 3 clk edges. Because clk runs at least four times
+as fast as pclk, the core then sees req = 0 in that state for at least 7 clk
+edges, and one edge suffices to realign ack. Had the state ended first, a
+stale ack would have looked like a pending request and replayed the held
+fields. At release, the state ends within 3 clk edges of the bridge leaving
+reset, before the bridge's first new toggle of req, which comes one pclk edge
+after release at the earliest, can be synchronized. That ordering is what
+requires the clock ratio.
+
+A presetn pulse shorter than the minimum must be avoided, because the
+core's synchronizer of presetn can catch a pulse that the bridge's misses.
+The core then drops a pending request, and the bridge, still out of reset,
+ends the access with the response registers of the access before it.
 
 6.6 Crossings
 -------------
@@ -919,25 +947,24 @@ up to 600 um), with the rest kept for the clock tree and hold buffers.
 8.6 Register map revision 1 in the layout
 -----------------------------------------
 
-Release 1.3 is the routed cluster of release 1.2 with the logic of register
-map revision 1 (section 4.8) added by a functional ECO. Release 1.2's RTL,
-scripts and layout stay as they are, and make builds that layout first and
-checks its final DEF and GDS against release 1.2's byte for byte. The
-changed RTL is a patch that is applied to a copy and synthesized on its
-own. The registers that it adds or changes, with the gates that feed them,
-are copied into release 1.2's final layout and placed in its free sites.
-Every start cell keeps its place, every start wire stays, and only the new
-nets and the start nets whose pins changed are routed. The procedure is
-given in *Norham-GEMM cluster integration*, section 3. The size of the
-patch is listed in the following table, from the patch report and the stage
-lists of the ECO's flow in the release 1.3 build (commit d63915f).
+The logic of register map revision 1 (section 4.8) is part of the
+cluster's RTL. It holds the two counters (cluster_event_counter), the
+registers that form and carry the stall flags, and the longer map and read
+path of cluster_registers. Release 1.3's layout is the routed cluster of
+release 1.2 with this logic added. The registers that it adds or changes,
+with the gates that feed them, were placed in the free sites of release
+1.2's final layout. Every start cell (a cell of release 1.2) kept its place
+and every start wire stayed, and only the new nets and the start nets whose
+pins changed were routed. The size of the change is listed in the
+following table, from the netlist patch report and the stage lists of the
+release 1.3 build (commit d63915f).
 
 ==============================================  ==========================
 Item                                            Count
 ==============================================  ==========================
 Registers added, flops and clock gates          84 (76 flops, 8 gates)
 Registers changed (u_registers.u_response.q)    33
-Cells added by the patch                        456, 372 of them gates
+Cells added                                     456, 372 of them gates
 Unread cells of the old read path, removed      145
 Nets routed                                     902, of which 215 start
                                                 nets whose pins changed
@@ -969,7 +996,7 @@ rows, so it takes two registers, one at the pin and one in the south band.
 
 The new flops are scan flops. Each takes its clock from the leaf net of the
 nearest ungated start flop on clk, and all take scan enable from one buffer
-of the ECO's own on one start net of scan_en (a tap on each nearest flop's
+of their own on one start net of scan_en (a tap on each nearest flop's
 net had made one start net long enough to break the slew limit). Each
 new clock gate is an ICGx4DC on such a leaf and drives its bank through one
 BUFx12f leaf buffer beside the flops, as the tree builder made the start
@@ -1004,9 +1031,9 @@ is at a new clock gate's CLK pin, 5.1 ps under the project's 60 ps.
 
 The sign-off's worst setup path at SS in release 1.3 is a scan input's
 path into a fill port register, scan_in[33] to
-g_lane[3].u_fill.u_port.q[38] (+4.3 ps), a path that the ECO did not touch;
-the flow's timing gives it +2.3 ps in release 1.2 and +2.0 ps in release
-1.3. Hold at FF fell by 1.5 ps at sign-off: three of the RESULT_STALLS
+g_lane[3].u_fill.u_port.q[38] (+4.3 ps), a path that release 1.3 did not
+change; the flow's timing gives it +2.3 ps in release 1.2 and +2.0 ps in
+release 1.3. Hold at FF fell by 1.5 ps at sign-off: three of the RESULT_STALLS
 banks' clock gates hang on the leaf net clknet_leaf_71_clk, whose other
 sinks then take their clock later and with a slower edge, so the scan link
 from u_scratch.q[28] to g_lane[1].u_buffer.write_address_q[0] has +3.8 ps

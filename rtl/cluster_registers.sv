@@ -16,6 +16,7 @@ module cluster_registers #(
   input  logic        request_write,
   input  logic [31:0] request_data,
   input  logic        bridge_in_reset,
+  input  logic        apb_reset_n,
   output logic        acknowledge_q,
   output logic [31:0] response_data_q,
   output logic        response_error_q,
@@ -51,6 +52,8 @@ module cluster_registers #(
 
   logic request_seen;
   logic bridge_reset_seen;
+  logic apb_reset_seen_n;
+  logic apb_side_in_reset;
 
   synchronizer #(
     .STAGES (2)
@@ -68,9 +71,24 @@ module cluster_registers #(
     .q   (bridge_reset_seen)
   );
 
+  // presetn itself is synchronized here as well. The bridge's own reset
+  // state reaches clk only after two pclk edges and two clk edges, and the
+  // core can leave its power-up reset before that. The request toggle is
+  // then still unknown in four-state simulation, and unknown accesses reach
+  // the register file. The raw reset is known within two clk edges.
+  synchronizer #(
+    .STAGES (2)
+  ) u_apb_reset_sync (
+    .clk (clk),
+    .d   (apb_reset_n),
+    .q   (apb_reset_seen_n)
+  );
+
+  assign apb_side_in_reset = bridge_reset_seen | ~apb_reset_seen_n;
+
   // The acknowledge and response registers ignore the core reset, so that
-  // the bridge never sees a toggle that no access caused. While the bridge is
-  // in reset the acknowledge follows the request without an answer. An
+  // the bridge never sees a toggle that no access caused. While the APB side
+  // is in reset the acknowledge follows the request without an answer. An
   // access that meets the core in reset is answered with an error. The core
   // counts as in reset while either the synchronizer output or the
   // registered reset that clears this file is low.
@@ -79,11 +97,11 @@ module cluster_registers #(
   logic access;
 
   assign pending = request_seen != acknowledge_q;
-  assign answer  = pending & ~bridge_reset_seen;
+  assign answer  = pending & ~apb_side_in_reset;
   assign access  = answer & core_rst_n & rst_n;
 
   always_ff @(posedge clk) begin
-    if (bridge_reset_seen || pending) begin
+    if (apb_side_in_reset || pending) begin
       acknowledge_q <= request_seen;
     end
   end

@@ -523,6 +523,7 @@ module gemm_cluster (
     .request_write    (request_write),
     .request_data     (request_data),
     .bridge_in_reset  (bridge_in_reset),
+    .apb_reset_n      (presetn),
     .acknowledge_q    (acknowledge),
     .response_data_q  (response_data),
     .response_error_q (response_error),

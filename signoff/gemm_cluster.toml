@@ -89,8 +89,8 @@ reason = "rst_n is asynchronous; assertion and release are both synchronized bef
 [[crossing]]
 scheme = "reset"
 from   = ["presetn"]
-to     = ["u_apb_bridge.u_reset_sync.stage"]
-reason = "presetn is asynchronous; assertion and release are both synchronized in the bridge"
+to     = ["u_apb_bridge.u_reset_sync.stage", "u_registers.u_apb_reset_sync.stage"]
+reason = "presetn is asynchronous; assertion and release are both synchronized, in the bridge for pclk and in the register file for clk"
 
 # The APB handshake: request and acknowledge toggles, and the bridge's reset
 # state seen by the core
