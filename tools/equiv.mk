@@ -34,17 +34,19 @@ $(EQUIV)/gemm_tile/ref.v: $(gemm_tile_FILES) $(EQUIV_SEQ)
 	  --findings $(@D)/findings.txt -o $@ $(gemm_tile_FILES) > $(@D)/ref.log 2>&1 \
 	  || { cat $(@D)/ref.log; exit 1; }
 
-$(EQUIV)/gemm_tile-recovered/ref.v: $(RECOVERED_RTL) $(EQUIV_SEQ)
-	@mkdir -p $(@D)
-	gatesyn ref --top gemm_tile --lib $(EQUIV_SEQ) --remove-port scan_out \
-	  --findings $(@D)/findings.txt -o $@ $(RECOVERED_RTL) > $(@D)/ref.log 2>&1 \
-	  || { cat $(@D)/ref.log; exit 1; }
-
 $(EQUIV)/gemm_cluster/ref.v: $(gemm_cluster_FILES) $(gemm_cluster_MACRO_LIBS) $(EQUIV_SEQ)
 	@mkdir -p $(@D)
 	gatesyn ref --top gemm_cluster --lib $(EQUIV_SEQ) $(foreach lib,$(gemm_cluster_MACRO_LIBS),--lib $(lib)) \
 	  --blackbox gemm_tile --findings $(@D)/findings.txt -o $@ $(gemm_cluster_FILES) > $(@D)/ref.log 2>&1 \
 	  || { cat $(@D)/ref.log; exit 1; }
+
+# The reference without scan_out, for the final netlist, whose chains drive
+# it
+$(EQUIV)/gemm_cluster-final/ref.v: $(gemm_cluster_FILES) $(gemm_cluster_MACRO_LIBS) $(EQUIV_SEQ)
+	@mkdir -p $(@D)
+	gatesyn ref --top gemm_cluster --lib $(EQUIV_SEQ) $(foreach lib,$(gemm_cluster_MACRO_LIBS),--lib $(lib)) \
+	  --blackbox gemm_tile --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(gemm_cluster_FILES) \
+	  > $(@D)/ref.log 2>&1 || { cat $(@D)/ref.log; exit 1; }
 
 # ============================================================================
 # Jobs
@@ -75,51 +77,33 @@ endef
 
 $(eval $(call equiv_job,gemm_tile_synth,gemm_tile,$(TILE)/synth.v,scan_out,$(EQUIV_CELLS)))
 $(eval $(call equiv_job,gemm_tile_final,gemm_tile,$(TILE)/final.v,scan_out,$(EQUIV_CELLS)))
-$(eval $(call equiv_job,recovered_synth,gemm_tile-recovered,$(RECOVERED)/synth.v,scan_out,$(EQUIV_CELLS)))
-$(eval $(call equiv_job,recovered_final,gemm_tile-recovered,$(RECOVERED)/final.v,scan_out,$(EQUIV_CELLS)))
 $(eval $(call equiv_job,gemm_cluster_synth,gemm_cluster,$(BUILD)/synth/gemm_cluster/gemm_cluster.v,, \
   $(EQUIV_CELLS) $(gemm_cluster_MACRO_LIBS)))
+$(eval $(call equiv_job,gemm_cluster_final,gemm_cluster-final,$(CLUSTER)/final.v,scan_out, \
+  $(EQUIV_CELLS) $(gemm_cluster_MACRO_LIBS)))
 
 # ============================================================================
-# Revision 1
+# Fault
 # ============================================================================
 
-# The reference of the changed RTL, the patched copy in the build folder
-$(EQUIV)/$(REVISION)/ref.v: $(REV_SRC)/applied $(gemm_cluster_MACRO_LIBS) $(EQUIV_SEQ)
+# The proof must fail on the tile's synthesized netlist with the data input
+# of one result flop left open. eqcheck ends with exit 3 on a rejected
+# netlist; any other end is no catch.
+$(EQUIV)/fault/netlist.v: $(TILE)/synth.v tests/faults/open_pin.py tests/faults/equiv_open_pin.txt
 	@mkdir -p $(@D)
-	gatesyn ref --top gemm_cluster --lib $(EQUIV_SEQ) $(foreach lib,$(gemm_cluster_MACRO_LIBS),--lib $(lib)) \
-	  --blackbox gemm_tile --findings $(@D)/findings.txt -o $@ $(REV_RTL) > $(@D)/ref.log 2>&1 \
-	  || { cat $(@D)/ref.log; exit 1; }
+	$(PYTHON) tests/faults/open_pin.py $< $@ --pin "$$(cat tests/faults/equiv_open_pin.txt)"
 
-# The reference without scan_out, for the final netlist, whose chains drive
-# it
-$(EQUIV)/$(REVISION)-final/ref.v: $(REV_SRC)/applied $(gemm_cluster_MACRO_LIBS) $(EQUIV_SEQ)
-	@mkdir -p $(@D)
-	gatesyn ref --top gemm_cluster --lib $(EQUIV_SEQ) $(foreach lib,$(gemm_cluster_MACRO_LIBS),--lib $(lib)) \
-	  --blackbox gemm_tile --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(REV_RTL) \
-	  > $(@D)/ref.log 2>&1 || { cat $(@D)/ref.log; exit 1; }
+$(eval $(call equiv_job,gemm_tile_fault,gemm_tile,$(EQUIV)/fault/netlist.v,scan_out,$(EQUIV_CELLS)))
 
-# The patch applied to release 1.2's synthesized netlist without layout
-# (CI), and the ECO's final netlist, both against the changed RTL
-$(eval $(call equiv_job,revision1_patch,$(REVISION),$(REV_PROOF)/patched.v,, \
-  $(EQUIV_CELLS) $(gemm_cluster_MACRO_LIBS)))
-$(eval $(call equiv_job,revision1_final,$(REVISION)-final,$(REV)/final.v,scan_out, \
-  $(EQUIV_CELLS) $(gemm_cluster_MACRO_LIBS)))
-$(eval $(call equiv_job,revision1_dropped,$(REVISION),$(REV_PROOF)/dropped.v,, \
-  $(EQUIV_CELLS) $(gemm_cluster_MACRO_LIBS)))
-
-# The proof must fail on the patch with one connection dropped. eqcheck
-# ends with exit 3 on a rejected netlist; any other end is no catch.
-.PHONY: revision1-patch-fault
-revision1-patch-fault:
-	@mkdir -p $(REV_PROOF)
-	@$(MAKE) --no-print-directory equiv-revision1_dropped > $(REV_PROOF)/dropped.log 2>&1; \
-	if grep -q 'revision1_dropped: exit 3 ' $(EQUIV)/revision1_dropped/time.txt 2>/dev/null; then \
-	  echo "FAULT FOUND: the proof rejected the patch with $(REV_DROPPED) left open"; \
+.PHONY: equiv-fault
+equiv-fault:
+	@$(MAKE) --no-print-directory equiv-gemm_tile_fault > $(EQUIV)/fault.log 2>&1; \
+	if grep -q 'gemm_tile_fault: exit 3 ' $(EQUIV)/gemm_tile_fault/time.txt 2>/dev/null; then \
+	  echo "FAULT FOUND: the proof rejected the netlist with one flop input left open"; \
 	else \
-	  cat $(REV_PROOF)/dropped.log; echo "FAULT MISSED OR NOT RUN: the proof of the patch with $(REV_DROPPED) left open"; exit 1; \
+	  cat $(EQUIV)/fault.log; echo "FAULT MISSED OR NOT RUN: the proof of the netlist with one flop input left open"; exit 1; \
 	fi
 
 .PHONY: equiv-gemm_tile equiv-gemm_cluster
-equiv-gemm_tile: equiv-recovered_synth equiv-recovered_final
+equiv-gemm_tile: equiv-gemm_tile_synth equiv-gemm_tile_final
 equiv-gemm_cluster: equiv-gemm_cluster_synth
