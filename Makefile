@@ -121,17 +121,11 @@ endef
 
 TILE := $(BUILD)/gemm_tile
 
-# The recovered tile of release 1.4 (flow/recovered.mk) is the one signed
-# off, handed off and merged into the cluster's GDS; release 1.3's tile
-# above stays the base of the cluster's layout.
-RECOVERED    := $(BUILD)/gemm_tile-recovered
-RELEASE_TILE := $(RECOVERED)
-
 $(TILE)/synth.v: $(BUILD)/synth/gemm_tile/gemm_tile.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-TILE_COMMON  := flow/common/libraries.tcl flow/common/cells.tcl flow/common/scan.tcl
+TILE_COMMON  := flow/common/libraries.tcl flow/common/cells.tcl flow/common/scan.tcl flow/common/spares.tcl
 TILE_TIMING  := flow/common/corners.tcl flow/common/cells.tcl flow/common/report_slack.tcl
 TILE_CORNERS := slow typical fast
 
@@ -143,8 +137,11 @@ $(eval $(call layout_stage,gemm_tile,tile,cts,$(TILE)/place.odb, \
   flow/tile/cts.tcl flow/common/clock_tree.tcl $(TILE_TIMING)))
 $(eval $(call layout_stage,gemm_tile,tile,route,$(TILE)/cts.odb, \
   flow/tile/route.tcl tools/hooks/wiring.tcl $(TILE_TIMING)))
-$(eval $(call layout_stage,gemm_tile,tile,final,$(TILE)/route.odb, \
-  flow/tile/final.tcl tools/hooks/wiring.tcl $(TILE_TIMING)))
+$(eval $(call layout_stage,gemm_tile,tile,trim,$(TILE)/route.odb, \
+  flow/tile/trim.tcl flow/common/corners.tcl))
+$(eval $(call layout_stage,gemm_tile,tile,final,$(TILE)/trim.odb, \
+  flow/tile/final.tcl flow/tile/drc_places.txt flow/common/drc_places.tcl tools/hooks/wiring.tcl \
+  $(TILE_TIMING)))
 
 $(TILE)/final.v $(TILE)/final.spef: $(TILE)/final.odb ;
 
@@ -220,8 +217,6 @@ clean-gemm_tile:
 # ============================================================================
 
 -include flow/cluster.mk
-include eco/eco.mk
-include flow/recovered.mk
 include flow/handoff.mk
 
 # ============================================================================
@@ -247,4 +242,4 @@ doc/images/%.png: $(BUILD)/%/final.png
 	convert $< -resize 800x400 -colors 64 PNG8:$@
 
 .PHONY: pictures
-pictures: doc/images/gemm_tile.png doc/images/gemm_cluster.png doc/images/gemm_cluster-revision1.png
+pictures: doc/images/gemm_tile.png doc/images/gemm_cluster.png

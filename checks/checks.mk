@@ -70,75 +70,42 @@ health-route-fault: $(TILE)/route.odb
 
 # early-LEVEL: the sign-off command's checks of constraints and taps on the
 # placed DEF
-# The recovered tile is the tile that is signed off, and its stages are
-# checked against the tile's targets and its functional constraints.
-.PHONY: placed-recovered health-recovered health-route-recovered early-recovered
-placed-recovered: $(RECOVERED)/place.odb
-	env LEVEL=gemm_tile DEF=$(RECOVERED)/place.def EXTRA_LEFS="" \
-	  LAYOUT_SETTINGS=flow/tile-recovered/floorplan.tcl \
-	  $(call run_layout,checks/placed_design.tcl,$(RECOVERED)/placed_check.log)
-	@grep -E '^(PASS|MISS)' $(RECOVERED)/placed_check.log
-
-health-recovered health-route-recovered: health-%recovered: $(RECOVERED)/place.odb $(RECOVERED)/route.odb
-	env LEVEL=gemm_tile STAGE=$(if $*,route,place) INPUT=$(RECOVERED)/$(if $*,route,place).odb \
-	  SDC=$(gemm_tile_SDC) RESULTS=$(RECOVERED) MACRO_LIBS="" \
-	  $(call run_layout,checks/stage_health.tcl,$(RECOVERED)/health_$(if $*,route,place).log)
-	@grep -E '^(PASS|MISS)' $(RECOVERED)/health_$(if $*,route,place).log
-	@! grep -E 'STA-(0366|0367|0368|0369|0370|0371|0471)|not found' $(RECOVERED)/health_$(if $*,route,place).log
-
-early-recovered: $(RECOVERED)/place.odb
-	$(SIGNOFF) run signoff/gemm_tile.toml --early $(RECOVERED)/place.def $(EARLY_FLAGS_gemm_tile)
-
 .PHONY: $(addprefix early-,$(CHECK_LEVELS))
 $(addprefix early-,$(CHECK_LEVELS)): early-%: $(BUILD)/%/place.odb
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def $(EARLY_FLAGS_$*)
 
 # function-LEVEL: design, bench, coverage and mutants on the RTL
-.PHONY: $(addprefix function-,$(CHECK_LEVELS)) function-revision1
+.PHONY: $(addprefix function-,$(CHECK_LEVELS))
 $(addprefix function-,$(CHECK_LEVELS)): function-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_$*
 
-# The same on the RTL of revision 1, the patched copy
-function-revision1: $(REV_SRC)/applied
-	$(SIGNOFF) run signoff/$(REVISION).toml --only lock,design,bench,coverage,mutants \
-	  --out $(BUILD)/signoff/function_$(REVISION)
-
 include checks/own_checks.mk
 include checks/own_checks2.mk
+include checks/four_state.mk
+include checks/spares.mk
 
 # ============================================================================
 # Integration
 # ============================================================================
 
 .PHONY: check check-function check-layout
-check-function: $(addprefix function-,$(CHECK_LEVELS)) function-revision1
-check-layout: placed-recovered health-recovered health-route-recovered early-recovered \
-  placed-gemm_cluster health-gemm_cluster health-route-gemm_cluster early-gemm_cluster \
-  $(foreach level,$(CHECK_LEVELS),equiv-$(level) scan-shift-$(level) reset-x-$(level)) \
-  placed-fault health-route-fault own-checks-faults \
-  equiv-revision1_patch revision1-patch-fault reset-x-revision1
+check-function: $(addprefix function-,$(CHECK_LEVELS)) four-state-control
+check-layout: $(foreach level,$(CHECK_LEVELS),placed-$(level) health-$(level) health-route-$(level) \
+  early-$(level) equiv-$(level) scan-shift-$(level) reset-x-$(level)) \
+  placed-fault health-route-fault own-checks-faults
 check: check-function check-layout
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
-# The whole sign-off of the recovered tile and of the cluster of release
-# 1.4 (the revision 1 ECO on release 1.2's final layout, with the recovered
-# tile's views), the tile first, then the project's own checks. One whole
-# run at a time fits this machine. The cluster of release 1.2, the ECO's
-# start, is checked to be release 1.2's layout byte for byte; its own
-# sign-off (signoff-gemm_cluster) was run for that release and is not part
-# of this target. Release 1.3's tile is built too, as the cluster's layout
-# is made with its views.
-.PHONY: signoff signoff-gemm_tile signoff-gemm_cluster signoff-revision1
-signoff-gemm_tile: tile recovered budgets-check
+# The whole sign-off of the tile and of the cluster, the tile first, then
+# the project's own checks. One whole run at a time fits this machine.
+.PHONY: signoff signoff-gemm_tile signoff-gemm_cluster
+signoff-gemm_tile: tile
 	$(SIGNOFF) run signoff/gemm_tile.toml --out $(BUILD)/signoff/gemm_tile
 
 signoff-gemm_cluster: cluster signoff-gemm_tile
 	$(SIGNOFF) run signoff/gemm_cluster.toml --out $(BUILD)/signoff/gemm_cluster
 
-signoff-revision1: cluster signoff-gemm_tile revision1-start revision1-frozen-check
-	$(SIGNOFF) run signoff/$(REVISION).toml --out $(BUILD)/signoff/$(REVISION)
-
-signoff: signoff-gemm_tile signoff-revision1 own-checks own-checks2 equiv-revision1_final
+signoff: signoff-gemm_tile signoff-gemm_cluster own-checks own-checks2

@@ -46,20 +46,20 @@ $(OWN_CHECKS)/cells/models.f: $(KIT_MODELS)
 # The tile runs from its placed netlist. At the cluster, each tile is
 # modelled by that same netlist, so chains 0 to 31 are shifted through the
 # tiles and the pass-through wiring of the top.
-SCAN_NETLIST_gemm_tile    ?= $(RELEASE_TILE)/place.v
+SCAN_NETLIST_gemm_tile    ?= $(TILE)/place.v
 SCAN_NETLIST_gemm_cluster ?= $(CLUSTER)/place.v
-SCAN_BLOCK                ?= $(RELEASE_TILE)/place.v
+SCAN_BLOCK                ?= $(TILE)/place.v
 
 SCAN_CLUSTER_OPTIONS = --block $(SCAN_BLOCK) \
   --lef $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeram7_64x256.lef $(TILE)/gemm_tile.lef
 SCAN_CLUSTER_FILES   = macros/fakeregfile_128x64.sv macros/fakeram7_64x256.sv $(SCAN_BLOCK)
 
 .PHONY: scan-shift-gemm_tile scan-shift-gemm_cluster scan-shift-fault
-scan-shift-gemm_tile: $(RELEASE_TILE)/place.odb $(OWN_CHECKS)/cells/models.f
+scan-shift-gemm_tile: $(TILE)/place.odb $(OWN_CHECKS)/cells/models.f
 	$(CHECK_ENV) checks/scan_shift/scan_shift.sh gemm_tile $(SCAN_NETLIST_gemm_tile) \
 	  $(OWN_CHECKS)/scan_shift_gemm_tile
 
-scan-shift-gemm_cluster: $(CLUSTER)/place.odb $(RELEASE_TILE)/place.odb $(OWN_CHECKS)/cells/models.f
+scan-shift-gemm_cluster: $(CLUSTER)/place.odb $(TILE)/place.odb $(OWN_CHECKS)/cells/models.f
 	$(CHECK_ENV) MORE_FILES="$(SCAN_CLUSTER_FILES)" checks/scan_shift/scan_shift.sh gemm_cluster \
 	  $(SCAN_NETLIST_gemm_cluster) $(OWN_CHECKS)/scan_shift_gemm_cluster $(SCAN_CLUSTER_OPTIONS)
 
@@ -67,7 +67,7 @@ scan-shift-gemm_cluster: $(CLUSTER)/place.odb $(RELEASE_TILE)/place.odb $(OWN_CH
 # its chain.
 SCAN_FAULT := $(OWN_CHECKS)/scan_shift_fault
 
-scan-shift-fault: $(RELEASE_TILE)/place.odb $(OWN_CHECKS)/cells/models.f
+scan-shift-fault: $(TILE)/place.odb $(OWN_CHECKS)/cells/models.f
 	@mkdir -p $(SCAN_FAULT)
 	$(PYTHON) tests/faults/break_scan_chain.py $(SCAN_NETLIST_gemm_tile) $(SCAN_FAULT)/place.v
 	$(call expect_fault,$(CHECK_ENV) checks/scan_shift/scan_shift.sh gemm_tile \
@@ -79,8 +79,12 @@ scan-shift-fault: $(RELEASE_TILE)/place.odb $(OWN_CHECKS)/cells/models.f
 
 RESET_X_DESIGN_gemm_tile    := designs/gemm_tile.json
 RESET_X_DESIGN_gemm_cluster := design.json
-RESET_X_PATCH_gemm_tile     := tests/faults/reset_x_recovered_tile.patch
+RESET_X_PATCH_gemm_tile     := tests/faults/reset_x_tile.patch
 RESET_X_PATCH_gemm_cluster  := tests/faults/reset_x_cluster.patch
+
+# The cluster's bench also watches the registers of register map revision 1.
+reset-x-gemm_cluster reset-x-fault-gemm_cluster reset-x-fault-tile-reset reset-x-fault-counters: \
+  export RESET_X_DEFINES := checks/reset_x/revision1_registers.sv
 
 .PHONY: reset-x-gemm_tile reset-x-gemm_cluster reset-x-fault-gemm_tile reset-x-fault-gemm_cluster
 reset-x-gemm_tile reset-x-gemm_cluster: reset-x-%:
@@ -104,43 +108,20 @@ reset-x-fault-tile-reset:
 	@grep -q 'tile rst_n 00000001 at edge .* after rst_n fell' $(RESET_X_TILE_FAULT)/sim.log || \
 	  { echo "FAULT RUN FAILED: tile 0's reset was not the miss"; exit 1; }
 
-# ============================================================================
-# Revision 1
-# ============================================================================
+# The cluster check must also fail on a copy of the RTL whose event counter
+# segments neither reset nor clear.
+RESET_X_COUNTER_PATCH := tests/faults/reset_x_counters.patch
 
-# Scan shift through every chain of the ECO's final netlist, the chains that
-# took the new flops among them, and the four-state reset check on the
-# changed RTL with the new registers watched.
-.PHONY: scan-shift-revision1 reset-x-revision1
-scan-shift-revision1: $(REV)/final.odb $(RELEASE_TILE)/place.odb $(OWN_CHECKS)/cells/models.f
-	$(CHECK_ENV) MORE_FILES="$(SCAN_CLUSTER_FILES)" checks/scan_shift/scan_shift.sh gemm_cluster \
-	  $(REV)/final.v $(OWN_CHECKS)/scan_shift_revision1 $(SCAN_CLUSTER_OPTIONS)
-
-reset-x-revision1: $(REV_SRC)/applied
-	$(CHECK_ENV) RESET_X_DEFINES=checks/reset_x/revision1_registers.sv \
-	  checks/reset_x/reset_x.sh gemm_cluster eco/design.json $(OWN_CHECKS)/reset_x_revision1
-
-# The check must fail on a copy of the patched RTL whose counter segments
-# neither reset nor clear.
-REV_RESET_FAULT := $(OWN_CHECKS)/reset_x_fault_revision1
-
-.PHONY: reset-x-fault-revision1
-reset-x-fault-revision1: $(REV_SRC)/applied
-	rm -rf $(REV_RESET_FAULT)
-	mkdir -p $(REV_RESET_FAULT)
-	cp -r $(REV_SRC)/rtl $(REV_RESET_FAULT)/
-	patch -d $(REV_RESET_FAULT) -p1 --quiet < tests/faults/reset_x_revision1.patch
-	sed 's|$(REV_SRC)/rtl/|$(REV_RESET_FAULT)/rtl/|' eco/design.json > $(REV_RESET_FAULT)/design.json
-	$(call expect_fault,$(CHECK_ENV) RESET_X_DEFINES=checks/reset_x/revision1_registers.sv \
-	  checks/reset_x/reset_x.sh gemm_cluster $(REV_RESET_FAULT)/design.json $(REV_RESET_FAULT)/run, \
-	  counter segments that neither reset nor clear)
+.PHONY: reset-x-fault-counters
+reset-x-fault-counters:
+	$(call expect_fault,$(CHECK_ENV) checks/reset_x/reset_x.sh gemm_cluster $(RESET_X_DESIGN_gemm_cluster) \
+	  $(OWN_CHECKS)/reset_x_fault_counters $(RESET_X_COUNTER_PATCH),counter segments that neither reset nor clear)
 
 # ============================================================================
 # All own checks
 # ============================================================================
 
 .PHONY: own-checks own-checks-faults
-own-checks: scan-shift-gemm_tile scan-shift-gemm_cluster reset-x-gemm_tile reset-x-gemm_cluster \
-  scan-shift-revision1 reset-x-revision1
+own-checks: scan-shift-gemm_tile scan-shift-gemm_cluster reset-x-gemm_tile reset-x-gemm_cluster
 own-checks-faults: scan-shift-fault reset-x-fault-gemm_tile reset-x-fault-gemm_cluster \
-  reset-x-fault-tile-reset reset-x-fault-revision1
+  reset-x-fault-tile-reset reset-x-fault-counters equiv-fault four-state-control-fault

@@ -13,7 +13,7 @@ OWN2 := $(BUILD)/own2
 # ============================================================================
 
 # FIGURES_TILE and FIGURES_CLUSTER name the layout folders.
-FIGURES_TILE    ?= $(RELEASE_TILE)
+FIGURES_TILE    ?= $(TILE)
 FIGURES_CLUSTER ?= $(CLUSTER)
 
 FIGURES_LEFS_gemm_tile    :=
@@ -65,7 +65,7 @@ layout-figures-fault-outline: $(FIGURES_TILE)/final.def $(FIGURES_TILE)/final.v
 # with the cluster parasitics and the tile's on each of its eight instances.
 # FLAT_CLUSTER and FLAT_TILE name the layout folders.
 FLAT_CLUSTER ?= $(CLUSTER)
-FLAT_TILE    ?= $(RELEASE_TILE)
+FLAT_TILE    ?= $(TILE)
 FLAT_MODES   := func shift
 FLAT_INPUTS   = $(FLAT_CLUSTER)/final.v $(FLAT_CLUSTER)/final.spef $(FLAT_TILE)/final.v \
                 $(FLAT_TILE)/final.spef signoff/pending
@@ -112,7 +112,7 @@ flat-timing-fault: $(FLAT_INPUTS)
 # found by content. IR_CLUSTER and IR_TILE name the layout folders.
 # The first tile record made on the current tile layout is taken.
 IR_CLUSTER     ?= $(CLUSTER)
-IR_TILE        ?= $(RELEASE_TILE)
+IR_TILE        ?= $(TILE)
 TILE_RECORDS   ?= $(BUILD)/signoff/gemm_tile $(BUILD)/signoff/gemm_tile_record
 CLUSTER_RECORD ?= $(BUILD)/signoff/gemm_cluster
 IR_OUT         ?= $(OWN2)/ir
@@ -246,7 +246,7 @@ ir-margin-fault: $(IR_CLUSTER)/final.def
 # In a whole sign-off the checks read the records of that run's own sign-off
 # of both levels, so they wait for them.
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
-ir-placements ir-placements-origin ir-margin $(IR_SWEEP_OUT)/settings.txt: | signoff-gemm_tile signoff-revision1
+ir-placements ir-placements-origin ir-margin $(IR_SWEEP_OUT)/settings.txt: | signoff-gemm_tile signoff-gemm_cluster
 endif
 
 
@@ -292,5 +292,7 @@ include checks/power/power.mk
 # ============================================================================
 
 .PHONY: own-checks2 own-checks2-faults
-own-checks2: layout-figures flat-timing ir-placements ir-origin-sweep ir-margin sources-check view-check
-own-checks2-faults: layout-figures-fault flat-timing-fault ir-placements-fault ir-margin-fault sources-check-fault view-check-fault
+own-checks2: layout-figures flat-timing ir-placements ir-origin-sweep ir-margin sources-check view-check \
+  spares-check
+own-checks2-faults: layout-figures-fault flat-timing-fault ir-placements-fault ir-margin-fault sources-check-fault view-check-fault \
+  spares-check-fault

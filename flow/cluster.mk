@@ -3,7 +3,7 @@
 # ============================================================================
 
 CLUSTER        := $(BUILD)/gemm_cluster
-CLUSTER_COMMON := flow/common/libraries.tcl flow/common/cells.tcl flow/common/scan.tcl
+CLUSTER_COMMON := flow/common/libraries.tcl flow/common/cells.tcl flow/common/scan.tcl flow/common/spares.tcl
 TILE_LEF       := $(TILE)/gemm_tile.lef
 TILE_LIB       := $(TILE)/gemm_tile_slow.lib
 TILE_LIBS      := $(foreach corner,$(TILE_CORNERS),$(TILE)/gemm_tile_$(corner).lib)
@@ -41,7 +41,7 @@ $(eval $(call layout_stage,gemm_cluster,cluster,route,$(CLUSTER)/cts.odb, \
 $(eval $(call layout_stage,gemm_cluster,cluster,eco,$(CLUSTER)/route.odb, \
   flow/cluster/eco.tcl tools/hooks/mend_report.tcl tools/hooks/wiring.tcl flow/common/libraries.tcl))
 $(eval $(call layout_stage,gemm_cluster,cluster,repair,$(CLUSTER)/eco.odb, \
-  flow/cluster/repair.tcl flow/cluster/drc_places.txt tools/hooks/wiring.tcl tools/hooks/mend_report.tcl \
+  flow/cluster/repair.tcl flow/cluster/drc_places.txt flow/common/drc_places.tcl flow/common/clock_slew.tcl tools/hooks/wiring.tcl tools/hooks/mend_report.tcl \
   $(CLUSTER_TIMING)))
 
 # The top-metal grid: M8, M9 and their vias on the repaired database, which

@@ -4,7 +4,7 @@
 
 # The layout folders and the output folder can be given on the command line,
 # to write the views of a saved copy of the layouts elsewhere.
-HANDOFF_TILE    ?= $(RELEASE_TILE)
+HANDOFF_TILE    ?= $(TILE)
 HANDOFF_CLUSTER ?= $(BUILD)/gemm_cluster
 HANDOFF_OUT     ?= $(BUILD)/handoff
 

@@ -6,9 +6,9 @@ include = "signoff/gemm_tile.limits.toml"
 design  = "designs/gemm_tile.json"
 
 [files]
-synth = "build/gemm_tile-recovered/synth.v"
-def   = "build/gemm_tile-recovered/final.def"
-gds   = "build/gemm_tile-recovered/final.gds"
+synth = "build/gemm_tile/synth.v"
+def   = "build/gemm_tile/final.def"
+gds   = "build/gemm_tile/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -122,23 +122,21 @@ module reset_x_cluster_tb;
   end
 
   // ==========================================================================
-  // Registers added by an ECO
+  // Registers of register map revision 1
   // ==========================================================================
 
-  // The run of a revised RTL names the registers that its ECO added in
-  // ECO_REGISTERS, a concatenation defined in a file of its own. Every bit
-  // of them must be known at each clk edge from the end of the first CTRL
-  // write on. COUNT itself is unknown until that write in this simulation,
-  // because the register file's request crossing has no reset, so the
-  // counters that COUNT gates are judged from there.
-  int eco_samples = 0;
-  int eco_unknown = 0;
-  logic eco_armed = 1'b0;
-`ifdef ECO_REGISTERS
+  // REVISION1_REGISTERS, a concatenation defined in a file of its own, names
+  // the registers that revision 1 added. Every bit of them must be known at
+  // each clk edge from the end of the first CTRL write on, the write that
+  // sets COUNT, which gates the counters.
+  int revision1_samples = 0;
+  int revision1_unknown = 0;
+  logic revision1_armed = 1'b0;
+`ifdef REVISION1_REGISTERS
   always @(posedge clk) begin
-    if (eco_armed && !core_reset) begin
-      eco_samples++;
-      eco_unknown += int'($isunknown(`ECO_REGISTERS));
+    if (revision1_armed && !core_reset) begin
+      revision1_samples++;
+      revision1_unknown += int'($isunknown(`REVISION1_REGISTERS));
     end
   end
 `endif
@@ -288,10 +286,10 @@ module reset_x_cluster_tb;
     presetn   = 1'b1;
     apb_reset = 1'b0;
 
-`ifdef ECO_REGISTERS
+`ifdef REVISION1_REGISTERS
     // RUN, COUNT and CLEAR set
     apb_access(1'b1, 12'h004, 32'h0000_0007);
-    eco_armed = 1'b1;
+    revision1_armed = 1'b1;
 `endif
 
     // Reads and writes that succeed, then two that end with an error
@@ -343,11 +341,11 @@ module reset_x_cluster_tb;
              words_sent, words_due, accesses, apb_errors, apb_timeouts);
     $display("  tile rst_n: %0d edges held in reset, %0d released, %0d outside the bounds",
              tile_held, tile_released, tile_misses);
-`ifdef ECO_REGISTERS
-    $display("  ECO registers: %0d of %0d edges after release with unknown bits", eco_unknown, eco_samples);
-    if (eco_unknown != 0 || eco_samples == 0) begin
-      $display("  a register of the ECO was unknown after reset, or none was sampled");
-      misses += eco_unknown + int'(eco_samples == 0);
+`ifdef REVISION1_REGISTERS
+    $display("  revision 1 registers: %0d of %0d edges after release with unknown bits", revision1_unknown, revision1_samples);
+    if (revision1_unknown != 0 || revision1_samples == 0) begin
+      $display("  a register of revision 1 was unknown after reset, or none was sampled");
+      misses += revision1_unknown + int'(revision1_samples == 0);
     end
 `endif
     if (tile_misses != 0) begin

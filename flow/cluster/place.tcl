@@ -26,6 +26,40 @@ set_dont_use {HB*_ASAP7_75t_*}
 unset_case_analysis [get_ports scan_en]
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Ten groups across each band, in two rows at a quarter and three quarters
+# of its height. Where a point falls on a memory, the group moves to the
+# nearest free rows. With columns 53 um apart, every place in a band lies
+# within about 30 um of a group.
+source flow/common/spares.tcl
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set tile_bottom [$core yMax]
+set tile_top    [$core yMin]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "gemm_tile"} {
+    set tile_bottom [expr {min($tile_bottom, [[$inst getBBox] yMin])}]
+    set tile_top    [expr {max($tile_top, [[$inst getBBox] yMax])}]
+  }
+}
+set spare_points {}
+foreach {low high} [list [$core yMin] $tile_bottom $tile_top [$core yMax]] {
+  foreach share {0.25 0.75} {
+    for {set column 0} {$column < 10} {incr column} {
+      lappend spare_points [list \
+        [expr {([$core xMin] + ($column + 0.5) * [$core dx] / 10.0) / $dbu}] \
+        [expr {($low + $share * ($high - $low)) / double($dbu)}]]
+    }
+  }
+}
+set clock_net  [[$block findBTerm clk] getNet]
+set enable_net [[$block findBTerm scan_en] getNet]
+puts "spare cells: [spare_groups spare_ $spare_points $clock_net $enable_net]"
+
+# ============================================================================
 # Global placement
 # ============================================================================
 

@@ -22,6 +22,7 @@ set_dont_use [concat $no_scan_cells $clock_cells]
 set_dont_use {HB4xp67_ASAP7_75t_*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/common/report_slack.tcl
+source flow/common/drc_places.tcl
 
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners.
 # The port budgets count from the register nearest the mean clock arrival,
@@ -177,46 +178,6 @@ proc repair_scan_enable_tree {} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Signal nets of the cells at the places listed in a file of lines
-# "RULE X Y" (um), with # for comments. A line that can't be read stops
-# the stage, and so does a place with no cell.
-proc nets_at_places {file} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set names {}
-  set handle [open $file]
-  foreach line [split [read $handle] "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || [string index $line 0] eq "#"} {
-      continue
-    }
-    if {[llength $line] != 3 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 2]]} {
-      error "unread line in $file: $line"
-    }
-    set x [expr {round([lindex $line 1] * $dbu)}]
-    set y [expr {round([lindex $line 2] * $dbu)}]
-    set found 0
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]
-          && ![[$inst getMaster] isBlock]} {
-        incr found
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-            dict set names [$net getName] 1
-          }
-        }
-      }
-    }
-    if {$found == 0} {
-      error "no cell at the place of $line in $file"
-    }
-  }
-  close $handle
-  dict keys $names
-}
-
 # ============================================================================
 # Timing of the routed cluster
 # ============================================================================
@@ -228,6 +189,16 @@ proc nets_at_places {file} {
 set_case_analysis 0 [get_ports scan_en]
 extract_corners $results/route.spef
 report_corner_slack route
+
+# ============================================================================
+# Clock tree slew
+# ============================================================================
+
+# Held 5 ps under the project's 60 ps, which the last repair and the final
+# extraction may take
+source flow/common/clock_slew.tcl
+set faster_drivers [trim_clock_slew 55]
+puts "clock slew: [llength $faster_drivers] tree drivers moved to a faster flavor"
 
 # ============================================================================
 # Last repair

@@ -18,6 +18,7 @@ source flow/common/cells.tcl
 set_dont_use [concat $no_scan_cells $clock_cells]
 set_routing_layers -signal M2-M6 -clock M4-M6
 source flow/common/report_slack.tcl
+source flow/common/drc_places.tcl
 
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners.
 proc extract_corners {spef} {
@@ -52,19 +53,27 @@ report_corner_slack route
 # Last repair
 # ============================================================================
 
-# Runs only where the extracted wires missed. Cells that repair adds, sizes
-# or moves lose their wires, and the router mends those nets alone.
-if {[worst_slack] < 0} {
+# Runs where the extracted wires leave under 6 ps, since the input ports'
+# hold paths lose about 5 ps from global to detailed routes, or where the
+# sign-off DRC deck found faults that the router's check does not see
+# (drc_places.txt). Cells that repair adds, sizes or moves lose their
+# wires, and the router mends those nets alone, with the nets at the listed
+# places. It routes them from M2 up and reaches pins on M1 only where it
+# must, as the listed faults were V0 and M1 shapes at cell pins.
+set listed [nets_at_places flow/tile/drc_places.txt]
+if {[worst_slack] < 6 || [llength $listed] > 0} {
   set before {}
   foreach inst [[ord::get_db_block] getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
 
   global_route -start_incremental
-  repair_timing -setup -setup_margin 2
-  repair_timing -hold -hold_margin 4
-  detailed_placement
-  check_placement
+  if {[worst_slack] < 6} {
+    repair_timing -setup -setup_margin 2
+    repair_timing -hold -hold_margin 7
+    detailed_placement
+    check_placement
+  }
 
   set touched {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -80,14 +89,17 @@ if {[worst_slack] < 0} {
       }
     }
   }
+  foreach name $listed {
+    dict set touched $name [[ord::get_db_block] findNet $name]
+  }
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "last repair: [dict size $touched] nets rerouted"
+  puts "last repair: [dict size $touched] nets rerouted, [llength $listed] of them at listed places"
   global_route -end_incremental
-  detailed_route -output_drc $results/final.drc.rpt -bottom_routing_layer M1 -top_routing_layer M6
+  detailed_route -output_drc $results/final.drc.rpt -bottom_routing_layer M2 -top_routing_layer M6
   extract_corners $results/repair.spef
   report_corner_slack repair
 }

@@ -23,17 +23,17 @@ set_dont_use [concat $no_scan_cells $clock_cells]
 # Outline
 # ============================================================================
 
-# The core is sized so that the routed tile reads 68%. The routed tile of
-# the first outline had 4,395 um2 of cells and taps, which at 68% needs
-# 6,463 um2. 1,040 sites by 424 rows give 6,429 um2 and a die of 58.320 x
-# 116.640 um (6,802 um2, under the specification's 6,840), twice as tall as
-# wide. A margin of 20 sites and 4 rows holds the pins and keeps the die
-# width a multiple of 0.432 um (site and M5 pitch), so that the tile lands
-# on the cluster's tracks.
+# The core is sized so that the routed tile reads 68%. Release 1.4's routed
+# tile held 3,953 um2 of cells and taps, and a first layout at 1,000 sites
+# by 398 rows held 3,912 um2 (67.4%), which at 68% needs 5,753 um2. 992
+# sites by 398 rows give 5,756 um2 and a die of 55.728 x 109.620 um (6,109
+# um2), about twice as tall as wide. A margin of 20 sites and 4 rows holds
+# the pins and keeps the die width a multiple of 0.432 um (site and M5
+# pitch), so that the tile lands on the cluster's tracks.
 set site_width  0.054
 set row_height  0.27
-set core_sites  1040
-set core_rows   424
+set core_sites  992
+set core_rows   398
 set margin_x    [expr {20 * $site_width}]
 set margin_y    [expr {4 * $row_height}]
 set core_width  [expr {$core_sites * $site_width}]

@@ -20,6 +20,28 @@ set_dont_use [concat $no_scan_cells $clock_cells]
 unset_case_analysis [get_ports scan_en]
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Four groups, two beside the control logic and the operand registers along
+# the south edge and two among the lanes further north, each a quarter of
+# the width in from its side
+source flow/common/spares.tcl
+set core [[ord::get_db_block] getCoreArea]
+set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+set spare_points {}
+foreach y {0.2 0.7} {
+  foreach x {0.25 0.75} {
+    lappend spare_points [list \
+      [expr {([$core xMin] + $x * [$core dx]) / double($dbu)}] \
+      [expr {([$core yMin] + $y * [$core dy]) / double($dbu)}]]
+  }
+}
+set clock_net  [[[ord::get_db_block] findBTerm clk] getNet]
+set enable_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+puts "spare cells: [spare_groups spare_ $spare_points $clock_net $enable_net]"
+
+# ============================================================================
 # First global placement
 # ============================================================================
 

@@ -1,15 +1,13 @@
 # ============================================================================
-# trim.tcl  Tile clock arrival held at the released tile's
+# trim.tcl  Tile clock tree slew trimmed by threshold flavor
 # ============================================================================
 
-# The cluster's port budgets and its flat timing count from the mean clock
-# arrival over the registers of both levels, and its thinnest port paths
-# allow that mean to move by under 2 ps. The tree of a new tile netlist
-# comes out faster or slower than the released one, so the threshold
-# flavor of whole upper levels of the tree is chosen here, on the routed
-# and extracted tile at the slow corner, to bring the mean back. A level
-# swapped as a whole keeps the skew, and the cells keep their footprints,
-# so no wire changes.
+# The tree is built against estimated wires, and on the routed and
+# extracted tile the upper levels' long trunks can read a few picoseconds
+# over the project's 60 ps at the slow corner. The threshold flavor of whole
+# upper levels of the tree is chosen here so that the slew stays under the
+# limit with as few SLVT buffers as can be. A level swapped as a whole keeps
+# the skew, and the cells keep their footprints, so no wire changes.
 
 set ::env(CORNERS) slow
 source flow/common/corners.tcl
@@ -26,18 +24,14 @@ write_spef $results/trim.spef
 read_spef $results/trim.spef
 
 # ============================================================================
-# Target
+# Limit
 # ============================================================================
 
-# Release 1.3's tile: 234.5 ps mean arrival at the slow corner (tile clock
-# report). The aim sits 1 ps above it, inside the window of -1 to +2 ps
-# that the cluster's flat port paths leave. The tree's slew is held 3 ps
-# under the project's 60 ps, which the final extraction may take. Four
-# levels give 81 mixes, which time in about 20 s.
-set arrival_aim    235.5
-set arrival_window {233.5 236.6}
-set slew_limit     57.0
-set trim_levels    4
+# The slew is held 5 ps under the project's 60 ps, which the final
+# extraction and repair may take. Four levels give 81 mixes, which time in
+# about 20 s.
+set slew_limit  55.0
+set trim_levels 4
 
 # ============================================================================
 # Tree levels
@@ -88,20 +82,8 @@ proc set_flavor {cells flavor} {
 }
 
 # ============================================================================
-# Arrival and slew
+# Slew
 # ============================================================================
-
-# A register's arrival is taken midway between its early and late latency,
-# as the port budgets take it.
-proc mean_arrival {} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    set sum [expr {$sum + ([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
 
 set tree_pins {}
 foreach inst [get_cells *] {
@@ -124,56 +106,60 @@ proc worst_tree_slew {} {
 # Choice
 # ============================================================================
 
-# Every mix of RVT, LVT and SLVT over the upper levels is timed, and the one
-# nearest the aim whose tree slew stays under the limit is kept.
+# Levels keep their own flavor where the slew allows. Otherwise every mix of
+# RVT, LVT and SLVT over the upper levels is timed, and of those under the
+# limit the one with the fewest SLVT buffers, then the lowest slew, is kept.
 set original {}
 foreach cells $levels {
   lappend original [flavor_of [[[lindex $cells 0] getMaster] getName]]
 }
-set before [mean_arrival]
-puts [format "clock arrival before trim %.1f ps, levels %s" $before $original]
+set before [worst_tree_slew]
+puts [format "tree slew before trim %.1f ps, levels %s" $before $original]
 
-set flavors {R L SL}
-set choices [list {}]
-foreach cells $levels {
-  set longer {}
+if {$before > $slew_limit} {
+  set flavors {R L SL}
+  set choices [list {}]
+  foreach cells $levels {
+    set longer {}
+    foreach choice $choices {
+      foreach flavor $flavors {
+        lappend longer [concat $choice $flavor]
+      }
+    }
+    set choices $longer
+  }
+
+  set best {}
+  set best_cost {}
   foreach choice $choices {
-    foreach flavor $flavors {
-      lappend longer [concat $choice $flavor]
+    foreach cells $levels flavor $choice {
+      set_flavor $cells $flavor
+    }
+    set slew [worst_tree_slew]
+    if {$slew > $slew_limit} {
+      continue
+    }
+    set slvt 0
+    foreach cells $levels flavor $choice {
+      if {$flavor eq "SL"} {
+        incr slvt [llength $cells]
+      }
+    }
+    set cost [list $slvt $slew]
+    if {$best eq {} || [lindex $cost 0] < [lindex $best_cost 0] ||
+        ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+      set best $choice
+      set best_cost $cost
     }
   }
-  set choices $longer
-}
-
-set best {}
-set best_miss 1e9
-foreach choice $choices {
-  foreach cells $levels flavor $choice {
+  if {$best eq {}} {
+    puts "Error: no mix of flavors keeps the tree slew under $slew_limit ps"
+    exit 1
+  }
+  foreach cells $levels flavor $best {
     set_flavor $cells $flavor
   }
-  set mean [mean_arrival]
-  set slew [worst_tree_slew]
-  set miss [expr {abs($mean - $arrival_aim)}]
-  if {$slew <= $slew_limit && $miss < $best_miss} {
-    set best $choice
-    set best_miss $miss
-  }
-}
-if {$best eq {}} {
-  puts "Error: no mix of flavors keeps the tree slew under $slew_limit ps"
-  exit 1
-}
-
-foreach cells $levels flavor $best {
-  set_flavor $cells $flavor
-}
-set after [mean_arrival]
-set slew [worst_tree_slew]
-puts [format "clock arrival after trim %.1f ps, levels %s, tree slew %.1f ps" $after $best $slew]
-lassign $arrival_window low high
-if {$after < $low || $after > $high} {
-  puts [format "Error: clock arrival %.1f ps lies outside %.1f to %.1f ps" $after $low $high]
-  exit 1
+  puts [format "tree slew after trim %.1f ps, levels %s" [worst_tree_slew] $best]
 }
 
 # ============================================================================
