@@ -5,7 +5,7 @@
 # The tile bench's workload run gives the activity of the routed tile in
 # BREAKDOWN_TILE, and one session counts every instance's power with it.
 # SIGNOFF_MW is the sign-off power of the same tile, for comparison.
-BREAKDOWN_TILE   ?= $(RELEASE_TILE)
+BREAKDOWN_TILE   ?= $(TILE)
 BREAKDOWN_OUT    ?= $(BUILD)/tile_power_breakdown
 BREAKDOWN_FAULT  ?= $(BUILD)/tile_power_breakdown_fault
 BREAKDOWN_CELLS  := $(OWN_CHECKS)/cells/models.f

@@ -7,7 +7,7 @@
 # activity in the window that the bench prints. The tile bench's workload
 # run is counted the same way for comparison. POWER_TILE names the tile's
 # layout folder.
-POWER_TILE  ?= $(RELEASE_TILE)
+POWER_TILE  ?= $(TILE)
 POWER_OUT   ?= $(BUILD)/tile_power
 POWER_FAULT ?= $(BUILD)/tile_power_fault
 POWER_CELLS := $(OWN_CHECKS)/cells/models.f

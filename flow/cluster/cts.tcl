@@ -18,6 +18,12 @@ set_dont_use [concat $no_scan_cells $clock_cells]
 # The hold buffer HB4xp67 is barred from hold repair (see route.tcl).
 set_dont_use {HB4xp67_ASAP7_75t_*}
 
+# The other hold buffers serve hold repair alone. Taken by setup and slew
+# repair as plain buffers they cost 30 to 50 ps each at SS, and one on an
+# output path of the result port was the flat check's worst path.
+set hold_buffers {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
+set_dont_use $hold_buffers
+
 # The platform estimates clock wires at 51 ohm/um, more than twice the
 # 19 ohm/um of M5, on which the trunks run.
 set_wire_rc -clock -layer M5
@@ -85,7 +91,7 @@ estimate_parasitics -placement
 # flop from a port 340 ps into the cycle, a path that only shift mode, at
 # 10 ns, uses.
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 20
 
 # Hold is repaired with scan_en free, so that the shift paths are mended
 # with the functional ones, at both corners, with a margin for the few
@@ -94,6 +100,7 @@ repair_timing -setup -setup_margin 10
 # so no hold check applies there.
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
+unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 10
 
 detailed_placement

@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
   }
 }
 set cell_growth 2.0
-set target_util 0.63
+set target_util 0.64
 set tile_area   [expr {8 * $tile_w * $tile_h}]
 set macro_area  [expr {18 * $buffer_w * $buffer_h + 8 * $store_w * $store_h}]
 set core_area   [expr {($tile_area + $macro_area + $cell_growth * $cell_area) / $target_util}]

@@ -20,6 +20,12 @@ set_dont_use [concat $no_scan_cells $clock_cells]
 
 # The hold buffer HB4xp67 is barred from hold repair (see route.tcl).
 set_dont_use {HB4xp67_ASAP7_75t_*}
+
+# The other hold buffers serve hold repair alone. Taken by setup and slew
+# repair as plain buffers they cost 30 to 50 ps each at SS, and one on an
+# output path of the result port was the flat check's worst path.
+set hold_buffers {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
+set_dont_use $hold_buffers
 set_routing_layers -signal M2-M7 -clock M4-M7
 source flow/common/report_slack.tcl
 source flow/common/drc_places.tcl
@@ -78,33 +84,35 @@ proc worst_hold_slack {} {
 }
 
 # Hold buffers on input port paths that miss a setup margin, where the
-# path's hold has room for it: the last HB1 hold buffer (the fastest kind)
-# of each such path is removed. Returns the names of the nets that lost a buffer, whose wires
-# must be made again. Hold repair after the tree and at global route put
-# four or five hold buffers on each fill port path, for the spread of the
-# tree's early and late arrivals between the port's reference register and
-# the capturing one; on the extracted layout those paths kept 50 ps of hold
-# and had 2 to 11 ps of setup, which sign-off read 7 ps lower.
-proc trim_hold_buffers {setup_limit hold_room} {
+# path's hold has room for it: of each such path, one hold buffer is
+# removed, the slowest whose own delay at FF (with 9 ps to spare) the hold
+# slack covers. Returns the names of the nets that lost a buffer, whose
+# wires must be made again. Hold repair after the tree and at global route
+# pads the input paths for the spread of the tree's early and late arrivals
+# between the port's reference register and the capturing one, and on the
+# extracted layout those paths kept 35 to 50 ps of hold while setup fell
+# to a few picoseconds (two HB3 and an HB2 on a scan_in path).
+proc trim_hold_buffers {setup_limit} {
+  set rooms {HB3 44 HB2 32 HB1 24}
   set chosen {}
   set paths [find_timing_paths -path_delay max -group_path_count 1000 \
                -slack_max $setup_limit -from [all_inputs]]
   foreach path $paths {
     set end [get_property $path endpoint]
     set hold [get_property [find_timing_paths -path_delay min -to $end] slack]
-    if {$hold < $hold_room} {
-      continue
-    }
-    set fastest ""
+    set buffers {}
     foreach point [get_property $path points] {
       set inst [get_cells -of_objects [get_property $point pin]]
-      if {[string match hold* [get_full_name $inst]]
-          && [string match HB1* [get_property $inst ref_name]]} {
-        set fastest [get_full_name $inst]
+      set kind [string range [get_property $inst ref_name] 0 2]
+      if {[string match hold* [get_full_name $inst]] && [dict exists $rooms $kind]} {
+        dict set buffers $kind [get_full_name $inst]
       }
     }
-    if {$fastest ne ""} {
-      dict set chosen $fastest 1
+    dict for {kind room} $rooms {
+      if {[dict exists $buffers $kind] && $hold >= $room} {
+        dict set chosen [dict get $buffers $kind] 1
+        break
+      }
     }
   }
 
@@ -216,14 +224,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 global_route -start_incremental
-set trimmed [trim_hold_buffers 12 30]
-repair_timing -setup -setup_margin 2
+set trimmed [trim_hold_buffers 20]
+repair_timing -setup -setup_margin 18
 repair_scan_enable_tree
 
-# Hold is repaired here only where it fails. With a 4 ps margin, repair
-# put in 571 hold buffers against one end 0.3 ps short of it.
-if {[worst_hold_slack] < 0} {
-  repair_timing -hold -hold_margin 0
+# Hold is repaired here only where it lies under 7 ps, as sign-off reads
+# hold about 2 ps lower than the flow's extraction does.
+if {[worst_hold_slack] < 7} {
+  unset_dont_use $hold_buffers
+  repair_timing -hold -hold_margin 7
 }
 
 # Cells that repair left as they were are locked while the new and sized

@@ -22,6 +22,12 @@ set_dont_use [concat $no_scan_cells $clock_cells]
 # of the 27 cells of it that the first route of the new placement held.
 set_dont_use {HB4xp67_ASAP7_75t_*}
 
+# The other hold buffers serve hold repair alone. Taken by setup and slew
+# repair as plain buffers they cost 30 to 50 ps each at SS, and one on an
+# output path of the result port was the flat check's worst path.
+set hold_buffers {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_*}
+set_dont_use $hold_buffers
+
 # Signals route on M2 to M7 and reach pins on M1. M8 and M9 carry only the
 # supply mesh. The trees stay on M4 to M7 above the register pins.
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -95,10 +101,12 @@ report_corner_slack groute
 
 # Setup in functional mode, hold with scan_en free, as after the tree
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 15
 unset_case_analysis [get_ports scan_en]
 set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
+unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin 8
+set_dont_use $hold_buffers
 detailed_placement
 check_placement
 
