@@ -54,12 +54,18 @@ $(EQUIV)/gemm_cluster-final/ref.v: $(gemm_cluster_FILES) $(gemm_cluster_MACRO_LI
 
 # equiv_job NAME, LEVEL, NETLIST, REMOVED_PORTS, LIBERTY
 # Proves NETLIST, less the named outputs, against LEVEL's reference in
-# build/equiv/NAME.
+# build/equiv/NAME. A copy without the outputs is also without the spare
+# groups: their flops have no partner in the RTL, and eqcheck ends without
+# an answer on them. Their gates' outputs are open and their flops feed
+# only the next flop's scan input, so nothing they drive is compared with
+# scan_en at 0. The sign-off's own equivalence check proves the final
+# netlist with them.
 define equiv_job
 $(EQUIV)/$1/passed: $(EQUIV)/$2/ref.v $3 tools/equiv/$(firstword $(subst -, ,$2)).yaml tools/remove_ports.py
 	@rm -rf $(EQUIV)/$1 && mkdir -p $(EQUIV)/$1/in
 	cp $(EQUIV)/$2/ref.v $(EQUIV)/$2/ref.v.boxes $(EQUIV)/$1/in/
-	$(if $4,$(PYTHON) tools/remove_ports.py $3 $(EQUIV)/$1/in/netlist.v --top $(firstword $(subst -, ,$2)) $(foreach port,$4,--port $(port)), \
+	$(if $4,$(PYTHON) tools/remove_ports.py $3 $(EQUIV)/$1/in/netlist.v --top $(firstword $(subst -, ,$2)) $(foreach port,$4,--port $(port)) \
+	  --instance 'spare_*', \
 	  cp $3 $(EQUIV)/$1/in/netlist.v)
 	sed -e "s|@LIBERTY@|$(call quoted_list,$5)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
 	  -e "s|@THREADS@|$(THREADS)|" tools/equiv/$(firstword $(subst -, ,$2)).yaml > $(EQUIV)/$1/job.yaml
