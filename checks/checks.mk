@@ -108,4 +108,4 @@ signoff-gemm_tile: tile
 signoff-gemm_cluster: cluster signoff-gemm_tile
 	$(SIGNOFF) run signoff/gemm_cluster.toml --out $(BUILD)/signoff/gemm_cluster
 
-signoff: signoff-gemm_tile signoff-gemm_cluster own-checks own-checks2
+signoff: signoff-gemm_tile signoff-gemm_cluster own-checks own-checks2 equiv-gemm_cluster_final
