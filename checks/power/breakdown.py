@@ -27,10 +27,11 @@ REGISTER_UNITS = [
                                                                       "recombination lanes", "recombination lanes"),
     (r"^u_control\.|^g_lane\[\d+\]\.u_lane\.(load_enable|difference_enable|result_enable|delay_enable|output_enable|drain)\b"
      r"|\.product_first\b",                                           "control",             "control"),
+    (r"^spare_\d+_",                                                  "spare cells",         "spare cells"),
 ]
 
 UNIT_ORDER = ["multipliers", "accumulate adders", "bank registers", "operand registers", "drain muxes",
-              "recombination lanes", "control", "clock tree", "port buffers"]
+              "recombination lanes", "control", "spare cells", "clock tree", "port buffers"]
 
 CLASS_ROWS = [
     ("clock_tree",    "Clock tree buffers and inverters"),
