@@ -16,7 +16,8 @@ the clock, reset and power plans, and the design's own hazards. Its budgets
 were recomputed, and only faults shown by a failing case were reported
 (R1 to R9). Later changes to the architecture were reviewed in the same way,
 which gave cases C1 to C3, register map revision 1 gave C4, and the tile's
-power recovery C5.
+power recovery C5. C6 records the new layouts of release 2.0 in the same
+form.
 
 All fourteen findings were accepted, and their fixes are part of the
 specification. The fix of R6 was replaced by that of C1, and the fix of R1
@@ -61,18 +62,17 @@ target that gives them.
 |      | last held write. Each later access was   |          | side is in reset (6.4, 6.5).             |                                |
 |      | then off by one.                         |          |                                          |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R4   | About 25 mW over a 62 x 124 um tile is   | Serious  | The drop at peak is shared as 1.9% for   | Sign-off IR check of the tile: |
-|      | 3.25 W/mm2. Scaling a bump-fed ASAP7     |          | the top and 0.5% for the tile (3% at     | 0.464%; of the top: 1.491% VDD |
-|      | case (1.3% at 1.6 W/mm2) gives about     |          | 1.25 times the peak). The top mesh is    | and 1.690% VSS at peak, the    |
-|      | 2.6% for the top alone, above the top's  |          | sized by a trial drop run at the worst   | buffers at their kit power,    |
-|      | earlier share of 1.8%. At the worst      |          | bump offset before the floorplan is      | within the project's 1.70%.    |
-|      | placement one same-rail bump feeds a     |          | fixed, and its M7 straps cross each      | make ir-origin-sweep on that   |
-|      | whole tile.                              |          | tile's M6 pin straps every few microns   | count at 32 bump origins: top  |
-|      |                                          |          | (9.3). M8 and M9 stand at the density    | at most 2.091%, each placement |
-|      |                                          |          | that the wide-strap spacing rule allows, | at most 2.584% at 1.25 times.  |
-|      |                                          |          | and M9 runs to the die's north and south | make ir-placements (3 and 5 mW |
-|      |                                          |          | edges (9.1).                             | a memory): top 0.975%,         |
-|      |                                          |          |                                          | placements at most 1.685%.     |
+| R4   | About 25 mW over a 62 x 124 um tile is   | Serious  | The drop at peak is shared as 1.9% for   | Whole sign-off runs of the     |
+|      | 3.25 W/mm2. Scaling a bump-fed ASAP7     |          | the top and 0.5% for the tile (3% at     | release 2.0 build: drop of the |
+|      | case (1.3% at 1.6 W/mm2) gives about     |          | 1.25 times the peak). The top mesh is    | tile 0.270%, of the top 1.472% |
+|      | 2.6% for the top alone, above the top's  |          | sized by a trial drop run at the worst   | VDD and 1.547% VSS at peak,    |
+|      | earlier share of 1.8%. At the worst      |          | bump offset before the floorplan is      | the buffers at their kit power |
+|      | placement one same-rail bump feeds a     |          | fixed, and its M7 straps cross each      | (estimates), within the        |
+|      | whole tile.                              |          | tile's M6 pin straps every few microns   | project's 1.70%. make          |
+|      |                                          |          | (9.3). M8 and M9 stand at the density    | ir-origin-sweep at 32 bump     |
+|      |                                          |          | that the wide-strap spacing rule allows, | origins and make ir-placements |
+|      |                                          |          | and M9 runs to the die's north and south | at each placement, which make  |
+|      |                                          |          | edges (9.1).                             | signoff runs.                  |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R5   | A handover or credit bubble inside a     | Moderate | A bank changes only in a cycle whose     | Cluster bench, run bubbles:    |
 |      | 256-deep reduction. With the rule of     |          | product carries a set valid bit, which   | random gaps inside reductions  |
@@ -93,15 +93,17 @@ target that gives them.
 |      | output FIFO's pointer bank is gated by   |          | value takes the reset into its gate's    | Sign-off gate-level runs from  |
 |      | its push enable, gets no edge during     |          | enable (6.1, 7.1).                       | random starts. Four-state      |
 |      | reset and keeps its random value, so     |          |                                          | simulation after reset (make   |
-|      | res_valid rises on garbage after release |          |                                          | reset-x-gemm_cluster).         |
-|      | and the four-state simulation shows X.   |          |                                          |                                |
+|      | res_valid rises on garbage after release |          |                                          | reset-x-gemm_cluster), and the |
+|      | and the four-state simulation shows X.   |          |                                          | control test's four-state run  |
+|      |                                          |          |                                          | (make four-state-control),     |
+|      |                                          |          |                                          | which passes at seeds 1 to 16. |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| R8   | The tile outline was sized at pre-layout | Moderate | Utilization is measured on the final     | Sign-off utilization of the    |
-|      | area: 5,200 um2 of synthesized cells at  |          | routed layout, and each outline is       | routed tile (66.5%), and the   |
-|      | 68% gives 7,647 um2. Scan flops add      |          | derived from the trial placement and     | routed cluster's 62.9% (make   |
-|      | about 440 um2 and layout another 8 to    |          | fixed at RTL freeze. The first outlines  | layout-figures). The floorplan |
-|      | 24%, so the routed tile would read about |          | are about 66 x 132 um for the tile and   | check in CI (placed-LEVEL).    |
-|      | 80 to 92%.                               |          | 620 x 240 um for the top (8.5).          |                                |
+| R8   | The tile outline was sized at pre-layout | Moderate | Utilization is measured on the final     | Routed utilization of the      |
+|      | area: 5,200 um2 of synthesized cells at  |          | routed layout, and each outline is       | release 2.0 build's tile       |
+|      | 68% gives 7,647 um2. Scan flops add      |          | derived from the trial placement and     | (68.49%) and cluster (64.20%)  |
+|      | about 440 um2 and layout another 8 to    |          | fixed at RTL freeze. The first outlines  | in make layout-figures. The    |
+|      | 24%, so the routed tile would read about |          | are about 66 x 132 um for the tile and   | floorplan check in CI          |
+|      | 80 to 92%.                               |          | 620 x 240 um for the top (8.5).          | (placed-LEVEL).                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | R9   | Over 16 reductions of depth 256, counted | Moderate | k256_mac_pct counts from the first       | Cluster bench, run k256, and   |
 |      | from the first fill word to the last     |          | issued k-step to the last, over 32       | the goal on bench_k256_mac_pct |
@@ -143,7 +145,7 @@ target that gives them.
 |      | incrementer placed in the free sites     |          | buffer of the ECO's own. Each counter    | SS. Sign-off of                |
 |      | around the register file missed by 15 to |          | steps in four 8-bit segments, each of    | gemm_cluster-revision1 at      |
 |      | 60 ps.                                   |          | which registers that it holds all ones   | d63915f: PASS, setup +4.3 ps,  |
-|      |                                          |          | (4.8, 8.6).                              | hold +3.5 ps.                  |
+|      |                                          |          | (4.8).                                   | hold +3.5 ps.                  |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
 | C5   | A new tile netlist under the held        | Serious  | Every signal pin is placed from release  | make budgets-check, which      |
 |      | cluster layout (power recovery). Its     |          | 1.3's abstract. Each port's layout       | writes the budgets again from  |
@@ -155,4 +157,26 @@ target that gives them.
 |      | moves the flat check's port reference    |          | levels to hold the mean arrival at       | ps FF). Sign-off of gemm_tile: |
 |      | past the cluster's thinnest port paths   |          | release 1.3's (9.5).                     | PASS, 22.87 mW.                |
 |      | (+0.65 and +1.68 ps).                    |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C6   | Release 1.4's tile read 61.49% routed on | Moderate | Release 2.0 sizes the tile from routed   | Whole sign-off runs of the     |
+|      | an outline sized for release 1.3's       |          | cells at 68% and the cluster from the    | release 2.0 build with         |
+|      | cells, against the 68% target. A change  |          | tile's abstract at 64%, and lays out the | --record: tile SIGNOFF PASS    |
+|      | on the held cluster had to add cells:    |          | cluster again from the RTL of record and | (27 passed), cluster 29 passed |
+|      | release 1.3's ECO replaced the fill of   |          | the tile to its own budgets (8.5, 8.7).  | and DRC failed on one marker,  |
+|      | most of the die, and three new clock     |          | Spare groups at both levels serve        | since rerouted. Final cluster  |
+|      | gates on one leaf took the worst hold at |          | metal-only changes (8.6). An ECO removes | layout, signoff run --only     |
+|      | FF to +3.5 ps at sign-off. Without a     |          | fill only under its new cells and puts   | slack,drc,routing: all pass,   |
+|      | synchronizer of presetn in clk, the      |          | no two new clock gates on one leaf       | setup +19.8 ps SS, hold +12.8  |
+|      | four-state run of the control test       |          | (*Norham-GEMM cluster integration*,      | ps FF. make flat-timing: setup |
+|      | failed after power-up at 9 of seeds 1 to |          | 3.3). presetn is synchronized into clk   | +8.2 ps SS, hold +8.1 ps FF.   |
+|      | 16 (at seed 8, unknown accesses wrote    |          | (4.8, 6.4).                              | make layout-figures: tile      |
+|      | CTRL, the counters and SCRATCH).         |          |                                          | 68.49%, cluster 64.20%. make   |
+|      |                                          |          |                                          | spares-check: worst 31.30 um   |
+|      |                                          |          |                                          | against 50 um. make            |
+|      |                                          |          |                                          | four-state-control: seeds 1 to |
+|      |                                          |          |                                          | 16 pass, and its fault run     |
+|      |                                          |          |                                          | fails. Open: clean-checkout    |
+|      |                                          |          |                                          | make signoff, drop at each     |
+|      |                                          |          |                                          | placement, bump origin sweeps, |
+|      |                                          |          |                                          | view check.                    |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+

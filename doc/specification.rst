@@ -30,10 +30,13 @@ reduction therefore yields a block of 4 x 32 results, and the cluster performs
 registers are specified in *Norham-GEMM cluster interface*, and are not
 repeated here.
 
-Release 1.3 adds register map revision 1, two counters of port stalls, as a
-functional ECO on the routed cluster of release 1.2 (sections 4.8 and 8.6).
-Release 1.4 recovers 16% of the tile's power at the same function, latency,
-pins and abstract, and keeps release 1.3's cluster layout (section 9.5).
+Register map revision 1 adds two counters of port stalls (section 4.8).
+Releases 1.3 and 1.4 carried it as a functional ECO on the routed cluster
+of release 1.2, and release 1.4 recovered 16% of the tile's power at the
+same function and latency (section 9.5). Release 2.0 lays out both levels
+again from the RTL, on smaller outlines and with spare cells for later
+metal-only changes (section 8), and synchronizes presetn into clk as well
+(section 6.4).
 
 The main figures are listed in the following table.
 
@@ -381,7 +384,7 @@ formed from the same terms before they are registered. fill_ready_seen_q
 therefore holds the fill_ready that the port sampled at the last edge, and
 fill_stall_q is formed one edge after the port samples. The result flag is
 formed at the edge at which the port samples, and passes the relay register
-because its wire to the register file is about twice as long (section 8.6).
+because its wire to the register file is about twice as long (section 8.2).
 Both flags therefore reach the counters two edges after the port samples
 (*Norham-GEMM cluster interface*, section 5.2). out_valid_copy_q leaves out
 the result port's reset synchronizer, and differs from out_valid_q only at
@@ -400,8 +403,9 @@ bits. A segment steps when the flag is counted and every segment below it
 holds all ones, and each segment registers that it holds all ones with its
 own step, so no edge waits on a carry through 32 bits. The longest path of
 a counter is then an 8-bit increment and the AND of the lower segments'
-flags. This matters because the counters are placed in the free sites
-around the register file, beside logic that stays where release 1.2 put it.
+flags. The segments were chosen when the counters had to fit the free
+sites around the register file of release 1.2's routed cluster, beside
+logic that stayed where release 1.2 had put it.
 Each segment is a clock-gated bank with reset (cluster_gated_bank_reset),
 enabled by its step or by CLEAR. Nothing reads the top segment's full
 flag, which synthesis removes, so each counter has 35 flops and 4 clock
@@ -545,7 +549,7 @@ shift    10 ns      10 ns      1, 1
 
 The top's clock tree takes every macro clock pin as a sink, balanced with the
 top's registers, and reaches each tile's clk pin earlier by the tile's own
-insertion delay (about 235 ps at SS). Every pin of the tree is held to a
+insertion delay (about 247 ps at SS). Every pin of the tree is held to a
 slew of 60 ps at SS, TT and FF.
 
 No flop has an asynchronous reset, since the kit has no scan flop with one.
@@ -744,6 +748,8 @@ Read data, error                  clk to pclk    Held, qualified by ack
 APB side's reset state            pclk to clk    Two-stage synchronizer
 rst_n                             pin to clk     Two-stage synchronizer
 presetn                           pin to pclk    Two-stage synchronizer
+presetn                           pin to clk     Two-stage synchronizer
+                                                 (u_apb_reset_sync)
 ================================  =============  ==============================
 
 7 Scan and clock gating
@@ -808,34 +814,70 @@ apb_paddr[1:0]              Top           Ignored
 The tile outline is about twice as tall as it is wide. The south strip holds
 the input, distribution and stagger registers. The cells form four rows of
 four above it, row 0 at the south, and the lanes and output registers form the
-north strip. The op_b pins of column c lie under column c. The op_a pins and
-clk lie in the middle of the south edge, and the remaining inputs beside
-them. The pp_data pins are spread along the north edge in row order, with
-pp_valid beside them. Signals route on M1 to M6, and the supply pins lie on
-M6.
+north strip. Signals route on M1 to M6, and the supply pins lie on M6.
+
+The pins are placed by rule, and every region is a share of the die width, so
+the plan follows the outline. Operands enter on the south edge and results
+leave on the north edge, all on M5, as the following table lists. Every tile
+is an instance of one abstract in R0, so the pin order is the same for every
+tile.
+
+==========================================  ======  ====================================
+Pins                                        Edge    Position
+==========================================  ======  ====================================
+op_b of column c, bits 25c+24 to 25c        South   Under column c, in bit order
+op_a rows 0 and 1                           South   The eighth of the width west of
+                                                    the middle, in bit order
+op_a rows 2 and 3                           South   The eighth of the width east of
+                                                    the middle, in bit order
+clk                                         South   Middle, where the tree starts
+op_valid, op_first, op_last                 South   Middle half of the edge
+rst_n, scan_en, test_mode                   South   Middle half of the edge
+scan_in[i], scan_out[i]                     South   West and east half of quarter i
+pp_data row r, bits 48r+47 to 48r           North   Quarter r, in bit order
+pp_valid                                    North   Middle
+==========================================  ======  ====================================
+
+The A operands are broadcast to every column, so they enter in the middle.
+The op_b pins of column c stand under column c, and the cluster's B lanes
+run straight north into them.
+
+The tile keeps the power grid of release 1.4 (section 9.1). M5 straps
+repeat every 2.7 um, and M6 straps stand in VSS and VDD pairs every 5.376 um
+and form the supply pins. In the tile's whole sign-off run of the release
+2.0 build the drop check reads 0.270% on the worse rail (VSS), against the
+tile's share of 0.5% (section 9.3). The tile's final stage routes again,
+from M2 up, the nets of the cells at places where the sign-off DRC deck
+found faults that the router's own check does not see. The list holds two
+V0.M1.AUX.3 places, found on an earlier build at this outline.
 
 8.2 Top
 -------
 
 The floorplan follows the data flow from south to north. The eight tiles stand
-in one row, all in R0 with one pin order, with plain channels of at most 12 um
-between them.
+in one row, all in R0 with one pin order, at a pitch of 67.392 um, which
+leaves plain channels of 11.664 um between them. The channels hold no cell
+rows, so every track in them is left to the wires between the bands. In an
+earlier layout, cells placed there crowded the mouth of the middle channel
+beyond what the router could fill.
 
-The south band, about 50 um tall, holds under each tile its two B buffer
+The south band, 49.68 um tall, holds under each tile its two B buffer
 macros with the tile's part of the slice-sum unit and its buffer write and
 read registers beside them. The two A macros and the sequencer sit in the
 middle of the band, and the APB bridge at its west end. Every operand buffer
-macro is mirrored, so that all their pins face east, and each stands at least
-18 um past the pins of the macro to its west. To keep that room, the A pair
-and the pairs under tiles 4 and 5 stand up to 26 um east of the places centered
-on their tiles. The register file stands just east of the APB bridge at the
-west end of the band: in the routed layout 286 of its 287 registers lie 57
-to 81 um from the die's west edge, and the bridge's 37 to 44 um. The placer
-put it there, about 200 um from the sequencer, whose figures it counts.
+macro is mirrored, so that all their pins face east, and each stands at
+least 18 um past the pins of the macro to its west. To keep that room, the
+A pair and the pairs under tiles 4, 5 and 6 stand east of the places
+centered on their tiles, by up to 30 um in the release 2.0 build. The register
+file is left to the placer, which puts most of its registers just east of
+the APB bridge.
 
-The north band, about 55 um tall, holds each tile's store above the tile, with
+The north band, 62.64 um tall, holds each tile's store above the tile, with
 the store's write and read registers beside it. The result selection runs
-along the band to the result pins in the middle of the north edge.
+along the band to the result pins in the middle of the north edge. The
+result port's stall flag is formed beside res_ready on the north edge and
+crosses the row of tiles to the register file, so it passes a relay
+register on the way (section 4.8).
 
 The macros' pins lie on one edge on M4. The stores are oriented with their
 pins toward the middle. Unmirrored operand buffer macros left most of the
@@ -843,6 +885,11 @@ router violations that would not clear in the first routed trials, while the
 mirrored ones routed clean, which is why all of them are mirrored. The macros
 require 50 ps of hold on each input at all corners, so room is kept beside
 their pins for about five hold buffers per input.
+
+The cluster's last repair routes again, from M2 up, the nets of the cells
+at places where the sign-off DRC deck found faults that the router's own
+check does not see. The list holds one V0.M1.AUX.3 place, at (316.20, 7.97)
+um, found by the cluster's whole sign-off run of the release 2.0 build.
 
 8.3 Pins
 --------
@@ -884,166 +931,199 @@ M8, M9    Not used                         Supply mesh only
 8.5 Sizes
 ---------
 
-The RTL is frozen at commit 2fd15ab. Later RTL changes need a reason from a
-report, a review or a failing test. Register map revision 1 leaves the RTL as
-it is and is carried as a patch (section 8.6). The outlines follow the
-specification's utilization, tile at most 6,840 um2 and cluster at most
-135,400 um2 of die. The outlines of the layouts from commit 4f8f927 on are
+The RTL was frozen at commit 2fd15ab. Later RTL changes need a reason from a
+report, a review or a failing test. Three have been made since: the tile's
+power recovery (section 9.5), register map revision 1 (section 4.8), which
+releases 1.3 and 1.4 carried as a patch, and the synchronizer of presetn
+into clk (section 6.4). Release 2.0 lays out both levels from this RTL. The
+outlines follow the specification's utilization, tile at most 6,840 um2
+and cluster at most 135,400 um2 of die. The outlines of release 2.0 are
 given in the following table.
 
 ==========  ====================  ====================  ==========  ==========
 Level       Die, um               Core, um              Die, um2    Core, um2
 ==========  ====================  ====================  ==========  ==========
-Tile        58.320 x 116.640      56.160 x 114.480      6,802.4     6,429.2
-Cluster     559.440 x 241.380     550.800 x 232.740     135,037     128,193
+Tile        55.728 x 109.620      53.568 x 107.460      6,108.9     5,756.4
+Cluster     538.704 x 230.580     530.064 x 221.940     124,214.4   117,642.4
 ==========  ====================  ====================  ==========  ==========
 
-The sign-off command's die and core areas are those of the layout's die box
-and row area, with nothing beyond them. Its 137,540 um2 for the cluster of
-commit 500ee04 was that layout's die of 569.808 x 241.380 um (core 561.168 x
-232.740 um). The height of 238.680 um quoted with it then belonged to an
-earlier outline, before the bands were resized.
+Release 1.4 had a tile die of 58.320 x 116.640 um (6,802.4 um2) and a
+cluster die of 559.440 x 241.380 um (135,037.6 um2). The sign-off command's
+die and core areas are those of the layout's die box and row area, with
+nothing beyond them.
 
 Utilization is measured on the final routed layout. It counts standard cells
 (scan flops, clock tree and repair buffers included, fill and decap left
-out), taps and macros over the core area. Scan flops add about 8% to the
-synthesized area and layout adds another 8 to 24%. The tile outline at 68%
-is therefore::
+out), taps and macros over the core area. The layout figures check accepts
+up to 2 points over the specification's target, and no less than the same
+cells would read in the largest outline that the die-area limit allows. The
+plan sized the first tile outline from synthesized area. Scan flops add
+about 8% to it and layout another 8 to 24%, so at 68%::
 
     area = 5,200 um2 * 1.08 * (1.08 to 1.24) / 0.68 = 8,920 to 10,240 um2
 
 which at a 1:2 aspect ratio is about 67 x 134 um to 72 x 143 um. The first
-floorplan uses about 66 x 132 um, at the low end, and the outline is derived
-from the trial placement and fixed at RTL freeze.
+floorplan used about 66 x 132 um, and each later outline has been derived
+from routed cells.
 
-The top's core holds the eight tiles, the 26 macros and the top's own cells
-at 63%. The row of tiles and channels is at most 8 x 66 + 7 x 12 = 612 um
-wide, and the bands and the row together are about 50 + 132 + 55 = 237 um
-tall, so a core near 620 x 240 um fits. The plan's estimates and the measured
-figures are listed in the following table. The measured figures come from
-the floorplans and routed layouts of commit 4f8f927 (tile) and the cluster
-built on it.
+The tile outline of release 2.0 comes from two routed layouts. Release
+1.4's routed tile held 3,953 um2 of cells and taps, which at 68% need
+5,813 um2. A first layout of release 2.0 at 1,000 sites by 398 rows held
+3,912 um2 (67.41%), which at 68% need 5,753 um2. The die width must be a
+multiple of 0.432 um (eight sites, and one M5 pitch), so that the tile's
+pins meet the cluster's tracks. With a margin of 20 sites and 4 rows on
+every side for the pins, the fewest sites that reach 5,753 um2 in 398 rows
+are 992, which give a core of 5,756.4 um2 and a die 55.728 um wide. The
+final tile layout of the release 2.0 build reads 68.49% routed, with 3,943
+um2 of cells and taps, the spare groups included (``make layout-figures``).
+
+The cluster's floorplan derives its outline from the tile's abstract and
+the top's synthesized netlist. The core holds the eight tiles (48,871 um2),
+the 26 macros (17,505 um2) and the top's own cells at twice their
+synthesized area of 4,450 um2, at a utilization of 64%, one point over the
+specification's 63% and inside the band of the layout figures check. This
+gives 117,619 um2. The top's own cells are doubled because its first trial
+placement measured 1.73 times their synthesized area (scan flops, taps
+beside 34 blocks and buffers on wires of up to 600 um), and the rest is
+kept for the clock tree and hold buffers. The tile pitch is the tile's
+width plus 12 um, rounded down to a multiple of 0.432 um, and the core is
+as wide as the row of tiles with 1.296 um at each end (530.064 um). Its
+height follows from the area, rounded up to two rows (221.940 um). A
+margin of 4.32 um on every side gives the die. The height left over beside
+the tiles and both rows of macros (31.92 um) is shared evenly between the
+bands, with the south band rounded to two rows. The final cluster layout
+of the release 2.0 build reads 64.20% routed (``make layout-figures``).
+
+The plan's estimates and the figures of release 2.0 are listed in the
+following table. Synthesized figures come from the synthesis of the RTL
+of release 2.0, and the others from the final layouts of the release 2.0
+build (``make layout-figures``).
 
 ========================================  ================================  ===============================
-Item                                      Estimate                          Measured
+Item                                      Estimate                          Release 2.0
 ========================================  ================================  ===============================
-Tile cells, synthesized                   38,000, about 6,000 flops         27,698, 5,764 flops
-Tile outline                              66 x 132 um                       58.320 x 116.640 um
-Tile utilization, routed                  68%                               68.6%
-Top's own cells, synthesized              25,000                            21,657
+Tile cells, synthesized                   38,000, about 6,000 flops         27,088, 4,594 flops
+Tile outline                              66 x 132 um                       55.728 x 109.620 um
+Tile utilization, routed                  68%                               68.49%
+Top's own cells, synthesized              25,000                            26,503, 4,450 um2
 Macro area (18 x 281 + 8 x 1,556 um2)     17,500 um2                        17,505 um2
-Top core                                  About 150,000 um2, 620 x 240 um   550.8 x 232.7 um
-South band, north band                    50 um, 55 um                      51.3 um, 64.8 um
-Tile channel                              at most 12 um                     11.664 um
+Top core                                  About 150,000 um2, 620 x 240 um   117,642 um2, 530.1 x 221.9 um
+Top utilization, routed                   63%                               64.20%
+South band, north band                    50 um, 55 um                      49.68 um, 62.64 um
+Tile channel                              At most 12 um                     11.664 um
 ========================================  ================================  ===============================
 
-The tile outline comes from the routed tile of the first outline, whose
-4,395 um2 of cells and taps at 68% need 6,463 um2. The core of 1,040 sites
-by 424 rows gives 6,429 um2, and the routed tile reads 68.6%. The top takes its own
-cells at 2.0 times their synthesized area, because its first trial placement
-measured 1.73 times (scan flops, taps beside 34 blocks and buffers on wires of
-up to 600 um), with the rest kept for the clock tree and hold buffers.
+8.6 Spare cells
+---------------
 
-8.6 Register map revision 1 in the layout
------------------------------------------
+Both levels hold groups of spare cells for later metal-only changes, which
+rewire them without moving a cell (*Norham-GEMM cluster integration*,
+section 3). Each group stands in one row and holds the cells of the
+following table, all RVT.
 
-The logic of register map revision 1 (section 4.8) is part of the
-cluster's RTL. It holds the two counters (cluster_event_counter), the
-registers that form and carry the stall flags, and the longer map and read
-path of cluster_registers. Release 1.3's layout is the routed cluster of
-release 1.2 with this logic added. The registers that it adds or changes,
-with the gates that feed them, were placed in the free sites of release
-1.2's final layout. Every start cell (a cell of release 1.2) kept its place
-and every start wire stayed, and only the new nets and the start nets whose
-pins changed were routed. The size of the change is listed in the
-following table, from the netlist patch report and the stage lists of the
-release 1.3 build (commit d63915f).
+====================  =====  ==============================================
+Cell                  Count  Use
+====================  =====  ==============================================
+TIELOx1_ASAP7_75t_R   1      Ties every unused input low
+INVx2_ASAP7_75t_R     1      Inverter, or with the AOI22 a 2:1 multiplexer
+BUFx2_ASAP7_75t_R     1      Buffer
+NAND2x1_ASAP7_75t_R   1      Two-input gate
+NOR2x1_ASAP7_75t_R    1      Two-input gate
+AOI21x1_ASAP7_75t_R   1      Complex gate
+OAI21x1_ASAP7_75t_R   1      Complex gate
+AOI22x1_ASAP7_75t_R   1      Complex gate, or with the INV a 2:1 multiplexer
+OAI22x1_ASAP7_75t_R   1      Complex gate
+SDFHx1_ASAP7_75t_R    2      Scan flop
+====================  =====  ==============================================
 
-==============================================  ==========================
-Item                                            Count
-==============================================  ==========================
-Registers added, flops and clock gates          84 (76 flops, 8 gates)
-Registers changed (u_registers.u_response.q)    33
-Cells added                                     456, 372 of them gates
-Unread cells of the old read path, removed      145
-Nets routed                                     902, of which 215 start
-                                                nets whose pins changed
-==============================================  ==========================
+The kit has no MUX2 cell, so a 2:1 multiplexer is formed from the AOI22 and
+the INV. The inputs of the gates and the D inputs of the flops are tied low
+through the group's tie cell, and the outputs are left open. The gates and
+the tie cell are held from repair (dont_touch).
 
-The new logic is placed as the following table lists, with the cells'
-origins rounded to 1 um, on the same layout.
+The spare flops are connected like the other registers. Each takes clk at
+its group's place and scan_en, and is stitched into the scan chains by
+location with the other flops. The flops are therefore sinks of the clock
+tree, balanced with the registers, and the shift test covers them. A later
+change that uses one needs no new clock branch and no new chain link. The
+flops are left free of dont_touch, because the tree builder stops on a flop
+that may not be touched.
 
-================================================  ==============================
-Logic                                             Place (um)
-================================================  ==============================
-offer_q, fill_ready_q (both of release 1.2),      South edge beside the buffer
-ready_reset_q, fill_ready_seen_q, fill_stall_q    control, x 317 to 324, y 7 to 22
-out_valid_copy_q                                  Beside out_valid_q, (280, 227)
-result_stall_q and its buffer on res_ready        North edge beside the res_ready
-                                                  pin, (279, 236)
-result_stall_relay_q                              South band, (120, 53)
-FILL_STALLS and RESULT_STALLS counters            Register file at the west end of
-                                                  the south band, x 57 to 78,
-                                                  y 21 to 46
-================================================  ==============================
+The groups are placed and fixed (FIRM) ahead of global placement, so the
+placer leaves their sites alone. Their places are given in the following
+table.
 
-The fill flag's inputs lie about 250 um east of the register file, which
-one cycle of 680 ps covers with the buffers that repair adds, so the fill
-flag needs no relay. fill_stall_q stands beside the fill port's register
-that it reads, and its wire reaches the counters within the cycle. The result flag has about
-420 um to go, including the crossing of the tiles' row, which has no cell
-rows, so it takes two registers, one at the pin and one in the south band.
+=======  ======  =====  =========================================================
+Level    Groups  Cells  Places
+=======  ======  =====  =========================================================
+Cluster  40      440    Ten across each band in two rows, at a quarter and three
+                        quarters of the band's height, columns 53 um apart. A
+                        group whose point falls on a memory moves to the nearest
+                        free rows.
+Tile     4       44     A quarter of the width in from each side, at 20% and 70%
+                        of the height
+=======  ======  =====  =========================================================
 
-The new flops are scan flops. Each takes its clock from the leaf net of the
-nearest ungated start flop on clk, and all take scan enable from one buffer
-of their own on one start net of scan_en (a tap on each nearest flop's
-net had made one start net long enough to break the slew limit). Each
-new clock gate is an ICGx4DC on such a leaf and drives its bank through one
-BUFx12f leaf buffer beside the flops, as the tree builder made the start
-banks' branches. The new flops join the nearest of the top's chains that
-stays within 2,000 flops, chains 32, 33, 35 and 37, each group entered
-through one buffer beside the start flop that it follows. The figures of
-the layout are listed in the following table, from the flow's final
-timing, the project's own checks and the whole sign-off run on each
-release's final layout (release 1.3: the clean-checkout run of commit
-d63915f).
+The cluster's 440 spare cells are 0.67% of its 65,682 placed components
+and 1.66% of its 26,503 synthesized cells, and the tile's 44 are 0.15% of
+its placed cells. The place of every group on the final layouts is given in the generated tables
+of spare groups beside this document (``make spare-table``). The project's
+spare check (``make spares-check``) compares those tables with the final
+layouts and requires every register of the register file, the sequencer,
+the fill port and the result port to lie within 50 um of a complete group.
+The worst distances that the spare check finds on the final cluster
+layout of the release 2.0 build are listed in the following table.
 
-====================================  =================  =================
-Figure                                Release 1.2        Release 1.3
-====================================  =================  =================
-Setup slack at SS, flow               +2.3 ps            +0.7 ps
-Hold slack at SS and FF, flow         +22.0 ps, +5.3 ps  +22.0 ps, +3.8 ps
-Flat timing, setup SS and hold FF     +0.04 ps, +5.3 ps  +0.7 ps, +3.8 ps
-Utilization, routed                   62.9%              62.95%
-SLVT share of cells                   9.2%               9.25%
-Clock sinks at SS                     11,777             11,853
-Last clock arrival at SS              518.6 ps           551.5 ps
-Port offset of the clock at SS        16.0 ps            15.5 ps
-Worst clock tree slew at SS           51.8 ps            54.9 ps
-Setup SS and hold FF, sign-off        +4.9 ps, +5.0 ps   +4.3 ps, +3.5 ps
-Static drop VDD and VSS, sign-off     1.491%, 1.690%     1.491%, 1.690%
-====================================  =================  =================
+==============  =========  ==========
+Unit            Registers  Worst, um
+==============  =========  ==========
+Register file   361        26.92
+Sequencer       238        23.44
+Fill port       1,485      28.71
+Result port     1,592      31.30
+==============  =========  ==========
 
-The layout figures check accepts a utilization of 62.78 to 65.00%, and the
-channels between tiles stay empty. The latest clock arrivals are those of
-the new banks, which sit behind their gate and leaf buffer. The worst slew
-is at a new clock gate's CLK pin, 5.1 ps under the project's 60 ps.
+8.7 Tile port budgets
+---------------------
 
-The sign-off's worst setup path at SS in release 1.3 is a scan input's
-path into a fill port register, scan_in[33] to
-g_lane[3].u_fill.u_port.q[38] (+4.3 ps), a path that release 1.3 did not
-change; the flow's timing gives it +2.3 ps in release 1.2 and +2.0 ps in
-release 1.3. Hold at FF fell by 1.5 ps at sign-off: three of the RESULT_STALLS
-banks' clock gates hang on the leaf net clknet_leaf_71_clk, whose other
-sinks then take their clock later and with a slower edge, so the scan link
-from u_scratch.q[28] to g_lane[1].u_buffer.write_address_q[0] has +3.8 ps
-in the flow's timing at FF (it is not among release 1.2's five worst,
-which end at +9.5 ps) and +3.5 ps at sign-off, the cluster's worst hold. On
-the paths of the new logic the worst setup slack is the flow's +0.7 ps at
-SS (res_ready to out_valid_copy_q, through three hold buffers that repair
-added), the cluster's worst flow path; at TT it is the sign-off's worst
-setup path (+105.2 ps). No path of the new logic is among the flow's five
-worst hold paths at FF, so each has +9.0 ps or more.
+Every tile port is registered on both sides of the boundary, and the tile is
+laid out to its own sign-off budgets (section 10.2). Release 1.4 gave each
+port a tighter layout budget, taken from the slack that the held cluster
+layout of release 1.3 left at that pin. Release 2.0 lays out the cluster
+again around the new tile, so no held layout remains to derive such budgets
+from, and one budget serves every port. The cluster closes with a tile built
+to these budgets. The cluster's sign-off timing on its final layout
+(``signoff run --only slack,drc,routing`` on the release 2.0 build) reads
++19.8 ps of setup at SS, from scan_in[22] into tile 5, and +12.8 ps of hold
+at FF. The flat check (``make flat-timing``) on the final layouts reads +8.2
+ps of setup at SS, on a path into the tiles, and +8.1 ps of hold at FF.
+
+8.8 Tile clock tree
+-------------------
+
+The tile's tree is built as in release 1.4, from the clk pin in the middle
+of the south edge, with LVT buffers and leaf clusters of up to 30 sinks
+within 40 um. The tree is built against estimated wires, and on the routed
+and extracted tile the long trunks of its upper levels can read over the
+slew limit. A trim stage on the routed and extracted tile therefore picks
+the threshold flavor (RVT, LVT or SLVT) of each of the tree's upper four
+levels as a whole. Of the mixes that keep the slew at every tree pin under
+55 ps at SS, the one with the fewest SLVT buffers is kept, and then the one
+with the lowest slew. The 5 ps under the project's 60 ps (section 6.1) are
+left for the final extraction and repair. A level swapped as a whole keeps
+its skew, and every cell keeps its footprint, so no wire changes. The trim
+of the release 2.0 build's tile is listed in the following table.
+
+================================  ============  ============
+Figure                            Before trim   After trim
+================================  ============  ============
+Worst tree slew at SS             59.5 ps       53.7 ps
+Flavor of levels 1 to 4           L L L L       L L SL R
+================================  ============  ============
+
+The cluster's repair stage holds its own tree to the same limit. Where the
+extracted slew at a tree pin passes it, the driver of that net is moved to
+a faster flavor.
 
 9 Power grid and IR drop
 ========================
@@ -1053,7 +1133,7 @@ worst hold paths at FF, so each has +9.0 ps or more.
 
 Supply comes from flip-chip bumps on a 50 um pitch over the whole cluster,
 with VDD and VSS alternating in a checkerboard, and 20 um pads. The tile pitch
-(one tile and one channel, about 78 um) is not a multiple of 50 um, so each of
+(one tile and one channel, 67.392 um) is not a multiple of 50 um, so each of
 the eight tiles sits at a different offset under the bumps. The grid as built
 is listed in the following table. Widths and pitches are in um; each pitch
 holds one strap of each net, and the density is the share of the layer that
@@ -1089,9 +1169,10 @@ strap of each net in a pitch covers at most 2 / 6 of the layer. Release
 1.1 had 1.6 um straps on a 5.2 um pitch (31%), and its M9 straps ended at
 the core, 4.5 um (VDD) and 7.1 um (VSS) inside the die, so that a pad
 half off the south edge fed VDD at one point a strap and VSS at none. The
-M8 and M9 layers were changed on the routed layout, by the final stage of
-the cluster flow; M1 to M7 are as they were routed (*Norham-GEMM cluster
-integration*, section 6.1, gives the drop at every bump origin).
+M8 and M9 layers are laid on the routed layout by the final stage of the
+cluster flow, and M1 to M7 stay as they were routed. The drop at the other
+bump origins is described in *Norham-GEMM cluster integration*, section
+6.1.
 
 The close crossing of M7 over the tiles' M6 straps keeps current from running
 along M6 between the levels.
@@ -1101,38 +1182,45 @@ along M6 between the levels.
 
 The power at the peak workload is listed in the following table in two
 counts, at the typical corner (TT, 0.7 V, 25 C) at which sign-off counts
-power. Both take each tile at its own sign-off power (22.87 mW from the tile
-bench's workload run, release 1.4's tile) and the top's own cells at their
-power in the cluster sign-off's instance table, taken with the cluster
-bench's workload activity (run workload, seed 2, 667.6 to 2577.6 ns). They differ in the memories. The
-sign-off's count, on which its power total and its drop check rest, takes
-each macro at the power of its kit view, which carries clock-pin energy
-only, and adds the locked limits' 0.9 mW to each store: each operand buffer
-then draws 8.06 to 8.10 mW, 5.1 mW above this specification's 3 mW, and
-each store 5.00 to 5.02 mW. The specification's count takes the 3 mW and
-5 mW of the plan, and is the count of the project's drop check at each tile
-placement. Both rails carry the same current, the power over 0.70 V.
+power. Both take each tile at its own sign-off power, 22.79 mW from the
+tile bench's workload run, and the top's own cells at their power in the
+cluster sign-off's instance table, with the cluster bench's workload
+activity (run workload, seed 2, 667.6 to 2577.6 ns). They differ in the
+memories. The sign-off's count, on which its power total and its drop
+check rest, takes each macro at the power of its kit view, which carries
+clock-pin energy only, and adds the locked limits' 0.9 mW to each store.
+Each operand buffer then draws 8.06 to 8.09 mW, about 5.1 mW above this
+specification's 3 mW, and each store 5.00 to 5.02 mW. The specification's
+count takes the 3 mW and 5 mW of the plan, and is the count of the
+project's drop check at each tile placement. Both rails carry the same
+current, the power over 0.70 V.
 
 =================================  =====  ======================  ======================
 Consumer                           Count  Sign-off's count        Specification's count
 =================================  =====  ======================  ======================
-Tile                               8      22.87 mW each           22.87 mW each
-Top's own logic                    1      49.43 mW                49.43 mW
-Operand buffer macro               18     8.06 to 8.10 mW each,   3 mW each, 54.00 mW
-                                          145.39 mW
+Tile                               8      22.79 mW each           22.79 mW each
+Top's own logic                    1      52.46 mW                52.46 mW
+Operand buffer macro               18     8.06 to 8.09 mW each,   3 mW each, 54.00 mW
+                                          145.30 mW
 Store macro                        8      5.00 to 5.02 mW each,   5 mW each, 40.00 mW
                                           40.08 mW
-Cluster                                   417.87 mW               326.40 mW
-Current per rail at peak                  597.0 mA                466.3 mA
-Current per rail at 1.25 x peak           746.2 mA                582.9 mA
+Cluster                                   420.19 mW               328.81 mW
+Current per rail at peak                  600.3 mA                469.7 mA
+Current per rail at 1.25 x peak           750.3 mA                587.2 mA
 =================================  =====  ======================  ======================
 
-The sign-off's count is its power check's total in the release 1.4 run (a
-``make signoff`` on a clean checkout of the commit that the README names);
-the specification's count is the report of ``make ir-placements`` in that
-run. The memories' views are typical-only, so both counts are estimates. A
-tile draws near 3.4 W/mm2 at 22.87 mW over its 6,802 um2 (release 1.3: 4.0
-W/mm2 at 27.32 mW).
+The tile's power comes from the tile's whole sign-off run with
+``--record`` of the release 2.0 build. The sign-off's count is the power
+check's total in the cluster's whole sign-off run with ``--record`` of the
+same build, made on the layout before the cluster's DRC place (section
+8.2). That place moves no cell and routes 14 nets again. The
+specification's count is that run's figures with the memories at 3 and 5
+mW. The memories' views are typical-only, so both counts are estimates.
+The top's own 52.46 mW are divided into 12.86 mW of clock network, 22.42
+mW of registers and 17.18 mW of logic. Release 1.4 counted 417.87 and
+326.40 mW, with 22.87 mW tiles and 49.43 mW of the top's own logic. A tile
+draws near 3.7 W/mm2 at 22.79 mW over its 6,109 um2 of die (release 1.4:
+3.4 W/mm2 over 6,802 um2).
 
 The power of each tile at the peak workload is listed in the following table.
 It is counted on the routed tile netlist with its extracted parasitics, at the
@@ -1143,28 +1231,29 @@ testbench prints, so each tile has the activity that it sees at the peak. The
 op_a, op_b and pp_data columns give the mean toggles per bit and clock cycle
 at those pins. The last row is the tile testbench's workload run over its
 whole length, the activity of the tile's own sign-off run, which counts
-22.87 mW on the same layout with its own extraction and simulation. The tiles
-hold no memories, so these figures rest on no typical-only memory model.
+22.79 mW on the same layout with its own extraction and simulation. The
+difference of 1.2% on that row lies in the two extractions. The tiles hold
+no memories, so these figures rest on no typical-only memory model.
 Glitches are not counted, because the simulations have no cell delays.
 
 =========  ===========  ============  ==========  ========  =======================  ====  ===============  =====  =====  =======
 Tile       Internal mW  Switching mW  Leakage mW  Total mW  Run                      Seed  Window ns        op_a   op_b   pp_data
 =========  ===========  ============  ==========  ========  =======================  ====  ===============  =====  =====  =======
-g_tile[0]  13.52        9.85          0.039       23.41     cluster bench, workload  2     670.4 to 2580.4  0.499  0.500  0.049
-g_tile[1]  13.53        9.85          0.039       23.42     cluster bench, workload  2     670.4 to 2580.4  0.499  0.501  0.050
-g_tile[2]  13.52        9.85          0.039       23.41     cluster bench, workload  2     670.4 to 2580.4  0.499  0.500  0.050
-g_tile[3]  13.53        9.85          0.039       23.42     cluster bench, workload  2     670.4 to 2580.4  0.499  0.501  0.050
-g_tile[4]  13.52        9.85          0.039       23.41     cluster bench, workload  2     670.4 to 2580.4  0.499  0.500  0.050
-g_tile[5]  13.52        9.84          0.039       23.40     cluster bench, workload  2     670.4 to 2580.4  0.499  0.499  0.051
-g_tile[6]  13.52        9.85          0.039       23.41     cluster bench, workload  2     670.4 to 2580.4  0.499  0.501  0.050
-g_tile[7]  13.53        9.85          0.039       23.42     cluster bench, workload  2     670.4 to 2580.4  0.499  0.502  0.051
-gemm_tile  13.37        9.74          0.039       23.15     tile bench, workload     1     0.0 to 2753.7    0.500  0.500  0.050
+g_tile[0]  13.47        9.83          0.029       23.33     cluster bench, workload  2     671.9 to 2581.9  0.500  0.501  0.049
+g_tile[1]  13.47        9.83          0.029       23.33     cluster bench, workload  2     671.9 to 2581.9  0.500  0.499  0.051
+g_tile[2]  13.48        9.84          0.029       23.35     cluster bench, workload  2     671.9 to 2581.9  0.500  0.502  0.050
+g_tile[3]  13.47        9.83          0.029       23.32     cluster bench, workload  2     671.9 to 2581.9  0.500  0.499  0.051
+g_tile[4]  13.47        9.83          0.029       23.32     cluster bench, workload  2     671.9 to 2581.9  0.500  0.500  0.049
+g_tile[5]  13.47        9.83          0.029       23.34     cluster bench, workload  2     671.9 to 2581.9  0.500  0.500  0.050
+g_tile[6]  13.47        9.83          0.029       23.33     cluster bench, workload  2     671.9 to 2581.9  0.500  0.501  0.050
+g_tile[7]  13.47        9.83          0.029       23.34     cluster bench, workload  2     671.9 to 2581.9  0.500  0.501  0.050
+gemm_tile  13.32        9.72          0.029       23.07     tile bench, workload     1     0.0 to 2753.7    0.500  0.500  0.050
 =========  ===========  ============  ==========  ========  =======================  ====  ===============  =====  =====  =======
 
-The figures come from ``make tile-power`` at commit 9a8f3b3 on the
-recovered tile of that commit, whose layout the release build repeats byte
-for byte. Release 1.3's tile drew 27.90 to 27.92 mW in the same window.
-``make tile-power-table`` writes the table again.
+The figures come from ``make tile-power`` at commit d7b80ad on the tile
+layout of the release 2.0 build. Release 1.4's tile drew 23.40 to 23.42 mW
+in the same run, and 23.15 mW on the tile bench. ``make tile-power-table``
+writes the table again.
 
 9.3 IR budget
 -------------
@@ -1195,107 +1284,122 @@ and the drop is checked at each of the eight tile placements.
 9.4 Measured drop
 -----------------
 
-The static drop at peak on the final layouts, with the bump array at the
-signed-off origin (25.0, 37.5) um, is listed in the following table. The
-sign-off rows come from the sign-off's drop check of each level, on the
-sign-off's count of section 9.2; the other rows from the project's drop
-check, which solves the grid as the sign-off does, on the count that the
-row names. The placement rows add the top's drop at the tile's pins and
-nearby cells to the tile's own drop, both at 1.25 times the peak, and give
-the worst of the eight placements. All come from the release 1.4 run.
+The static drop at peak on the layouts of the release 2.0 build, with the
+bump array at the signed-off origin (25.0, 37.5) um, is listed in the
+following table. Each row comes from the drop check of that level's whole
+sign-off run with ``--record``, on the sign-off's count of section 9.2.
+The cluster's run was made on the layout before its DRC place. The
+cluster's figures rest on the memories' typical-only power and are
+estimates.
 
-=====================================  ========  ========  =====  ============================
-Figure                                 VDD       VSS       Limit  Worst place
-=====================================  ========  ========  =====  ============================
-Tile, sign-off                         0.265%    0.240%    0.5%   Roots of gated clock
-                                                                  branches, (38.0, 43.5) and
-                                                                  (18.1, 74.5) um in the tile
-Top, sign-off                          1.471%    1.657%    1.9%   VDD: clock leaf buffer in
-                                                                  the south band (378.6,
-                                                                  22.4) um; VSS: operand
-                                                                  buffer macro at the band's
-                                                                  south-east corner (539.7,
-                                                                  29.5) um
-Top, memories as sign-off counts them  1.471%    1.657%    1.9%   As the sign-off row
-Placements at 1.25 x, as sign-off      1.687%    1.742%    3%     Tile 5 (VDD), tile 7 (VSS)
-Top, memories at 3 and 5 mW            0.906%    0.943%    1.9%   VDD as above, VSS at
-                                                                  (542.6, 8.6) um
-Placements at 1.25 x, 3 and 5 mW       1.272%    1.252%    3%     Tile 1 (VDD), tile 6 (VSS)
-=====================================  ========  ========  =====  ============================
+=======  =============  =============  =====  ========================================
+Level    VDD            VSS            Limit  Worst place
+=======  =============  =============  =====  ========================================
+Tile     0.263%,        0.270%,        0.5%   Roots of gated clock branches,
+         1.84 mV        1.89 mV               clkbuf_0__04631_ at (18.7, 32.1) um
+                                              (VDD) and clkbuf_0__04649_ at (32.0,
+                                              31.9) um (VSS) in the tile
+Top      1.472%,        1.547%,        1.9%   VDD: operand buffer macro of tile 5's
+         10.3 mV        10.8 mV               pair (g_lane[6]), (376.6, 29.9) um.
+                                              VSS: inverter of the fill port's write
+                                              logic in the south band, (316.9, 22.1)
+                                              um
+=======  =============  =============  =====  ========================================
 
-The sign-off's drop stands within the project's bar of 1.70% a rail, 0.2
-points inside the top's share, on VSS by 0.043 points (release 1.3, with
-27.32 mW tiles: 1.491% and 1.690%). The project's check reproduces the
-sign-off's figures on the same count. Release 1.1 had 1.464% and
-1.898% on the same count, 0.002 points under the share; the change is the
-top-metal grid of section 9.1. The drop at the other bump origins, which
-clusters that abut on the chip take, is given in *Norham-GEMM cluster
-integration*, section 6.1.
+Release 1.4 read 0.265% and 0.240% at the tile, and 1.471% and 1.657% at
+the top on the same count. Release 1.1 had 1.464% and 1.898% at the top,
+0.002 points under its share, and the change since then is the top-metal
+grid of section 9.1.
+
+The drop at each tile placement at 1.25 times the peak, which adds the
+top's drop at the tile's pins and nearby cells to the tile's own, is
+measured by ``make ir-placements`` on the specification's count, together
+with the top's drop on that count. ``make ir-margin`` holds the sign-off's
+drop at the top to the project's bar of 1.70% a rail, 0.2 points inside
+the top's share. ``make ir-origin-sweep`` measures the top and every
+placement at the other bump origins, which clusters that abut on the chip
+take (*Norham-GEMM cluster integration*, section 6.1). ``make signoff``
+runs all three.
 
 9.5 Tile power
 --------------
 
-Release 1.4 recovers power in the tile at the same function, latency,
-outline, pins and abstract. At the sign-off's peak workload (TT, the tile
-testbench's workload run) the tile draws 22.87 mW, against 27.32 mW in
-release 1.3 (internal 13.37 against 17.36 mW, switching 9.46 against 9.94
-mW, leakage 0.039 against 0.028 mW), 16.3% less, which meets the target of
-24.59 mW. The sign-off's own split gives the clock network 4.94 mW (6.85),
-the registers 10.01 mW (13.34) and the logic 7.92 mW (7.14).
+Release 2.0's tile has release 1.4's RTL, function and latency, on the
+smaller outline of section 8.5 and with four spare groups. At the
+sign-off's peak workload (TT, the tile testbench's workload run) it draws
+22.79 mW, against 22.87 mW in release 1.4 and 27.32 mW in release 1.3.
+Internal power is 13.32 mW (13.37 mW in release 1.4), switching 9.45 mW
+(9.46 mW) and leakage 0.029 mW (0.039 mW). The sign-off's own split gives
+the clock network 5.01 mW (4.94 mW), the registers 9.96 mW (10.01 mW) and
+the logic 7.83 mW (7.92 mW). The figures of release 2.0 come from the
+tile's whole sign-off run with ``--record`` of the release 2.0 build.
 
 Where the power goes is broken down by ``make tile-power-breakdown``,
 which times every instance of the routed tile with the activity of the same
 workload run and the flow's extracted wires. Its totals lie 1.0 to 1.2%
 above the sign-off's, the difference of the two extractions' wire
-capacitance. The classes of release 1.3's tile and release 1.4's are
-listed in the following table.
+capacitance, and 1.22% on release 2.0's tile (23.07 against 22.79 mW). The
+classes of the last three releases' tiles are listed in the following
+table, with the number of cells in parentheses.
 
-=====================================  ===============  ===============
-Class                                  Release 1.3, mW  Release 1.4, mW
-=====================================  ===============  ===============
-Clock tree buffers                     6.64 (738)       4.74 (518)
-Clock gates                            0.32 (69)        0.29 (57)
-Flops, clock pin                       7.73 (5,764)     5.55 (4,594)
-Flops, data and output switching       5.67             4.52
-Combinational logic                    6.07             6.95
-Port, hold and repair buffers          1.16             1.10
-Total                                  27.60            23.15
-=====================================  ===============  ===============
+=====================================  ===============  ===============  ===============
+Class                                  Release 1.3, mW  Release 1.4, mW  Release 2.0, mW
+=====================================  ===============  ===============  ===============
+Clock tree buffers                     6.64 (738)       4.74 (518)       4.85 (529)
+Clock gates                            0.32 (69)        0.29 (57)        0.24 (57)
+Flops, clock pin                       7.73 (5,764)     5.55 (4,594)     5.57 (4,602)
+Flops, data and output switching       5.67             4.52             4.45
+Combinational logic                    6.07             6.95             6.85
+Port, hold and repair buffers          1.16             1.10             1.11
+Total                                  27.60            23.15            23.07
+=====================================  ===============  ===============  ===============
 
-Three changes follow from the release 1.3 breakdown, each named by its
-line.
+The eight flops that release 2.0 adds are those of the spare groups
+(section 8.6), and the breakdown counts 0.014 mW for the spare cells.
+Release 1.4's recovery came from the release 1.3 breakdown, in three
+changes, each named by its line.
 
 - The multipliers' carry-save registers (1,360 flops, 2.25 mW on their
   clock pins alone) were removed, and each multiplier forms its product in
   one cycle (section 3.1). A delay register in each lane, clocked only while
-  the lane drains, keeps the latency at 8 cycles (section 3.4). The
-  product to bank path stays the tile's accumulate loop, and the worst
-  setup path is now the one-cycle multiplier, +24.2 ps at SS.
+  the lane drains, keeps the latency at 8 cycles (section 3.4). The worst
+  setup path at SS was the one-cycle multiplier in release 1.4, +24.2 ps.
+  In release 2.0 it is the accumulate loop, from a product register to its
+  bank, +24.3 ps.
 - The clock tree's leaf clusters hold up to 30 sinks within 40 um, where
   release 1.3's were limited to 20 um and averaged 9.7 sinks a leaf
   buffer. With the larger clusters the tile's supply rails needed M5
   straps every 2.7 um, half release 1.3's pitch, to keep the tile's drop
-  within its 0.5% share (0.265% on VDD, 0.240% on VSS).
-- Power recovery resizes cells on paths with more than 15 ps of setup
-  slack in the flow. It gave no measurable saving at TT.
+  within its 0.5% share (section 9.4).
+- Power recovery resized cells on paths with more than 15 ps of setup
+  slack in the flow (2,743 cells). It gave no measurable saving at TT
+  (0.00 mW), and release 2.0 removes the step.
 
 The registers that hold an unchanged value at most edges are the banks
 (74% of their edges, the upper bits of an accumulator), whose gate is
 already the column's valid bit. A finer enable would be formed from the sum
 on the accumulate loop and was not tried.
 
-Glitches are not counted by the sign-off. An estimate that simulates one
-array cell's logic with the typical corner's cell delays beside the
-zero-delay run puts the extra toggles of the multipliers and accumulate
-adders at about 0.9 mW of switching in release 1.3 and 1.4 mW in release
-1.4, since the one-cycle multipliers settle through more levels; the
-internal power of those toggles is estimated more roughly at 1.0 and 1.3
-mW. Counted with them, the saving is about 12% rather than 16%.
+Glitches are not counted by the sign-off. ``make tile-glitch-estimate``
+simulates the logic of one array cell with the typical corner's cell
+delays beside the zero-delay run, and scales the extra toggles to the 16
+cells. On release 2.0's tile it gives about 2.4 mW of glitch power, 1.25
+mW in the multipliers' logic and 1.12 mW in the accumulate adders', of
+which 1.21 mW is switching and 1.17 mW internal power. With delays the
+multipliers' logic toggles 1.31 times as often as without, and the
+adders' logic 1.60 times. The estimate of release 1.4's tile was about 2.7
+mW (1.4 mW of switching and 1.3 mW of internal power), and that of release
+1.3's about 1.9 mW (0.9 and 1.0 mW). The one-cycle multipliers of release
+1.4 settle through more levels. Counted with the glitches, release 1.4 saved about
+12% against release 1.3 rather than 16%, and release 2.0's tile draws
+about 25.2 mW against release 1.4's 25.6 mW. These figures are estimates.
 
-The cluster keeps release 1.3's layout. The recovered tile's layout is
-made with per-port budgets that let no tile pin lose more of the cluster's
-slack than the cluster has at that pin, less 8 ps, and its clock arrival
-is held at release 1.3's (*Norham-GEMM cluster integration*, section 2.2).
+In release 1.4 the cluster kept release 1.3's layout. The recovered tile
+was therefore laid out with per-port budgets that let no tile pin lose more
+of the cluster's slack than the cluster had at that pin, less 8 ps, and its
+clock arrival was held at release 1.3's (*Norham-GEMM cluster
+integration*, section 2.2). Release 2.0 lays out both levels again and
+drops both (sections 8.7 and 8.8).
 
 10 Timing budgets
 =================
@@ -1370,11 +1474,13 @@ an estimate. No more than 28% of the cells at each level may be SLVT.
 ===================
 
 gemm_tile is signed off first, and then gemm_cluster with the tile as a
-hardened block. The cluster of release 1.3 is signed off as
-gemm_cluster-revision1, with the same limits and a frozen table that names
-what the ECO may change (section 8.6). Both levels are timed in func and
-shift mode at SS and FF, with extracted parasitics and 5% OCV. The
-specification's limits are listed in the following table.
+hardened block. The cluster's configuration holds a frozen table, which
+lets the final stage change only the M8 and M9 mesh and the vias under it
+on the repaired layout. A later ECO is signed off with a configuration of
+its own and the same limits (*Norham-GEMM cluster integration*, section
+3). Both levels are timed in func and shift mode at SS and FF, with
+extracted parasitics and 5% OCV. The specification's limits are listed in
+the following table.
 
 ==============================  ========================  ========================
 Target                          Tile                      Top
