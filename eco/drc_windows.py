@@ -11,8 +11,8 @@
 # each, and a summary line. Run it with a Python that has the klayout
 # module ($PYTHON_EXE):
 #
-#   $PYTHON_EXE eco/drc_windows.py build/signoff/gemm_cluster-revision1/drc \
-#       build/gemm_cluster/final.def build/gemm_cluster-revision1/final.def
+#   $PYTHON_EXE eco/drc_windows.py build/signoff/ECO_NAME/drc \
+#       build/gemm_cluster/final.def build/ECO_NAME/final.def
 #
 # It fails when the folder holds no window, a window has no shapes, or the
 # DEFs hold no component section.
