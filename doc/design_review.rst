@@ -158,25 +158,20 @@ target that gives them.
 |      | past the cluster's thinnest port paths   |          | release 1.3's (9.5).                     | PASS, 22.87 mW.                |
 |      | (+0.65 and +1.68 ps).                    |          |                                          |                                |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+
-| C6   | Release 1.4's tile read 61.49% routed on | Moderate | Release 2.0 sizes the tile from routed   | Whole sign-off runs of the     |
-|      | an outline sized for release 1.3's       |          | cells at 68% and the cluster from the    | release 2.0 build with         |
-|      | cells, against the 68% target. A change  |          | tile's abstract at 64%, and lays out the | --record: tile SIGNOFF PASS    |
-|      | on the held cluster had to add cells:    |          | cluster again from the RTL of record and | (27 passed), cluster 29 passed |
-|      | release 1.3's ECO replaced the fill of   |          | the tile to its own budgets (8.5, 8.7).  | and DRC failed on one marker,  |
-|      | most of the die, and three new clock     |          | Spare groups at both levels serve        | since rerouted. Final cluster  |
-|      | gates on one leaf took the worst hold at |          | metal-only changes (8.6). An ECO removes | layout, signoff run --only     |
-|      | FF to +3.5 ps at sign-off. Without a     |          | fill only under its new cells and puts   | slack,drc,routing: all pass,   |
-|      | synchronizer of presetn in clk, the      |          | no two new clock gates on one leaf       | setup +19.8 ps SS, hold +12.8  |
-|      | four-state run of the control test       |          | (*Norham-GEMM cluster integration*,      | ps FF. make flat-timing: setup |
-|      | failed after power-up at 9 of seeds 1 to |          | 3.3). presetn is synchronized into clk   | +8.2 ps SS, hold +8.1 ps FF.   |
-|      | 16 (at seed 8, unknown accesses wrote    |          | (4.8, 6.4).                              | make layout-figures: tile      |
-|      | CTRL, the counters and SCRATCH).         |          |                                          | 68.49%, cluster 64.20%. make   |
-|      |                                          |          |                                          | spares-check: worst 31.30 um   |
-|      |                                          |          |                                          | against 50 um. make            |
-|      |                                          |          |                                          | four-state-control: seeds 1 to |
-|      |                                          |          |                                          | 16 pass, and its fault run     |
-|      |                                          |          |                                          | fails. Open: clean-checkout    |
-|      |                                          |          |                                          | make signoff, drop at each     |
-|      |                                          |          |                                          | placement, bump origin sweeps, |
-|      |                                          |          |                                          | view check.                    |
+| C6   | Release 1.4's tile read 61.49% routed on | Moderate | Release 2.0 sizes the tile from routed   | Clean-checkout make signoff of |
+|      | an outline sized for release 1.3's       |          | cells at 68% and the cluster from the    | commit cbcfe79: SIGNOFF PASS   |
+|      | cells, against the 68% target. A change  |          | tile's abstract at 64%, and lays out the | at the tile (27 passed) and    |
+|      | on the held cluster had to add cells:    |          | cluster again from the RTL of record and | the cluster (30 passed), setup |
+|      | release 1.3's ECO replaced the fill of   |          | the tile to its own budgets (8.5, 8.7).  | +19.8 ps SS, hold +12.8 ps FF; |
+|      | most of the die, and three new clock     |          | Spare groups at both levels serve        | signoff run --release passes   |
+|      | gates on one leaf took the worst hold at |          | metal-only changes (8.6). An ECO removes | at both. Flat timing +8.2 /    |
+|      | FF to +3.5 ps at sign-off. Without a     |          | fill only under its new cells and puts   | +8.1 ps. Layout figures: tile  |
+|      | synchronizer of presetn in clk, the      |          | no two new clock gates on one leaf       | 68.49%, cluster 64.20%.        |
+|      | four-state run of the control test       |          | (*Norham-GEMM cluster integration*,      | spares-check: worst 31.30 um   |
+|      | failed after power-up at 9 of seeds 1 to |          | 3.3). presetn is synchronized into clk   | against 50 um.                 |
+|      | 16 (at seed 8, unknown accesses wrote    |          | (4.8, 6.4).                              | four-state-control: seeds 1 to |
+|      | CTRL, the counters and SCRATCH).         |          |                                          | 16 pass, and its fault run     |
+|      |                                          |          |                                          | fails. Bump sweeps at both     |
+|      |                                          |          |                                          | memory counts: 0 of 32 origins |
+|      |                                          |          |                                          | over. View check 64 of 64.     |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+

@@ -549,11 +549,32 @@ little in the vias. These runs were made by hand in the router's own drop
 analysis, which reads about 0.2 points above the sign-off's (section 6.3),
 and only their ratios are quoted.
 
+The sweeps of release 2.0's layout, from the clean-checkout build of commit
+cbcfe79, are summarized in the following table. Each counts every tile at
+its own sign-off power and the top's cells at the cluster sign-off's power
+table.
+
+=============================  ==============  ==============  ====================  ==========
+Memory count                   Top, VDD        Top, VSS        Worst placement       Origins
+                                                               (1.25 times peak)     over
+=============================  ==============  ==============  ====================  ==========
+Sign-off's (buffers 8.1 mW)    1.892%          1.842%          2.142%, tile 7, VSS   0 of 32
+                               (50.0, 37.5)    (0.0, 37.5)     (0.0, 37.5)
+Specification's (3 and 5 mW)   1.066%          1.266%          1.466%, tile 7, VSS   0 of 32
+                               (50.0, 37.5)    (87.5, 37.5)    (0.0, 37.5)
+=============================  ==============  ==============  ====================  ==========
+
+Release 1.4's sweep on the sign-off's count read 2.040% and 2.024% at the
+top and 2.254% at its worst placement. On release 2.0's die the worst
+origin of the top lies at (50.0, 37.5) for VDD, where the project's check
+reads 1.892%, still within the top's 1.9% share; the sign-off keeps the
+origin (25.0, 37.5), at which its own drop check reads 1.472% and 1.547%.
+
 The earlier placement rule, that clusters stand multiples of 100 um apart
 so that each sees the signed-off origin, was withdrawn when every origin on
-the 12.5 um steps kept both limits on release 1.4's layout. On release
-2.0's die the same holds only once the sweep has passed (section 9).
-Origins off those steps were not analysed. Where the chip's array puts a
+the 12.5 um steps kept both limits on release 1.4's layout, and the same
+holds on release 2.0's at both memory counts. Origins off those steps were
+not analysed. Where the chip's array puts a
 cluster at another origin, its sign-off drop may be measured there by
 rewriting the bump list (``make gemm_cluster-sources`` after setting the
 origin in the cluster flow's bump settings), and ``make handoff`` draws the
@@ -799,16 +820,14 @@ of commit 1b279f4) ended in SIGNOFF PASS at the recovered tile (27 checks
 passed) and at the cluster of register map revision 1 (30 passed), and
 ``signoff run --release`` gave SIGNOFF PASS at both.
 
-Release 2.0 is not yet signed off. Each level of the release 2.0 build had a
-whole sign-off run with ``--record``. The tile's ended in SIGNOFF PASS with
-27 checks passed. The cluster's, made on the layout before its DRC place,
-passed 29 checks and failed the DRC check on one V0.M1.AUX.3 marker at
-(316.20, 7.97) um, whose nets the final layout routes again (*Norham-GEMM
-cluster specification*, section 8.2). On the final cluster layout ``signoff
-run --only slack,drc,routing`` passed all three checks, with +19.8 ps of
-setup at SS and +12.8 ps of hold at FF. The flat timing, the spare check,
-the layout figures check, the shift check and the four-state run of the
-control test pass on the release 2.0 build.
+Release 2.0 is signed off. Its run (``make signoff`` on a clean checkout
+of commit cbcfe79) ended in SIGNOFF PASS at the tile (27 checks passed)
+and at the cluster (30 passed), every project check of the run passed,
+and ``signoff run --release`` gave SIGNOFF PASS at both (28 and 31
+checks). The cluster's first whole run, on the layout before its DRC place,
+had failed the DRC check on one V0.M1.AUX.3 marker at (316.20, 7.97) um,
+whose nets the final layout routes again (*Norham-GEMM cluster
+specification*, section 8.2).
 
 After the power-up reset every register of the register file, COUNT and the
 stall counters among them, holds its reset value in four-state simulation
@@ -822,30 +841,11 @@ figures.
 ======================================  ===================================================
 Item                                    Figure and cause
 ======================================  ===================================================
-Clean-checkout sign-off of release 2.0  Not run. ``make signoff`` repeats both levels'
-                                        whole sign-off, runs the project's checks and
-                                        proves the cluster's final netlist equal to the
-                                        RTL. ``signoff run --release`` has not run either.
-Views and pin timing                    Not yet written from release 2.0's layouts.
-                                        ``make handoff`` writes them and ``make
-                                        view-check`` judges its 64 figures, and ``make
-                                        signoff`` runs both (sections 1.2, 1.3 and 7).
-Drop at each tile placement             Not yet measured on release 2.0. ``make
-                                        ir-placements`` measures it, and ``make
-                                        signoff`` runs it (section 6.2).
-Drop margin (sign-off)                  1.472% (VDD) and 1.547% (VSS) at the top on the
-                                        sign-off's count, with each operand buffer at its
-                                        kit view's 8.1 mW (section 6.2), against the
-                                        top's 1.9% share. ``make ir-margin``, which holds
-                                        it to 1.70% and which ``make signoff`` runs, has
-                                        not yet run on release 2.0.
-Bump origin sweeps of release 2.0       Not run on the new die, with either memory count.
-                                        ``make signoff`` runs the sweep on the sign-off's
-                                        count only. The placement rule withdrawn in
-                                        section 6.1 rests on the sweep of release 1.4's
-                                        layout.
-Drop maps                               The maps in doc/images/ir are release 1.4's.
-                                        ``make ir-maps`` draws those of release 2.0.
+Views and pin timing                    The hand-off views of release 2.0 pass the view
+                                        check (64 of 64 figures within 5 ps or 3% of the
+                                        extracted cluster). The insertion, pin timing and
+                                        period tables of sections 1.2, 1.3 and 7 were not
+                                        read again from them.
 Bump origins off the 12.5 um steps      Not analysed (section 6.1).
 Reset arcs of the views                 Not judged by the view check (section 7).
 DRC windows                             The sign-off DRC deck ran on 36 of the tile's 66

@@ -1314,12 +1314,16 @@ grid of section 9.1.
 The drop at each tile placement at 1.25 times the peak, which adds the
 top's drop at the tile's pins and nearby cells to the tile's own, is
 measured by ``make ir-placements`` on the specification's count, together
-with the top's drop on that count. ``make ir-margin`` holds the sign-off's
-drop at the top to the project's bar of 1.70% a rail, 0.2 points inside
-the top's share. ``make ir-origin-sweep`` measures the top and every
-placement at the other bump origins, which clusters that abut on the chip
-take (*Norham-GEMM cluster integration*, section 6.1). ``make signoff``
-runs all three.
+with the top's drop on that count. On release 2.0's layout (the
+clean-checkout build of commit cbcfe79) the worst placement reads 1.335%
+(tile 4, VSS) against 3%, and the top at peak 0.952% (VDD) and 1.045%
+(VSS) against 1.9%. ``make ir-margin`` holds the sign-off's drop at the top
+to the project's bar of 1.70% a rail, 0.2 points inside the top's share,
+and passes at 1.472% and 1.547%. ``make ir-origin-sweep`` measures the top
+and every placement at the other bump origins, which clusters that abut on
+the chip take, and passed at all 32 origins on both memory counts
+(*Norham-GEMM cluster integration*, section 6.1). ``make signoff`` runs the
+first three, and the sweep on the sign-off's count.
 
 9.5 Tile power
 --------------

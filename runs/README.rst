@@ -21,33 +21,42 @@ the last stage reached.
 All figures of the operand buffer and store macros rest on the project's
 typical-only models with a 10% derate, and are estimates.
 
-==========  ========  =======  =============  ========  =========  ========  ========  ==============
-Run         Commit    Level    Stage reached  WNS       TNS        Hold      Overflow  DRC, area
-==========  ========  =======  =============  ========  =========  ========  ========  ==============
-Tile        7073188   tile     sign-off       +31.8     0          +8.2      0         0, 66.5%
-Cluster 1   b05ffbf   cluster  route          -404.8    -121,127   -11.5     3         1,289, 62%
-Cluster 2   6402358   cluster  route          -34.2     -591       +7.4      8         322, 62%
-Cluster 3   9a50a6b   cluster  route          -23.4     -2,719     +2.5      15        183, 62%
-Cluster 4   e090b47   cluster  route          -62.1     -4,866     +3.1      \-        3,675, 62%
-Cluster 5   8632e06   cluster  route          -53.1     -481       +7.3      \-        176, 62%
-Cluster 6   84d1ea1   cluster  route          -30.3     -3,897     +6.9      \-        126, 60%
-Cluster 7   92a7d53   cluster  sign-off       +10.0     0          +8.2      34        5, 63%
-Cluster 10  500ee04   cluster  sign-off       +6.45     0          +3.8      14        0, 63%
-Tile 2      4f8f927   tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
-Cluster 11  a91f0bb   cluster  sign-off       +26.6     0          -8.7      26        0, 62.9%
-Cluster 12  28d2944   cluster  sign-off       +4.8      0          +5.1      26        1, 62.9%
-Release     c05e3b4   tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
-Release     c05e3b4   cluster  sign-off       +4.4      0          +5.1      26        0, 62.9%
-Rel. 1.1    b6287aa   tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
-Rel. 1.1    b6287aa   cluster  sign-off       +4.4      0          +5.1      26        0, 62.9%
-Cluster 13  dbe11d6   cluster  sign-off       +4.9      0          +5.0      26        0, 62.9%
-Rel. 1.2    44c66d8   tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
-Rel. 1.2    44c66d8   cluster  sign-off       +4.9      0          +5.0      26        0, 62.9%
-Rel. 1.3    d63915f   tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
-Rel. 1.3    d63915f   cluster  sign-off       +4.3      0          +3.5      \-        0, 62.95%
-Rel. 1.4    1b279f4   tile     sign-off       +24.2     0          +7.9      0         0, 61.5%
-Rel. 1.4    1b279f4   cluster  sign-off       +4.3      0          +3.5      \-        0, 62.95%
-==========  ========  =======  =============  ========  =========  ========  ========  ==============
+==========  ==================  =======  =============  ========  =========  ========  ========  ==============
+Run         Commit              Level    Stage reached  WNS       TNS        Hold      Overflow  DRC, area
+==========  ==================  =======  =============  ========  =========  ========  ========  ==============
+Tile        7073188             tile     sign-off       +31.8     0          +8.2      0         0, 66.5%
+Cluster 1   b05ffbf             cluster  route          -404.8    -121,127   -11.5     3         1,289, 62%
+Cluster 2   6402358             cluster  route          -34.2     -591       +7.4      8         322, 62%
+Cluster 3   9a50a6b             cluster  route          -23.4     -2,719     +2.5      15        183, 62%
+Cluster 4   e090b47             cluster  route          -62.1     -4,866     +3.1      \-        3,675, 62%
+Cluster 5   8632e06             cluster  route          -53.1     -481       +7.3      \-        176, 62%
+Cluster 6   84d1ea1             cluster  route          -30.3     -3,897     +6.9      \-        126, 60%
+Cluster 7   92a7d53             cluster  sign-off       +10.0     0          +8.2      34        5, 63%
+Cluster 10  500ee04             cluster  sign-off       +6.45     0          +3.8      14        0, 63%
+Tile 2      4f8f927             tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
+Cluster 11  a91f0bb             cluster  sign-off       +26.6     0          -8.7      26        0, 62.9%
+Cluster 12  28d2944             cluster  sign-off       +4.8      0          +5.1      26        1, 62.9%
+Release     c05e3b4             tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
+Release     c05e3b4             cluster  sign-off       +4.4      0          +5.1      26        0, 62.9%
+Rel. 1.1    b6287aa             tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
+Rel. 1.1    b6287aa             cluster  sign-off       +4.4      0          +5.1      26        0, 62.9%
+Cluster 13  dbe11d6             cluster  sign-off       +4.9      0          +5.0      26        0, 62.9%
+Rel. 1.2    44c66d8             tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
+Rel. 1.2    44c66d8             cluster  sign-off       +4.9      0          +5.0      26        0, 62.9%
+Rel. 1.3    d63915f             tile     sign-off       +25.3     0          +7.8      0         0, 68.6%
+Rel. 1.3    d63915f             cluster  sign-off       +4.3      0          +3.5      \-        0, 62.95%
+Rel. 1.4    1b279f4             tile     sign-off       +24.2     0          +7.9      0         0, 61.5%
+Rel. 1.4    1b279f4             cluster  sign-off       +4.3      0          +3.5      \-        0, 62.95%
+2.0 run 1   wip before 1ca64d0  cluster  route          +3.3      0          +4.7      \-        \-, 62.95%
+2.0 run 2   wip before 4e8e337  cluster  route          +11.2     0          +8.9      \-        \-, 64.05%
+2.0 run 3   wip before 4e8e337  cluster  route          +17.1     0          +8.9      \-        \-
+2.0 run 4   wip before 4e8e337  cluster  route          +2.6      0          +13.7     \-        \-
+2.0 run 5   4e8e337             cluster  route          +13.6     0          +12.9     14        1, 64.20%
+2.0 build   1ca64d0             tile     sign-off       +24.3     0          +7.5      0         0, 68.49%
+2.0 build   4e8e337             cluster  sign-off       +17.0     0          +12.7     14        1, 64.20%
+Rel. 2.0    cbcfe79             tile     sign-off       +24.3     0          +7.5      0         0, 68.49%
+Rel. 2.0    cbcfe79             cluster  sign-off       +19.8     0          +12.8     \-        0, 64.20%
+==========  ==================  =======  =============  ========  =========  ========  ========  ==============
 
 Runs 1 to 6 stopped at extraction, which refused the routed layout for its
 shorts; their WNS and TNS are at global route. Run 7 added the reroute stage
@@ -78,6 +87,25 @@ release 1.3*). The release 1.4 rows (Rel. 1.4) come from one ``make
 signoff`` on a clean checkout of commit 1b279f4: the recovered tile, and
 release 1.3's cluster layout timed with that tile's views (see *Tile power
 recovery, release 1.4*).
+The rows marked 2.0 are release 2.0's layouts on the working build (see
+*Release 2.0: new outlines and a new cluster base*). Runs 1 to 4 of the
+cluster ran on working states of the flow that were not committed, and
+their commit cell names the commit that followed them. The figures of runs
+1 to 5 are the flow's own after the final stage, and the overflow and
+router counts of runs 1 to 4 were not kept. Run 1's clock report missed
+(70.5 ps of tree slew at SS against 60 ps), which stopped make after the
+final layout. The sign-off command's slack checks on runs 1, 2 and 5 read
++3.9, +13.7 and +17.0 ps of setup at SS and +2.9, +8.2 and +12.7 ps of
+hold at FF. The router's last check of run 5 lists one M6 spacing marker
+between VSS and tile 7 at (477.36, 53.96) um, where the sign-off's routing
+check counts none. The 2.0 build rows come from whole sign-off runs with
+``--record`` on the working build, the tile on the flow of commit 1ca64d0
+and the cluster on run 5's layout. The tile ended in SIGNOFF PASS. The
+cluster ended in SIGNOFF FAIL on one V0.M1.AUX.3 marker of the sign-off
+DRC, which its DRC column counts, and passed every other check. The Rel.
+2.0 rows are the clean-checkout ``make signoff`` of commit cbcfe79, with
+the cluster's DRC place rerouted (SIGNOFF PASS at both); ``signoff run
+--release`` passed at both levels on the same layouts.
 Cells marked \- were not read or do not apply.
 
 2 Records
@@ -91,7 +119,7 @@ the cluster's detailed route*, *First whole sign-off of the cluster*,
 and flat timing*, *Cluster power and drop at sign-off, and release 1.1*,
 *Top-metal grid for every
 bump origin, and release 1.2*, *Register map
-revision 1 as an ECO, and release 1.3* and *Tile power recovery, release
-1.4*. The
+revision 1 as an ECO, and release 1.3*, *Tile power recovery, release
+1.4* and *Release 2.0: new outlines and a new cluster base*. The
 sign-off figures of every recorded run are kept in the table of recorded
 figures beside them.
