@@ -93,8 +93,9 @@ layout that the clean run repeats byte for byte (release 1.4: 23.40 to
 This is release 2.0, from commit cbcfe79 (the figures above). Release
 1.4 stays released and is built from commit 1b279f4, whose README gives its
 figures. Later
-commits change documents, generated tables and pictures only; the layouts
-they build are the same. Both levels are signed off: the whole sign-off run
+commits change documents, pictures, drop maps, the open items' text and
+two ECO scripts that the build does not run; the layouts they build are the
+same. Both levels are signed off: the whole sign-off run
 ends in SIGNOFF PASS at the tile (27 checks passed) and at the cluster (30
 passed), in both modes at SS, TT and FF, and `signoff run --release` gives SIGNOFF
 PASS at both (the tile 28 checks passed, the cluster 31, each with its own
