@@ -52,23 +52,24 @@ $(EQUIV)/gemm_cluster-final/ref.v: $(gemm_cluster_FILES) $(gemm_cluster_MACRO_LI
 # Jobs
 # ============================================================================
 
-# equiv_job NAME, LEVEL, NETLIST, REMOVED_PORTS, LIBERTY
+# equiv_job NAME, LEVEL, NETLIST, REMOVED_PORTS, LIBERTY, KEPT_SPARES
 # Proves NETLIST, less the named outputs, against LEVEL's reference in
 # build/equiv/NAME. A copy without the outputs is also without the spare
 # groups: their flops have no partner in the RTL, and eqcheck ends without
 # an answer on them. Their gates' outputs are open and their flops feed
 # only the next flop's scan input, so nothing they drive is compared with
-# scan_en at 0. The sign-off's own equivalence check proves the final
-# netlist with them.
+# scan_en at 0. Spare cells that an ECO connected (KEPT_SPARES) stay in the
+# copy. The sign-off's own equivalence check proves the final netlist with
+# every spare cell.
 define equiv_job
 $(EQUIV)/$1/passed: $(EQUIV)/$2/ref.v $3 tools/equiv/$(firstword $(subst -, ,$2)).yaml tools/remove_ports.py
 	@rm -rf $(EQUIV)/$1 && mkdir -p $(EQUIV)/$1/in
 	cp $(EQUIV)/$2/ref.v $(EQUIV)/$2/ref.v.boxes $(EQUIV)/$1/in/
 	$(if $4,$(PYTHON) tools/remove_ports.py $3 $(EQUIV)/$1/in/netlist.v --top $(firstword $(subst -, ,$2)) $(foreach port,$4,--port $(port)) \
-	  --instance 'spare_*', \
+	  --instance 'spare_*' $(foreach cell,$6,--keep $(cell)), \
 	  cp $3 $(EQUIV)/$1/in/netlist.v)
 	sed -e "s|@LIBERTY@|$(call quoted_list,$5)|" -e "s|@WALL@|$(EQUIV_WALL_S)|" \
-	  -e "s|@THREADS@|$(THREADS)|" tools/equiv/$(firstword $(subst -, ,$2)).yaml > $(EQUIV)/$1/job.yaml
+	  -e "s|@THREADS@|$$(THREADS)|" tools/equiv/$(firstword $(subst -, ,$2)).yaml > $(EQUIV)/$1/job.yaml
 	cd "$$$$(realpath $(BUILD))/equiv/$1" || exit 1; \
 	  start=$$$$(date +%s); \
 	  eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
@@ -87,6 +88,43 @@ $(eval $(call equiv_job,gemm_cluster_synth,gemm_cluster,$(BUILD)/synth/gemm_clus
   $(EQUIV_CELLS) $(gemm_cluster_MACRO_LIBS)))
 $(eval $(call equiv_job,gemm_cluster_final,gemm_cluster-final,$(CLUSTER)/final.v,scan_out, \
   $(EQUIV_CELLS) $(gemm_cluster_MACRO_LIBS)))
+
+# ============================================================================
+# Register map revision 2
+# ============================================================================
+
+# The reference of the changed RTL, and the proofs of the ECO's final
+# netlist and of the connection table applied to release 2.0's final
+# netlist
+$(EQUIV)/gemm_cluster-revision2/ref.v: $(REV2_RTL) $(gemm_cluster_MACRO_LIBS) $(EQUIV_SEQ)
+	@mkdir -p $(@D)
+	gatesyn ref --top gemm_cluster --lib $(EQUIV_SEQ) $(foreach lib,$(gemm_cluster_MACRO_LIBS),--lib $(lib)) \
+	  --blackbox gemm_tile --remove-port scan_out --findings $(@D)/findings.txt -o $@ $(REV2_RTL) \
+	  > $(@D)/ref.log 2>&1 || { cat $(@D)/ref.log; exit 1; }
+
+$(eval $(call equiv_job,revision2_final,gemm_cluster-revision2,$(REV2)/final.v,scan_out, \
+  $(EQUIV_CELLS) $(gemm_cluster_MACRO_LIBS),$(REV2_SPARES)))
+$(eval $(call equiv_job,revision2_table,gemm_cluster-revision2,$(REV2_PROOF)/table.v,scan_out, \
+  $(EQUIV_CELLS) $(gemm_cluster_MACRO_LIBS),$(REV2_SPARES)))
+$(eval $(call equiv_job,revision2_fault,gemm_cluster-revision2,$(REV2_PROOF)/fault.v,scan_out, \
+  $(EQUIV_CELLS) $(gemm_cluster_MACRO_LIBS),$(REV2_SPARES)))
+
+# eqcheck's search for a relation between the registers depends on its
+# thread count: at 4 threads it ended without an answer (exit 2) on one
+# version of the connection table that it proved at 8. The revision 2 jobs
+# run at 8 threads whatever THREADS is.
+$(EQUIV)/revision2_final/passed $(EQUIV)/revision2_table/passed $(EQUIV)/revision2_fault/passed: THREADS := 8
+
+# The proof must reject the table applied with one spare input left on its
+# tie net (eqcheck's exit 3).
+.PHONY: revision2-equiv-fault
+revision2-equiv-fault:
+	@$(MAKE) --no-print-directory equiv-revision2_fault > $(EQUIV)/revision2_fault.log 2>&1; \
+	if grep -q 'revision2_fault: exit 3 ' $(EQUIV)/revision2_fault/time.txt 2>/dev/null; then \
+	  echo "FAULT FOUND: the proof rejected the ECO with $(REV2_FAULT_PIN) left on its tie net"; \
+	else \
+	  cat $(EQUIV)/revision2_fault.log; echo "FAULT MISSED OR NOT RUN: the ECO with $(REV2_FAULT_PIN) on its tie net"; exit 1; \
+	fi
 
 # ============================================================================
 # Fault

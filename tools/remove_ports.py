@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", required=True)
     parser.add_argument("--instance", action="append", default=[])
+    parser.add_argument("--keep", action="append", default=[])
     args = parser.parse_args()
 
     text = open(args.netlist).read()
@@ -37,8 +38,9 @@ def main():
         if count != 1:
             sys.exit(f"remove_ports: {port} is not declared as an output")
 
-    # Instances whose names match a pattern leave the copy whole. An output
-    # net of theirs that other cells still read is tied to 0.
+    # Instances whose names match a pattern, and no --keep pattern, leave the
+    # copy whole. An output net of theirs that other cells still read is tied
+    # to 0.
     removed = 0
     outputs = set()
     if args.instance:
@@ -49,7 +51,8 @@ def main():
             name = match.group(2).lstrip("\\")
             if match.group(1) in ("wire", "input", "output", "assign"):
                 continue
-            if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.instance):
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.instance) \
+                    and not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.keep):
                 kept.append(body[position:match.start()])
                 position = match.end()
                 removed += 1
