@@ -217,6 +217,7 @@ clean-gemm_tile:
 # ============================================================================
 
 -include flow/cluster.mk
+include eco/revision2.mk
 include flow/handoff.mk
 
 # ============================================================================
@@ -224,6 +225,7 @@ include flow/handoff.mk
 # ============================================================================
 
 -include checks/checks.mk
+include eco/revision2_checks.mk
 
 # ============================================================================
 # Equivalence of the netlists with the RTL

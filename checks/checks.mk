@@ -89,7 +89,7 @@ include checks/spares.mk
 # ============================================================================
 
 .PHONY: check check-function check-layout
-check-function: $(addprefix function-,$(CHECK_LEVELS)) four-state-control
+check-function: $(addprefix function-,$(CHECK_LEVELS)) four-state-control $(ECO_CHECKS)
 check-layout: $(foreach level,$(CHECK_LEVELS),placed-$(level) health-$(level) health-route-$(level) \
   early-$(level) equiv-$(level) scan-shift-$(level) reset-x-$(level)) \
   placed-fault health-route-fault own-checks-faults
@@ -105,7 +105,12 @@ check: check-function check-layout
 signoff-gemm_tile: tile
 	$(SIGNOFF) run signoff/gemm_tile.toml --out $(BUILD)/signoff/gemm_tile
 
-signoff-gemm_cluster: cluster signoff-gemm_tile
-	$(SIGNOFF) run signoff/gemm_cluster.toml --out $(BUILD)/signoff/gemm_cluster
+# The cluster's sign-off runs the configuration of the released cluster,
+# which an ECO's make include names (CLUSTER_SIGNOFF).
+CLUSTER_SIGNOFF     ?= gemm_cluster
+CLUSTER_EQUIV_FINAL ?= equiv-gemm_cluster_final
 
-signoff: signoff-gemm_tile signoff-gemm_cluster own-checks own-checks2 equiv-gemm_cluster_final
+signoff-gemm_cluster: cluster signoff-gemm_tile
+	$(SIGNOFF) run signoff/$(CLUSTER_SIGNOFF).toml --out $(BUILD)/signoff/$(CLUSTER_SIGNOFF)
+
+signoff: signoff-gemm_tile signoff-gemm_cluster own-checks own-checks2 $(CLUSTER_EQUIV_FINAL)

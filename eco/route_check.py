@@ -27,6 +27,22 @@ def def_routes(path, names):
     return boxes
 
 
+def single_pin_nets(path, names):
+    """Named nets with one pin, a driver left without loads, which need no route."""
+    text = open(path).read()
+    start = text.index("\nNETS ")
+    end = text.index("\nEND NETS", start)
+    single = set()
+    for entry in re.split(r"(?m)^(?=    - )", text[start:end]):
+        words = entry.split()
+        if len(words) < 2 or words[1] not in names:
+            continue
+        pins = re.findall(r"\( (\S+) (\S+) \)", entry.split("+")[0])
+        if len(pins) < 2:
+            single.add(words[1])
+    return single
+
+
 def merge(boxes, margin):
     merged = []
     for box in sorted([b[0] - margin, b[1] - margin, b[2] + margin, b[3] + margin] for b in boxes):
@@ -56,8 +72,9 @@ def main():
     names = {line.strip() for line in open(args.nets) if line.strip()}
     if args.command == "boxes":
         routes = def_routes(args.def_file, names)
-        if len(routes) != len(names):
-            sys.exit(f"{len(names) - len(routes)} of the nets have no route in {args.def_file}")
+        unrouted = sorted(names - set(routes) - single_pin_nets(args.def_file, names))
+        if unrouted:
+            sys.exit(f"{len(unrouted)} of the nets have no route in {args.def_file}: {unrouted[:10]}")
         merged = merge(routes.values(), 2000)
         with open(args.output, "w") as out:
             for box in merged:

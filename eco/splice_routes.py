@@ -47,7 +47,9 @@ def main():
     missing = [name for name in names if name not in routed_nets or name not in edited_nets]
     if missing:
         sys.exit(f"nets missing from a DEF: {missing[:10]}")
-    unrouted = [name for name in names if "+ ROUTED" not in routed_nets[name]]
+    # A net left with its driver alone has nothing to route.
+    unrouted = [name for name in names
+                if "+ ROUTED" not in routed_nets[name] and routed_nets[name].count("( ") > 1]
     if unrouted:
         sys.exit(f"{len(unrouted)} nets left unrouted: {unrouted[:10]}")
     for name in names:
