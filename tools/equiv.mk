@@ -115,12 +115,12 @@ $(eval $(call equiv_job,revision2_fault,gemm_cluster-revision2,$(REV2_PROOF)/fau
 # run at 8 threads whatever THREADS is.
 $(EQUIV)/revision2_final/passed $(EQUIV)/revision2_table/passed $(EQUIV)/revision2_fault/passed: THREADS := 8
 
-# The proof must reject the table applied with one spare input left on its
-# tie net (eqcheck's exit 3).
+# The proof must find the table applied with one spare input left on its
+# tie net not equivalent (eqcheck's exit 1).
 .PHONY: revision2-equiv-fault
 revision2-equiv-fault:
 	@$(MAKE) --no-print-directory equiv-revision2_fault > $(EQUIV)/revision2_fault.log 2>&1; \
-	if grep -q 'revision2_fault: exit 3 ' $(EQUIV)/revision2_fault/time.txt 2>/dev/null; then \
+	if grep -q 'revision2_fault: exit 1 ' $(EQUIV)/revision2_fault/time.txt 2>/dev/null; then \
 	  echo "FAULT FOUND: the proof rejected the ECO with $(REV2_FAULT_PIN) left on its tie net"; \
 	else \
 	  cat $(EQUIV)/revision2_fault.log; echo "FAULT MISSED OR NOT RUN: the ECO with $(REV2_FAULT_PIN) on its tie net"; exit 1; \
