@@ -215,4 +215,5 @@ IR_CLUSTER          := $(REV2)
 HANDOFF_CLUSTER     := $(REV2)
 SOURCES_LAYOUT      := $(REV2)
 SPARES_CLUSTER_DEF  := $(REV2)/final.def
+SPARES_LISTED       := eco/revision2_spare_misses.txt
 ECO_CHECKS          := function-revision2 four-state-revision2 reset-x-revision2

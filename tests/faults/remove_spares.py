@@ -5,8 +5,8 @@
 
 """Writes a copy of a DEF without the spare groups around a unit: every
 group with a cell within the reach of one of the unit's registers, corner
-to corner. Only the components are removed. Their pins stay in the nets,
-so the copy serves a check that reads the components alone."""
+to corner. The components and their pins in the nets are removed. The
+wires stay, so the copy serves a check that reads connectivity alone."""
 
 import argparse
 import math
@@ -16,6 +16,7 @@ from pathlib import Path
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 SPARE_CELL = re.compile(r"^(spare_\d+)_\w+$")
+SPARE_PIN = re.compile(r"\(\s+(spare_\d+)_\w+\s+\w+\s+\)")
 REGISTER = re.compile(r"^(SDFH|DFF)")
 
 
@@ -60,23 +61,32 @@ def main():
             removed.add(group)
     cells = sum(1 for group, _ in spares if group in removed)
 
-    # Copy without the removed groups' cells
-    inside = False
+    # Copy without the removed groups' cells and pins
+    section = None
+    pins = 0
     with open(args.source) as source, open(args.out, "w") as out:
         for line in source:
             if line.startswith("COMPONENTS "):
-                inside = True
+                section = "components"
                 count = int(line.split()[1])
                 line = f"COMPONENTS {count - cells} ;\n"
-            elif line.startswith("END COMPONENTS"):
-                inside = False
-            elif inside and line.lstrip().startswith("- spare_"):
+            elif line.startswith("NETS "):
+                section = "nets"
+            elif line.startswith("END "):
+                section = None
+            elif section == "components" and line.lstrip().startswith("- spare_"):
                 spare = SPARE_CELL.match(line.split()[1])
                 if spare and spare.group(1) in removed:
                     continue
+            elif section == "nets" and "( spare_" in line:
+                kept = SPARE_PIN.sub(lambda pin: "" if pin.group(1) in removed else pin.group(0), line)
+                pins += len(SPARE_PIN.findall(line)) - len(SPARE_PIN.findall(kept))
+                if not kept.strip():
+                    continue
+                line = kept
             out.write(line)
-    print(f"{len(removed)} spare groups ({cells} cells) within {args.reach:g} um of {len(registers)} registers of {args.unit} "
-          f"removed: {' '.join(sorted(removed))}")
+    print(f"{len(removed)} spare groups ({cells} cells, {pins} pins in nets) within {args.reach:g} um of "
+          f"{len(registers)} registers of {args.unit} removed: {' '.join(sorted(removed))}")
 
 
 if __name__ == "__main__":
