@@ -19,7 +19,7 @@ diff --git a/rtl/cluster_buffer_control.sv b/rtl/cluster_buffer_control.sv
    logic            port_valid_q;
    logic            port_last_q;
    logic            stage_valid_q;
-@@ -53,12 +54,33 @@ module cluster_buffer_control (
+@@ -53,12 +54,34 @@ module cluster_buffer_control (
    logic [5:0]      tail_address_q;
    logic            vector_write_q;
  
@@ -27,12 +27,13 @@ diff --git a/rtl/cluster_buffer_control.sv b/rtl/cluster_buffer_control.sv
 +  // Fill hold
 +  // ==========================================================================
 +
-+  // CTRL.FILL_HOLD is registered beside the port as an open flag, and then
-+  // with the reset. A held port closes like a full buffer. The early pass
-+  // takes only offers made while the port is open, so a word refused under
-+  // the hold does not hold back a finished reduction, and the stall flag
-+  // takes every offer. The open flag has no reset, since the register file
-+  // clears FILL_HOLD throughout the core reset.
++  // CTRL.FILL_HOLD is registered beside the port as an open flag, which
++  // gates fill_ready_q, and again with the reset for the early pass. A held
++  // port closes like a full buffer. The early pass takes only offers made
++  // while the port is open, so a word refused under the hold does not hold
++  // back a finished reduction, and the stall flag takes every offer. The
++  // open flag has no reset, since the register file clears FILL_HOLD
++  // throughout the core reset.
 +  logic open_q;
 +  logic ready_reset_q;
 +
@@ -54,7 +55,7 @@ diff --git a/rtl/cluster_buffer_control.sv b/rtl/cluster_buffer_control.sv
    logic accept;
    logic port_valid_d;
    logic stage_valid_d;
-@@ -124,6 +146,7 @@ module cluster_buffer_control (
+@@ -124,6 +147,7 @@ module cluster_buffer_control (
      if (!rst_n) begin
        fill_ready_q    <= 1'b0;
        offer_q         <= 1'b0;
@@ -62,21 +63,21 @@ diff --git a/rtl/cluster_buffer_control.sv b/rtl/cluster_buffer_control.sv
        port_valid_q    <= 1'b0;
        stage_valid_q   <= 1'b0;
        write_q         <= 1'b0;
-@@ -135,9 +158,10 @@ module cluster_buffer_control (
+@@ -135,9 +159,10 @@ module cluster_buffer_control (
        tail_last_q     <= 1'b0;
        vector_write_q  <= 1'b0;
      end else begin
 -      fill_ready_q    <= fill_ready_d;
 -      offer_q         <= fill_valid;
 -      port_valid_q    <= port_valid_d;
-+      fill_ready_q    <= fill_ready_d & ready_reset_q;
++      fill_ready_q    <= fill_ready_d & open_q;
 +      offer_q         <= fill_valid & ready_reset_q;
 +      valid_q         <= fill_valid;
 +      port_valid_q    <= port_valid_d & (fill_ready_q | ~advance);
        stage_valid_q   <= stage_valid_d;
        write_q         <= write_enable_d;
        write_address_q <= write_address_d;
-@@ -173,21 +197,7 @@ module cluster_buffer_control (
+@@ -173,21 +198,7 @@ module cluster_buffer_control (
    end
  
  
@@ -244,7 +245,7 @@ diff --git a/model/gemm_model_pkg.sv b/model/gemm_model_pkg.sv
  
 +  // A write that sets FILL_HOLD at edge E closes the fill port from edge E+HOLD_DELAY, and one that
 +  // clears it at edge F lets it transfer again from edge F+HOLD_DELAY
-+  localparam int HOLD_DELAY = 4;
++  localparam int HOLD_DELAY = 3;
 +
    class gemm_stall_model;
  

@@ -79,22 +79,23 @@ spare_13_buf         A     eco_hold_n_2
 spare_13_buf         Y     eco_hold_n_3
 
 # The port's open flag in group 14 beside the port: its flop holds the
-# inverted FILL_HOLD. ready_reset_q takes it with the reset, and gates
-# fill_ready_q and the early pass's offer register at their reset inputs.
+# inverted FILL_HOLD. fill_ready_q takes it at its reset input, and
+# ready_reset_q takes it with the reset and gates the early pass's offer
+# register at its reset input.
 spare_14_flop0       D     eco_hold_n_3
-spare_14_aoi22       A1    net26297
-spare_14_aoi22       A2    net26297
-spare_14_aoi22       B1    spare_14_flop0_q
-spare_14_aoi22       B2    spare_14_flop0_q
-spare_14_aoi22       Y     eco_ready_reset_next
-u_buffer_control.ready_reset_q$_DFF_P_  D  eco_ready_reset_next
 spare_14_nor2        A     net26297
-spare_14_nor2        B     _11898_
+spare_14_nor2        B     spare_14_flop0_q
 spare_14_nor2        Y     eco_fill_open
-_45342_              B     eco_fill_open
+u_buffer_control.ready_reset_q$_DFF_P_  D  eco_fill_open
 spare_14_inv         A     eco_fill_open
 spare_14_inv         Y     eco_fill_open_n
 _45606_              B     eco_fill_open_n
+spare_14_aoi22       A1    net26297
+spare_14_aoi22       A2    net26297
+spare_14_aoi22       B1    _11898_
+spare_14_aoi22       B2    _11898_
+spare_14_aoi22       Y     eco_offer_open
+_45342_              B     eco_offer_open
 
 # Copy of every offer for the stall flag, group 04 between the fill_valid
 # pin and the port's registers
