@@ -147,7 +147,24 @@ measures, a clock skew of 38.9 ps, a latency of 452.2 ps and a port skew of
 
 The timing views give the earliest and the latest insertion from each
 clock pin to the registers at a rising edge with zero input slew, without
-derates. ``make handoff`` writes the views, and ``make signoff`` runs it.
+derates, as the following table lists. The figures are read from the clock
+tree path tables of the clock pins in the functional views of the release
+2.0 build (clean checkout of commit cbcfe79). The SS and FF views are the
+ones that the view check read there (``make view-check``, section 7). The
+TT view was written afterwards from the same final layouts by the target
+of that file (``make build/handoff/gemm_cluster/gemm_cluster_func_typical.lib``),
+which also wrote the tile's TT view that it is built on.
+
+=======  ======================  ======================
+Corner   clk, min to max (ps)    pclk, min to max (ps)
+=======  ======================  ======================
+SS       415.8 to 477.8          94.7 to 103.0
+TT       309.3 to 357.7          70.6 to 76.7
+FF       248.6 to 291.3          57.0 to 62.1
+=======  ======================  ======================
+
+The spread of the clock report above also counts the clock pins of the
+tiles, which the views do not, so it is wider than the range of the views.
 
 The tile's own tree adds 247.1 ps at SS, 181.9 ps at TT and 145.1 ps at FF
 from its clk pin, on average over its 4,602 clock pins, with a spread of
@@ -180,13 +197,51 @@ rst_n and presetn are asynchronous. The wire from each to its synchronizer's
 first stage is bounded to one core period (680 ps) without clock latency,
 and has no hold check.
 
-The timing at the pins that these budgets leave is measured by the view
-check on the routed cluster (``make view-check``, section 7), which ``make
-signoff`` runs. It gives the setup and hold that each input bus asks and
-the window after the clock edge in which each output bus changes, the worst
-of each bus, counted from the clock edge at the cluster's pin, with the 5%
-derates and without uncertainty. No port path passes through a memory, so
-these figures do not rest on the memories' models.
+The timing at the pins that these budgets leave is listed in the following
+two tables, as the view check (``make view-check``, section 7) measured it
+on the routed cluster in the release 2.0 build (clean checkout of commit
+cbcfe79). Every figure is the worst of its bus, counted from the clock edge
+at the cluster's pin under the view constraints, with the 5% derates and
+without uncertainty or input drivers. No port path passes through a
+memory, so these figures do not rest on the memories' models. The inputs
+ask the setup and hold of the first table. A negative setup means that
+data may arrive after the edge, and a negative hold that it may change
+before the edge.
+
+===========  ===============  ===============  ==============  ==============
+Inputs       Setup, SS (ps)   Setup, FF (ps)   Hold, SS (ps)   Hold, FF (ps)
+===========  ===============  ===============  ==============  ==============
+fill_data    -141.8           -121.8           341.5           218.1
+fill_valid   -172.6           -126.6           316.6           206.7
+res_ready    -189.0           -132.8           366.4           223.0
+apb_paddr    41.5             7.8              39.9            33.9
+apb_pwdata   34.0             4.4              46.0            35.2
+apb_psel     211.5            97.2             2.6             13.2
+apb_penable  188.6            84.7             -1.9            12.9
+apb_pwrite   16.3             -3.0             38.0            33.1
+scan_in      18.1             -2.1             343.9           223.1
+===========  ===============  ===============  ==============  ==============
+
+The outputs change within the window of the second table after the edge.
+
+===========  ===============  ===============  ===============  ===============
+Outputs      Latest, SS (ps)  Latest, FF (ps)  Earliest, SS     Earliest, FF
+                                               (ps)             (ps)
+===========  ===============  ===============  ===============  ===============
+fill_ready   664.9            369.8            563.1            322.5
+res_data     732.2            420.1            524.0            306.8
+res_valid    641.6            367.5            552.4            318.2
+apb_prdata   329.4            168.7            205.6            110.8
+apb_pready   332.5            170.7            274.2            144.7
+apb_pslverr  315.1            165.2            253.7            136.1
+scan_out     698.9            390.1            258.3            137.6
+===========  ===============  ===============  ===============  ===============
+
+scan_en and test_mode are constant in the functional mode and have no
+figures, and the resets are covered in section 7. In the same run the SS
+and FF views agreed with all 64 judged figures within the check's limits,
+and the largest difference was 7.3 ps, on the latest output time of
+scan_out at FF.
 
 2 Releases
 ==========
@@ -736,6 +791,15 @@ input, and the chip should time the views in the same way. The memories'
 own 10% derate stays inside the views. The views of the cluster are built on
 the tile's views of the same mode and corner.
 
+The cluster's minimum period of clk is 636.6 ps at SS without uncertainty,
+as read from gemm_cluster_func_slow, the view that the view check read in
+the release 2.0 build (clean checkout of commit cbcfe79). That figure does
+not cover the paths inside a tile, for which the tile's view of the same
+build (gemm_tile_func_slow) gives 643.0 ps. The period of clk must
+therefore be at least 643.0 ps at SS before uncertainty. This agrees with
+the 17.0 ps of setup margin that the tile alone has at 680 ps with 20 ps of
+uncertainty (below).
+
 Timed flat, with the routed netlists and parasitics of the eight tiles in
 place of their views, the cluster meets setup and hold in both modes at SS
 and FF (``make flat-timing`` on the final layouts of the release 2.0
@@ -761,10 +825,11 @@ with the routed cluster, timed on its netlist with the tile's views and its
 SPEF under the same view constraints, one corner a session. Every input
 group's setup and hold and every output group's latest and earliest time
 from the clock edge must agree within 5 ps or 3% of the routed figure,
-whichever is larger. The check judges 64 figures, and ``make signoff``
-runs it with ``make handoff``. The reset pairs are listed but not judged,
-for the reason above. ``make view-check-fault`` times the FF view as the
-SS one and must see the check fail.
+whichever is larger. The check judges 64 figures. ``make signoff`` runs
+it, and it writes only the functional views at SS and FF that it reads, so
+the other views come from ``make handoff``. The reset pairs are listed but
+not judged, for the reason above. ``make view-check-fault`` times the FF
+view as the SS one and must see the check fail.
 
 8 Scan and test pins
 ====================
