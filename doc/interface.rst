@@ -58,6 +58,11 @@ only at ``clk`` edges. Once ``res_valid`` is 1 it stays 1, and ``res_data`` hold
 value, until the word is accepted or the core is reset. The cluster places no
 such rule on ``fill_valid``, which the sender may withdraw.
 
+Where ``fill_ready`` is 1 at an edge at which no word is transferred, it is
+also 1 at the next edge, unless FILL_HOLD (section 5.2) or a core reset
+(section 6.1) closes the port at that edge. ``fill_ready`` therefore falls
+only after an edge that transfers a word, or where the port is closed.
+
 3 Fill word
 ===========
 
@@ -127,16 +132,19 @@ it stood before that edge, and a write takes effect at it.
 5.2 Register map
 ----------------
 
-The map is revision 1, which ID.REVISION shows. Revision 1 adds FILL_STALLS
-and RESULT_STALLS to the map of revision 0 and leaves the other registers
-and the ports as they were. The registers are listed in the following
+The map is revision 2, which ID.REVISION shows, and release 2.1 of the
+cluster carries it. Revision 2 adds FILL_HOLD to CTRL and leaves the pins,
+the other registers and the other bits as revision 1 had them. Revision 1
+added FILL_STALLS and RESULT_STALLS to the map of revision 0 and left the
+other registers and the ports as they were. Release 2.0 carries revision 1,
+whose ID reads 0x4E47_0104. The registers are listed in the following
 table. Offsets are byte addresses, and 0x028 and above are not in the map.
 
-======  =============  ======  ============  ========================================================
+======  =============  ======  ============  =================================================================
 Offset  Name           Access  Reset         Fields
-======  =============  ======  ============  ========================================================
-0x000   ID             RO      0x4E47_0104   [31:16] 0x4E47, [11:8] REVISION, [3:0] COLUMNS
-0x004   CTRL           RW      0x0000_0003   [0] RUN, [1] COUNT, [2] CLEAR (write 1, reads 0)
+======  =============  ======  ============  =================================================================
+0x000   ID             RO      0x4E47_0204   [31:16] 0x4E47, [11:8] REVISION, [3:0] COLUMNS
+0x004   CTRL           RW      0x0000_0003   [0] RUN, [1] COUNT, [2] CLEAR (write 1, reads 0), [3] FILL_HOLD
 0x008   STATUS         RO      0x0000_0001   [0] IDLE
 0x00C   ERROR          W1C     0x0000_0000   [0] DEPTH
 0x010   KSTEPS         RO      0x0000_0000   k-steps issued to the tiles while COUNT was 1
@@ -145,7 +153,7 @@ Offset  Name           Access  Reset         Fields
 0x01C   SCRATCH        RW      0x0000_0000   [31:0] free for software
 0x020   FILL_STALLS    RO      0x0000_0000   fill port stalls while COUNT was 1
 0x024   RESULT_STALLS  RO      0x0000_0000   result port stalls while COUNT was 1
-======  =============  ======  ============  ========================================================
+======  =============  ======  ============  =================================================================
 
 RUN
     The sequencer issues k-steps to the tiles only while RUN is 1. Clearing
@@ -170,6 +178,35 @@ COUNT and CLEAR
     together. Cycles while COUNT is 0 are not counted, so setting COUNT
     again without CLEAR continues the window as if the stopped cycles had
     not been.
+
+FILL_HOLD
+    While FILL_HOLD is 1 the fill port accepts no word. A write that sets
+    FILL_HOLD at edge E (the edge at which the core carries out the write,
+    section 5.1) closes the port from edge E+3. A transfer can still take
+    place at edges up to E+2, and ``fill_ready`` is 0 from edge E+3 on.
+    After a write that clears FILL_HOLD at edge F, ``fill_ready`` stays 0
+    through edge F+2, and the port can transfer again from edge F+3.
+
+    The words accepted before the port closes stay in the buffer and are
+    issued, computed and sent as in an uninterrupted run. A reduction whose
+    last word has been accepted is issued under the hold as RUN allows, also
+    while ``fill_valid`` stays 1, because a word refused under the hold does
+    not keep the buffer from passing that reduction on. The cluster therefore
+    drains, and STATUS.IDLE becomes 1 once every accepted reduction is
+    complete and its results are sent. A reduction that the hold cuts
+    waits for its remaining words. Its accepted words stay in the buffer,
+    except those of a half that was already full with 64 words, which are
+    issued, and IDLE stays 0 until the reduction is complete.
+
+    Every edge from E+3 to F+2 at which ``fill_valid`` is 1 is a fill
+    stall, and FILL_STALLS counts it two edges later, as it does every
+    stall (below). FILL_HOLD reads back in CTRL[3], and CLEAR still reads 0.
+    The core reset clears FILL_HOLD, since it returns CTRL to its reset
+    value, and an APB reset leaves FILL_HOLD as it was, like CTRL's other
+    bits. Software that resets the APB side alone must therefore clear
+    FILL_HOLD itself. With FILL_HOLD at 0 every rule of revision 1 holds,
+    and revision 1 software runs unchanged, provided that it writes 0 to
+    CTRL[3].
 
 FILL_STALLS and RESULT_STALLS
     FILL_STALLS counts the rising ``clk`` edges at which ``fill_valid`` is 1
@@ -209,7 +246,7 @@ REDUCTIONS
     Counts the k-steps issued with the last flag. It wraps at 2^32.
 
 REVISION
-    The revision of this register map, 1.
+    The revision of this register map, 2 (1 in release 2.0).
 
 6 Resets
 ========

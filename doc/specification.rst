@@ -36,7 +36,9 @@ of release 1.2, and release 1.4 recovered 16% of the tile's power at the
 same function and latency (section 9.5). Release 2.0 lays out both levels
 again from the RTL, on smaller outlines and with spare cells for later
 metal-only changes (section 8), and synchronizes presetn into clk as well
-(section 6.4).
+(section 6.4). Release 2.1 carries register map revision 2, which adds a
+hold of the fill port (section 4.9), as a metal-only ECO on release 2.0's
+routed cluster built from its spare cells. Its tile is release 2.0's.
 
 The main figures are listed in the following table.
 
@@ -214,7 +216,8 @@ of lane 9 are ignored.
 
 fill_ready is driven from a register, through the reset gate of section 6.2,
 and is computed one cycle ahead from the buffer ownership that the next cycle
-will have.
+will have. In release 2.1 the fill hold also clears that register (section
+4.9).
 
 4.2 Operand buffer
 ------------------
@@ -243,7 +246,8 @@ address 0. Ownership moves by these rules:
 - A half also passes early when it holds a written word with the last flag,
   no fill word is offered and no accepted word is still in the fill pipeline.
   The fill side then continues at the first address of the other half, and
-  the unused addresses of the passed half are skipped.
+  the unused addresses of the passed half are skipped. In release 2.1 an
+  offer that the fill hold refuses does not count (section 4.9).
 - A half returns to the fill side at the edge at which the sequencer issues
   the read of the last written word in it. A read is issued at the edge that
   registers its address, and the macro performs it at the next edge.
@@ -343,7 +347,8 @@ stays on the port until it is accepted.
 The register file, specified in the interface's section 5, lies in the clk
 domain at the west end of the south band, beside the APB bridge. The bridge
 lies in the pclk domain and passes each access to the register file through
-the handshake of section 6.4.
+the handshake of section 6.4. In release 2.1 the register file also holds
+FILL_HOLD, whose way to the fill port section 4.9 describes.
 
 4.8 Stall counters
 ------------------
@@ -355,42 +360,58 @@ stall is registered as a one-bit flag near the port and carried to the
 register file through registers, where it is counted. No pin is added or
 moved.
 
-The flags are formed from copies of the port registers, not from the
-registers themselves. A flag must add no load to a net that drives a port
-output, and the path from fill_valid to the data pin of fill_ready_q is the
-cluster's slowest, with a flow slack of +2.3 ps at SS in release 1.2. Layout
-trials that tapped that data net, or the fill_valid net at its pin, lost 5
-to 35 ps on it. The registers that form and carry the flags are listed in
-the following table.
+In release 2.0 both flags are formed from copies of the port registers,
+not from the registers themselves. A flag must add no load to a net that
+drives a port output, and the path from fill_valid to the data pin of
+fill_ready_q is the cluster's slowest, with a flow slack of +2.3 ps at SS in
+release 1.2. Layout trials that tapped that data net, or the fill_valid net
+at its pin, lost 5 to 35 ps on it. There fill_ready_seen_q takes
+fill_ready_copy, ``ready_reset_q & (~port_valid_q | ~stage_valid_q |
+write_q)``, which equals fill_ready_q at every edge, since fill_ready_q is
+formed from the same terms before they are registered. fill_stall_q takes
+offer_q, the port register's copy of fill_valid.
+
+Under the fill hold of revision 2 neither copy holds. The hold clears
+fill_ready_q while the port register empties, and offer_q leaves out the
+offers that the hold refuses (section 4.9). Release 2.1 therefore forms the
+fill flag from fill_ready_q itself and from valid_q, a new register beside
+the port that takes every offer. On the release 2.1 layout,
+fill_ready_seen_q takes a buffered branch of fill_ready_q's output, and
+valid_q takes fill_valid behind the pin's hold buffer. The worst setup
+slack at SS of the fill port's paths, from fill_valid into fill_ready_q and
+from fill_ready_q to its pin, is (figure from the release 2.1 run). The
+registers that form and carry the flags in release 2.1 are listed in the
+following table.
 
 =====================  ======================  ===========================================
 Register               Module                  Next state
 =====================  ======================  ===========================================
-ready_reset_q          cluster_buffer_control  The buffer control's rst_n, so it holds the
-                                               reset that fill_ready_q's last step saw
-fill_ready_seen_q      gemm_cluster            fill_ready_copy, fill_ready_q formed again
-                                               from registers that take the same step
-fill_stall_q           gemm_cluster            offer_q (the port register's copy of
-                                               fill_valid) and not fill_ready_seen_q
+valid_q                cluster_buffer_control  fill_valid, and 0 in the buffer control's
+                                               reset
+fill_ready_seen_q      gemm_cluster            fill_ready_q
+fill_stall_q           gemm_cluster            valid_q (output fill_offer_q) and not
+                                               fill_ready_seen_q
 out_valid_copy_q       cluster_result_fifo     out_valid_q formed again from the FIFO's
                                                registers and res_ready
 result_stall_q         gemm_cluster            out_valid_copy_q and not res_ready
 result_stall_relay_q   gemm_cluster            result_stall_q
 =====================  ======================  ===========================================
 
-fill_ready_copy is ``ready_reset_q & (~port_valid_q | ~stage_valid_q |
-write_q)``, which equals fill_ready_q at every edge, since fill_ready_q is
-formed from the same terms before they are registered. fill_ready_seen_q
-therefore holds the fill_ready that the port sampled at the last edge, and
-fill_stall_q is formed one edge after the port samples. The result flag is
-formed at the edge at which the port samples, and passes the relay register
-because its wire to the register file is about twice as long (section 8.2).
-Both flags therefore reach the counters two edges after the port samples
-(*Norham-GEMM cluster interface*, section 5.2). out_valid_copy_q leaves out
-the result port's reset synchronizer, and differs from out_valid_q only at
-the edges at which the cluster enters reset. res_ready, the one port that a
-flag still reads, reaches result_stall_q through one buffer of its own at
-the pin.
+fill_ready_seen_q holds the fill_ready that the port sampled at the last
+edge, less the port's reset gate, and fill_stall_q is formed one edge after
+the port samples. The result flag is formed at the edge at which the port
+samples, and passes the relay register because its wire to the register
+file is about twice as long (section 8.2). Both flags therefore reach the
+counters two edges after the port samples (*Norham-GEMM cluster
+interface*, section 5.2). out_valid_copy_q leaves out the result port's
+reset synchronizer, and differs from out_valid_q only at the edges at
+which the cluster enters reset. res_ready reaches result_stall_q through
+one buffer of its own at the pin.
+
+While the hold closes the fill port, fill_ready_q is 0, so every edge at
+which fill_valid is 1 sets the fill flag. A hold set at edge E and cleared
+at edge F thus adds a stall for each offer at edges E+3 to F+2, counted two
+edges later like any other.
 
 Stalls at the two edges before the register file carries out accesses
 again after a core reset are not counted, because the fill port's registers
@@ -436,6 +457,109 @@ entered reset and cleared req, at the second and third pclk edges after
 presetn falls, and with pclk edges 10 ns apart the core can leave its reset
 well before that. A core reset of the acknowledge register would also make
 a held request look pending again after a core reset alone, and replay it.
+
+4.9 Fill hold
+-------------
+
+Register map revision 2 adds FILL_HOLD (CTRL[3]), which closes the fill
+port while it is 1, and sets ID.REVISION to 2 (*Norham-GEMM cluster
+interface*, section 5.2). Release 2.1 carries it as a metal-only ECO on
+release 2.0's routed cluster. No pin is added or moved.
+
+FILL_HOLD is a register of the register file (u_registers.fill_hold_q). A
+write of CTRL loads it, and the register file's reset clears it
+synchronously, as it does CTRL's other bits. The spare scan flop that
+carries it has no reset pin, and like every register built from the kit's
+flops it takes its reset through logic at its D input (section 6.1).
+
+The hold reaches the port through three registers, and ready_reset_q
+takes it from the second of them for the early pass. They are listed in the
+following table with the edge at which each takes a write of CTRL that the
+register file carries out at edge E.
+
+=====================  ======================  ==========================================  =====
+Register               Module                  Next state                                  Edge
+=====================  ======================  ==========================================  =====
+fill_hold_q            cluster_registers       request_data[3] on a write of CTRL, and 0   E
+                                               in the register file's reset
+open_q                 cluster_buffer_control  Not fill_hold, no reset                     E+1
+fill_ready_q           cluster_buffer_control  fill_ready_d and open_q, and 0 in the       E+2
+                                               buffer control's reset
+ready_reset_q          cluster_buffer_control  The buffer control's rst_n and open_q       E+2
+=====================  ======================  ==========================================  =====
+
+fill_ready is therefore 0 from edge E+3, and after a write that clears
+FILL_HOLD at edge F the port can transfer again from edge F+3. The register
+file stands at the west end of the south band and the fill port in its
+middle. open_q is therefore registered beside the port, and the wire from
+fill_hold_q to open_q, about (figure from the release 2.1 run) long, has a
+whole cycle. Its setup slack at SS is (figure from the release 2.1 run).
+open_q needs no reset, because FILL_HOLD is 0 throughout the core reset,
+and open_q is therefore 1 long before the reset ends.
+
+fill_ready_q takes open_q directly and keeps the buffer control's reset.
+A held port thus closes as it does at a full buffer. With FILL_HOLD at 0
+the fill port's edges are those of revision 1, and fill_ready rises after
+a core reset at the same edge as in release 2.0 (section 6.2).
+
+In release 2.0, ready_reset_q held only the reset, for the stall flag's
+copy of fill_ready_q (section 4.8). It now takes the reset and open_q, and
+gates only offer_q, the early pass's copy of fill_valid (section 4.2). The
+offers that the hold refuses therefore do not keep a half that holds a
+finished reduction from passing early. This gating differs from revision 1
+only at the first edge after a core reset, when the buffer is empty and no
+early pass can happen.
+
+Outside reset, release 2.0 clears fill_ready_q only while the stage is
+full and cannot move on, so the port register keeps its word whenever it
+does not capture. The hold can clear fill_ready_q at an edge at which the
+stage can take the port register's word. The word then moves on, and
+port_valid_q is cleared although the port register captures nothing.
+fill_ready_d still counts the port register as full at that edge, which
+costs the port at most one ready cycle after the hold ends.
+
+The cluster testbench of revision 2 checks the hold in its fill_hold run.
+It sets and clears FILL_HOLD at random in traffic, with and without RUN,
+and checks that fill_ready is 0 at every edge that the hold closes. Outside
+the hold, fill_ready must be 1 at every edge at which the port register is
+known to be empty, the first edge after each release included. The run
+also drains reductions whose last word is accepted from one edge before
+the write to the last edge before the port closes, with fill_valid held at
+1 while the port is closed, and checks that the results arrive and that
+STATUS.IDLE reads 1 with the hold still set. CTRL reads and the stall
+counters are compared with the model throughout. The last steps apply a
+core reset, which must clear FILL_HOLD, an APB reset, which must keep it
+and the port closed, and both resets together.
+
+The spare cells that release 2.1 connects are listed in the following
+table. The unused inputs of each group stay on its tie net, and the tie
+nets of groups 00 and 01 also hold low one input each of the gates that
+form response bits 3 and 9.
+
+========  ===================================  ===================================  ================================================
+Group     Place                                Cells                                Function
+========  ===================================  ===================================  ================================================
+spare_11  Above the register file              flop0, INV, OAI22, NAND2, NOR2,      fill_hold_q. The OAI22 and the INV form the
+                                               OAI21, BUF                           write multiplexer, the NAND2 and the NOR2 as an
+                                                                                    inverter the reset AND, the OAI21 as an inverter
+                                                                                    gives FILL_HOLD for the read, and the BUF starts
+                                                                                    the wire to the port
+spare_00  West end of the south band           NOR2, AOI22, AOI21                   CTRL[3] of the read response
+spare_01  West end of the south band           NOR2, AOI22, AOI21, INV, NAND2       ID.REVISION 2, bits 9 and 8 of the response
+spare_12  On the way to the port               BUF                                  Wire to the port
+spare_13  On the way to the port               BUF                                  Wire to the port
+spare_14  Beside the fill port                 flop0, NOR2, INV, AOI22              open_q, which holds FILL_HOLD inverted. The
+                                                                                    NOR2 forms rst_n and open_q for ready_reset_q,
+                                                                                    the INV its inverse for the reset input of
+                                                                                    fill_ready_q, and the AOI22 as a NOR2 rst_n and
+                                                                                    ready_reset_q for the reset input of offer_q
+spare_04  Between the fill_valid pin and the   flop0, AOI22, INV, OAI21             valid_q with its reset, and the clear of
+          port's registers                                                          port_valid_q
+========  ===================================  ===================================  ================================================
+
+The generated table of spare groups of the release 2.1 layout, beside
+this document, lists the state of each group, used or free, and the cells
+that each used group connects.
 
 5 Throughput and workloads
 ==========================
@@ -581,7 +705,8 @@ its word is then discarded by the reset. None completes at edge 3 or later
 
 Release is counted the same way from the first edge that samples rst_n high.
 The core leaves reset after edge 2 of the release, the tiles one edge later,
-and fill_ready rises at the next edge with the buffer empty.
+and fill_ready rises at the next edge with the buffer empty. Release 2.1
+keeps these edges, because the core reset clears FILL_HOLD (section 4.9).
 
 The core reset clears the buffer pointers, reductions, stored results, result
 words and registers of the core, so SCRATCH reads 0 and ERROR is clear after
@@ -681,6 +806,15 @@ Access in the first cycle after either reset ends      Performed normally, possi
                                                        wait states
 =====================================================  ==========================================
 
+The cluster testbench of revision 2 checks the first and the last APB
+reset row in a directed run, apb_reset_drop. During traffic on both ports,
+16 writes of SCRATCH each meet an APB reset of 4 to 8 pclk cycles, whose
+presetn falls either more than one clk cycle before the pclk edge that
+starts the write or more than two clk cycles after it. The run checks that
+the end of every write is lost, that the first access after the reset ends
+normally, and that SCRATCH holds its old value after a dropped write and
+the new one after a performed write, also 20 to 200 clk cycles later.
+
 6.5 Both resets and minimum lengths
 -----------------------------------
 
@@ -729,6 +863,16 @@ A presetn pulse shorter than the minimum must be avoided, because the
 core's synchronizer of presetn can catch a pulse that the bridge's misses.
 The core then drops a pending request, and the bridge, still out of reset,
 ends the access with the response registers of the access before it.
+
+The cluster testbench of revision 2 checks both outcomes of such a pulse in
+a directed run, apb_reset_short. It places 18 presetn pulses between the
+rising pclk edge that starts an access and the next falling edge, so that
+only the core's synchronizer can catch them, during traffic on both ports.
+Where the pulse covers the first clk edge after the start, the run checks
+that the access ends with the response of the access before it (a read of
+SCRATCH, a read of an unmapped address with apb_pslverr = 1, or a read of
+ID) and that SCRATCH is unchanged. Where the pulse starts after that edge,
+it checks that the access is performed and ends normally.
 
 6.6 Crossings
 -------------
@@ -935,7 +1079,10 @@ The RTL was frozen at commit 2fd15ab. Later RTL changes need a reason from a
 report, a review or a failing test. Three have been made since: the tile's
 power recovery (section 9.5), register map revision 1 (section 4.8), which
 releases 1.3 and 1.4 carried as a patch, and the synchronizer of presetn
-into clk (section 6.4). Release 2.0 lays out both levels from this RTL. The
+into clk (section 6.4). Release 2.0 lays out both levels from this RTL.
+Register map revision 2 is kept out of it. Release 2.1 carries that change
+as a patch, which the build applies to a copy of the RTL, and as a
+metal-only ECO on release 2.0's routed cluster (section 4.9). The
 outlines follow the specification's utilization, tile at most 6,840 um2
 and cluster at most 135,400 um2 of die. The outlines of release 2.0 are
 given in the following table.
@@ -1082,6 +1229,9 @@ Sequencer       238        23.44
 Fill port       1,485      28.71
 Result port     1,592      31.30
 ==============  =========  ==========
+
+Release 2.1 uses seven of the cluster's groups for register map revision 2
+(section 4.9).
 
 8.7 Tile port budgets
 ---------------------
