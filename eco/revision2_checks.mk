@@ -46,3 +46,10 @@ own-checks: gate-level-revision2 scan-shift-revision2 reset-x-revision2 four-sta
   revision2-frozen-check
 own-checks-faults: gate-level-revision2-fault revision2-equiv-fault
 
+
+# The cluster's abstract written from the ECO's layout must be release
+# 2.0's byte for byte (the digest of make handoff on release 2.0's final
+# layout).
+.PHONY: revision2-abstract-check
+revision2-abstract-check: $(HANDOFF_OUT)/gemm_cluster/gemm_cluster.lef
+	cd $(HANDOFF_OUT) && sha256sum --check $(CURDIR)/eco/release-2.0-abstract.sha256
