@@ -17,9 +17,9 @@ were recomputed, and only faults shown by a failing case were reported
 (R1 to R9). Later changes to the architecture were reviewed in the same way,
 which gave cases C1 to C3, register map revision 1 gave C4, and the tile's
 power recovery C5. C6 records the new layouts of release 2.0 in the same
-form.
+form, and C7 register map revision 2.
 
-All fourteen findings were accepted, and their fixes are part of the
+All fifteen findings were accepted, and their fixes are part of the
 specification. The fix of R6 was replaced by that of C1, and the fix of R1
 was amended by that of C2. A serious finding breaks the function or a target
 in normal use, and a moderate one breaks it in a corner case or through an
@@ -174,4 +174,16 @@ target that gives them.
 |      |                                          |          |                                          | fails. Bump sweeps at both     |
 |      |                                          |          |                                          | memory counts: 0 of 32 origins |
 |      |                                          |          |                                          | over. View check 64 of 64.     |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C7   | Register map revision 2's FILL_HOLD      | Serious  | The port register empties when           | Cluster bench run fill_hold    |
+|      | clears fill_ready_q by force, which      |          | fill_ready_q is 0 and the stage          | (seed 10, and 1 to 4): drain   |
+|      | breaks the rule that fill_ready_q at 0   |          | advances, and fill_ready_d counts it     | cases with the last word one   |
+|      | keeps the port register's word. A word   |          | full for that edge. The stall flag reads | edge before, at and after the  |
+|      | in the port register while the stage     |          | fill_ready_q and a copy of every offer.  | write; each fault is caught by |
+|      | advanced was written at every edge of    |          | The early pass takes only offers made    | it. The run at gate level on   |
+|      | the hold (one word at buffer addresses   |          | while the port is open (4.9).            | the ECO's netlist passes, and  |
+|      | 95, 96, 97 and on in a trace), and a     |          |                                          | fails on the table with one    |
+|      | refused offer held back the early pass,  |          |                                          | spare input on its tie net.    |
+|      | so a finished reduction never drained    |          |                                          | Sign-off of the ECO:           |
+|      | under the hold.                          |          |                                          | @SIGNOFF@.                     |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+

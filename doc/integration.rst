@@ -38,16 +38,22 @@ manifest.txt                        The layouts the views came from and a digest
 
 The kit has one set of extraction rules, so one SPEF serves every corner.
 
-Release 2.0 lays out the tile and the cluster again from the RTL, on new
-outlines (section 2.3). The figures below come from the release 2.0 build,
-and each names the run that made it. The outlines, pins, clock, scan and
-flat timing figures come from the final layouts. The power and the drop
-come from the whole sign-off run with ``--record`` of each level, the
-cluster's made on its layout before the DRC place, which moves no cell and
-routes 14 nets again. The pin timing of the views, the drop at each tile
-placement and the drop at the other bump origins are measured by the make
-targets that their sections name, which ``make signoff`` runs (section
-9).
+Release 2.1 is release 2.0's layout with register map revision 2 added as
+a metal-only ECO (section 2.4). The tile is release 2.0's byte for byte,
+and the cluster keeps release 2.0's outline, pins, abstract, supply grid,
+cells and places. The figures of sections 1 and 5 to 8 are release 2.0's,
+from the release 2.0 build, and each names the run that made it, unless it
+names release 2.1. Section 2.4 gives what the ECO changes, with release
+2.1's figures.
+
+Release 2.0 laid out the tile and the cluster again from the RTL, on new
+outlines (section 2.3). The outlines, pins, clock, scan and flat timing
+figures come from the final layouts. The power and the drop come from the
+whole sign-off run with ``--record`` of each level, the cluster's made on
+its layout before the DRC place, which moves no cell and routes 14 nets
+again. The pin timing of the views, the drop at each tile placement and
+the drop at the other bump origins are measured by the make targets that
+their sections name, which ``make signoff`` runs (section 9).
 
 1.1 Outline and pins
 --------------------
@@ -384,6 +390,45 @@ trimmed for slew only (*Norham-GEMM cluster specification*, sections 8.7
 and 8.8). The per-port budgets and the held clock arrival of release 1.4
 are gone, since the cluster is laid out again around the new tile.
 
+2.4 Release 2.1
+---------------
+
+Release 2.1 adds register map revision 2 (*Norham-GEMM cluster interface*,
+section 5.2) to release 2.0's routed cluster as a metal-only ECO (section
+3.4). Twenty-five spare cells of seven groups are connected, and 50 nets
+are routed again with every other wire held. No cell is added, removed,
+resized or moved. What changes for the chip is listed in the following
+table.
+
+===============================  ===================================================
+Item                             Release 2.1 against release 2.0
+===============================  ===================================================
+Tile                             Byte for byte release 2.0's: GDS, abstract,
+                                 netlist, SPEF and views
+Cluster outline, pins, abstract  Unchanged, as the sign-off's frozen check keeps
+                                 them; the abstract written from the ECO's layout
+                                 @LEF@
+Supply grid and bump feed table  Unchanged (``make sources-check`` passes on the
+                                 ECO's layout)
+ID register                      0x4E47_0204, REVISION 2 (0x4E47_0104)
+CTRL register                    [3] FILL_HOLD, reset 0; the reset value stays
+                                 0x0000_0003
+Fill port                        Closed from the third clk edge after a write that
+                                 sets FILL_HOLD; with FILL_HOLD at 0 its edges are
+                                 revision 1's
+Scan chains                      Unchanged: the used spare flops were already
+                                 stitched
+Clock tree                       Unchanged: 11,935 sinks, mean arrival at SS
+                                 451.1 ps (451.0 ps)
+Views, netlist, SPEF, GDS        Written again from the ECO's layout
+Spare groups                     7 of 40 used (27 cells with two tie cells), 33
+                                 free (section 4)
+Cluster power, sign-off's count  @POWER@, estimates
+===============================  ===================================================
+
+Software can tell the revisions apart by ID.REVISION. Revision 1 software
+runs unchanged on release 2.1 if it writes 0 to CTRL[3].
+
 3 ECO procedure
 ===============
 
@@ -502,6 +547,55 @@ A register whose next state changes must be named for the patch script, or
 the script keeps its old cone. The proof against the changed RTL then
 fails.
 
+3.4 Record of the revision 2 ECO
+--------------------------------
+
+Register map revision 2 was made in the metal-only way of section 3.2 on
+release 2.0's final cluster. ``make cluster`` checks the start against
+release 2.0's digests (``eco/release-2.0.sha256``: the cluster's final DEF
+and GDS, the tile's DEF, GDS, abstract and views), connects the pins of
+the committed table ``eco/revision2_connections.txt``, routes the changed
+nets and writes the ECO's folder ``build/gemm_cluster-revision2``. Its
+sign-off configuration holds the frozen table that ``eco/frozen_table.py``
+writes from the edit's lists, one reason a net. The spare cells used are
+listed in *Norham-GEMM cluster specification*, section 4.9, and in the
+generated spare table beside it.
+
+Four steps of section 3.2 proved wrong or incomplete, and the ECO was made
+as follows instead.
+
+- Step 1 reached the nearest complete groups 30 to 45 um from the register
+  file's read logic, and the response register's read paths have only 100 to
+  190 ps at SS. A spare gate at the end of such a path, or a tap of a weak
+  gate's output into a group that far away, cost up to 360 ps: the first
+  mappings missed setup at SS by up to 246 ps in the flow. The table
+  therefore takes buffered copies of the nets it reads, and puts the new
+  gates on the inputs that arrive early, such as one OR pair of a response
+  bit's OAI221 (its other input tied low) and the reset inputs of the fill
+  port's registers.
+- The 2:1 multiplexer of the FILL_HOLD register is an OAI22 on the
+  inverted write data and the flop's own inverted output, because the
+  kit's scan flops give QN alone. Gates wired with their input pairs joined
+  serve as NOR2, NAND2 and inverters.
+- The wire from the register file to the fill port, about 190 um through
+  three spare buffers, takes a whole cycle. A register of its own beside
+  the port (the open flag, in a spare flop) therefore takes FILL_HOLD
+  first, which adds one edge to the port's closing.
+- The sign-off's equivalence pairs registers by name, and by behaviour
+  where the names differ. A release 2.0 register left without readers was
+  paired with the new flag, and the check failed on three registers. The
+  revision 2 RTL keeps every register of release 2.0 in use (ready_reset_q
+  now gates the early pass's offer register), and both the sign-off's check
+  and the project's proof pass. The project's proofs run at 8 threads,
+  since at 4 the proof ended without an answer on one version of the table.
+
+The route of step 3 ran as planned, with two additions: a net left with
+its driver alone has no route, and the final stage judges the router's
+check against the start's own report, whose one violation (a supply wire
+beside tile 7's pin on M6) the sign-off's routing check does not see. The
+ECO moved no neighbouring wire: the sign-off's frozen check passed with
+M1 to M9 and V1 to V8 held but for the 50 listed nets.
+
 4 The next ECO
 ==============
 
@@ -517,6 +611,14 @@ off.
   release's digests.
 - It takes its spare cells from groups that earlier ECOs left unused, and
   its run record lists the spare cells that it used.
+
+After release 2.1, 33 groups are free and complete. Groups 00, 01, 04, 11,
+12, 13 and 14 keep their unused cells, which a next ECO may still connect
+but which the spare check no longer counts. Six bits of RESULT_STALLS'
+counter (``eco/revision2_spare_misses.txt``) lie 50.2 to 51.6 um from the
+nearest free group (spare_10), just beyond the specification's 50 um, and
+``make spares-check`` lists them. A change to them takes spare_10's cells,
+the unused cells of groups 00, 01 and 11, or new cells (section 3.3).
 
 5 Resets
 ========

@@ -376,10 +376,12 @@ fill_ready_q while the port register empties, and offer_q leaves out the
 offers that the hold refuses (section 4.9). Release 2.1 therefore forms the
 fill flag from fill_ready_q itself and from valid_q, a new register beside
 the port that takes every offer. On the release 2.1 layout,
-fill_ready_seen_q takes a buffered branch of fill_ready_q's output, and
-valid_q takes fill_valid behind the pin's hold buffer. The worst setup
-slack at SS of the fill port's paths, from fill_valid into fill_ready_q and
-from fill_ready_q to its pin, is (figure from the release 2.1 run). The
+fill_ready_seen_q takes fill_ready_q from the inverter that drives the
+fill lanes' capture enables, and valid_q takes fill_valid behind the pin's
+first hold buffer. In the whole sign-off run of the release 2.1 layout
+with ``--record``, the worst setup slack at SS from fill_valid is 20.8 ps
+into port_valid_q and 24.1 ps into fill_ready_q, and the fill_ready pin's
+own path has 167.2 ps. The
 registers that form and carry the flags in release 2.1 are listed in the
 following table.
 
@@ -492,8 +494,9 @@ fill_ready is therefore 0 from edge E+3, and after a write that clears
 FILL_HOLD at edge F the port can transfer again from edge F+3. The register
 file stands at the west end of the south band and the fill port in its
 middle. open_q is therefore registered beside the port, and the wire from
-fill_hold_q to open_q, about (figure from the release 2.1 run) long, has a
-whole cycle. Its setup slack at SS is (figure from the release 2.1 run).
+fill_hold_q to open_q, 188 um long through the buffers of groups 11, 12
+and 13, has a whole cycle. Its setup slack at SS is 142.0 ps in the same
+run.
 open_q needs no reset, because FILL_HOLD is 0 throughout the core reset,
 and open_q is therefore 1 long before the reset ends.
 
