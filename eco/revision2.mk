@@ -174,7 +174,7 @@ revision2-clock: $(REV2)/clock.txt
 	@cat $<
 
 revision2: revision2-start $(REV2)/final.gds $(REV2)/final.png revision2-clock revision2-frozen-check \
-  $(REV2)/eco_paths.txt
+  $(REV2)/eco_paths.txt $(REV2_SYNTH)
 
 cluster: revision2
 

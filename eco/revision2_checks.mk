@@ -42,9 +42,10 @@ function-revision2: $(REV2_SRC)/applied
 	  --out $(BUILD)/signoff/function_revision2
 
 .PHONY: scan-shift-revision2 reset-x-revision2 four-state-revision2 function-revision2
+# The fault runs need release 2.0's final netlist, so they run with the
+# whole sign-off rather than in CI, which stops the flow at the reroute.
 own-checks: gate-level-revision2 scan-shift-revision2 reset-x-revision2 four-state-revision2 \
-  revision2-frozen-check
-own-checks-faults: gate-level-revision2-fault revision2-equiv-fault
+  revision2-frozen-check gate-level-revision2-fault revision2-equiv-fault
 
 
 # The cluster's abstract written from the ECO's layout must be release
