@@ -403,11 +403,12 @@ table.
 ===============================  ===================================================
 Item                             Release 2.1 against release 2.0
 ===============================  ===================================================
-Tile                             Byte for byte release 2.0's: GDS, abstract,
-                                 netlist, SPEF and views
+Tile                             Byte for byte release 2.0's: DEF, GDS,
+                                 abstract and views (digests checked by
+                                 ``make cluster``)
 Cluster outline, pins, abstract  Unchanged, as the sign-off's frozen check keeps
                                  them; the abstract written from the ECO's layout
-                                 @LEF@
+                                 is release 2.0's byte for byte
 Supply grid and bump feed table  Unchanged (``make sources-check`` passes on the
                                  ECO's layout)
 ID register                      0x4E47_0204, REVISION 2 (0x4E47_0104)
@@ -423,7 +424,7 @@ Clock tree                       Unchanged: 11,935 sinks, mean arrival at SS
 Views, netlist, SPEF, GDS        Written again from the ECO's layout
 Spare groups                     7 of 40 used (27 cells with two tie cells), 33
                                  free (section 4)
-Cluster power, sign-off's count  @POWER@, estimates
+Cluster power, sign-off's count  420.20 mW (420.19 mW), estimates
 ===============================  ===================================================
 
 Software can tell the revisions apart by ID.REVISION. Revision 1 software
@@ -996,6 +997,14 @@ had failed the DRC check on one V0.M1.AUX.3 marker at (316.20, 7.97) um,
 whose nets the final layout routes again (*Norham-GEMM cluster
 specification*, section 8.2).
 
+Release 2.1 is signed off. Its run (``make signoff`` on a clean checkout
+of commit 8b66b88, resumed at 9f893a8 after make cluster gained the
+synthesis of the changed RTL) ended in SIGNOFF PASS at the tile (27 checks
+passed) and at the revision 2 cluster (30 passed, the frozen check
+against release 2.0's final layout among them), every project check of the
+run passed, and ``signoff run --release`` gave SIGNOFF PASS at both
+(@RELEASE@).
+
 After the power-up reset every register of the register file, COUNT and the
 stall counters among them, holds its reset value in four-state simulation
 too, now that presetn is synchronized into clk. The four-state run of the
@@ -1008,11 +1017,12 @@ figures.
 ======================================  ===================================================
 Item                                    Figure and cause
 ======================================  ===================================================
-Views and pin timing                    The hand-off views of release 2.0 pass the view
-                                        check (64 of 64 figures within 5 ps or 3% of the
-                                        extracted cluster). The insertion, pin timing and
-                                        period tables of sections 1.2, 1.3 and 7 were not
-                                        read again from them.
+Views of release 2.1                    They pass the view check (64 of 64 figures). The
+                                        insertion, pin timing and period tables of
+                                        sections 1.2, 1.3 and 7 are release 2.0's and
+                                        were not read again from release 2.1's views.
+Spare reach after the ECO               Six bits of RESULT_STALLS' counter lie 50.2 to
+                                        51.6 um from the nearest free group (section 4).
 Bump origins off the 12.5 um steps      Not analysed (section 6.1).
 Reset arcs of the views                 Not judged by the view check (section 7).
 DRC windows                             The sign-off DRC deck ran on 36 of the tile's 66

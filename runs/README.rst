@@ -56,6 +56,11 @@ Rel. 1.4    1b279f4             cluster  sign-off       +4.3      0          +3.
 2.0 build   4e8e337             cluster  sign-off       +17.0     0          +12.7     14        1, 64.20%
 Rel. 2.0    cbcfe79             tile     sign-off       +24.3     0          +7.5      0         0, 68.49%
 Rel. 2.0    cbcfe79             cluster  sign-off       +19.8     0          +12.8     \-        0, 64.20%
+2.1 v1      wip before 3485237  ECO      final          -245.8    \-         +13.0     \-        1, 64.20%
+2.1 v5      wip before 3485237  ECO      final          +12.6     0          +13.0     \-        1, 64.20%
+2.1 v8      wip before 49a6e76  ECO      sign-off       +17.8     0          +12.8     \-        0, 64.20%
+2.1 v12     49a6e76             ECO      sign-off       +19.8     0          +12.8     \-        0, 64.20%
+Rel. 2.1    9f893a8             ECO      sign-off       +19.8     0          +12.8     \-        0, 64.20%
 ==========  ==================  =======  =============  ========  =========  ========  ========  ==============
 
 Runs 1 to 6 stopped at extraction, which refused the routed layout for its
@@ -106,6 +111,15 @@ DRC, which its DRC column counts, and passed every other check. The Rel.
 2.0 rows are the clean-checkout ``make signoff`` of commit cbcfe79, with
 the cluster's DRC place rerouted (SIGNOFF PASS at both); ``signoff run
 --release`` passed at both levels on the same layouts.
+The rows marked 2.1 are versions of the revision 2 ECO on release 2.0's
+final cluster (see *Release 2.1: register map revision 2 in spare cells*).
+Their flow rows are the ECO's final stage; their DRC column counts the
+router's check, whose one marker is the start's own (the M6 spacing
+beside tile 7). Version 8's whole sign-off run failed equiv, rtl and the
+record; version 12's whole run with ``--record`` passed (30 checks). The
+Rel. 2.1 row is the clean-checkout ``make signoff`` of commit 8b66b88,
+resumed in the same clone at 9f893a8 once make cluster built the ECO's
+files.synth, which the first pass lacked.
 Cells marked \- were not read or do not apply.
 
 2 Records
@@ -120,6 +134,7 @@ and flat timing*, *Cluster power and drop at sign-off, and release 1.1*,
 *Top-metal grid for every
 bump origin, and release 1.2*, *Register map
 revision 1 as an ECO, and release 1.3*, *Tile power recovery, release
-1.4* and *Release 2.0: new outlines and a new cluster base*. The
+1.4*, *Release 2.0: new outlines and a new cluster base* and *Release 2.1:
+register map revision 2 in spare cells*. The
 sign-off figures of every recorded run are kept in the table of recorded
 figures beside them.

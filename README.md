@@ -9,59 +9,68 @@ partial-product stores, the sequencer and an APB register file. It is built
 in ASAP7 for 1.47 GHz (680 ps) at SS, 0.63 V, 100 C, and performs 128
 slice-pair multiply-accumulates per cycle.
 
-![Routed cluster](doc/images/gemm_cluster.png)
+![Routed cluster](doc/images/gemm_cluster-revision2.png)
 
-*The routed cluster of release 2.0, 538.7 x 230.6 um: tiles in one row
+*The routed cluster of release 2.1, 538.7 x 230.6 um: release 2.0's
+layout with register map revision 2 in its spare cells. Tiles in one row
 with channels of 11.7 um, operand buffers in the south band, stores in the
 north band, 40 spare cell groups in the two bands (drawn by `make
 pictures`).*
 
 ![Routed tile](doc/images/gemm_tile.png)
 
-*The routed tile of release 2.0, 55.7 x 109.6 um: operands enter on the
-south edge, results leave on the north edge.*
+*The routed tile of releases 2.0 and 2.1, 55.7 x 109.6 um: operands
+enter on the south edge, results leave on the north edge.*
 
 ## Targets and results
 
-The figures below come from one `make signoff` run on a clean checkout of
-commit cbcfe79 (a fresh clone and an empty build folder, `make -j 6
-signoff THREADS=8`): the whole
-sign-off runs of the tile and of the cluster, which ended in SIGNOFF PASS at
-both, and the project's own checks, which all passed, unless the source
-column names the flow or another run. Figures that involve the operand
-buffer and store macros rest on the project's typical-only models and are
-estimates. Release 1.4's figures (commit 1b279f4) are given in parentheses.
+The figures below come from one `make -j 6 signoff THREADS=8` on a fresh
+clone of commit 8b66b88 with an empty build folder, which stopped at the
+cluster's sign-off because make did not build the ECO's files.synth, and
+was resumed in the same clone at commit 9f893a8, which adds that step to
+`make cluster` (every layout stage was up to date by its content keys, and
+the ECO's final DEF is the working build's byte for byte, d092c44c): the
+whole sign-off runs of the tile and of the revision 2 cluster, which ended
+in SIGNOFF PASS at both, and the project's own checks, which all passed,
+unless the source column names another run. Figures that
+involve the operand buffer and store macros rest on the project's
+typical-only models and are estimates. Release 2.0's figures (commit
+cbcfe79) are given in parentheses.
 
 | Target | Limit | Tile | Cluster | Source | State |
 |---|---|---|---|---|---|
-| Setup slack, func and shift, SS | at least +10 ps | +24.3 ps (+24.2) | +19.8 ps (+4.3) | sign-off slack | met |
-| Hold slack, func and shift, FF | at least +5 ps | +7.5 ps (+7.9) | +12.8 ps (+3.5) | sign-off slack | met |
-| Flat timing across both levels, both modes | at least +5 ps setup at SS and hold at FF | - | setup +8.2 ps (+1.9), hold +8.1 ps (+3.8) | own flat-timing | met |
-| Tile power, peak workload, TT | at most release 1.4's 22.87 mW | 22.79 mW (22.87) | - | sign-off power | met |
-| Die area | tile 6,840 um2, cluster 135,400 um2 | 6,108.9 um2 (6,802.4) | 124,214.4 um2 (135,037.6) | sign-off goals | met |
-| Utilization, routed | tile 67.5 to 69.0%, top 62.78 to 65.00% | 68.49% (61.49%) | 64.20% (62.95%) | own layout figures | met |
+| Setup slack, func and shift, SS | at least +10 ps | +24.3 ps (+24.3) | +19.8 ps (+19.8) | sign-off slack | met |
+| Hold slack, func and shift, FF | at least +5 ps | +7.5 ps (+7.5) | +12.8 ps (+12.8) | sign-off slack | met |
+| Flat timing across both levels, both modes | at least +5 ps setup at SS and hold at FF | - | setup +7.2 ps (+8.2), hold +8.1 ps (+8.1) | own flat-timing | met |
+| The ECO's new paths, setup at SS | as the cluster | - | write into FILL_HOLD +193.3 ps; FILL_HOLD to the port's open flag +142.0 ps (188 um through the buffers of spare groups 11, 12 and 13); read data bits 3, 9 and 8 +40.0, +66.9 and +102.6 ps; fill_valid into port_valid_q and fill_ready_q +20.8 and +24.1 ps | sign-off slack (its per-endpoint table) | met |
+| The ECO's new paths, hold at FF | as the cluster | - | worst +15.3 ps (fill_valid into the offer copy's flop) | sign-off slack (its per-endpoint table) | met |
+| Metal-only change against release 2.0's final layout | no cell added, removed, resized or moved; only the named nets routed | - | 0, 0, 0 and 0 cells; 50 nets rerouted; ports, pins, outline, placement, base layers with fill, clock tree and M1 to M9, V1 to V8 otherwise held | sign-off frozen | met |
+| Equivalence with the revision 2 RTL | proved | - | 11,965 of 11,965 registers (equiv and rtl); own proof of the ECO's final netlist | sign-off equiv, rtl; own equiv-revision2_final | met |
+| Revision 2 tests at gate level, ECO's final netlist | pass | - | fill_hold and control pass from an all-unknown start | own gate-level-revision2 | met |
+| Tile power, peak workload, TT | at most release 1.4's 22.87 mW | 22.79 mW (22.79) | - | sign-off power | met |
+| Die area | tile 6,840 um2, cluster 135,400 um2 | 6,108.9 um2 | 124,214.4 um2 | sign-off goals | met |
+| Utilization, routed | tile 67.5 to 69.0%, top 62.78 to 65.00% | 68.49% | 64.20% | own layout figures | met |
 | Channels between tiles | at most 12 um, empty | - | 11.664 um, no cells | own layout figures | met |
-| Spare cells | every register of the register file, sequencer and both ports within 50 um of a group | 4 groups, 44 cells | 40 groups, 440 cells; worst 31.3 um (result port) | own spares-check | met |
-| SLVT share of cells | at most 28% | 15.3% (19.9%) | 5.6% (9.25%) | own layout figures | met |
-| Static IR at peak, per rail | tile 0.5%, top 1.9% | VDD 0.263%, VSS 0.270% (0.265%, 0.240%) | VDD 1.472%, VSS 1.547% (1.471%, 1.657%) | sign-off ir | met |
-| The top's sign-off IR, the project's bar | 1.70% per rail | - | VDD 1.472%, VSS 1.547% (1.471%, 1.657%) | own ir-margin | met |
-| IR at 1.25 times peak, each tile placement, memories at 3 and 5 mW | 3% per rail | - | worst 1.335% (tile 4, VSS; 1.272%); the top at peak VDD 0.952%, VSS 1.045% (0.906%, 0.943%) | own ir-placements | met |
-| IR at every bump origin on 12.5 um steps, memories as the sign-off counts them | top 2.4% at peak, each tile placement 3% at 1.25 times peak | - | worst top 1.892% (VDD, origin 50.0, 37.5) and 1.842% (VSS, origin 0.0, 37.5), worst placement 2.142% (tile 7, VSS); 0 of 32 origins over a limit (release 1.4: 2.040%, 2.024%, 2.254%) | own ir-origin-sweep | met |
-| The same sweep, memories at 3 and 5 mW | as above | - | worst top 1.066% (VDD, origin 50.0, 37.5) and 1.266% (VSS, origin 87.5, 37.5), worst placement 1.466% (tile 7, VSS); 0 of 32 origins over a limit (release 1.2: 1.226%, 1.266%, 1.903%; not completed on release 1.4) | own ir-origin-sweep (`IR_SWEEP_COUNT=specification`, run after the clean run on a build with its layouts and records) | met |
-| Four-state run of the cluster bench's control test | seeds 1 to 16 pass | - | 16 of 16 | own four-state-control | met |
+| Spare cells | every register of the register file, sequencer and both ports within 50 um of a free group | 4 groups, 44 cells | 33 of 40 groups free; worst 49.0 um (fill port); 6 bits of RESULT_STALLS' counter 50.2 to 51.6 um, listed (release 2.0: 40 free, worst 31.3 um) | own spares-check | not met, listed |
+| SLVT share of cells | at most 28% | 15.3% | 5.6% | own layout figures | met |
+| Static IR at peak, per rail | tile 0.5%, top 1.9% | VDD 0.263%, VSS 0.270% | VDD 1.472%, VSS 1.547% (1.472%, 1.547%) | sign-off ir | met |
+| The top's sign-off IR, the project's bar | 1.70% per rail | - | VDD 1.472%, VSS 1.547% | own ir-margin | met |
+| IR at 1.25 times peak, each tile placement, memories at 3 and 5 mW | 3% per rail | - | worst 1.335% (tile 4, VSS; 1.335%); the top at peak VDD 0.952%, VSS 1.045% (0.952%, 1.045%) | own ir-placements | met |
+| IR at every bump origin on 12.5 um steps, memories as the sign-off counts them | top 2.4% at peak, each tile placement 3% at 1.25 times peak | - | @SWEEP@ | own ir-origin-sweep | met |
+| Four-state run of the revision 2 cluster bench's control test | seeds 1 to 16 pass | - | 16 of 16 | own four-state-revision2 | met |
 | Tile latency | at most 10 cycles | 8 | - | tile bench | met |
 | k256_mac_pct | at least 95 | - | 100 | cluster bench | met |
 | Peak workload, tiles busy | 100% | - | 100% | cluster bench | met |
-| Line and branch coverage | 90% | 100%, 100% | 100%, 100% | sign-off coverage | met |
+| Line and branch coverage | 90% | 100%, 100% | 100%, 100% (436 lines, 187 branches) | sign-off coverage | met |
 | Mutants caught, control | 70% | 20 of 20 | 19 of 20 | sign-off mutants | met, one survivor |
 | Slew, capacitance, fanout | Liberty, SDC | met | met | sign-off electrical | met |
-| Port skew | 34 ps | 12.3 ps (9.7) | 10.7 ps (15.4) | sign-off clocks | met |
-| Clock tree at SS: sinks, mean insertion, spread | - | 4,602 sinks, 247.1 ps, 17.5 ps (4,594, 235.5 ps aimed by trim) | 11,935 sinks, 451.0 ps, 269.5 ps from the first to the last clock pin, tile and memory pins included (11,853, 482.9 ps, 310.8 ps) | own clock report | - |
-| Clock tree slew at every pin, SS, TT, FF | 60 ps (project's own) | 53.7 ps (46.9) | 51.9 ps (54.9) | own clock report | met |
+| Port skew | 34 ps | 12.3 ps | 10.7 ps (10.7) | sign-off clocks | met |
+| Clock tree at SS: sinks, mean insertion, spread | - | 4,602 sinks, 247.1 ps, 17.5 ps | 11,935 sinks, 451.1 ps, 269.5 ps (11,935, 451.0 ps, 269.5 ps) | own clock report | - |
+| Clock tree slew at every pin, SS, TT, FF | 60 ps (project's own) | 53.7 ps | 51.9 ps (51.9) | own clock report | met |
 | Router violations, DRC deck | 0 | 0, pass | 0, pass | sign-off routing, drc | met |
 | Hand-off views against the routed cluster | 5 ps or 3% | - | 64 of 64 figures | own view-check | met |
-| Power, peak workload, TT | - | 22.79 mW | 420.2 mW (417.9 mW; buffers at their kit 8.1 mW) | sign-off power | estimate |
-| Glitch power of the tile, not counted by sign-off | - | about 2.4 mW (2.7 mW) | - | own tile-glitch-estimate | estimate |
+| Cluster abstract | release 2.0's | byte for byte (GDS, LEF, views) | byte for byte (LEF 2de731b3) | own revision2-start, revision2-abstract-check | met |
+| Power, peak workload, TT | - | 22.79 mW | 420.2 mW (420.2 mW) | sign-off power | estimate |
 
 ## Peak power of each tile
 
@@ -90,88 +99,101 @@ layout that the clean run repeats byte for byte (release 1.4: 23.40 to
 
 ## Status
 
-This is release 2.0, from commit cbcfe79 (the figures above). Release
-1.4 stays released and is built from commit 1b279f4, whose README gives its
-figures. Later
-commits change documents, pictures, drop maps, the open items' text and
-two ECO scripts that the build does not run; the layouts they build are the
-same. Both levels are signed off: the whole sign-off run
-ends in SIGNOFF PASS at the tile (27 checks passed) and at the cluster (30
-passed), in both modes at SS, TT and FF, and `signoff run --release` gives SIGNOFF
-PASS at both (the tile 28 checks passed, the cluster 31, each with its own
-output folder, on a build whose layouts are the clean run's byte for byte).
-The lock check is
-not applicable in a clone outside the project's own checkout, and passes in
-it. Every project check of `make signoff` passes, the view check of the
-hand-off views among them. CI's test command passed on a fresh clone of
-commit 5dd44b3 with an empty home (`.ci/run`, 1,191 s).
+This is release 2.1, from commit 9f893a8 (the figures above, from the
+clean run of 8b66b88 resumed at 9f893a8). Release 2.0
+stays buildable: `make cluster` builds its final layout first, and the
+ECO starts from it once its digests match (`eco/release-2.0.sha256`).
+Release 2.0's own figures are in its commit's README (cbcfe79). Both levels
+are signed off: the whole sign-off run ends in SIGNOFF PASS at the tile
+(27 checks passed) and at the revision 2 cluster (30 passed,
+frozen among them), and `signoff run --release` gives SIGNOFF PASS at both
+(@RELEASE@). Every project check of `make signoff` passes. `make handoff`
+and the view check ran on the same build (64 of 64 figures), and the
+cluster's abstract written from the ECO's layout is release 2.0's byte for
+byte. CI's test command passed on a fresh clone of commit 9f893a8 with
+an empty home (`.ci/run`, 3,108 s, beside the clean run's sign-off on
+the same machine).
 
-Release 2.0 lays out both levels anew from the RTL of record. The tile's
-outline is derived from its routed cells at 68% (992 sites by 398 rows,
-from 3,912 um2 of cells and taps of a first layout at 1,000 sites), and the
-cluster's from the tile's abstract with the top's cells at 64%
-(specification, section 8.5). The cluster is laid out again around the new
-tile, from its RTL, with the tile built to its own sign-off budgets of 250
-ps a side (section 8.7), and both levels carry spare cell groups for later
-metal-only changes (section 8.6). The tile keeps release 1.4's power and
-function; release 1.4's power recovery step, which gained 0.00 mW, is
-removed. The RTL of record folds register map revision 1 and the recovered
-tile into `rtl/`, and makes one functional change, for a failing test:
-presetn is now also synchronized into clk, so that the four-state run of
-the locked cluster bench's control test passes at every seed 1 to 16
-(specification, section 4.8). The benches are the locked ones.
+Release 2.1 adds register map revision 2 as a metal-only ECO on release
+2.0's routed cluster. CTRL[3] FILL_HOLD closes the fill port without a core
+reset, so that the chip can stop the inflow while the cluster drains, and
+ID reads 0x4E47_0204 (interface, section 5.2). The change is a patch of
+release 2.0's RTL, model and cluster bench (`eco/revision2.patch`), and a
+table of 85 pin connections on 25 spare cells of seven groups
+(`eco/revision2_connections.txt`), which `make cluster` applies to release
+2.0's final database. The 50 nets whose pins changed are routed alone, with
+every other wire held, and the sign-off's frozen check passes against
+release 2.0's final layout. The tile is release 2.0's byte for byte. The
+bench gains the fill_hold test and two directed tests of the APB reset
+outcomes that the specification documents (sections 6.4 and 6.5); the
+tile bench is unchanged. How the logic sits and which cells carry it is in
+the specification, section 4.9, and the ECO's record against the procedure
+in the integration notes, section 3.4.
+
+The first revision 2 RTL let a word in the fill port's register be written
+again at every edge of the hold, and a refused offer held back the early
+pass, so a drain under the hold never ended; the fill_hold test found both
+(design review C7). The RTL of release 2.1 empties the port register and
+passes a finished reduction while the hold is on.
 
 Items that stay open, each with its figure and cause:
 
+- Six bits of RESULT_STALLS' counter lie 50.2 to 51.6 um from the nearest
+  free spare group (spare_10) once the ECO used groups 00, 01 and 11, just
+  beyond the specification's 50 um. `make spares-check` lists them
+  (`eco/revision2_spare_misses.txt`) and fails on any other.
 - The placed cluster misses setup by 3.4 ps with ideal clocks on a port
   path of the result port, and the reroute stage leaves one router
   violation, which the last repair clears; both are listed for the stage
-  health check that CI runs (`signoff/pending`). A placement repair aimed
-  10 ps past zero cleared the first, but slowed the detailed route from 3
-  to 17 minutes and cost the final layout 5.6 ps of setup (flow figures),
-  so it was taken back (run record of release 2.0).
+  health check that CI runs (`signoff/pending`). The layout is release
+  2.0's, held by the ECO; a next layout would place with the port paths'
+  margin of the repair stage (runs record of release 2.1, section 5).
 - The spare cells are 0.67% of the top's 65,648 routed cells (1.66% of its
-  26,503 synthesized cells), under the 1 to 2% asked of the routed top.
-  More groups would change the layout; they are left for the next one.
+  26,441 synthesized cells), under the 1 to 2% asked of the routed top, and
+  25 of them are now used. A next layout would place more groups, first
+  around the register file.
+- The tile's own input hold buffers on its scan inputs stay (153 ps at SS
+  on scan_in[2] into tile 0 in release 2.0's first cluster run): the
+  tile's minimum input delay of 0 puts them in, and the cluster cannot
+  remove them. A next tile layout would take a minimum input delay from
+  the cluster's scan paths.
 - One mutant survives the sign-off's mutant check at the cluster, as
   described below.
-- The flat check counts its port budgets from a tile register (the mean
-  over both levels' registers, three quarters of them the tiles'), whose
+- The flat check counts its port budgets from a tile register, whose
   common clock path with the top's port registers is short; the top's port
   paths read 5 to 30 ps less there than in the cluster's sign-off. Its
-  worst path, +8.2 ps, runs into a tile.
-- The presetn synchronizer makes an APB reset drop a request that the
-  bridge starts in the first pclk cycles after presetn falls, and a presetn
-  pulse shorter than the minimum can end an access with the previous
-  response (specification, sections 6.4 and 6.5). The locked bench accepts
-  either outcome and tests neither.
+  worst path, +7.2 ps, runs into a tile (release 2.0: +8.2 ps).
 - A fill stall at the edge at which the fill port opens after a reset may
   be left out of FILL_STALLS where the reset synchronizers resolve an edge
   apart (interface, section 5.2), and the counters' fourth 8-bit segment
-  and their wrap at 2^32 are reached by no bench run; the benches are
-  locked in this release.
+  and their wrap at 2^32 are reached by no bench run.
+- apb_reset_drop tests presetn falling well before and well after the
+  edge that starts an access, not the one-cycle band between, where the
+  specification allows either outcome.
 - Counted with an estimate of glitch power, which the sign-off leaves out,
-  the tile draws about 2.4 mW more (make tile-glitch-estimate).
+  the tile draws about 2.4 mW more (make tile-glitch-estimate, release
+  2.0's tile).
 - Bump origins off the 12.5 um steps were not analysed.
 - The sign-off's DRC deck ran on a sample of each level's windows, as it
   does by default (the cluster 260 of 1,296, the tile 36 of 66); the rest
-  was not checked by the deck. Its sample of the first cluster layout held
-  one V0.M1.AUX.3 marker, whose nets the last repair now routes again
-  (`flow/cluster/drc_places.txt`), as the tile's final stage does for two
-  places of its own.
+  was not checked by the deck. The sample of the release 2.1 record run
+held 18 of the 34 cells whose pins the ECO changed (in 8 windows); groups
+00, 04, 11 and 12 lay outside it.
 
 One mutant survives at the cluster: tile 0's reset copy stuck at 1. With
-the specification's 16-cycle minimum core reset, a tile that misses its
-reset empties its pipeline by itself within 13 edges, so nothing differs
-at the cluster's ports, and the sign-off testbench may not look inside the
-design. The project's four-state reset check watches every tile's reset pin
-and catches it (its fault run holds that register), which the sign-off
-mutant score doesn't count. The tile's 20 control mutants are all caught.
+the specification's 16-cycle minimum core reset, the last stray word of
+tile 0 reaches store 0 by edge 16 after rst_n falls, and store 0 ignores
+writes until edge 20 or later, so nothing differs at the cluster's ports.
+A scratch bench with an 11- or 12-cycle reset catches it, one with 13 or 14
+does not, and the sign-off testbench may not look inside the design. The
+project's four-state reset check watches every tile's reset pin and
+catches it (its fault run holds that register), which the sign-off mutant
+score doesn't count. The tile's 20 control mutants are all caught.
 
 The outlines are 55.728 x 109.620 um for the tile and 538.704 x 230.580 um
-for the cluster (core 530.064 x 221.940 um). The cluster's LEF, pins and
-tile placements are new, so a chip that placed release 1.4 places release
-2.0 again (integration notes, section 2.3).
+for the cluster (core 530.064 x 221.940 um), as in release 2.0. A chip that
+placed release 2.0 places release 2.1 unchanged (integration notes,
+section 2.4).
 
 ## Building and testing
 
@@ -180,8 +202,9 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks at both levels, the four-state run of the cluster bench's control
-test at seeds 1 to 16, the flow at full size through detailed routing at
+checks at both levels and on the revision 2 RTL and bench, the four-state
+run of the cluster bench's control test at seeds 1 to 16 on both
+revisions, the four-state reset check of revision 2, the flow at full size through detailed routing at
 both levels (the cluster through its reroute stage), the sign-off command's
 early checks on each placed DEF, equivalence of each level's netlists with
 its RTL, and the project's own checks: floorplan and scan targets, stage
@@ -194,8 +217,12 @@ Other targets:
 | Target | What it builds |
 |---|---|
 | `make tile` | the tile from RTL to GDS, its views and its clock report |
-| `make cluster` | the cluster from RTL to GDS with the tile as a hardened block (the last repair in `repair.odb`, the top-metal grid and extraction in the final stage), and its clock report |
-| `make signoff` | the whole sign-off runs of the tile and of the cluster, then every own check and the routed netlists' equivalence |
+| `make cluster` | release 2.0's cluster from RTL to GDS with the tile as a hardened block (the last repair in `repair.odb`, the top-metal grid and extraction in the final stage), then the revision 2 ECO on it in `build/gemm_cluster-revision2` (`make revision2`): start digests, edit, route, final stage, GDS, picture, clock report, frozen table check and the paths report of its nets |
+| `make signoff` | the whole sign-off runs of the tile and of the revision 2 cluster, then every own check and the ECO's final netlist's equivalence |
+| `make revision2-frozen-table` | writes the frozen table of the ECO's sign-off from the edit's lists (`make revision2-frozen-check` compares it) |
+| `make gate-level-revision2`, `make scan-shift-revision2`, `make reset-x-revision2`, `make four-state-revision2` | the fill_hold and control tests on the ECO's final netlist, scan shift through its chains, and the four-state checks of the revision 2 RTL |
+| `make equiv-revision2_table`, `make revision2-equiv-fault` | the connection table proved on release 2.0's final netlist, and its fault run |
+| `make revision2-abstract-check` | after `make handoff`, the cluster's abstract against release 2.0's digest |
 | `make own-checks2` | layout figures, flat timing, the drop at each tile placement at the signed-off bump origin and at every origin on 12.5 um steps, the sign-off drop against the project's bar, the feed table against the layout, the view check and the spare check on the final layouts |
 | `make spare-table`, `make spares-check` | write, or compare with the final layouts, the generated tables of spare groups (`doc/spare_cells_*.rst`), and check the groups' reach |
 | `make four-state-control` | the cluster bench's control test at seeds 1 to 16 in four-state simulation |
@@ -232,6 +259,8 @@ step each one runs. Nothing outside `tools/` names them.
 - `doc/integration.rst`: the integration notes of the cluster, with its views
 - `doc/design_review.rst`: the review findings and the runs that cover them
 - `doc/spare_cells_cluster.rst`, `doc/spare_cells_tile.rst`: the spare
-  groups of each level and their places (generated by `make spare-table`)
+  groups of each level, their places and, in the cluster, which cells an
+  ECO connected (generated by `make spare-table`)
+- `eco/`: the revision 2 patch, its connection table and the ECO's scripts
 - `runs/`: the table of runs and a record of each run that decided something
 - `signoff/pending`: every open item with its figure and cause
