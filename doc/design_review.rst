@@ -184,6 +184,9 @@ target that gives them.
 |      | the hold (one word at buffer addresses   |          | while the port is open (4.9).            | the ECO's netlist passes, and  |
 |      | 95, 96, 97 and on in a trace), and a     |          |                                          | fails on the table with one    |
 |      | refused offer held back the early pass,  |          |                                          | spare input on its tie net.    |
-|      | so a finished reduction never drained    |          |                                          | Sign-off of the ECO:           |
-|      | under the hold.                          |          |                                          | @SIGNOFF@.                     |
+|      | so a finished reduction never drained    |          |                                          | Clean-checkout make signoff of |
+|      | under the hold.                          |          |                                          | 8b66b88 resumed at 9f893a8:    |
+|      |                                          |          |                                          | SIGNOFF PASS at the cluster    |
+|      |                                          |          |                                          | (30 passed, frozen among       |
+|      |                                          |          |                                          | them).                         |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+

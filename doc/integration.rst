@@ -1003,7 +1003,8 @@ synthesis of the changed RTL) ended in SIGNOFF PASS at the tile (27 checks
 passed) and at the revision 2 cluster (30 passed, the frozen check
 against release 2.0's final layout among them), every project check of the
 run passed, and ``signoff run --release`` gave SIGNOFF PASS at both
-(@RELEASE@).
+(the tile 28 checks passed, the cluster 31, on the working build, whose final
+DEFs are the clean run's byte for byte).
 
 After the power-up reset every register of the register file, COUNT and the
 stall counters among them, holds its reset value in four-state simulation

@@ -160,6 +160,16 @@ into tile 5, and so is the worst hold path. The flat check's setup went
 from +8.2 to +7.2 ps on the same kind of path into a tile; the ECO touched
 no net of it, and the cause of the 1.0 ps was not analysed.
 
+After the clean run, ``make handoff view-check revision2-abstract-check``
+on the same build gave 64 of 64 figures within the view check's limits and
+the cluster's abstract byte for byte release 2.0's (2de731b3...).
+``signoff run --release`` gave SIGNOFF PASS at the tile (28 passed) and at
+the revision 2 cluster (31 passed, the record check 24 of 24), each with
+its own output folder, on the working build, whose final DEFs are the
+clean run's byte for byte. The bump sweep on the sign-off's count read the
+same worst figures as release 2.0 (top 1.892% VDD and 1.842% VSS,
+placement 2.142%), 0 of 32 origins over a limit.
+
 5 What a next layout would change
 =================================
 
@@ -206,6 +216,12 @@ they are; a next layout of each level would change them as follows.
   outcome.
 - The tile's power table and glitch estimate were not run again; the tile
   is release 2.0's byte for byte.
+- The first ``signoff run --release`` of the cluster was stopped twice,
+  once by the kernel for memory and once by hand, beside the clean run's
+  sign-off; the third start, after the clean run's sweep, completed.
+- CI's test command took 3,108 s on a fresh clone of 9f893a8, beside the
+  clean run's sign-off on the same machine; its time alone was not
+  measured.
 - The sign-off's DRC deck ran on 260 of the cluster's 1,296 windows. In
   the record run's sample, 18 of the 34 cells whose pins the ECO changed
   lay in a window (windows 30, 42, 52, 72, 135, 190, 203 and 231, by a

@@ -56,7 +56,7 @@ cbcfe79) are given in parentheses.
 | Static IR at peak, per rail | tile 0.5%, top 1.9% | VDD 0.263%, VSS 0.270% | VDD 1.472%, VSS 1.547% (1.472%, 1.547%) | sign-off ir | met |
 | The top's sign-off IR, the project's bar | 1.70% per rail | - | VDD 1.472%, VSS 1.547% | own ir-margin | met |
 | IR at 1.25 times peak, each tile placement, memories at 3 and 5 mW | 3% per rail | - | worst 1.335% (tile 4, VSS; 1.335%); the top at peak VDD 0.952%, VSS 1.045% (0.952%, 1.045%) | own ir-placements | met |
-| IR at every bump origin on 12.5 um steps, memories as the sign-off counts them | top 2.4% at peak, each tile placement 3% at 1.25 times peak | - | @SWEEP@ | own ir-origin-sweep | met |
+| IR at every bump origin on 12.5 um steps, memories as the sign-off counts them | top 2.4% at peak, each tile placement 3% at 1.25 times peak | - | worst top 1.892% (VDD, origin 50.0, 37.5) and 1.842% (VSS, origin 0.0, 37.5), worst placement 2.142% (tile 7, VSS); 0 of 32 origins over a limit (the same as release 2.0) | own ir-origin-sweep | met |
 | Four-state run of the revision 2 cluster bench's control test | seeds 1 to 16 pass | - | 16 of 16 | own four-state-revision2 | met |
 | Tile latency | at most 10 cycles | 8 | - | tile bench | met |
 | k256_mac_pct | at least 95 | - | 100 | cluster bench | met |
@@ -107,10 +107,10 @@ Release 2.0's own figures are in its commit's README (cbcfe79). Both levels
 are signed off: the whole sign-off run ends in SIGNOFF PASS at the tile
 (27 checks passed) and at the revision 2 cluster (30 passed,
 frozen among them), and `signoff run --release` gives SIGNOFF PASS at both
-(@RELEASE@). Every project check of `make signoff` passes. `make handoff`
-and the view check ran on the same build (64 of 64 figures), and the
-cluster's abstract written from the ECO's layout is release 2.0's byte for
-byte. CI's test command passed on a fresh clone of commit 9f893a8 with
+(the tile 28 checks passed, the cluster 31, each with its own output folder, on the working build, whose final DEFs are the clean run's byte for byte). Every project check of `make signoff` passes. `make handoff`
+and the view check ran on the same build afterwards (64 of 64 figures),
+and the cluster's abstract written from the ECO's layout is release 2.0's
+byte for byte (`make revision2-abstract-check`). CI's test command passed on a fresh clone of commit 9f893a8 with
 an empty home (`.ci/run`, 3,108 s, beside the clean run's sign-off on
 the same machine).
 
