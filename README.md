@@ -100,7 +100,8 @@ layout that the clean run repeats byte for byte (release 1.4: 23.40 to
 ## Status
 
 This is release 2.1, from commit 9f893a8 (the figures above, from the
-clean run of 8b66b88 resumed at 9f893a8). Release 2.0
+clean run of 8b66b88 resumed at 9f893a8); later commits change documents
+only. Release 2.0
 stays buildable: `make cluster` builds its final layout first, and the
 ECO starts from it once its digests match (`eco/release-2.0.sha256`).
 Release 2.0's own figures are in its commit's README (cbcfe79). Both levels
