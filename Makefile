@@ -217,7 +217,6 @@ clean-gemm_tile:
 # ============================================================================
 
 -include flow/cluster.mk
-include eco/revision2.mk
 include flow/handoff.mk
 
 # ============================================================================
@@ -225,7 +224,6 @@ include flow/handoff.mk
 # ============================================================================
 
 -include checks/checks.mk
-include eco/revision2_checks.mk
 
 # ============================================================================
 # Equivalence of the netlists with the RTL

@@ -20,7 +20,8 @@
             "plusargs": ["+test=k256 +seed=1", "+test=workload +seed=2", "+test=depths +seed=3",
                          "+test=bubbles +seed=4", "+test=core_reset +seed=5", "+test=apb_reset +seed=6",
                          "+test=reset_min +seed=7", "+test=control +seed=8",
-                         "+test=stall_count +seed=9"]},
+                         "+test=stall_count +seed=9", "+test=fill_hold +seed=10",
+                         "+test=apb_reset_drop +seed=11", "+test=apb_reset_short +seed=12"]},
   "spec": "doc/specification.rst",
   "model": "model/gemm_model_pkg.sv",
   "macros": ["fakeregfile_128x64", "fakeram7_64x256", "gemm_tile"],

@@ -82,9 +82,9 @@ RESET_X_DESIGN_gemm_cluster := design.json
 RESET_X_PATCH_gemm_tile     := tests/faults/reset_x_tile.patch
 RESET_X_PATCH_gemm_cluster  := tests/faults/reset_x_cluster.patch
 
-# The cluster's bench also watches the registers of register map revision 1.
+# The cluster's bench also watches the registers of register map revisions 1 and 2.
 reset-x-gemm_cluster reset-x-fault-gemm_cluster reset-x-fault-tile-reset reset-x-fault-counters: \
-  export RESET_X_DEFINES := checks/reset_x/revision1_registers.sv
+  export RESET_X_DEFINES := checks/reset_x/revision2_registers.sv
 
 .PHONY: reset-x-gemm_tile reset-x-gemm_cluster reset-x-fault-gemm_tile reset-x-fault-gemm_cluster
 reset-x-gemm_tile reset-x-gemm_cluster: reset-x-%:

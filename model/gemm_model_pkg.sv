@@ -19,7 +19,7 @@ package gemm_model_pkg;
   localparam int BLOCK_WORDS = TILES * COLUMNS;
   localparam int LAST_BIT    = 64 * 9;
 
-  localparam int          REVISION = 1;
+  localparam int          REVISION = 2;
   localparam logic [31:0] ID_VALUE = 32'h4E47_0000 | (REVISION << 8) | COLUMNS;
 
   // Register offsets
@@ -37,6 +37,7 @@ package gemm_model_pkg;
   localparam logic [31:0] CTRL_RUN   = 32'h1;
   localparam logic [31:0] CTRL_COUNT = 32'h2;
   localparam logic [31:0] CTRL_CLEAR = 32'h4;
+  localparam logic [31:0] CTRL_HOLD  = 32'h8;
 
   typedef logic [639:0] fill_word_t;
   typedef logic [255:0] result_word_t;
@@ -278,10 +279,14 @@ package gemm_model_pkg;
   endclass
 
   // --------------------------------------------------------------------------
-  // Stall counters, one call per rising clk edge
+  // CTRL and stall counters, one call per rising clk edge
   // --------------------------------------------------------------------------
 
   localparam int STALL_HISTORY = 1024;
+
+  // A write that sets FILL_HOLD at edge E closes the fill port from edge E+HOLD_DELAY, and one that
+  // clears it at edge F lets it transfer again from edge F+HOLD_DELAY
+  localparam int HOLD_DELAY = 3;
 
   class gemm_stall_model;
 
@@ -292,6 +297,8 @@ package gemm_model_pkg;
     bit          reset_released [3];
 
     bit          count;
+    bit          run;
+    bit          hold;
     logic [31:0] fill_stalls;
     logic [31:0] result_stalls;
     longint      edge_count;
@@ -304,25 +311,32 @@ package gemm_model_pkg;
     bit          seen_refused  [STALL_HISTORY];
     logic [31:0] seen_fill     [STALL_HISTORY];
     logic [31:0] seen_result   [STALL_HISTORY];
+    logic [31:0] seen_control  [STALL_HISTORY];
+    bit          hold_after    [STALL_HISTORY];
 
     function new();
       fill_flags     = '{0, 0};
       result_flags   = '{0, 0};
       reset_released = '{0, 0, 0};
       count          = 1;
+      run            = 1;
+      hold           = 0;
       fill_stalls    = '0;
       result_stalls  = '0;
       edge_count     = 0;
-      foreach (seen_edge[i])
-        seen_edge[i] = -1;
+      foreach (seen_edge[i]) begin
+        seen_edge[i]  = -1;
+        hold_after[i] = 0;
+      end
     endfunction
 
     function void post_write(longint at_edge, logic [31:0] data);
       writes[at_edge] = data;
     endfunction
 
-    // Next edge: rst_n as it samples it, and the stall that each port shows there
-    function void clock(bit released, bit fill_stall, bit result_stall);
+    // Next edge: rst_n as it samples it, and the stall that each port shows there. A word offered
+    // while FILL_HOLD holds the port closed is a stall whatever fill_ready shows.
+    function void clock(bit released, bit fill_stall, bit result_stall, bit fill_offer = 1'b0);
       bit          in_reset;
       bit          refused;
       bit          write;
@@ -347,9 +361,12 @@ package gemm_model_pkg;
       seen_refused[slot] = refused;
       seen_fill[slot]    = fill_stalls;
       seen_result[slot]  = result_stalls;
+      seen_control[slot] = {28'd0, hold, 1'b0, count, run};
 
       if (in_reset) begin
         count         = 1;
+        run           = 1;
+        hold          = 0;
         fill_stalls   = '0;
         result_stalls = '0;
       end else begin
@@ -363,13 +380,18 @@ package gemm_model_pkg;
           result_stalls = result_stalls + 32'(result_flags[1]);
         end
         count = count_next;
+        if (write) begin
+          run  = data[0];
+          hold = data[3];
+        end
       end
+      hold_after[slot] = hold;
 
       // Oldest stage first, since Verilator assigns a pattern of the array itself element by element
       fill_flags[1]     = fill_flags[0];
       // The fill flag is formed from the port register's copy of fill_valid,
       // which is cleared at the same edges as the file
-      fill_flags[0]     = fill_stall && !in_reset;
+      fill_flags[0]     = (fill_stall || (fill_offer && port_held(edge_count))) && !in_reset;
       result_flags[1]   = result_flags[0];
       result_flags[0]   = result_stall;
       reset_released[2] = reset_released[1];
@@ -386,6 +408,27 @@ package gemm_model_pkg;
       fill    = seen_fill[slot];
       result  = seen_result[slot];
       return at_edge > 0 && seen_edge[slot] == at_edge;
+    endfunction
+
+    // CTRL as a read at a recent edge returns it
+    function bit lookup_control(longint at_edge, output bit refused, output logic [31:0] value);
+      int slot;
+      slot    = int'(at_edge % STALL_HISTORY);
+      refused = seen_refused[slot];
+      value   = seen_control[slot];
+      return at_edge > 0 && seen_edge[slot] == at_edge;
+    endfunction
+
+    // FILL_HOLD after a recent edge
+    function bit hold_at(longint at_edge);
+      if (at_edge < 1 || at_edge > edge_count || at_edge <= edge_count - STALL_HISTORY)
+        return 0;
+      return hold_after[int'(at_edge % STALL_HISTORY)];
+    endfunction
+
+    // The fill port is closed at edge n exactly when FILL_HOLD was 1 after edge n-HOLD_DELAY
+    function bit port_held(longint at_edge);
+      return hold_at(at_edge - HOLD_DELAY);
     endfunction
 
   endclass

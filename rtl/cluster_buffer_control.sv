@@ -9,8 +9,8 @@ module cluster_buffer_control (
   // Fill port
   input  logic             fill_valid,
   input  logic             fill_last,
+  input  logic             fill_hold,
   output logic             fill_ready_q,
-  output logic             fill_ready_copy,
   output logic             fill_offer_q,
   output logic             capture,
   output logic             advance,
@@ -37,6 +37,7 @@ module cluster_buffer_control (
   // ==========================================================================
 
   logic            offer_q;
+  logic            valid_q;
   logic            port_valid_q;
   logic            port_last_q;
   logic            stage_valid_q;
@@ -54,11 +55,33 @@ module cluster_buffer_control (
   logic            vector_write_q;
 
   // ==========================================================================
+  // Fill hold
+  // ==========================================================================
+
+  // CTRL.FILL_HOLD is registered beside the port as an open flag, which
+  // gates fill_ready_q, and again with the reset for the early pass. A held
+  // port closes like a full buffer. The early pass takes only offers made
+  // while the port is open, so a word refused under the hold does not hold
+  // back a finished reduction, and the stall flag takes every offer. The
+  // open flag has no reset, since the register file clears FILL_HOLD
+  // throughout the core reset.
+  logic open_q;
+  logic ready_reset_q;
+
+  always_ff @(posedge clk) begin
+    open_q        <= ~fill_hold;
+    ready_reset_q <= rst_n & open_q;
+  end
+
+  // ==========================================================================
   // Fill pipeline
   // ==========================================================================
 
   // fill_ready_q promises that the port register empties or moves on at the
-  // next edge, so the port register may capture whenever it is set.
+  // next edge, so the port register may capture whenever it is set. The
+  // hold clears fill_ready_q also while the stage can take the port's word:
+  // the word then moves on and the port register empties without a new
+  // capture, and fill_ready_d counts it as full for that edge.
   logic accept;
   logic port_valid_d;
   logic stage_valid_d;
@@ -124,6 +147,7 @@ module cluster_buffer_control (
     if (!rst_n) begin
       fill_ready_q    <= 1'b0;
       offer_q         <= 1'b0;
+      valid_q         <= 1'b0;
       port_valid_q    <= 1'b0;
       stage_valid_q   <= 1'b0;
       write_q         <= 1'b0;
@@ -135,9 +159,10 @@ module cluster_buffer_control (
       tail_last_q     <= 1'b0;
       vector_write_q  <= 1'b0;
     end else begin
-      fill_ready_q    <= fill_ready_d;
-      offer_q         <= fill_valid;
-      port_valid_q    <= port_valid_d;
+      fill_ready_q    <= fill_ready_d & open_q;
+      offer_q         <= fill_valid & ready_reset_q;
+      valid_q         <= fill_valid;
+      port_valid_q    <= port_valid_d & (fill_ready_q | ~advance);
       stage_valid_q   <= stage_valid_d;
       write_q         <= write_enable_d;
       write_address_q <= write_address_d;
@@ -173,21 +198,7 @@ module cluster_buffer_control (
   end
 
 
-  // ==========================================================================
-  // Copy of fill_ready_q for the stall flag
-  // ==========================================================================
-
-  // fill_ready_q formed again from the registers that take the same step,
-  // and the port register's copy of fill_valid, so that the stall flag adds
-  // no load to the port's ready path, which is the cluster's slowest.
-  logic ready_reset_q;
-
-  always_ff @(posedge clk) begin
-    ready_reset_q <= rst_n;
-  end
-
-  assign fill_ready_copy = ready_reset_q & (~port_valid_q | ~stage_valid_q | write_q);
-  assign fill_offer_q    = offer_q;
+  assign fill_offer_q = valid_q;
 
   // ==========================================================================
   // Outputs

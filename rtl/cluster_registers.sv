@@ -28,10 +28,11 @@ module cluster_registers #(
   input  logic        idle,
   input  logic        fill_stall,
   input  logic        result_stall,
-  output logic        run
+  output logic        run,
+  output logic        fill_hold
 );
 
-  localparam int          REVISION = 1;
+  localparam int          REVISION = 2;
   localparam logic [31:0] ID_VALUE = 32'h4E47_0000 | 32'(REVISION << 8) | 32'(COLUMNS);
 
   // Word offsets
@@ -118,6 +119,7 @@ module cluster_registers #(
 
   logic        run_q;
   logic        count_q;
+  logic        fill_hold_q;
   logic        idle_q;
   logic        depth_q;
   logic [31:0] ksteps_q;
@@ -138,7 +140,7 @@ module cluster_registers #(
   always_comb begin
     case (request_address)
       ID:            read_value = ID_VALUE;
-      CTRL:          read_value = {30'd0, count_q, run_q};
+      CTRL:          read_value = {28'd0, fill_hold_q, 1'b0, count_q, run_q};
       STATUS:        read_value = {31'd0, idle_q};
       ERROR:         read_value = {31'd0, depth_q};
       KSTEPS:        read_value = ksteps_q;
@@ -206,6 +208,18 @@ module cluster_registers #(
   end
 
   assign run = run_q;
+
+  // FILL_HOLD is added in metal by a spare scan flop, which has no reset
+  // pin, so its reset is synchronous like that of the other control bits.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_hold_q <= 1'b0;
+    end else if (write_ctrl) begin
+      fill_hold_q <= request_data[3];
+    end
+  end
+
+  assign fill_hold = fill_hold_q;
 
   cluster_gated_bank_reset #(
     .WIDTH (32)

@@ -125,7 +125,6 @@ module gemm_cluster (
   // ==========================================================================
 
   logic             fill_ready_q;
-  logic             fill_ready_copy;
   logic             fill_offer_q;
   logic             capture;
   logic             advance;
@@ -140,14 +139,15 @@ module gemm_cluster (
   logic [6:0]       vector_address;
   logic             vector_last;
   logic             buffer_empty;
+  logic             fill_hold;
 
   cluster_buffer_control u_buffer_control (
     .clk             (clk),
     .rst_n           (buffer_rst_n_q),
     .fill_valid      (fill_valid),
     .fill_last       (fill_data[576]),
+    .fill_hold       (fill_hold),
     .fill_ready_q    (fill_ready_q),
-    .fill_ready_copy (fill_ready_copy),
     .fill_offer_q    (fill_offer_q),
     .capture         (capture),
     .advance         (advance),
@@ -449,16 +449,17 @@ module gemm_cluster (
   // from the port register's copy of it and the ready of that cycle, and
   // the result flag is registered beside its port and again on the way to
   // the register file. Both reach the counters two edges after the port
-  // samples them. The flags read copies of the ports' ready and valid
-  // registers, so they add no load to the port paths, and leave out the
-  // ports' reset synchronizers.
+  // samples them. The fill flag reads fill_ready_q itself, since the hold
+  // can clear it while the port register empties, and a copy of the port's
+  // valid register. The result flag reads copies of its port's registers.
+  // Both leave out the ports' reset synchronizers.
   logic fill_ready_seen_q;
   logic fill_stall_q;
   logic result_stall_q;
   logic result_stall_relay_q;
 
   always_ff @(posedge clk) begin
-    fill_ready_seen_q    <= fill_ready_copy;
+    fill_ready_seen_q    <= fill_ready_q;
     fill_stall_q         <= fill_offer_q & ~fill_ready_seen_q;
     result_stall_q       <= out_valid_copy_q & ~res_ready;
     result_stall_relay_q <= result_stall_q;
@@ -533,7 +534,8 @@ module gemm_cluster (
     .idle             (buffer_idle_q & stores_idle_q & output_idle_q),
     .fill_stall       (fill_stall_q),
     .result_stall     (result_stall_relay_q),
-    .run              (run)
+    .run              (run),
+    .fill_hold        (fill_hold)
   );
 
   // ==========================================================================
