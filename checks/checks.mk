@@ -68,6 +68,54 @@ health-route-fault: $(TILE)/route.odb
 	grep -q '^MISS  routing/nets' $(TILE)/fault_health.log
 	@echo "fault caught: routing/nets"
 
+# health-figure-fault: a listed setup miss must be held to its figure. With
+# 100 ps more setup uncertainty the placed tile misses by more than the
+# -3.4 ps of its row in a copy of the pending list, and a copy whose row has
+# no figure must stop the check.
+FIGURE_FAULT ?= $(TILE)/figure_fault
+
+# health_figure PENDING, LOG: one shell command
+define health_figure
+( env LEVEL=gemm_tile STAGE=place INPUT=$(TILE)/place.odb SDC=tests/faults/gemm_tile_func_late.sdc \
+    RESULTS=$(FIGURE_FAULT) MACRO_LIBS="" PENDING=$1 \
+    $(call run_layout,checks/stage_health.tcl,$2) )
+endef
+
+.PHONY: health-figure-fault
+health-figure-fault: $(TILE)/place.odb
+	@mkdir -p $(FIGURE_FAULT)
+	if $(call health_figure,tests/faults/pending_worse,$(FIGURE_FAULT)/health_worse.log); then \
+	  echo "FAULT RUN FAILED: a slack worse than its listed figure was not caught"; exit 1; \
+	fi
+	grep -E '^MISS  slack/setup +worst setup slack -[0-9.]+ ps, -3.4 ps listed in' $(FIGURE_FAULT)/health_worse.log
+	if $(call health_figure,tests/faults/pending_unread,$(FIGURE_FAULT)/health_unread.log); then \
+	  echo "FAULT RUN FAILED: a listed row without a figure was not caught"; exit 1; \
+	fi
+	grep "no figure in the row 'gemm_tile.place.setup" $(FIGURE_FAULT)/health_unread.log
+	@echo "fault caught: slack/setup held to its figure, and a row without one"
+
+# clock-slew-fault: the same for the clock report, whose listed slew is held
+# to its figure. Against a 10 ps limit the tile's tree at the slow corner is
+# over, and higher than the 20.0 ps of its row.
+define clock_figure
+( env INPUT=$(TILE)/final.odb SPEF=$(TILE)/final.spef SDC=$(gemm_tile_SDC) CORNERS=slow \
+    REPORT=$(FIGURE_FAULT)/clock_slow.txt SLEW_LIMIT=10 LEVEL=gemm_tile PENDING=$1 \
+    $(call run_layout,flow/common/clock_report.tcl,$2) )
+endef
+
+.PHONY: clock-slew-fault
+clock-slew-fault: $(TILE)/final.odb $(TILE)/final.spef
+	@mkdir -p $(FIGURE_FAULT)
+	if $(call clock_figure,tests/faults/pending_worse,$(FIGURE_FAULT)/clock_worse.log); then \
+	  echo "FAULT RUN FAILED: a slew worse than its listed figure was not caught"; exit 1; \
+	fi
+	grep -E '^MISS  clock slew [0-9.]+ ps at .*, worse than the 20.0 ps listed in' $(FIGURE_FAULT)/clock_worse.log
+	if $(call clock_figure,tests/faults/pending_unread,$(FIGURE_FAULT)/clock_unread.log); then \
+	  echo "FAULT RUN FAILED: a listed row without a figure was not caught"; exit 1; \
+	fi
+	grep "no figure in the row 'gemm_tile.clock.slew" $(FIGURE_FAULT)/clock_unread.log
+	@echo "fault caught: clock slew held to its figure, and a row without one"
+
 # early-LEVEL: the sign-off command's checks of constraints and taps on the
 # placed DEF
 .PHONY: $(addprefix early-,$(CHECK_LEVELS))
@@ -92,7 +140,7 @@ include checks/spares.mk
 check-function: $(addprefix function-,$(CHECK_LEVELS)) four-state-control $(ECO_CHECKS)
 check-layout: $(foreach level,$(CHECK_LEVELS),placed-$(level) health-$(level) health-route-$(level) \
   early-$(level) equiv-$(level) scan-shift-$(level) reset-x-$(level)) \
-  placed-fault health-route-fault own-checks-faults
+  placed-fault health-route-fault health-figure-fault clock-slew-fault own-checks-faults
 check: check-function check-layout
 
 # ============================================================================

@@ -4,8 +4,9 @@
 
 # Reads a saved stage of a level with its functional SDC and fails on an
 # unconstrained endpoint, an illegal macro, an unconnected supply pin, an
-# unrouted net, or a setup miss or router violation that signoff/pending
-# does not list under LEVEL.STAGE.setup or LEVEL.STAGE.drc.
+# unrouted net, or a setup miss or router violation that the pending list
+# (PENDING, signoff/pending by default) does not list under LEVEL.STAGE.setup
+# or LEVEL.STAGE.drc, or that is worse than the figure listed there.
 # Constraints that match nothing are caught from this script's log by the
 # make rule that runs it.
 
@@ -132,21 +133,30 @@ foreach net {VDD VSS} {
 # Pending list
 # ============================================================================
 
-# Rows of this check read LEVEL.STAGE.ITEM followed by the figure and cause
-proc pending_row {item} {
-  set listed ""
-  set pending [open signoff/pending]
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+
+# A row reads LEVEL.STAGE.ITEM, the figure as a number and its unit, then
+# the cause. Returns the figure and its count of decimals, or nothing where
+# the item is not listed. A row without a figure in the unit stops the check.
+proc pending_row {item unit} {
+  set listed {}
+  set pending [open $::pending_file]
   foreach line [split [read $pending] "\n"] {
-    if {[regexp "^${::level}\\.${::stage}\\.${item}\\s" $line]} {
-      set listed $line
+    if {![regexp "^${::level}\\.${::stage}\\.${item}\\s" $line]} {
+      continue
     }
+    if {![regexp {^\S+\s+([-+]?[0-9]+(?:\.([0-9]+))?)\s+(.*)$} $line -> figure fraction rest] \
+        || ![regexp "^${unit}\\M" $rest]} {
+      error "$::pending_file: no figure in the row '$line'"
+    }
+    set listed [list $figure [string length $fraction]]
   }
   close $pending
   return $listed
 }
 
 proc listed_note {listed} {
-  expr {$listed ne "" ? ", listed in signoff/pending" : ""}
+  expr {$listed ne "" ? ", listed in $::pending_file" : ""}
 }
 
 # ============================================================================
@@ -181,9 +191,15 @@ if {$stage in {route eco final}} {
     }
   }
   close $file
-  set listed [pending_row drc]
-  judge routing/drc [expr {$violations == 0 || $listed ne ""}] \
-    "$violations router violations left[listed_note $listed]"
+  set listed [pending_row drc {router violations?}]
+  if {$violations > 0 && $listed ne ""} {
+    set figure [lindex $listed 0]
+    judge routing/drc [expr {$violations <= $figure}] \
+      "$violations router violations left, $figure listed in $pending_file"
+  } else {
+    judge routing/drc [expr {$violations == 0}] \
+      "$violations router violations left[listed_note $listed]"
+  }
 }
 
 # ============================================================================
@@ -192,9 +208,19 @@ if {$stage in {route eco final}} {
 
 estimate_parasitics -placement
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set listed [pending_row setup]
-judge slack/setup [expr {$worst >= 0 || $listed ne ""}] \
-  [format "worst setup slack %.1f ps%s" $worst [listed_note $listed]]
+set listed [pending_row setup ps]
+
+# A listed miss is compared at the precision of its row, so that a row of
+# -3.4 ps admits any slack that rounds to -3.4 ps.
+if {$worst < 0 && $listed ne ""} {
+  lassign $listed figure decimals
+  set shown [format "%.*f" [expr {max($decimals, 1)}] $worst]
+  judge slack/setup [expr {[format "%.*f" $decimals $worst] >= $figure}] \
+    "worst setup slack $shown ps, $figure ps listed in $pending_file"
+} else {
+  judge slack/setup [expr {$worst >= 0}] \
+    [format "worst setup slack %.1f ps%s" $worst [listed_note $listed]]
+}
 
 if {$misses > 0} {
   error "$level $stage: $misses health checks missed"

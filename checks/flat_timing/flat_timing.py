@@ -4,6 +4,8 @@
 # ============================================================================
 
 import argparse
+import os
+import re
 import sys
 from pathlib import Path
 
@@ -20,6 +22,11 @@ UNANNOTATED_MAX = 1000
 # arrival when both were measured on the same parasitics. A larger gap means
 # that the constraints were read before the SPEFs.
 REFERENCE_GAP_MAX = 2.0
+
+# A pending row reads the key, the figure as a number in ps, then the cause
+PENDING = os.environ.get("PENDING", "signoff/pending")
+PENDING_KEY = "gemm_cluster.flat."
+PENDING_FIGURE = re.compile(r"([-+]?\d+(?:\.(\d+))?)\s+ps\b")
 
 CLOCK_FIGURES = ("clk_mean_arrival_ps", "reference_arrival_ps", "top_registers", "top_arrival_ps",
                  "tiles_registers", "tiles_arrival_ps", "tile_clk_pin_arrival_ps")
@@ -74,13 +81,17 @@ def level_slack(path):
     return table
 
 
-def pending_items(path="signoff/pending"):
-    """Items of this check that the pending list names as open."""
-    items = set()
+def pending_items(path=PENDING):
+    """Figures of the items of this check that the pending list names as open."""
+    items = {}
     for line in Path(path).read_text().splitlines():
-        fields = line.split()
-        if fields and fields[0].startswith("gemm_cluster.flat."):
-            items.add(fields[0][len("gemm_cluster.flat."):])
+        fields = line.split(maxsplit=1)
+        if not fields or not fields[0].startswith(PENDING_KEY):
+            continue
+        match = PENDING_FIGURE.match(fields[1]) if len(fields) == 2 else None
+        if not match:
+            raise CannotRun(f"{path}: no figure in the row '{line}'")
+        items[fields[0][len(PENDING_KEY):]] = match[1], len(match[2] or "")
     return items
 
 
@@ -108,17 +119,23 @@ def judge(stems, top_table, tile_table, mode):
     misses = 0
     listed = pending_items()
 
-    # A miss that signoff/pending lists is printed but not counted
-    def item(name, ok, text):
+    # A miss that the pending list holds is printed but not counted. The
+    # slack is rounded as the row gives its figure, so that a row of -3.4 ps
+    # admits any slack that prints as -3.4 ps.
+    def item(name, slack, text):
         nonlocal misses
         name = f"{mode}/{name}"
-        if ok:
+        if slack >= 0.0:
             lines.append(f"PASS  {name:<30} {text}")
-        elif name in listed:
-            lines.append(f"MISS  {name:<30} {text}, listed in signoff/pending")
-        else:
-            lines.append(f"MISS  {name:<30} {text}")
-            misses += 1
+            return
+        if name in listed:
+            figure, decimals = listed[name]
+            if float(f"{slack:.{decimals}f}") >= float(figure):
+                lines.append(f"MISS  {name:<30} {text}, within the {figure} ps listed in {PENDING}")
+                return
+            text += f", worse than the {figure} ps listed in {PENDING}"
+        lines.append(f"MISS  {name:<30} {text}")
+        misses += 1
 
     for corner in CORNERS:
         figures = read_figures(stems[corner])
@@ -145,7 +162,7 @@ def judge(stems, top_table, tile_table, mode):
                 if tile:
                     text += f", tile alone {tile[2 * index]:.1f} ps"
                 text += ")"
-            item(f"{check}/{corner}", wns >= 0.0, text)
+            item(f"{check}/{corner}", wns, text)
 
         # Boundary of the tiles
         for direction in DIRECTIONS:
@@ -156,7 +173,7 @@ def judge(stems, top_table, tile_table, mode):
                     lines.append(f"INFO  {mode + '/' + name:<30} no constrained path")
                     continue
                 slack = number(figures, f"{direction}_tiles_{check}_ps")
-                item(name, slack >= 0.0, f"worst path {slack:8.1f} ps")
+                item(name, slack, f"worst path {slack:8.1f} ps")
     return lines, misses
 
 

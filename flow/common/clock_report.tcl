@@ -103,23 +103,35 @@ set file [open $::env(REPORT) w]
 puts $file $line
 close $file
 
-# A slew over the limit fails the report unless signoff/pending lists it
-# under LEVEL.clock.slew with its figure and cause.
-if {[info exists ::env(SLEW_LIMIT)] && $worst_slew > $::env(SLEW_LIMIT)} {
-  set listed 0
-  if {[info exists ::env(LEVEL)]} {
-    set pending [open signoff/pending]
-    foreach row [split [read $pending] "\n"] {
-      if {[regexp "^$::env(LEVEL)\\.clock\\.slew\\s" $row]} {
-        set listed 1
-      }
+# A slew over the limit fails the report unless the pending list (PENDING,
+# signoff/pending by default) has a row LEVEL.clock.slew whose figure in ps
+# the slew, rounded as the row gives it, does not exceed.
+set figure ""
+if {[info exists ::env(SLEW_LIMIT)] && [info exists ::env(LEVEL)]} {
+  set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "signoff/pending"}]
+  set pending [open $pending_file]
+  foreach row [split [read $pending] "\n"] {
+    if {![regexp "^$::env(LEVEL)\\.clock\\.slew\\s" $row]} {
+      continue
     }
-    close $pending
+    if {![regexp {^\S+\s+([-+]?[0-9]+(?:\.([0-9]+))?)\s+ps\M} $row -> figure fraction]} {
+      error "$pending_file: no figure in the row '$row'"
+    }
+    set decimals [string length $fraction]
   }
-  if {$listed} {
-    puts "MISS  clock slew $worst_slew ps at $worst_pin, $pins_over of $tree_pins tree pins over $::env(SLEW_LIMIT) ps, listed in signoff/pending"
-  } else {
-    puts "MISS  clock slew $worst_slew ps at $worst_pin, $pins_over of $tree_pins tree pins over $::env(SLEW_LIMIT) ps"
+  close $pending
+}
+
+if {[info exists ::env(SLEW_LIMIT)] && $worst_slew > $::env(SLEW_LIMIT)} {
+  set text "at $worst_pin, $pins_over of $tree_pins tree pins over $::env(SLEW_LIMIT) ps"
+  if {$figure eq ""} {
+    puts [format "MISS  clock slew %.1f ps %s" $worst_slew $text]
     exit 1
   }
+  set shown [format "%.*f" [expr {max($decimals, 1)}] $worst_slew]
+  if {[format "%.*f" $decimals $worst_slew] > $figure} {
+    puts "MISS  clock slew $shown ps $text, worse than the $figure ps listed in $pending_file"
+    exit 1
+  }
+  puts "MISS  clock slew $shown ps $text, within the $figure ps listed in $pending_file"
 }
