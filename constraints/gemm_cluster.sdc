@@ -28,10 +28,15 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The memory macros have a typical view only, so their delays get 10%.
+# The memory macros have a typical view only, so their delays and their
+# timing checks get 10%: -cell_delay scales the arcs such as clock to
+# rd_out, -cell_check the setup and hold requirements at their inputs
+# (late for setup, early for hold), which -cell_delay leaves alone.
 set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_check $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
 
 # ============================================================================
 # Crossings between clk and pclk

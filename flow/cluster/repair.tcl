@@ -86,35 +86,65 @@ proc worst_hold_slack {} {
 # Hold buffers on input port paths that miss a setup margin, where the
 # path's hold has room for it: of each such path, one hold buffer is
 # removed, the slowest whose own delay at FF (with 9 ps to spare) the hold
-# slack covers. Returns the names of the nets that lost a buffer, whose
-# wires must be made again. Hold repair after the tree and at global route
+# slack covers. Where none can go, a port's input buffer or a repair buffer
+# that hold repair sized to a hold cell is sized back to BUFx2, if the hold
+# slack covers the difference at FF with the same 9 ps to spare (an HB2
+# input buffer and two HB3 held scan_in[32] at +5.6 ps of setup and over
+# 30 ps of hold). Returns the names of the nets that lost a buffer, whose
+# wires must be made again; sized cells are found by their new master. Hold repair after the tree and at global route
 # pads the input paths for the spread of the tree's early and late arrivals
 # between the port's reference register and the capturing one, and on the
 # extracted layout those paths kept 35 to 50 ps of hold while setup fell
 # to a few picoseconds (two HB3 and an HB2 on a scan_in path).
 proc trim_hold_buffers {setup_limit} {
   set rooms {HB3 44 HB2 32 HB1 24}
+  set size_rooms {HB3 36 HB2 24 HB1 16}
   set chosen {}
+  set sized {}
   set paths [find_timing_paths -path_delay max -group_path_count 1000 \
                -slack_max $setup_limit -from [all_inputs]]
   foreach path $paths {
     set end [get_property $path endpoint]
     set hold [get_property [find_timing_paths -path_delay min -to $end] slack]
     set buffers {}
+    set others {}
     foreach point [get_property $path points] {
       set inst [get_cells -of_objects [get_property $point pin]]
       set kind [string range [get_property $inst ref_name] 0 2]
-      if {[string match hold* [get_full_name $inst]] && [dict exists $rooms $kind]} {
+      if {![dict exists $rooms $kind]} {
+        continue
+      }
+      if {[string match hold* [get_full_name $inst]]} {
         dict set buffers $kind [get_full_name $inst]
+      } else {
+        dict set others $kind [get_full_name $inst]
       }
     }
+    set done 0
     dict for {kind room} $rooms {
       if {[dict exists $buffers $kind] && $hold >= $room} {
         dict set chosen [dict get $buffers $kind] 1
+        set done 1
+        break
+      }
+    }
+    if {$done} {
+      continue
+    }
+    dict for {kind room} $size_rooms {
+      if {[dict exists $others $kind] && $hold >= $room} {
+        dict set sized [dict get $others $kind] 1
         break
       }
     }
   }
+
+  foreach name [dict keys $sized] {
+    set inst [get_cells $name]
+    set flavor [lindex [split [get_property $inst ref_name] _] end]
+    replace_cell $inst BUFx2_ASAP7_75t_$flavor
+  }
+  puts "hold cells sized back to BUFx2 on input paths: [dict size $sized]"
 
   # Removed in one call after the search, because a removal deletes pins
   # that the paths still to be read pass through.
@@ -229,10 +259,14 @@ repair_timing -setup -setup_margin 18
 repair_scan_enable_tree
 
 # Hold is repaired here only where it lies under 7 ps, as sign-off reads
-# hold about 2 ps lower than the flow's extraction does.
+# hold about 2 ps lower than the flow's extraction does. Only the ends that
+# miss are padded, and setup keeps the margin above: with the default
+# padding of ends that meet hold narrowly, six missing ends brought 1,584
+# hold buffers, among them new ones on the input paths just trimmed, and
+# sign-off setup fell to +6.6 ps on scan_in[33].
 if {[worst_hold_slack] < 7} {
   unset_dont_use $hold_buffers
-  repair_timing -hold -hold_margin 7
+  repair_timing -hold -hold_margin 7 -setup_margin 18 -hold_missed_only
 }
 
 # Cells that repair left as they were are locked while the new and sized
