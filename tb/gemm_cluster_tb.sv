@@ -296,6 +296,7 @@ module gemm_cluster_tb;
   longint       fill_transfers   = 0;
   longint       res_transfers    = 0;
   longint       first_fill_edge  = -1;
+  longint       last_fill_edge   = -1;
   longint       first_res_edge   = -1;
   longint       last_res_edge    = -1;
   longint       res_since_reset  = 0;
@@ -542,6 +543,7 @@ module gemm_cluster_tb;
     if (offer && ready) begin
       model.accept(fill_queue.pop_front());
       fill_transfers++;
+      last_fill_edge = clk_edges + 1;
       if (first_fill_edge < 0)
         first_fill_edge = clk_edges + 1;
     end
@@ -2250,6 +2252,226 @@ module gemm_cluster_tb;
   endtask
 
   // ==========================================================================
+  // Runs: early_pass_next and hold_pass_next
+  // ==========================================================================
+
+  // Reduction X is followed by the first words of the next reduction, Y, in X's last half, and
+  // nothing is offered after them that the port could accept. X's half must pass early with Y's
+  // words, and X's block leave before Y is complete.
+
+  // Bound on a block's first result word, counted from the newest word accepted before the half
+  // that holds the reduction's last word passes early. A one-word reduction sent alone, with
+  // res_ready at 1, gives its first word 29 edges after the word is accepted. Each further word of
+  // the reduction that the sequencer still has to read when the half passes adds one edge, and
+  // there are at most 64 of them. Words of Y written behind X's last word delay the pass by one
+  // edge each, which counting from the newest word takes up.
+  function automatic longint first_result_bound(int depth);
+    return 28 + ((depth < HALF_WORDS) ? depth : HALF_WORDS);
+  endfunction
+
+  function automatic string next_name(int depth, int words);
+    string noun;
+    noun = (words == 1) ? "word" : "words";
+    return $sformatf("X of %0d, then %0d %s of Y", depth, words, noun);
+  endfunction
+
+  // Ports as the bound assumes them, an empty buffer, and the counters cleared
+  longint      ksteps_before;
+  longint      reductions_before;
+  logic [31:0] reductions_read;
+
+  task automatic settle_for_timing(string where);
+    traffic_on       = 1'b0;
+    fill_gap_pct     = 0;
+    fill_replace_pct = 0;
+    res_ready_pct    = 100;
+    fill_enable      = 1'b1;
+    wait_results(8000, where);
+    expect_write(REG_CTRL, CTRL_RUN | CTRL_COUNT | CTRL_CLEAR, 1'b0, "CTRL");
+    expect_idle(1'b1, where);
+    read_value(REG_REDUCTIONS, "REDUCTIONS", reductions_read);
+    reductions_before = model.reductions;
+    ksteps_before     = model.ksteps;
+  endtask
+
+  // Every word issued once, and every last flag counted
+  task automatic check_issue_counts();
+    expect_read(REG_KSTEPS, 32'(model.ksteps - ksteps_before), "KSTEPS");
+    expect_read(REG_REDUCTIONS, reductions_read + 32'(model.reductions - reductions_before), "REDUCTIONS");
+  endtask
+
+  // Y's words in X's half pass with it, so every word accepted so far has been issued
+  task automatic check_next_issued(string where);
+    expect_read(REG_KSTEPS, 32'(model.ksteps - ksteps_before), {"KSTEPS after ", where});
+  endtask
+
+  // One block: its first word within bound edges of edge from, the other 31 on the edges after it
+  task automatic timed_block(longint from, longint bound, string where, output bit on_time);
+    longint sent;
+    longint limit;
+    longint first;
+
+    sent  = res_transfers;
+    limit = from + bound;
+    while (res_transfers == sent && clk_edges < limit)
+      @(posedge clk);
+    on_time = (res_transfers != sent && last_res_edge <= limit);
+    if (!on_time) begin
+      fail($sformatf("%s: no result word by edge %0d, %0d edges after edge %0d", where, limit, bound, from));
+      return;
+    end
+
+    first = last_res_edge;
+    while (res_transfers < sent + BLOCK_WORDS && clk_edges < first + BLOCK_WORDS - 1)
+      @(posedge clk);
+    if (res_transfers != sent + BLOCK_WORDS || last_res_edge != first + BLOCK_WORDS - 1)
+      fail($sformatf("%s: %0d of %0d result words from edge %0d to edge %0d", where, res_transfers - sent,
+                     BLOCK_WORDS, first, first + BLOCK_WORDS - 1));
+    if (model.expected.size() != 0)
+      fail($sformatf("%s: %0d result words still expected after the block", where, model.expected.size()));
+    $display("%s: first result word %0d edges after edge %0d (bound %0d)", where, first - from, from, bound);
+  endtask
+
+  // STATUS after the last block. IDLE passes through registers on its way to the register file.
+  task automatic expect_idle(bit idle, string where);
+    logic [31:0] status;
+    wait_cycles(16);
+    read_value(REG_STATUS, "STATUS", status);
+    if (status !== {31'd0, idle})
+      fail($sformatf("%s: STATUS reads %h, expected %h", where, status, {31'd0, idle}));
+  endtask
+
+  // The rest of Y, depth words with the last flag on the final one. They fill halves of their own,
+  // so Y's block is timed like a lone reduction of that depth.
+  task automatic complete_next(int depth, bit on_time, string where);
+    bit in_time;
+    queue_reduction(depth);
+    while (fill_queue.size() > 0)
+      @(posedge clk);
+    if (on_time)
+      timed_block(last_fill_edge, first_result_bound(depth), where, in_time);
+    else
+      wait_results(4000, where);
+    expect_idle(1'b1, where);
+  endtask
+
+  task automatic lone_reduction(int depth);
+    bit    on_time;
+    string where;
+    where = $sformatf("X of %0d alone", depth);
+    queue_reduction(depth);
+    while (fill_queue.size() > 0)
+      @(posedge clk);
+    timed_block(last_fill_edge, first_result_bound(depth), where, on_time);
+    if (!on_time)
+      wait_results(4000, where);
+    expect_idle(1'b1, where);
+  endtask
+
+  // X and Y's first words back to back, then fill_valid 0
+  task automatic early_pass_case(int depth, int words);
+    bit    on_time;
+    string where;
+    where = next_name(depth, words);
+    queue_reduction(depth);
+    for (int k = 0; k < words; k++)
+      fill_queue.push_back(random_fill_word(1'b0));
+    while (fill_queue.size() > 0)
+      @(posedge clk);
+    timed_block(last_fill_edge, first_result_bound(depth), where, on_time);
+    if (on_time)
+      check_next_issued(where);
+    complete_next(depth, on_time, {where, ": Y completed"});
+  endtask
+
+  task automatic test_early_pass_next();
+    int depths [4] = '{1, 4, 40, 65};
+
+    settle_for_timing("early_pass_next start");
+    foreach (depths[i]) begin
+      lone_reduction(depths[i]);
+      for (int words = 1; words <= 3; words++)
+        early_pass_case(depths[i], words);
+    end
+    check_issue_counts();
+  endtask
+
+  // X's last word and Y's first words are accepted on the edges up to E+2, where E is the edge of
+  // the write that sets FILL_HOLD, and fill_valid stays 1 while the port is closed. The refused
+  // offers must not keep X's half from passing.
+  task automatic hold_pass_case(int depth, int words);
+    int     launches;
+    longint hold_edge;
+    longint close_edge;
+    longint accepted;
+    int     reopen;
+    bit     on_time;
+    string  where;
+
+    where = {next_name(depth, words), " under FILL_HOLD"};
+    for (int k = 0; k < depth - 1; k++)
+      fill_queue.push_back(random_fill_word(1'b0));
+    while (fill_queue.size() > 0)
+      @(posedge clk);
+
+    // X's last word, Y's first words and the rest of Y, held back until the write is launched
+    fill_enable = 1'b0;
+    fill_queue.push_back(random_fill_word(1'b1));
+    for (int k = 0; k < words; k++)
+      fill_queue.push_back(random_fill_word(1'b0));
+    launches = apb_launches;
+    void'(apb_post(1'b1, REG_CTRL, CTRL_RUN | CTRL_COUNT | CTRL_HOLD));
+    wait (apb_launches > launches);
+    hold_edge  = apb_launch_clk + 3;
+    close_edge = hold_edge + HOLD_DELAY;
+    for (longint e = apb_launch_clk + 1; e < close_edge; e++)
+      fill_plan[e] = (e >= close_edge - 1 - words);
+    queue_reduction(depth);
+    fill_force_until = close_edge + 64'd1_000_000;
+    accepted         = fill_transfers;
+    fill_enable      = 1'b1;
+
+    wait (clk_edges > close_edge);
+    if (fill_transfers != accepted + words + 1 || last_fill_edge != close_edge - 1)
+      fail($sformatf("%s: %0d words accepted, the newest at edge %0d, expected %0d up to edge %0d", where,
+                     fill_transfers - accepted, last_fill_edge, words + 1, close_edge - 1));
+
+    timed_block(close_edge - 1, first_result_bound(depth), where, on_time);
+    if (on_time)
+      check_next_issued(where);
+
+    // Y is cut by the hold, so IDLE stays 0
+    expect_idle(1'b0, where);
+    if (fill_valid !== 1'b1 || fill_transfers != accepted + words + 1 || !stalls.hold)
+      fail($sformatf("%s: fill_valid %b, %0d words accepted and FILL_HOLD %b after X's block", where,
+                     fill_valid, fill_transfers - accepted, stalls.hold));
+
+    // Release. A short Y can be complete before the write's response returns, so Y is timed first.
+    fill_plan.delete();
+    fill_force_until = 0;
+    reopen = apb_post(1'b1, REG_CTRL, CTRL_RUN | CTRL_COUNT);
+    while (fill_queue.size() > 0)
+      @(posedge clk);
+    where = {where, ": Y completed"};
+    if (on_time)
+      timed_block(last_fill_edge, first_result_bound(depth), where, on_time);
+    else
+      wait_results(4000, where);
+    wait_access(reopen);
+    expect_idle(1'b1, where);
+  endtask
+
+  task automatic test_hold_pass_next();
+    int depths [4] = '{1, 4, 40, 65};
+
+    settle_for_timing("hold_pass_next start");
+    foreach (depths[i])
+      for (int words = 1; words <= 3; words++)
+        hold_pass_case(depths[i], words);
+    check_issue_counts();
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2311,16 +2533,24 @@ module gemm_cluster_tb;
     case (test_name)
       "k256":            test_k256();
       "workload":        test_workload();
-      "depths":          test_depths();
+      "depths": begin
+        test_depths();
+        test_early_pass_next();
+      end
       "bubbles":         test_bubbles();
       "core_reset":      test_core_reset();
       "apb_reset":       test_apb_reset();
       "reset_min":       test_reset_min();
       "control":         test_control();
       "stall_count":     test_stall_count();
-      "fill_hold":       test_fill_hold();
+      "fill_hold": begin
+        test_fill_hold();
+        test_hold_pass_next();
+      end
       "apb_reset_drop":  test_apb_reset_drop();
       "apb_reset_short": test_apb_reset_short();
+      "early_pass_next": test_early_pass_next();
+      "hold_pass_next":  test_hold_pass_next();
       default:           fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
