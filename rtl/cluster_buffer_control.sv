@@ -96,11 +96,12 @@ module cluster_buffer_control (
   // Half handover
   // ==========================================================================
 
-  // Full pass on the 64th write. Early pass when the newest word carries the
-  // last flag and nothing is offered or in flight, so that reductions of any
-  // depth pack across halves while the stream runs. The offer is taken from
-  // the port register's copy of fill_valid, which keeps the port off the
-  // write address.
+  // Full pass on the 64th write. Early pass when the half holds a written
+  // word with the last flag, wherever it lies in the half, and nothing is
+  // offered or in flight, so that reductions of any depth pack across halves
+  // while the stream runs; words of the next reduction written behind that
+  // word pass with the half. The offer is taken from the port register's
+  // copy of fill_valid, which keeps the port off the write address.
   logic       current_half;
   logic       pass_full;
   logic       pass_early;
@@ -177,8 +178,12 @@ module cluster_buffer_control (
         end
       end
       vector_write_q  <= write_q;
-      if (write_q) begin
-        tail_last_q <= stage_last_q;
+      // A flag of the fill side's current half: set by a write with the
+      // last flag, cleared when the fill side leaves the half
+      if (pass_full | pass_early) begin
+        tail_last_q <= 1'b0;
+      end else if (write_q & stage_last_q) begin
+        tail_last_q <= 1'b1;
       end
     end
   end
