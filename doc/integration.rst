@@ -639,11 +639,14 @@ presetn  pclk    4 pclk cycles     Clears the APB bridge, while the core runs on
 =======  ======  ================  ============================================
 
 At power-up both resets must be applied, each for at least its minimum
-length, with both clocks running. They may be released in either order.
-The core enters reset at the second or third clk edge after rst_n falls and
-leaves it at the second or third edge after it rises, and the tiles follow
-one edge later. From the edge at which the core enters reset until it leaves
-it, fill_ready and res_valid are 0. An APB access that reaches the core in
+length, with both clocks running, and presetn must fall no later than rst_n
+rises. They may be released in either order. The core enters reset at the
+second or third clk edge after rst_n falls. After rst_n rises, the core
+carries out APB accesses from the fourth clk edge and the first fill
+transfer can take place at the fifth. Where a synchronizer resolves late,
+each is one edge later. The tiles leave reset at the same edge as the
+top. From the edge at which the core enters reset until it leaves it,
+fill_ready and res_valid are 0. An APB access that reaches the core in
 reset ends with apb_pslverr set and has no effect (*Norham-GEMM cluster
 interface*, section 6).
 

@@ -159,13 +159,13 @@ RUN
     The sequencer issues k-steps to the tiles only while RUN is 1. Clearing
     it while reductions run stops the issue after the k-step in progress.
     Words already issued finish and their results are sent, and the fill port
-    goes on accepting words until the buffer is full. The buffer holds 128
-    words in two halves of 64, and a half that holds no word with the last
-    bit stays with the fill port until all 64 of its words are written, so
-    a reduction of up to 128 words offered to an empty buffer while RUN is
-    clear is accepted whole. Setting RUN again
-    resumes where the issue stopped. The results are those of an
-    uninterrupted run.
+    goes on accepting words until the buffer is full and two more words wait
+    in the fill pipeline (130 words from an empty buffer). The buffer holds
+    128 words in two halves of 64, and a half that holds no word with the
+    last bit stays with the fill port until all 64 of its words are written,
+    so a reduction of up to 130 words offered to an empty buffer while RUN
+    is clear is accepted whole. Setting RUN again resumes where the issue
+    stopped. The results are those of an uninterrupted run.
 
 COUNT and CLEAR
     KSTEPS, ISSUE_CYCLES, FILL_STALLS and RESULT_STALLS change only while
@@ -185,7 +185,7 @@ FILL_HOLD
     section 5.1) closes the port from edge E+3. A transfer can still take
     place at edges up to E+2, and ``fill_ready`` is 0 from edge E+3 on.
     After a write that clears FILL_HOLD at edge F, ``fill_ready`` stays 0
-    through edge F+2, and the port can transfer again from edge F+3.
+    through edge F+2, and the port can transfer again from edge F+3 or F+4.
 
     The words accepted before the port closes stay in the buffer and are
     issued, computed and sent as in an uninterrupted run. A reduction whose
@@ -195,8 +195,9 @@ FILL_HOLD
     drains, and STATUS.IDLE becomes 1 once every accepted reduction is
     complete and its results are sent. A reduction that the hold cuts
     waits for its remaining words. Its accepted words stay in the buffer,
-    except those of a half that was already full with 64 words, which are
-    issued, and IDLE stays 0 until the reduction is complete.
+    except those in a half that is full or that holds the last word of an
+    earlier reduction, which are issued. Unless the reduction is already
+    cut at 4,096 k-steps (IDLE, below), IDLE stays 0 until it is complete.
 
     Every edge from E+3 to F+2 at which ``fill_valid`` is 1 is a fill
     stall, and FILL_STALLS counts it two edges later, as it does every
@@ -236,7 +237,9 @@ FILL_STALLS and RESULT_STALLS
 
 IDLE
     The buffer holds no word, no reduction is in the tiles or the stores,
-    and no result word waits to be sent.
+    and no result word waits to be sent. IDLE is 1 while a reduction cut at
+    4,096 k-steps waits for its later words, once the buffer is empty and
+    its block is sent.
 
 DEPTH
     Set when a reduction is cut at 4,096 k-steps (section 3). It stays set
@@ -256,12 +259,14 @@ REVISION
 
 ``rst_n`` is asynchronous to ``clk``. It is synchronized in both directions
 by a two-stage synchronizer, so the core enters reset at the second or third
-rising ``clk`` edge after ``rst_n`` falls, and leaves it at the second or
-third edge after it rises. A fill or result transfer at an edge before the
-core enters reset completes normally, and its word is then discarded by the
-reset. From the edge at which the core enters reset until it leaves it,
-``fill_ready`` and ``res_valid`` are 0, and every port output changes only
-at ``clk`` edges.
+rising ``clk`` edge after ``rst_n`` falls. After ``rst_n`` rises, the core
+carries out accesses from the fourth edge and the first fill transfer can
+take place at the fifth. Where a synchronizer resolves late, each is one
+edge later. The tiles leave reset at the same edge as the rest of the
+core. A fill or result transfer at an edge before the core enters reset
+completes normally, and its word is then discarded by the reset. From the
+edge at which the core enters reset until it leaves it, ``fill_ready`` and
+``res_valid`` are 0, and every port output changes only at ``clk`` edges.
 
 The core reset clears every buffer, reduction, store, result and register
 of the core. It leaves the APB side running. An APB access that reaches the
@@ -296,11 +301,11 @@ carried out normally, possibly after more wait states.
 6.3 Both resets
 ---------------
 
-With both resets low for their minimum lengths, from any start state, the
-cluster reaches the state above, with every control output known. The
-order in which they are released is free. In four-state simulation every
-register also reads its reset value afterwards, where ``presetn`` falls no
-later than ``rst_n`` rises.
+At power-up ``presetn`` must fall no later than ``rst_n`` rises. With both
+resets low for their minimum lengths, from any start state, the cluster
+then reaches the state above, with every control output known, and in
+four-state simulation every register also reads its reset value. The order
+in which they are released is free.
 
 7 Scan
 ======

@@ -244,10 +244,13 @@ address 0. Ownership moves by these rules:
 - A half passes to the sequencer at the edge that writes its 64th word into
   the macros. Acceptance of the word is not enough.
 - A half also passes early when it holds a written word with the last flag,
-  no fill word is offered and no accepted word is still in the fill pipeline.
-  The fill side then continues at the first address of the other half, and
-  the unused addresses of the passed half are skipped. In release 2.1 an
-  offer that the fill hold refuses does not count (section 4.9).
+  wherever that word lies, no fill word is offered and no accepted word is
+  still in the fill pipeline. The fill side then continues at the first
+  address of the other half, and the unused addresses of the passed half
+  are skipped. Words of the next reduction written behind the last flag
+  pass with the half, and the sequencer goes on with that reduction in the
+  other half. In release 2.1 an offer that the fill hold refuses does not
+  count (section 4.9).
 - A half returns to the fill side at the edge at which the sequencer issues
   the read of the last written word in it. A read is issued at the edge that
   registers its address, and the macro performs it at the next edge.
@@ -258,9 +261,9 @@ Two rules follow for each address. A word is read by the macro at least one
 edge after the edge that writes it, and a word is written only after the word
 that it replaces has been read. An early pass needs the fill side to be idle,
 because passing a half at each last flag would cost a half per reduction and
-halve the rate of 65-deep reductions (design review, R1). It needs the last
-word to have been written, because otherwise the sequencer could read that
-word at the edge that writes it (design review, C2).
+halve the rate of 65-deep reductions (design review, R1). It needs the
+half's newest word to have been written, because otherwise the sequencer
+could read that word at the edge that writes it (design review, C2).
 
 A copy of each word's last flag is kept in a 128-bit register vector beside
 the sequencer, written together with the word. The sequencer reads the vector
@@ -491,9 +494,9 @@ ready_reset_q          cluster_buffer_control  The buffer control's rst_n and op
 =====================  ======================  ==========================================  =====
 
 fill_ready is therefore 0 from edge E+3, and after a write that clears
-FILL_HOLD at edge F the port can transfer again from edge F+3. The register
-file stands at the west end of the south band and the fill port in its
-middle. open_q is therefore registered beside the port, and the wire from
+FILL_HOLD at edge F the port can transfer again from edge F+3 or F+4. The
+register file stands at the west end of the south band and the fill port in
+its middle. open_q is therefore registered beside the port, and the wire from
 fill_hold_q to open_q, 188 um long through the buffers of groups 11, 12
 and 13, has a whole cycle. Its setup slack at SS is 142.0 ps in the same
 run.
@@ -518,8 +521,8 @@ full and cannot move on, so the port register keeps its word whenever it
 does not capture. The hold can clear fill_ready_q at an edge at which the
 stage can take the port register's word. The word then moves on, and
 port_valid_q is cleared although the port register captures nothing.
-fill_ready_d still counts the port register as full at that edge, which
-costs the port at most one ready cycle after the hold ends.
+fill_ready_d still counts the port register as full at that edge, so
+where that edge is F+2, fill_ready can stay 0 through edge F+3.
 
 The cluster testbench of revision 2 checks the hold in its fill_hold run.
 It sets and clears FILL_HOLD at random in traffic, with and without RUN,
@@ -695,21 +698,25 @@ edge 1. If rst_n falls inside edge 1's setup window, the synchronizer may take
 the fall at edge 2 instead, and each count below moves one edge later.
 
 The core reset asserts after edge 2, which is the edge at which the core
-enters reset. The top's flops take their reset values at edge 3. The tiles'
-rst_n is a register in the top loaded from the core reset, so the tiles'
-flops take theirs one edge later. The fill_ready and res_valid registers are
-reset with the rest, at edge 3. So that no transfer completes at edge 3, the
-core reset also holds fill_ready and res_valid at 0 through one gate each from
-edge 2 onwards. Both inputs of each gate are clk registers, so the port outputs
-change only at clk edges and no path runs from rst_n to a port without a
-synchronizer. A fill or result transfer at edge 1 or 2 completes normally, and
-its word is then discarded by the reset. None completes at edge 3 or later
-(edge 4 or later in the late case) until the core leaves reset.
+enters reset. Every region of the top, and each tile, takes its reset from
+a register in the top loaded from the core reset, so the top's flops and the
+tiles' flops take their reset values at edge 4. The fill_ready and res_valid
+registers are reset with the rest, at edge 4. So that no transfer completes
+at edge 3 or 4, the core reset also holds fill_ready and res_valid at 0
+through one gate each from edge 2 onwards. Both inputs of each gate are clk
+registers, so the port outputs change only at clk edges and no path runs from
+rst_n to a port without a synchronizer. A fill or result transfer at edge 1 or
+2 completes normally, and its word is then discarded by the reset. None
+completes at edge 3 or later (edge 4 or later in the late case) until the core
+leaves reset.
 
 Release is counted the same way from the first edge that samples rst_n high.
-The core leaves reset after edge 2 of the release, the tiles one edge later,
-and fill_ready rises at the next edge with the buffer empty. Release 2.1
-keeps these edges, because the core reset clears FILL_HOLD (section 4.9).
+The reset registers rise at edge 3, so the top and the tiles leave reset
+together and run from edge 4. The register file carries out accesses from
+edge 4, since it needs both its synchronizer output and its registered copy
+high. fill_ready is 0 at edge 4 and 1 at edge 5 with the buffer empty, so
+the first fill transfer can take place at edge 5. Release 2.1 keeps these
+edges, because the core reset clears FILL_HOLD (section 4.9).
 
 The core reset clears the buffer pointers, reductions, stored results, result
 words and registers of the core, so SCRATCH reads 0 and ERROR is clear after
@@ -821,12 +828,13 @@ the new one after a performed write, also 20 to 200 clk cycles later.
 6.5 Both resets and minimum lengths
 -----------------------------------
 
-At power-up both resets must be applied. With both low for their minimum
+At power-up both resets must be applied, and presetn must fall no later
+than rst_n rises. Otherwise ack and the synchronizer of req, which have no
+reset, can show the core a pending request whose held fields were never
+written, and the core performs it. With both low for their minimum
 lengths, from any start state, the core and the bridge reach their reset
 states, the core realigns ack to the reset req, and every control output
-and register holds its reset value. Four-state simulation shows the same
-where presetn falls no later than rst_n rises, since the register file
-otherwise serves requests before the APB side's state is known (section
+and register holds its reset value, in four-state simulation too (section
 4.8). The order of release is free. A reset of one domain alone is defined
 from a state that both resets have reached once.
 
@@ -838,9 +846,9 @@ Step                                                            Done by edge
 ==============================================================  ============
 Synchronizer flushed of a random start value                    2
 Core reset asserted                                             3
-Top flops and the tiles' rst_n register hold reset values       4
+Reset registers of the top's regions and of the tiles loaded    4
 Request toggled as rst_n fell, synchronized and answered        4
-Tiles' flops hold reset values                                  5
+Top's and tiles' flops hold reset values                        5
 ==============================================================  ============
 
 The slowest step ends at the fifth edge. The remaining eleven cycles are
@@ -1030,8 +1038,9 @@ The macros' pins lie on one edge on M4. The stores are oriented with their
 pins toward the middle. Unmirrored operand buffer macros left most of the
 router violations that would not clear in the first routed trials, while the
 mirrored ones routed clean, which is why all of them are mirrored. The macros
-require 50 ps of hold on each input at all corners, so room is kept beside
-their pins for about five hold buffers per input.
+require 55 ps of hold on each input at all corners with the derate of
+section 10.3, so room is kept beside their pins for about five hold buffers
+per input.
 
 The cluster's last repair routes again, from M2 up, the nets of the cells
 at places where the sign-off DRC deck found faults that the router's own
@@ -1623,9 +1632,10 @@ A broadcast, about 310 um                   Two cycles, with the broadcast
 ==========================================  ==================================
 
 The macros have a typical view only, with a clock-to-output of 218 ps and a
-setup and hold of 50 ps. Their delays are derated by 10%, giving 240 ps to
-output and 55 ps of setup and hold. Any figure that rests on these views is
-an estimate. No more than 28% of the cells at each level may be SLVT.
+setup and hold of 50 ps. Their delays and their setup and hold checks are
+derated by 10%, giving 240 ps to output and 55 ps of setup and hold. Any
+figure that rests on these views is an estimate. No more than 28% of the
+cells at each level may be SLVT.
 
 11 Sign-off targets
 ===================
