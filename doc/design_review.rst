@@ -17,9 +17,10 @@ were recomputed, and only faults shown by a failing case were reported
 (R1 to R9). Later changes to the architecture were reviewed in the same way,
 which gave cases C1 to C3, register map revision 1 gave C4, and the tile's
 power recovery C5. C6 records the new layouts of release 2.0 in the same
-form, and C7 register map revision 2.
+form, C7 register map revision 2, and C8 and C9 the early pass and the
+memories' check derate of release 2.2.
 
-All fifteen findings were accepted, and their fixes are part of the
+All seventeen findings were accepted, and their fixes are part of the
 specification. The fix of R6 was replaced by that of C1, and the fix of R1
 was amended by that of C2. A serious finding breaks the function or a target
 in normal use, and a moderate one breaks it in a corner case or through an
@@ -189,4 +190,20 @@ target that gives them.
 |      |                                          |          |                                          | SIGNOFF PASS at the cluster    |
 |      |                                          |          |                                          | (30 passed, frozen among       |
 |      |                                          |          |                                          | them).                         |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C8   | A half passed early only when its newest | Serious  | The fill side holds the last flag for    | Cluster bench runs depths      |
+|      | written word carried the last flag. With |          | its current half, set by a write with    | (seed 3) and fill_hold (seed   |
+|      | reduction X followed by one to three     |          | the flag and cleared when it leaves the  | 10): X of depth 1, 4, 40 and   |
+|      | words of the next reduction Y in X's     |          | half by a full or an early pass. Y's     | 65 followed by one to three    |
+|      | half and no further offer, X's block     |          | words pass with X's half and are issued  | words of Y, without and under  |
+|      | never left (3,000 edges) and STATUS.IDLE |          | (4.2).                                   | the hold; both fail on the old |
+|      | stayed 0; under FILL_HOLD the drain      |          |                                          | RTL in all 12 cases each.      |
+|      | never ended.                             |          |                                          |                                |
++------+------------------------------------------+----------+------------------------------------------+--------------------------------+
+| C9   | The SDC derated the memories with        | Moderate | -cell_check derates of 1.10 (late for    | The layout's timer reads 55.00 |
+|      | -cell_delay alone, which leaves their    |          | setup, early for hold) on the memory     | ps of library hold at a        |
+|      | setup and hold checks at the Liberty's   |          | cells beside the delay derates (10.3).   | store's addr_in pin; the       |
+|      | 50 ps, 5 ps under the 55 ps of section   |          | The cluster is laid out again with them. | cluster sign-off's slack check |
+|      | 10.3. Every macro input was repaired and |          |                                          | times every memory input with  |
+|      | signed off against 50 ps.                |          |                                          | the same SDC.                  |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------------+

@@ -38,29 +38,26 @@ manifest.txt                        The layouts the views came from and a digest
 
 The kit has one set of extraction rules, so one SPEF serves every corner.
 
-Release 2.1 is release 2.0's layout with register map revision 2 added as
-a metal-only ECO (section 2.4). The tile is release 2.0's byte for byte,
-and the cluster keeps release 2.0's outline, pins, abstract, supply grid,
-cells and places. The figures of sections 1 and 5 to 8 are release 2.0's,
-from the release 2.0 build, and each names the run that made it, unless it
-names release 2.1. Section 2.4 gives what the ECO changes, with release
-2.1's figures.
+Release 2.2 is a new layout of the cluster from the RTL of record, which
+holds register map revision 2, on release 2.0's outline, pin rules and
+supply grid, around release 2.0's tile (section 2.5). The figures of
+sections 1, 7 and 8 are release 2.2's, from the release 2.2 build of
+commit ad6cb29, and each names the run that made it. Section 6 names the
+build of each power and drop figure.
 
-Release 2.0 laid out the tile and the cluster again from the RTL, on new
-outlines (section 2.3). The outlines, pins, clock, scan and flat timing
-figures come from the final layouts. The power and the drop come from the
-whole sign-off run with ``--record`` of each level, the cluster's made on
-its layout before the DRC place, which moves no cell and routes 14 nets
-again. The pin timing of the views, the drop at each tile placement and
-the drop at the other bump origins are measured by the make targets that
-their sections name, which ``make signoff`` runs (section 9).
+The outlines, pins, clock, scan and flat timing figures come from the
+final layouts. The power and the drop come from the whole sign-off run
+with ``--record`` of each level. The pin timing of the views, the drop at
+each tile placement and the drop at the other bump origins are measured by
+the make targets that their sections name, which ``make signoff`` runs
+(section 9).
 
 1.1 Outline and pins
 --------------------
 
-The outlines of release 2.0 are listed in the following table. The rows
-start 4.320 um inside the cluster's die and 1.080 um inside the tile's on
-every side. Both outlines are new in release 2.0 (*Norham-GEMM cluster
+The outlines are listed in the following table. The rows start 4.320 um
+inside the cluster's die and 1.080 um inside the tile's on every side. Both
+outlines are new in release 2.0 and unchanged since (*Norham-GEMM cluster
 specification*, section 8.5).
 
 ==============  ==================  ==================  ============================
@@ -74,27 +71,27 @@ Signals route on M1 to M7 inside the cluster, and M8 and M9 carry only the
 supply mesh. The abstract blocks M1 to M9 over the whole die, so the chip
 routes no wire over the cluster and reaches its signal pins from the edge.
 
-The signal pins follow the same edges and rules as in release 1.4, but
-every position has moved with the new die, so a chip that placed release
-1.4 must place the cluster again. They are placed by edge as the following
-table lists, with the position along the edge measured from the south-west
-corner, as the final DEF of the release 2.0 build gives it. The east
-edge carries no pins.
+The signal pins keep the edges, layers and regions of release 2.0. The pin
+placer puts each pin anew inside its region with every layout, so the
+positions of release 2.2 are not those of releases 2.0 and 2.1 (section
+2.5). The pins are placed by edge as the following table lists, with the
+position along the edge measured from the south-west corner, as the final
+DEF of the release 2.2 build gives it. The east edge carries no pins.
 
 =====  =====================================  ================================  =====
 Edge   Pins                                   Position (um)                     Layer
 =====  =====================================  ================================  =====
-South  fill_data lane t+1, chains 4t to 4t+3  Under tile t, 7.7 to 527.3        M5
-South  scan_en, rst_n, test_mode, clk         247.4, 251.3, 255.4, 257.4        M5
-South  fill_data[63:0], fill_data[639:576]    273.6 to 291.3, 247.5 to 277.9    M5
-South  fill_ready, fill_valid                 258.2, 257.9                      M5
-South  scan_in, scan_out [34:32]              49.4 to 528.4                     M5
-North  res_data, res_valid, res_ready         230.2 to 299.5                    M5
-North  scan_in, scan_out [38:35]              47.6 to 508.3                     M5
+South  fill_data lane t+1, chains 4t to 4t+3  Under tile t, 7.7 to 527.5        M5
+South  scan_en, rst_n, test_mode, clk         247.4, 254.4, 255.4, 256.2        M5
+South  fill_data[63:0], fill_data[639:576]    273.5 to 291.3, 247.5 to 277.9    M5
+South  fill_ready, fill_valid                 258.1, 257.6                      M5
+South  scan_in, scan_out [34:32]              47.0 to 440.8                     M5
+North  res_data, res_valid, res_ready         246.6 to 303.9                    M5
+North  scan_in, scan_out [38:35]              83.7 to 520.8                     M5
 West   scan_in[39]                            4.3                               M4
 West   apb_* (81 pins)                        4.4 to 53.7                       M4
-West   scan_out[39]                           37.5                              M4
-West   pclk, presetn                          16.6, 15.4                        M4
+West   scan_out[39]                           36.5                              M4
+West   pclk, presetn                          16.6, 15.6                        M4
 =====  =====================================  ================================  =====
 
 Lane L of fill_data holds bits 64L+63 to 64L. The pins that stand under each
@@ -103,14 +100,14 @@ tile are listed in the following table.
 ====  ==============  ================  ========  ================
 Tile  fill_data       Position (um)     Chains    Position (um)
 ====  ==============  ================  ========  ================
-0     [127:64]        21.8 to 56.7      0 to 3    7.7 to 54.3
-1     [191:128]       88.0 to 123.2     4 to 7    75.1 to 121.8
-2     [255:192]       155.2 to 191.2    8 to 11   142.5 to 189.1
-3     [319:256]       214.4 to 246.3    12 to 15  209.9 to 244.8
+0     [127:64]        20.1 to 59.3      0 to 3    7.7 to 54.3
+1     [191:128]       88.7 to 123.3     4 to 7    75.1 to 121.7
+2     [255:192]       155.3 to 191.1    8 to 11   142.5 to 189.1
+3     [319:256]       214.6 to 246.3    12 to 15  209.9 to 244.2
 4     [383:320]       322.9 to 328.9    16 to 19  292.4 to 322.8
 5     [447:384]       379.6 to 396.3    20 to 23  344.7 to 391.3
-6     [511:448]       432.8 to 462.3    24 to 27  412.0 to 458.7
-7     [575:512]       490.5 to 527.3    28 to 31  479.4 to 526.2
+6     [511:448]       431.8 to 462.6    24 to 27  412.0 to 458.7
+7     [575:512]       489.8 to 527.5    28 to 31  479.4 to 526.1
 ====  ==============  ================  ========  ================
 
 The top's own core chains 32 to 38 are moved to the ends of their stitched
@@ -125,48 +122,47 @@ which are asynchronous. clk must run at least four times as fast as pclk
 clock trees, and every arc of the timing views counts from the edge at the
 pin, with the insertion delay inside.
 
-The insertion delay and skew of the core clock of release 2.0 are listed
+The insertion delay and skew of the core clock of release 2.2 are listed
 in the following table, from the clock report of the cluster's final
-layout (``make gemm_cluster-clock`` on the release 2.0 build). A
+layout (``make gemm_cluster-clock`` on the release 2.2 build). A
 register's arrival is taken midway between its early and late latency,
-derates included. The spread is the first to the last of all 11,935 clock
+derates included. The spread is the first to the last of all 11,938 clock
 pins that the timer takes as registers, tile and memory pins included, and
-the port spread is the largest distance of one of the 1,121 registers next
-to the ports from the mean. The last row gives the cluster of releases 1.3
-and 1.4 at SS, with 11,853 clock pins (``make revision1-clock`` in the
-release 1.3 build of commit d63915f).
+the port spread is the largest distance of one of the 1,123 registers next
+to the ports from the mean. The last two rows give earlier layouts at SS:
+release 2.0's, which release 2.1 kept, with 11,935 clock pins, and that of
+releases 1.3 and 1.4, with 11,853 (``make revision1-clock`` in the release
+1.3 build of commit d63915f).
 
 ===================  ===========  ===========  ==========  ================
 Corner               Mean (ps)    Spread (ps)  Port (ps)   Worst slew (ps)
 ===================  ===========  ===========  ==========  ================
-SS                   451.0        269.5        11.8        51.9
-TT                   335.0        201.8        9.2         46.2
-FF                   269.3        164.8        9.4         44.7
+SS                   502.4        275.7        15.6        54.0
+TT                   374.8        210.7        11.7        48.0
+FF                   302.5        176.7        9.7         45.8
+SS, release 2.0/2.1  451.0        269.5        11.8        51.9
 SS, release 1.3/1.4  482.9        310.8        15.5        54.9
 ===================  ===========  ===========  ==========  ================
 
 The worst slew is taken over every pin of the tree (buffers, gates and clock
 pins), so every tree pin is within the project's 60 ps at each corner. The
-cluster's whole sign-off run with ``--record`` reads, on its own
-measures, a clock skew of 38.9 ps, a latency of 452.2 ps and a port skew of
-10.7 ps at SS.
+cluster's whole sign-off run with ``--record`` on the release 2.2 build
+reads, on its own measures, a clock skew of 52.5 ps, a latency of 506.1 ps
+and a port skew of 20.1 ps at SS.
 
 The timing views give the earliest and the latest insertion from each
 clock pin to the registers at a rising edge with zero input slew, without
 derates, as the following table lists. The figures are read from the clock
-tree path tables of the clock pins in the functional views of the release
-2.0 build (clean checkout of commit cbcfe79). The SS and FF views are the
-ones that the view check read there (``make view-check``, section 7). The
-TT view was written afterwards from the same final layouts by the target
-of that file (``make build/handoff/gemm_cluster/gemm_cluster_func_typical.lib``),
-which also wrote the tile's TT view that it is built on.
+tree path tables of the clock pins in the functional views that ``make
+handoff`` wrote in the release 2.2 build. The SS and FF views are the ones
+that the view check read there (``make view-check``, section 7).
 
 =======  ======================  ======================
 Corner   clk, min to max (ps)    pclk, min to max (ps)
 =======  ======================  ======================
-SS       415.8 to 477.8          94.7 to 103.0
-TT       309.3 to 357.7          70.6 to 76.7
-FF       248.6 to 291.3          57.0 to 62.1
+SS       467.2 to 536.3          112.8 to 120.7
+TT       348.5 to 406.1          84.2 to 90.7
+FF       280.1 to 332.6          68.3 to 73.2
 =======  ======================  ======================
 
 The spread of the clock report above also counts the clock pins of the
@@ -175,8 +171,8 @@ tiles, which the views do not, so it is wider than the range of the views.
 The tile's own tree adds 247.1 ps at SS, 181.9 ps at TT and 145.1 ps at FF
 from its clk pin, on average over its 4,602 clock pins, with a spread of
 17.5, 12.7 and 12.4 ps and a worst tree slew of 53.7 ps at SS (``make
-gemm_tile-clock`` on the release 2.0 build). In release 1.4 it added 235.1
-ps at SS.
+gemm_tile-clock`` on the release 2.2 build, whose tile is release 2.0's).
+In release 1.4 it added 235.1 ps at SS.
 
 1.3 Port budgets and pin timing
 -------------------------------
@@ -205,27 +201,26 @@ and has no hold check.
 
 The timing at the pins that these budgets leave is listed in the following
 two tables, as the view check (``make view-check``, section 7) measured it
-on the routed cluster in the release 2.0 build (clean checkout of commit
-cbcfe79). Every figure is the worst of its bus, counted from the clock edge
-at the cluster's pin under the view constraints, with the 5% derates and
-without uncertainty or input drivers. No port path passes through a
-memory, so these figures do not rest on the memories' models. The inputs
-ask the setup and hold of the first table. A negative setup means that
-data may arrive after the edge, and a negative hold that it may change
-before the edge.
+on the routed cluster in the release 2.2 build. Every figure is the worst
+of its bus, counted from the clock edge at the cluster's pin under the view
+constraints, with the 5% derates and without uncertainty or input drivers.
+No port path passes through a memory, so these figures do not rest on the
+memories' models. The inputs ask the setup and hold of the first table. A
+negative setup means that data may arrive after the edge, and a negative
+hold that it may change before the edge.
 
 ===========  ===============  ===============  ==============  ==============
 Inputs       Setup, SS (ps)   Setup, FF (ps)   Hold, SS (ps)   Hold, FF (ps)
 ===========  ===============  ===============  ==============  ==============
-fill_data    -141.8           -121.8           341.5           218.1
-fill_valid   -172.6           -126.6           316.6           206.7
-res_ready    -189.0           -132.8           366.4           223.0
-apb_paddr    41.5             7.8              39.9            33.9
-apb_pwdata   34.0             4.4              46.0            35.2
-apb_psel     211.5            97.2             2.6             13.2
-apb_penable  188.6            84.7             -1.9            12.9
-apb_pwrite   16.3             -3.0             38.0            33.1
-scan_in      18.1             -2.1             343.9           223.1
+fill_data    -196.6           -154.5           414.7           267.0
+fill_valid   -245.1           -163.2           399.3           253.9
+res_ready    -235.3           -158.3           410.9           251.7
+apb_paddr    6.2              -9.9             73.0            50.4
+apb_pwdata   11.3             -7.4             86.2            56.8
+apb_psel     238.3            104.5            -29.7           1.5
+apb_penable  184.4            78.1             -49.6           -10.7
+apb_pwrite   0.0              -12.6            61.0            45.3
+scan_in      -6.5             -13.8            400.0           261.7
 ===========  ===============  ===============  ==============  ==============
 
 The outputs change within the window of the second table after the edge.
@@ -234,20 +229,20 @@ The outputs change within the window of the second table after the edge.
 Outputs      Latest, SS (ps)  Latest, FF (ps)  Earliest, SS     Earliest, FF
                                                (ps)             (ps)
 ===========  ===============  ===============  ===============  ===============
-fill_ready   664.9            369.8            563.1            322.5
-res_data     732.2            420.1            524.0            306.8
-res_valid    641.6            367.5            552.4            318.2
-apb_prdata   329.4            168.7            205.6            110.8
-apb_pready   332.5            170.7            274.2            144.7
-apb_pslverr  315.1            165.2            253.7            136.1
-scan_out     698.9            390.1            258.3            137.6
+fill_ready   698.4            398.4            609.3            349.8
+res_data     772.0            441.5            563.3            330.5
+res_valid    705.3            404.3            601.6            350.0
+apb_prdata   374.0            191.2            236.4            128.3
+apb_pready   354.0            185.8            290.4            155.4
+apb_pslverr  345.0            180.6            279.4            148.8
+scan_out     761.7            429.1            262.7            140.5
 ===========  ===============  ===============  ===============  ===============
 
 scan_en and test_mode are constant in the functional mode and have no
 figures, and the resets are covered in section 7. In the same run the SS
 and FF views agreed with all 64 judged figures within the check's limits,
-and the largest difference was 7.3 ps, on the latest output time of
-scan_out at FF.
+and the largest difference was 10.1 ps, on the latest output time of
+fill_ready at SS, against a limit of 21.0 ps.
 
 2 Releases
 ==========
@@ -423,12 +418,66 @@ Clock tree                       Unchanged: 11,935 sinks, mean arrival at SS
                                  451.1 ps (451.0 ps)
 Views, netlist, SPEF, GDS        Written again from the ECO's layout
 Spare groups                     7 of 40 used (27 cells with two tie cells), 33
-                                 free (section 4)
+                                 free
 Cluster power, sign-off's count  420.20 mW (420.19 mW), estimates
 ===============================  ===================================================
 
 Software can tell the revisions apart by ID.REVISION. Revision 1 software
 runs unchanged on release 2.1 if it writes 0 to CTRL[3].
+
+2.5 Release 2.2
+---------------
+
+Release 2.2 lays out the cluster again from the RTL of record, which now
+holds register map revision 2 and the repaired early pass of the operand
+buffer. No spare cell is used. What changes for the chip is listed in the
+following table.
+
+===============================  ===================================================
+Item                             Release 2.2 against release 2.1
+===============================  ===================================================
+Tile                             Byte for byte release 2.0's: DEF, GDS,
+                                 abstract and views
+Cluster floorplan and grid       Unchanged: 538.704 x 230.580 um die, release
+                                 2.0's macro places, supply grid and bump feed
+                                 table (``make sources-check`` finds the 222
+                                 VDD and 216 VSS points on the new layout)
+Cluster layout                   New: placed, clock tree built and routed again
+Pins                             Same edges, layers, regions and rules at new
+                                 positions (section 1.1): 872 of the 1,067
+                                 signal pins moved along their edge, by at
+                                 most 87.6 um (scan_out[34])
+Abstract (LEF)                   New. Against release 2.1's only the pin
+                                 positions above differ. Pin names,
+                                 directions, layers and shape sizes, the size,
+                                 the obstructions, the supply pins and the
+                                 header line are the same.
+Register map                     Revision 2 with ID 0x4E47_0204, as in release 2.1
+Early pass                       Changed in one case (below)
+Memory checks                    Derated by 10% like the memories' delays, so
+                                 their setup and hold are 55 ps (50 ps). The
+                                 views are written with this derate.
+Scan chains                      Stitched again: chains 32 to 34 hold 1,970,
+                                 1,970 and 1,968 flops and deliver their input
+                                 true, chains 35 to 38 hold 1,499 each and
+                                 invert (section 8)
+Clock tree                       11,938 sinks (11,935), mean arrival at SS
+                                 502.4 ps (451.1 ps), section 1.2
+Views, netlist, SPEF, GDS        New, from the new layout
+Spare groups                     40 of 40 free (33), section 4
+===============================  ===================================================
+
+The early pass changes behaviour only where a reduction's last word is
+followed by words of the next reduction in the same half of the operand
+buffer. That half now passes to the sequencer early, and the words of the
+next reduction are issued with it (*Norham-GEMM cluster interface*,
+section 5.2). In release 2.1 such a half waited for its 64th write, so the
+finished reduction's results waited for later fill words. Every other port
+and register behaves as in release 2.1, and software written for release
+2.1 runs unchanged.
+
+The abstract, the timing views and the netlist must be taken again, and
+the chip's routes must reach the new pin positions.
 
 3 ECO procedure
 ===============
@@ -443,8 +492,8 @@ the testbench is a patch in ``eco/``, which make applies to a copy in the
 build folder. The ECO runs as scripts on the released final database. Its
 result is signed off with a configuration of its own, which includes the
 level's locked limits, adds the ECO's own targets and holds a frozen table.
-The table takes release 2.0's final layout as the start and names what the
-ECO may change.
+The table takes the final layout of the release that the ECO starts from
+as the start, and names what the ECO may change.
 
 A change is made in one of the two ways of the following table. The
 metal-only way is used wherever the spare cells near the changed logic
@@ -453,8 +502,8 @@ suffice.
 ==========================  ==================================================  =======
 Way                         Cells                                               Section
 ==========================  ==================================================  =======
-Metal-only                  Spare gates and flops of release 2.0, rewired in    3.2
-                            place
+Metal-only                  Spare gates and flops of the start layout,          3.2
+                            rewired in place
 New cells                   New cells in free sites, with fillers removed only  3.3
                             under them
 ==========================  ==================================================  =======
@@ -508,9 +557,9 @@ The steps run as follows.
    wires.
 4. The layout is extracted and timed in both modes at SS and FF. The spare
    flops are sinks of the existing tree, so the clock tree does not change.
-5. The ECO's sign-off runs the frozen check against release 2.0's final
-   layout and proves the ECO's final netlist equal to the changed RTL,
-   besides its other checks.
+5. The ECO's sign-off runs the frozen check against the start layout and
+   proves the ECO's final netlist equal to the changed RTL, besides its
+   other checks.
 
 3.3 Change with new cells
 -------------------------
@@ -519,7 +568,7 @@ A functional change that needs more logic than the spare cells near it
 adds new cells. The steps run as follows.
 
 1. The patched RTL is synthesized. ``eco/patch_netlist.py`` compares the
-   new netlist with release 2.0's final netlist and copies the fan-in cone
+   new netlist with the start's final netlist and copies the fan-in cone
    of each new and changed register into the layout, back to registers and
    ports. Registers are matched by name, and the changed ones are named on
    the command line. Gates left unread are removed.
@@ -540,9 +589,9 @@ adds new cells. The steps run as follows.
 5. Repair (sizing, buffering and hold) works only on the new cells and
    nets. The new nets and the start nets whose pins changed are then routed
    as in section 3.2, step 3.
-6. The ECO's sign-off runs the frozen check against release 2.0's final
-   layout and proves the ECO's final netlist equal to the changed RTL,
-   besides its other checks.
+6. The ECO's sign-off runs the frozen check against the start layout and
+   proves the ECO's final netlist equal to the changed RTL, besides its
+   other checks.
 
 A register whose next state changes must be named for the patch script, or
 the script keeps its old cone. The proof against the changed RTL then
@@ -551,51 +600,42 @@ fails.
 3.4 Record of the revision 2 ECO
 --------------------------------
 
-Register map revision 2 was made in the metal-only way of section 3.2 on
-release 2.0's final cluster. ``make cluster`` checks the start against
-release 2.0's digests (``eco/release-2.0.sha256``: the cluster's final DEF
-and GDS, the tile's DEF, GDS, abstract and views), connects the pins of
-the committed table ``eco/revision2_connections.txt``, routes the changed
-nets and writes the ECO's folder ``build/gemm_cluster-revision2``. Its
-sign-off configuration holds the frozen table that ``eco/frozen_table.py``
-writes from the edit's lists, one reason a net. The spare cells used are
-listed in *Norham-GEMM cluster specification*, section 4.9, and in the
-generated spare table beside it.
+Release 2.1 made register map revision 2 in the metal-only way of section
+3.2 on release 2.0's final cluster. Its make files and scripts stay in
+``eco/`` and ``flow/revision2/``, outside the build and CI, and run at
+commit 4542a01, the last commit of release 2.1. There ``make cluster``
+checked the start against release 2.0's digests
+(``eco/release-2.0.sha256``), connected the pins of the committed table
+``eco/revision2_connections.txt`` (25 spare cells of seven groups), and
+routed the 50 changed nets again with every other wire held. The first
+mappings missed setup at SS by up to 246 ps in the flow, and the
+sign-off's equivalence first failed on three registers. The final version
+passed the ECO's sign-off, whose frozen check held M1 to M9 and V1 to V8
+but for the 50 listed nets.
 
-Four steps of section 3.2 proved wrong or incomplete, and the ECO was made
-as follows instead.
+That ECO corrected the procedure of section 3.2 as follows.
 
-- Step 1 reached the nearest complete groups 30 to 45 um from the register
-  file's read logic, and the response register's read paths have only 100 to
-  190 ps at SS. A spare gate at the end of such a path, or a tap of a weak
-  gate's output into a group that far away, cost up to 360 ps: the first
-  mappings missed setup at SS by up to 246 ps in the flow. The table
-  therefore takes buffered copies of the nets it reads, and puts the new
-  gates on the inputs that arrive early, such as one OR pair of a response
-  bit's OAI221 (its other input tied low) and the reset inputs of the fill
-  port's registers.
-- The 2:1 multiplexer of the FILL_HOLD register is an OAI22 on the
-  inverted write data and the flop's own inverted output, because the
-  kit's scan flops give QN alone. Gates wired with their input pairs joined
-  serve as NOR2, NAND2 and inverters.
-- The wire from the register file to the fill port, about 190 um through
-  three spare buffers, takes a whole cycle. A register of its own beside
-  the port (the open flag, in a spare flop) therefore takes FILL_HOLD
-  first, which adds one edge to the port's closing.
+- The nearest complete groups can stand 30 to 45 um from the changed
+  logic, and a spare gate at the end of a path with little slack, or a tap
+  of a weak gate's output into a distant group, costs up to 360 ps at SS.
+  The mapping therefore takes buffered copies of the nets that it reads,
+  and puts the new gates on inputs that arrive early, such as a spare OR
+  pair of an OAI221 or the reset inputs of registers.
+- The kit's scan flops give QN alone, so the 2:1 multiplexer of a new
+  register is an OAI22 on the inverted data and the flop's own inverted
+  output. Gates wired with their input pairs joined serve as NOR2, NAND2
+  and inverters.
+- A wire of about 190 um through spare buffers takes a whole cycle. A
+  value needed that far away is therefore first registered beside its
+  reader, in a spare flop, which adds one edge.
 - The sign-off's equivalence pairs registers by name, and by behaviour
-  where the names differ. A release 2.0 register left without readers was
-  paired with the new flag, and the check failed on three registers. The
-  revision 2 RTL keeps every register of release 2.0 in use (ready_reset_q
-  now gates the early pass's offer register), and both the sign-off's check
-  and the project's proof pass. The project's proofs run at 8 threads,
-  since at 4 the proof ended without an answer on one version of the table.
-
-The route of step 3 ran as planned, with two additions: a net left with
-its driver alone has no route, and the final stage judges the router's
-check against the start's own report, whose one violation (a supply wire
-beside tile 7's pin on M6) the sign-off's routing check does not see. The
-ECO moved no neighbouring wire: the sign-off's frozen check passed with
-M1 to M9 and V1 to V8 held but for the 50 listed nets.
+  where the names differ, so a start register left without readers can be
+  paired with a new one. The changed RTL must keep every register of the
+  start in use. The project's proofs of an ECO run at 8 threads, since at
+  4 one of them ended without an answer.
+- A net left with its driver alone has no route. The final stage judges
+  the router's check against the start's own report, whose violations the
+  sign-off's routing check may not see.
 
 4 The next ECO
 ==============
@@ -613,13 +653,21 @@ off.
 - It takes its spare cells from groups that earlier ECOs left unused, and
   its run record lists the spare cells that it used.
 
-After release 2.1, 33 groups are free and complete. Groups 00, 01, 04, 11,
-12, 13 and 14 keep their unused cells, which a next ECO may still connect
-but which the spare check no longer counts. Six bits of RESULT_STALLS'
-counter (``eco/revision2_spare_misses.txt``) lie 50.2 to 51.6 um from the
-nearest free group (spare_10), just beyond the specification's 50 um, and
-``make spares-check`` lists them. A change to them takes spare_10's cells,
-the unused cells of groups 00, 01 and 11, or new cells (section 3.3).
+Release 2.2 uses no spare cell. All 40 groups of the cluster are free and
+complete, and so are the 4 of each tile, which no ECO has used. Every
+register of the register file, the sequencer and both ports lies within
+the specification's 50 um of a free group. The farthest register of each
+is listed in the following table, from ``make spares-check`` on the
+release 2.2 build.
+
+=============  =========  ===================================  ========  ===========
+Logic          Registers  Farthest register                    Group     Reach (um)
+=============  =========  ===================================  ========  ===========
+Register file  362        u_registers.u_response.q[10]         spare_01  27.23
+Sequencer      238        u_sequencer.depth_q[4]               spare_14  23.78
+Fill port      1,485      g_lane[1].u_fill.u_write.q[36]       spare_00  26.21
+Result port    1,592      u_fifo.g_port[1].u_port.q[18]        spare_36  31.29
+=============  =========  ===================================  ========  ===========
 
 5 Resets
 ========
@@ -674,7 +722,7 @@ strap. The abstract's supply pins are the M9 strap pieces under each pad at
 that origin (``make handoff``).
 
 At that origin 22 pads of each net lie over the die and feed the grid, VDD
-at 222 points and VSS at 216 (``make sources-check`` on the release 2.0
+at 222 points and VSS at 216 (``make sources-check`` on the release 2.2
 build).
 
 Clusters that abut on the chip do not share one origin, since the cluster is
@@ -894,27 +942,31 @@ written without derates, so the chip must derate those as it derates any
 cell. The cluster was signed off with 20 ps of setup and 8 ps of hold
 uncertainty, 5% derates on cells and nets, and BUFx2_ASAP7_75t_R on every
 input, and the chip should time the views in the same way. The memories'
-own 10% derate stays inside the views. The views of the cluster are built on
-the tile's views of the same mode and corner.
+own 10% derate on their delays and on their setup and hold checks stays
+inside the views. The views of the cluster are built on the tile's views
+of the same mode and corner.
 
-The cluster's minimum period of clk is 636.6 ps at SS without uncertainty,
+The cluster's minimum period of clk is 623.5 ps at SS without uncertainty,
 as read from gemm_cluster_func_slow, the view that the view check read in
-the release 2.0 build (clean checkout of commit cbcfe79). That figure does
-not cover the paths inside a tile, for which the tile's view of the same
-build (gemm_tile_func_slow) gives 643.0 ps. The period of clk must
-therefore be at least 643.0 ps at SS before uncertainty. This agrees with
-the 17.0 ps of setup margin that the tile alone has at 680 ps with 20 ps of
-uncertainty (below).
+the release 2.2 build. That figure does not cover the paths inside a tile,
+for which the tile's view of the same build (gemm_tile_func_slow, release
+2.0's) gives 643.0 ps. The period of clk must therefore be at least 643.0
+ps at SS before uncertainty. This agrees with the 17.0 ps of setup margin
+that the tile alone has at 680 ps with 20 ps of uncertainty (below).
 
 Timed flat, with the routed netlists and parasitics of the eight tiles in
 place of their views, the cluster meets setup and hold in both modes at SS
-and FF (``make flat-timing`` on the final layouts of the release 2.0
-build). In the functional mode the least margins are 8.2 ps of setup at
-SS, from scan_in[22] into the first flop of tile 5's chain 2, and 8.1 ps
-of hold at FF, on a scan path inside a tile's lane 0. In the shift mode
-they are 97.4 ps and 8.1 ps. The top timed on the tile's views reads 13.6
-ps and 13.0 ps in the flow, and the tile alone 17.0 ps and 8.1 ps. Release
-1.4 read 1.9 ps of setup and 3.8 ps of hold flat.
+and FF (``make flat-timing`` on the final layouts of the release 2.2
+build). In the functional mode the least margins are 5.6 ps of setup at
+SS, from scan_in[2] into the first flop of tile 0's chain 2, and 7.2 ps of
+hold at FF, on a scan path between two registers of the top's store read
+logic (g_tile[0].u_store to g_tile[3].u_store). Across the tile boundary
+the least margins are 5.6 ps of setup into a tile and 29.0 ps out of one
+at SS, and 13.9 ps and 28.6 ps of hold at FF. In the shift mode the least
+margins are 132.8 ps and 7.2 ps. The top timed on the tile's views reads
+13.1 ps and 7.2 ps in the flow, and the tile alone 17.0 ps and 8.1 ps.
+Release 2.0 read 8.2 ps of setup and 8.1 ps of hold flat, and release 1.4
+1.9 ps and 3.8 ps.
 
 The timing model keeps the checks of every pin whatever the mode's constant
 pins, so the cluster's scan shift views hold the same checks as its
@@ -944,31 +996,30 @@ Scan is full in both clock domains, with 40 chains. In scan shift mode
 scan_en and test_mode are 1 and both clocks run at 10 ns. Every scan flop
 inverts, so a chain with an odd number of flops delivers its input inverted
 at its scan_out, and a chain with an even number delivers it true. The
-chains of release 2.0 are listed in the following table, with release
-1.4's lengths beside them. The figures come from the shift check of the
-placed cluster netlist of the release 2.0 build (``make
-scan-shift-gemm_cluster``), which shifted through all 48,800 flops of the
-40 chains with no miss. The final netlist keeps the same chains. Release
-1.4's lengths are those of release 1.3's cluster, which it kept.
+chains of release 2.2 are listed in the following table, with the lengths
+of releases 2.0 and 2.1 beside them. The figures come from the shift check
+of the placed cluster netlist of the release 2.2 build (``make
+scan-shift-gemm_cluster``), which shifted through all 48,803 flops of the
+40 chains in 2,034 cycles with no miss. The final netlist, traced by the
+same check's chain reader, holds the same chains.
 
-=========  ======  ====================  =============  ============================  ========
-Chains     Clock   Flops, 2.0            Flops, 1.4     Route                         scan_out
-=========  ======  ====================  =============  ============================  ========
-0 to 31    clk     1,151, or 1,149 for   1,441 each     Chain i of tile t is 4t + i   Inverted
+=========  ======  ====================  ====================  ============================  ========
+Chains     Clock   Flops, 2.2            Flops, 2.0 and 2.1    Route                         scan_out
+=========  ======  ====================  ====================  ============================  ========
+0 to 31    clk     1,151, or 1,149 for   The same              Chain i of tile t is 4t + i   Inverted
                    i = 3
-32, 33     clk     1,963 each            1,950, 1,952   Top's core domain             Inverted
-34         clk     1,961                 1,948          Top's core domain             Inverted
-35         clk     1,504                 1,545          Top's core domain             True
-36         clk     1,504                 1,475          Top's core domain             True
-37         clk     1,504                 1,477          Top's core domain             True
-38         clk     1,502                 1,472          Top's core domain             True
-39         pclk    83                    83             APB bridge                    Inverted
-=========  ======  ====================  =============  ============================  ========
+32, 33     clk     1,970 each            1,963 each            Top's core domain             True
+34         clk     1,968                 1,961                 Top's core domain             True
+35 to 37   clk     1,499 each            1,504 each            Top's core domain             Inverted
+38         clk     1,499                 1,502                 Top's core domain             Inverted
+39         pclk    83                    83                    APB bridge                    Inverted
+=========  ======  ====================  ====================  ============================  ========
 
 Each tile holds 4,602 scan flops, the eight of its spare groups included,
-and the top 11,984. Against release 1.4, chains 32 to 34 now deliver their
-input inverted and chains 35 to 38 deliver it true, so a test program
-written for release 1.4 must take the new lengths and polarities.
+and the top 11,987, the 80 of its spare groups included. Against releases
+2.0 and 2.1, chains 32 to 34 now deliver their input true and chains 35 to
+38 deliver it inverted, so a test program written for them must take the
+new lengths and polarities.
 
 The test pins are listed in the following table.
 
@@ -1021,12 +1072,6 @@ figures.
 ======================================  ===================================================
 Item                                    Figure and cause
 ======================================  ===================================================
-Views of release 2.1                    They pass the view check (64 of 64 figures). The
-                                        insertion, pin timing and period tables of
-                                        sections 1.2, 1.3 and 7 are release 2.0's and
-                                        were not read again from release 2.1's views.
-Spare reach after the ECO               Six bits of RESULT_STALLS' counter lie 50.2 to
-                                        51.6 um from the nearest free group (section 4).
 Bump origins off the 12.5 um steps      Not analysed (section 6.1).
 Reset arcs of the views                 Not judged by the view check (section 7).
 DRC windows                             The sign-off DRC deck ran on 36 of the tile's 66

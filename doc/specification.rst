@@ -30,15 +30,11 @@ reduction therefore yields a block of 4 x 32 results, and the cluster performs
 registers are specified in *Norham-GEMM cluster interface*, and are not
 repeated here.
 
-Register map revision 1 adds two counters of port stalls (section 4.8).
-Releases 1.3 and 1.4 carried it as a functional ECO on the routed cluster
-of release 1.2, and release 1.4 recovered 16% of the tile's power at the
-same function and latency (section 9.5). Release 2.0 lays out both levels
-again from the RTL, on smaller outlines and with spare cells for later
-metal-only changes (section 8), and synchronizes presetn into clk as well
-(section 6.4). Release 2.1 carries register map revision 2, which adds a
-hold of the fill port (section 4.9), as a metal-only ECO on release 2.0's
-routed cluster built from its spare cells. Its tile is release 2.0's.
+The cluster implements register map revision 2, whose registers include two
+counters of port stalls (section 4.8) and a hold of the fill port (section
+4.9). Release 2.2 lays out the cluster from this RTL and uses none of its
+spare cells, which are kept for later metal-only changes (section 8.6).
+Its tile is the tile of release 2.0.
 
 The main figures are listed in the following table.
 
@@ -216,8 +212,7 @@ of lane 9 are ignored.
 
 fill_ready is driven from a register, through the reset gate of section 6.2,
 and is computed one cycle ahead from the buffer ownership that the next cycle
-will have. In release 2.1 the fill hold also clears that register (section
-4.9).
+will have. The fill hold also clears that register (section 4.9).
 
 4.2 Operand buffer
 ------------------
@@ -249,8 +244,8 @@ address 0. Ownership moves by these rules:
   address of the other half, and the unused addresses of the passed half
   are skipped. Words of the next reduction written behind the last flag
   pass with the half, and the sequencer goes on with that reduction in the
-  other half. In release 2.1 an offer that the fill hold refuses does not
-  count (section 4.9).
+  other half. An offer that the fill hold refuses does not count (section
+  4.9).
 - A half returns to the fill side at the edge at which the sequencer issues
   the read of the last written word in it. A read is issued at the edge that
   registers its address, and the macro performs it at the next edge.
@@ -350,8 +345,8 @@ stays on the port until it is accepted.
 The register file, specified in the interface's section 5, lies in the clk
 domain at the west end of the south band, beside the APB bridge. The bridge
 lies in the pclk domain and passes each access to the register file through
-the handshake of section 6.4. In release 2.1 the register file also holds
-FILL_HOLD, whose way to the fill port section 4.9 describes.
+the handshake of section 6.4. The register file also holds FILL_HOLD, which
+reaches the fill port as section 4.9 describes.
 
 4.8 Stall counters
 ------------------
@@ -363,30 +358,16 @@ stall is registered as a one-bit flag near the port and carried to the
 register file through registers, where it is counted. No pin is added or
 moved.
 
-In release 2.0 both flags are formed from copies of the port registers,
-not from the registers themselves. A flag must add no load to a net that
-drives a port output, and the path from fill_valid to the data pin of
-fill_ready_q is the cluster's slowest, with a flow slack of +2.3 ps at SS in
-release 1.2. Layout trials that tapped that data net, or the fill_valid net
-at its pin, lost 5 to 35 ps on it. There fill_ready_seen_q takes
-fill_ready_copy, ``ready_reset_q & (~port_valid_q | ~stage_valid_q |
-write_q)``, which equals fill_ready_q at every edge, since fill_ready_q is
-formed from the same terms before they are registered. fill_stall_q takes
-offer_q, the port register's copy of fill_valid.
-
-Under the fill hold of revision 2 neither copy holds. The hold clears
-fill_ready_q while the port register empties, and offer_q leaves out the
-offers that the hold refuses (section 4.9). Release 2.1 therefore forms the
-fill flag from fill_ready_q itself and from valid_q, a new register beside
-the port that takes every offer. On the release 2.1 layout,
-fill_ready_seen_q takes fill_ready_q from the inverter that drives the
-fill lanes' capture enables, and valid_q takes fill_valid behind the pin's
-first hold buffer. In the whole sign-off run of the release 2.1 layout
-with ``--record``, the worst setup slack at SS from fill_valid is 20.8 ps
-into port_valid_q and 24.1 ps into fill_ready_q, and the fill_ready pin's
-own path has 167.2 ps. The
-registers that form and carry the flags in release 2.1 are listed in the
-following table.
+The result flag is formed from a copy of the result port's valid register, so
+that it adds no load to the path that drives res_valid. The fill flag reads
+fill_ready_q itself, because the fill hold can clear fill_ready_q while the
+port register empties (section 4.9). It takes fill_valid from valid_q, a
+register beside the port that takes every offer, because offer_q, the port
+register's copy of fill_valid, leaves out the offers that the hold refuses.
+In the cluster's sign-off run on the release 2.2 build, the worst setup slack
+at SS from fill_valid is 71.8 ps into fill_ready_q and 73.1 ps into
+port_valid_q, and the fill_ready pin's own path has 179.6 ps. The registers
+that form and carry the flags are listed in the following table.
 
 =====================  ======================  ===========================================
 Register               Module                  Next state
@@ -410,8 +391,7 @@ file is about twice as long (section 8.2). Both flags therefore reach the
 counters two edges after the port samples (*Norham-GEMM cluster
 interface*, section 5.2). out_valid_copy_q leaves out the result port's
 reset synchronizer, and differs from out_valid_q only at the edges at
-which the cluster enters reset. res_ready reaches result_stall_q through
-one buffer of its own at the pin.
+which the cluster enters reset.
 
 While the hold closes the fill port, fill_ready_q is 0, so every edge at
 which fill_valid is 1 sets the fill flag. A hold set at edge E and cleared
@@ -468,14 +448,11 @@ a held request look pending again after a core reset alone, and replay it.
 
 Register map revision 2 adds FILL_HOLD (CTRL[3]), which closes the fill
 port while it is 1, and sets ID.REVISION to 2 (*Norham-GEMM cluster
-interface*, section 5.2). Release 2.1 carries it as a metal-only ECO on
-release 2.0's routed cluster. No pin is added or moved.
+interface*, section 5.2). No pin is added or moved.
 
 FILL_HOLD is a register of the register file (u_registers.fill_hold_q). A
 write of CTRL loads it, and the register file's reset clears it
-synchronously, as it does CTRL's other bits. The spare scan flop that
-carries it has no reset pin, and like every register built from the kit's
-flops it takes its reset through logic at its D input (section 6.1).
+synchronously, as it does CTRL's other bits.
 
 The hold reaches the port through three registers, and ready_reset_q
 takes it from the second of them for the early pass. They are listed in the
@@ -496,76 +473,47 @@ ready_reset_q          cluster_buffer_control  The buffer control's rst_n and op
 fill_ready is therefore 0 from edge E+3, and after a write that clears
 FILL_HOLD at edge F the port can transfer again from edge F+3 or F+4. The
 register file stands at the west end of the south band and the fill port in
-its middle. open_q is therefore registered beside the port, and the wire from
-fill_hold_q to open_q, 188 um long through the buffers of groups 11, 12
-and 13, has a whole cycle. Its setup slack at SS is 142.0 ps in the same
-run.
-open_q needs no reset, because FILL_HOLD is 0 throughout the core reset,
-and open_q is therefore 1 long before the reset ends.
+its middle. open_q is therefore registered beside the port, 164 um east of
+fill_hold_q on the release 2.2 layout, and the path between them has a
+whole cycle. Its setup slack at SS is 313.8 ps in the cluster's sign-off
+run on the release 2.2 build. open_q needs no reset, because FILL_HOLD is
+0 throughout the core reset, and open_q is therefore 1 long before the
+reset ends.
 
 fill_ready_q takes open_q directly and keeps the buffer control's reset.
 A held port thus closes as it does at a full buffer. With FILL_HOLD at 0
 the fill port's edges are those of revision 1, and fill_ready rises after
-a core reset at the same edge as in release 2.0 (section 6.2).
+a core reset at the edge given in section 6.2.
 
-In release 2.0, ready_reset_q held only the reset, for the stall flag's
-copy of fill_ready_q (section 4.8). It now takes the reset and open_q, and
-gates only offer_q, the early pass's copy of fill_valid (section 4.2). The
-offers that the hold refuses therefore do not keep a half that holds a
-finished reduction from passing early. This gating differs from revision 1
-only at the first edge after a core reset, when the buffer is empty and no
-early pass can happen.
+ready_reset_q takes the reset and open_q, and gates only offer_q, the early
+pass's copy of fill_valid (section 4.2). The offers that the hold refuses
+therefore do not keep a half that holds a finished reduction from passing
+early. This gating differs from revision 1 only at the first edge after a
+core reset, when the buffer is empty and no early pass can happen.
 
-Outside reset, release 2.0 clears fill_ready_q only while the stage is
-full and cannot move on, so the port register keeps its word whenever it
+Without the hold, fill_ready_q is cleared outside reset only while the stage
+is full and cannot move on, so the port register keeps its word whenever it
 does not capture. The hold can clear fill_ready_q at an edge at which the
 stage can take the port register's word. The word then moves on, and
 port_valid_q is cleared although the port register captures nothing.
-fill_ready_d still counts the port register as full at that edge, so
-where that edge is F+2, fill_ready can stay 0 through edge F+3.
+fill_ready_d still counts the port register as full at that edge, so where
+that edge is F+2, fill_ready can stay 0 through edge F+3.
 
-The cluster testbench of revision 2 checks the hold in its fill_hold run.
-It sets and clears FILL_HOLD at random in traffic, with and without RUN,
-and checks that fill_ready is 0 at every edge that the hold closes. Outside
-the hold, fill_ready must be 1 at every edge at which the port register is
-known to be empty, the first edge after each release included. The run
-also drains reductions whose last word is accepted from one edge before
-the write to the last edge before the port closes, with fill_valid held at
-1 while the port is closed, and checks that the results arrive and that
-STATUS.IDLE reads 1 with the hold still set. CTRL reads and the stall
-counters are compared with the model throughout. The last steps apply a
-core reset, which must clear FILL_HOLD, an APB reset, which must keep it
-and the port closed, and both resets together.
-
-The spare cells that release 2.1 connects are listed in the following
-table. The unused inputs of each group stay on its tie net, and the tie
-nets of groups 00 and 01 also hold low one input each of the gates that
-form response bits 3 and 9.
-
-========  ===================================  ===================================  ================================================
-Group     Place                                Cells                                Function
-========  ===================================  ===================================  ================================================
-spare_11  Above the register file              flop0, INV, OAI22, NAND2, NOR2,      fill_hold_q. The OAI22 and the INV form the
-                                               OAI21, BUF                           write multiplexer, the NAND2 and the NOR2 as an
-                                                                                    inverter the reset AND, the OAI21 as an inverter
-                                                                                    gives FILL_HOLD for the read, and the BUF starts
-                                                                                    the wire to the port
-spare_00  West end of the south band           NOR2, AOI22, AOI21                   CTRL[3] of the read response
-spare_01  West end of the south band           NOR2, AOI22, AOI21, INV, NAND2       ID.REVISION 2, bits 9 and 8 of the response
-spare_12  On the way to the port               BUF                                  Wire to the port
-spare_13  On the way to the port               BUF                                  Wire to the port
-spare_14  Beside the fill port                 flop0, NOR2, INV, AOI22              open_q, which holds FILL_HOLD inverted. The
-                                                                                    NOR2 forms rst_n and open_q for ready_reset_q,
-                                                                                    the INV its inverse for the reset input of
-                                                                                    fill_ready_q, and the AOI22 as a NOR2 rst_n and
-                                                                                    ready_reset_q for the reset input of offer_q
-spare_04  Between the fill_valid pin and the   flop0, AOI22, INV, OAI21             valid_q with its reset, and the clear of
-          port's registers                                                          port_valid_q
-========  ===================================  ===================================  ================================================
-
-The generated table of spare groups of the release 2.1 layout, beside
-this document, lists the state of each group, used or free, and the cells
-that each used group connects.
+The cluster testbench checks the hold in its fill_hold run. It sets and
+clears FILL_HOLD at random in traffic, with and without RUN, and checks that
+fill_ready is 0 at every edge that the hold closes. Outside the hold,
+fill_ready must be 1 at every edge at which the port register is known to be
+empty, the first edge after each release included. The run also drains
+reductions whose last word is accepted from one edge before the write to the
+last edge before the port closes, with fill_valid held at 1 while the port is
+closed, and checks that the results arrive and that STATUS.IDLE reads 1 with
+the hold still set. CTRL reads and the stall counters are compared with the
+model throughout. The last steps apply a core reset, which must clear
+FILL_HOLD, an APB reset, which must keep it and the port closed, and both
+resets together. Its last cases, and those of the depths run without the
+hold, write a reduction of 1, 4, 40 or 65 words followed in its half by one
+to three words of the next reduction, and the block must start to leave
+within 28 + min(depth, 64) edges of the newest accepted word.
 
 5 Throughput and workloads
 ==========================
@@ -715,8 +663,8 @@ The reset registers rise at edge 3, so the top and the tiles leave reset
 together and run from edge 4. The register file carries out accesses from
 edge 4, since it needs both its synchronizer output and its registered copy
 high. fill_ready is 0 at edge 4 and 1 at edge 5 with the buffer empty, so
-the first fill transfer can take place at edge 5. Release 2.1 keeps these
-edges, because the core reset clears FILL_HOLD (section 4.9).
+the first fill transfer can take place at edge 5. FILL_HOLD leaves these
+edges as they are, because the core reset clears it (section 4.9).
 
 The core reset clears the buffer pointers, reductions, stored results, result
 words and registers of the core, so SCRATCH reads 0 and ERROR is clear after
@@ -816,14 +764,14 @@ Access in the first cycle after either reset ends      Performed normally, possi
                                                        wait states
 =====================================================  ==========================================
 
-The cluster testbench of revision 2 checks the first and the last APB
-reset row in a directed run, apb_reset_drop. During traffic on both ports,
-16 writes of SCRATCH each meet an APB reset of 4 to 8 pclk cycles, whose
-presetn falls either more than one clk cycle before the pclk edge that
-starts the write or more than two clk cycles after it. The run checks that
-the end of every write is lost, that the first access after the reset ends
-normally, and that SCRATCH holds its old value after a dropped write and
-the new one after a performed write, also 20 to 200 clk cycles later.
+The cluster testbench checks the first and the last APB reset row in a
+directed run, apb_reset_drop. During traffic on both ports, 16 writes of
+SCRATCH each meet an APB reset of 4 to 8 pclk cycles, whose presetn falls
+either more than one clk cycle before the pclk edge that starts the write or
+more than two clk cycles after it. The run checks that the end of every write
+is lost, that the first access after the reset ends normally, and that
+SCRATCH holds its old value after a dropped write and the new one after a
+performed write, also 20 to 200 clk cycles later.
 
 6.5 Both resets and minimum lengths
 -----------------------------------
@@ -875,15 +823,15 @@ core's synchronizer of presetn can catch a pulse that the bridge's misses.
 The core then drops a pending request, and the bridge, still out of reset,
 ends the access with the response registers of the access before it.
 
-The cluster testbench of revision 2 checks both outcomes of such a pulse in
-a directed run, apb_reset_short. It places 18 presetn pulses between the
-rising pclk edge that starts an access and the next falling edge, so that
-only the core's synchronizer can catch them, during traffic on both ports.
-Where the pulse covers the first clk edge after the start, the run checks
-that the access ends with the response of the access before it (a read of
-SCRATCH, a read of an unmapped address with apb_pslverr = 1, or a read of
-ID) and that SCRATCH is unchanged. Where the pulse starts after that edge,
-it checks that the access is performed and ends normally.
+The cluster testbench checks both outcomes of such a pulse in a directed run,
+apb_reset_short. It places 18 presetn pulses between the rising pclk edge
+that starts an access and the next falling edge, so that only the core's
+synchronizer can catch them, during traffic on both ports. Where the pulse
+covers the first clk edge after the start, the run checks that the access
+ends with the response of the access before it (a read of SCRATCH, a read of
+an unmapped address with apb_pslverr = 1, or a read of ID) and that SCRATCH
+is unchanged. Where the pulse starts after that edge, it checks that the
+access is performed and ends normally.
 
 6.6 Crossings
 -------------
@@ -1016,16 +964,15 @@ rows, so every track in them is left to the wires between the bands. In an
 earlier layout, cells placed there crowded the mouth of the middle channel
 beyond what the router could fill.
 
-The south band, 49.68 um tall, holds under each tile its two B buffer
-macros with the tile's part of the slice-sum unit and its buffer write and
-read registers beside them. The two A macros and the sequencer sit in the
-middle of the band, and the APB bridge at its west end. Every operand buffer
-macro is mirrored, so that all their pins face east, and each stands at
-least 18 um past the pins of the macro to its west. To keep that room, the
-A pair and the pairs under tiles 4, 5 and 6 stand east of the places
-centered on their tiles, by up to 30 um in the release 2.0 build. The register
-file is left to the placer, which puts most of its registers just east of
-the APB bridge.
+The south band, 49.68 um tall, holds under each tile its two B buffer macros
+with the tile's part of the slice-sum unit and its buffer write and read
+registers beside them. The two A macros and the sequencer sit in the middle
+of the band, and the APB bridge at its west end. Every operand buffer macro
+is mirrored, so that all their pins face east, and each stands at least 18 um
+past the pins of the macro to its west. To keep that room, the A pair and the
+pairs under tiles 4, 5 and 6 stand east of the places centered on their
+tiles, by up to 30 um. The register file is left to the placer, which puts
+most of its registers just east of the APB bridge.
 
 The north band, 62.64 um tall, holds each tile's store above the tile, with
 the store's write and read registers beside it. The result selection runs
@@ -1044,8 +991,7 @@ per input.
 
 The cluster's last repair routes again, from M2 up, the nets of the cells
 at places where the sign-off DRC deck found faults that the router's own
-check does not see. The list holds one V0.M1.AUX.3 place, at (316.20, 7.97)
-um, found by the cluster's whole sign-off run of the release 2.0 build.
+check does not see. The list is empty for the release 2.2 layout.
 
 8.3 Pins
 --------
@@ -1088,16 +1034,14 @@ M8, M9    Not used                         Supply mesh only
 ---------
 
 The RTL was frozen at commit 2fd15ab. Later RTL changes need a reason from a
-report, a review or a failing test. Three have been made since: the tile's
-power recovery (section 9.5), register map revision 1 (section 4.8), which
-releases 1.3 and 1.4 carried as a patch, and the synchronizer of presetn
-into clk (section 6.4). Release 2.0 lays out both levels from this RTL.
-Register map revision 2 is kept out of it. Release 2.1 carries that change
-as a patch, which the build applies to a copy of the RTL, and as a
-metal-only ECO on release 2.0's routed cluster (section 4.9). The
-outlines follow the specification's utilization, tile at most 6,840 um2
-and cluster at most 135,400 um2 of die. The outlines of release 2.0 are
-given in the following table.
+report, a review or a failing test. Five have been made since: the tile's
+power recovery (section 9.5), register map revision 1 (section 4.8), the
+synchronizer of presetn into clk (section 6.4), register map revision 2
+(section 4.9) and the early pass's last flag, which is held for the fill
+side's current half (section 4.2). Both levels are laid out from this RTL.
+The outlines follow the specification's utilization, tile at most 6,840
+um2 and cluster at most 135,400 um2 of die, and are given in the following
+table.
 
 ==========  ====================  ====================  ==========  ==========
 Level       Die, um               Core, um              Die, um2    Core, um2
@@ -1125,49 +1069,49 @@ which at a 1:2 aspect ratio is about 67 x 134 um to 72 x 143 um. The first
 floorplan used about 66 x 132 um, and each later outline has been derived
 from routed cells.
 
-The tile outline of release 2.0 comes from two routed layouts. Release
-1.4's routed tile held 3,953 um2 of cells and taps, which at 68% need
-5,813 um2. A first layout of release 2.0 at 1,000 sites by 398 rows held
-3,912 um2 (67.41%), which at 68% need 5,753 um2. The die width must be a
-multiple of 0.432 um (eight sites, and one M5 pitch), so that the tile's
-pins meet the cluster's tracks. With a margin of 20 sites and 4 rows on
-every side for the pins, the fewest sites that reach 5,753 um2 in 398 rows
-are 992, which give a core of 5,756.4 um2 and a die 55.728 um wide. The
-final tile layout of the release 2.0 build reads 68.49% routed, with 3,943
-um2 of cells and taps, the spare groups included (``make layout-figures``).
+The tile outline comes from two routed layouts. Release 1.4's routed tile
+held 3,953 um2 of cells and taps, which at 68% need 5,813 um2. A first layout
+of release 2.0 at 1,000 sites by 398 rows held 3,912 um2 (67.41%), which at
+68% need 5,753 um2. The die width must be a multiple of 0.432 um (eight
+sites, and one M5 pitch), so that the tile's pins meet the cluster's tracks.
+With a margin of 20 sites and 4 rows on every side for the pins, the fewest
+sites that reach 5,753 um2 in 398 rows are 992, which give a core of 5,756.4
+um2 and a die 55.728 um wide. The final tile layout of the release 2.2 build
+reads 68.49% routed, with 3,943 um2 of cells and taps, the spare groups
+included (``make layout-figures``).
 
-The cluster's floorplan derives its outline from the tile's abstract and
-the top's synthesized netlist. The core holds the eight tiles (48,871 um2),
-the 26 macros (17,505 um2) and the top's own cells at twice their
-synthesized area of 4,450 um2, at a utilization of 64%, one point over the
+The cluster's floorplan derives its outline from the tile's abstract and the
+top's synthesized netlist. The core holds the eight tiles (48,871 um2), the
+26 macros (17,505 um2) and the top's own cells at twice their synthesized
+area of 4,446 um2, at a utilization of 64%, one point over the
 specification's 63% and inside the band of the layout figures check. This
-gives 117,619 um2. The top's own cells are doubled because its first trial
-placement measured 1.73 times their synthesized area (scan flops, taps
-beside 34 blocks and buffers on wires of up to 600 um), and the rest is
-kept for the clock tree and hold buffers. The tile pitch is the tile's
-width plus 12 um, rounded down to a multiple of 0.432 um, and the core is
-as wide as the row of tiles with 1.296 um at each end (530.064 um). Its
-height follows from the area, rounded up to two rows (221.940 um). A
-margin of 4.32 um on every side gives the die. The height left over beside
-the tiles and both rows of macros (31.92 um) is shared evenly between the
-bands, with the south band rounded to two rows. The final cluster layout
-of the release 2.0 build reads 64.20% routed (``make layout-figures``).
+gives about 117,600 um2. The top's own cells are doubled because its first
+trial placement measured 1.73 times their synthesized area (scan flops, taps
+beside 34 blocks and buffers on wires of up to 600 um), and the rest is kept
+for the clock tree and hold buffers. The tile pitch is the tile's width plus
+12 um, rounded down to a multiple of 0.432 um, and the core is as wide as the
+row of tiles with 1.296 um at each end (530.064 um). Its height follows from
+the area, rounded up to two rows (221.940 um). A margin of 4.32 um on every
+side gives the die. The height left over beside the tiles and both rows of
+macros (31.92 um) is shared evenly between the bands, with the south band
+rounded to two rows. The final cluster layout of the release 2.2 build reads
+64.16% routed, with 8,818 um2 of cells and 290 um2 of taps
+(``make layout-figures``).
 
-The plan's estimates and the figures of release 2.0 are listed in the
-following table. Synthesized figures come from the synthesis of the RTL
-of release 2.0, and the others from the final layouts of the release 2.0
-build (``make layout-figures``).
+The plan's estimates and the figures of the release 2.2 build are listed in
+the following table. Synthesized figures come from its synthesis, and the
+others from its final layouts (``make layout-figures``).
 
 ========================================  ================================  ===============================
-Item                                      Estimate                          Release 2.0
+Item                                      Estimate                          Release 2.2
 ========================================  ================================  ===============================
 Tile cells, synthesized                   38,000, about 6,000 flops         27,088, 4,594 flops
 Tile outline                              66 x 132 um                       55.728 x 109.620 um
 Tile utilization, routed                  68%                               68.49%
-Top's own cells, synthesized              25,000                            26,503, 4,450 um2
+Top's own cells, synthesized              25,000                            26,427, 4,446 um2
 Macro area (18 x 281 + 8 x 1,556 um2)     17,500 um2                        17,505 um2
 Top core                                  About 150,000 um2, 620 x 240 um   117,642 um2, 530.1 x 221.9 um
-Top utilization, routed                   63%                               64.20%
+Top utilization, routed                   63%                               64.16%
 South band, north band                    50 um, 55 um                      49.68 um, 62.64 um
 Tile channel                              At most 12 um                     11.664 um
 ========================================  ================================  ===============================
@@ -1223,42 +1167,37 @@ Tile     4       44     A quarter of the width in from each side, at 20% and 70%
                         of the height
 =======  ======  =====  =========================================================
 
-The cluster's 440 spare cells are 0.67% of its 65,682 placed components
-and 1.66% of its 26,503 synthesized cells, and the tile's 44 are 0.15% of
-its placed cells. The place of every group on the final layouts is given in the generated tables
-of spare groups beside this document (``make spare-table``). The project's
-spare check (``make spares-check``) compares those tables with the final
-layouts and requires every register of the register file, the sequencer,
-the fill port and the result port to lie within 50 um of a complete group.
-The worst distances that the spare check finds on the final cluster
-layout of the release 2.0 build are listed in the following table.
+The cluster's 440 spare cells are 0.68% of its 64,256 placed components and
+1.66% of its 26,427 synthesized cells, and the tile's 44 are 0.15% of its
+placed cells. Every group is free. The place of every group on the final
+layouts is given in the generated tables of spare groups beside this document
+(``make spare-table``), and the cluster's table also gives each group's
+state. The project's spare check (``make spares-check``) compares those
+tables with the final layouts and requires every register of the register
+file, the sequencer, the fill port and the result port to lie within 50 um of
+a complete group. The worst distances that the spare check finds on the final
+cluster layout of the release 2.2 build are listed in the following table.
 
 ==============  =========  ==========
 Unit            Registers  Worst, um
 ==============  =========  ==========
-Register file   361        26.92
-Sequencer       238        23.44
-Fill port       1,485      28.71
-Result port     1,592      31.30
+Register file   362        27.23
+Sequencer       238        23.78
+Fill port       1,485      26.21
+Result port     1,592      31.29
 ==============  =========  ==========
-
-Release 2.1 uses seven of the cluster's groups for register map revision 2
-(section 4.9).
 
 8.7 Tile port budgets
 ---------------------
 
 Every tile port is registered on both sides of the boundary, and the tile is
-laid out to its own sign-off budgets (section 10.2). Release 1.4 gave each
-port a tighter layout budget, taken from the slack that the held cluster
-layout of release 1.3 left at that pin. Release 2.0 lays out the cluster
-again around the new tile, so no held layout remains to derive such budgets
-from, and one budget serves every port. The cluster closes with a tile built
-to these budgets. The cluster's sign-off timing on its final layout
-(``signoff run --only slack,drc,routing`` on the release 2.0 build) reads
-+19.8 ps of setup at SS, from scan_in[22] into tile 5, and +12.8 ps of hold
-at FF. The flat check (``make flat-timing``) on the final layouts reads +8.2
-ps of setup at SS, on a path into the tiles, and +8.1 ps of hold at FF.
+laid out to its own sign-off budgets (section 10.2), with one budget for
+every port. The cluster closes with a tile built to these budgets. The
+cluster's sign-off timing on the final layout of the release 2.2 build
+reads +15.4 ps of setup at SS, from scan_in[2] into tile 0, and +6.4 ps of
+hold at FF, from fill_data[339] into the fill port's register. The flat
+check (``make flat-timing``) on the final layouts reads +5.6 ps of setup at
+SS, on a path into tile 0, and +7.2 ps of hold at FF.
 
 8.8 Tile clock tree
 -------------------
@@ -1274,7 +1213,7 @@ levels as a whole. Of the mixes that keep the slew at every tree pin under
 with the lowest slew. The 5 ps under the project's 60 ps (section 6.1) are
 left for the final extraction and repair. A level swapped as a whole keeps
 its skew, and every cell keeps its footprint, so no wire changes. The trim
-of the release 2.0 build's tile is listed in the following table.
+of the tile of the release 2.2 build is listed in the following table.
 
 ================================  ============  ============
 Figure                            Before trim   After trim
@@ -1285,7 +1224,9 @@ Flavor of levels 1 to 4           L L L L       L L SL R
 
 The cluster's repair stage holds its own tree to the same limit. Where the
 extracted slew at a tree pin passes it, the driver of that net is moved to
-a faster flavor.
+a faster flavor. On the final cluster layout of the release 2.2 build the
+worst slew at a tree pin is 54.0 ps at SS, 48.0 ps at TT and 45.8 ps at FF
+(``make gemm_cluster-clock``).
 
 9 Power grid and IR drop
 ========================
@@ -1641,13 +1582,13 @@ cells at each level may be SLVT.
 ===================
 
 gemm_tile is signed off first, and then gemm_cluster with the tile as a
-hardened block. The cluster's configuration holds a frozen table, which
-lets the final stage change only the M8 and M9 mesh and the vias under it
-on the repaired layout. A later ECO is signed off with a configuration of
-its own and the same limits (*Norham-GEMM cluster integration*, section
-3). Both levels are timed in func and shift mode at SS and FF, with
-extracted parasitics and 5% OCV. The specification's limits are listed in
-the following table.
+hardened block. The cluster's configuration holds a frozen table, which lets
+the final stage change only the M8 and M9 mesh and the vias under it on the
+repaired layout. An ECO on the routed cluster would be signed off with a
+configuration of its own and the same limits, by the procedure of
+*Norham-GEMM cluster integration*, section 3. Both levels are timed in func
+and shift mode at SS and FF, with extracted parasitics and 5% OCV. The
+specification's limits are listed in the following table.
 
 ==============================  ========================  ========================
 Target                          Tile                      Top

@@ -61,6 +61,9 @@ Rel. 2.0    cbcfe79             cluster  sign-off       +19.8     0          +12
 2.1 v8      wip before 49a6e76  ECO      sign-off       +17.8     0          +12.8     \-        0, 64.20%
 2.1 v12     49a6e76             ECO      sign-off       +19.8     0          +12.8     \-        0, 64.20%
 Rel. 2.1    9f893a8             ECO      sign-off       +19.8     0          +12.8     \-        0, 64.20%
+2.2 run 1   wip before c493ad3  cluster  sign-off       +6.6      0          +11.7     \-        \-, 64.2%
+2.2 run 2   wip before c493ad3  cluster  final          +5.6      0          +7.2      \-        \-
+2.2 run 3   c493ad3             cluster  sign-off       +15.4     0          +6.4      \-        1, 64.16%
 ==========  ==================  =======  =============  ========  =========  ========  ========  ==============
 
 Runs 1 to 6 stopped at extraction, which refused the routed layout for its
@@ -120,6 +123,10 @@ record; version 12's whole run with ``--record`` passed (30 checks). The
 Rel. 2.1 row is the clean-checkout ``make signoff`` of commit 8b66b88,
 resumed in the same clone at 9f893a8 once make cluster built the ECO's
 files.synth, which the first pass lacked.
+The rows marked 2.2 are the new cluster layouts of *Release 2.2: the early
+pass, the memories' checks and a new layout*; run 2's figures are the
+flow's, the others' the sign-off slack check's, and their DRC column is the
+router's count after the reroute stage.
 Cells marked \- were not read or do not apply.
 
 2 Records
@@ -134,7 +141,8 @@ and flat timing*, *Cluster power and drop at sign-off, and release 1.1*,
 *Top-metal grid for every
 bump origin, and release 1.2*, *Register map
 revision 1 as an ECO, and release 1.3*, *Tile power recovery, release
-1.4*, *Release 2.0: new outlines and a new cluster base* and *Release 2.1:
-register map revision 2 in spare cells*. The
+1.4*, *Release 2.0: new outlines and a new cluster base*, *Release 2.1:
+register map revision 2 in spare cells* and *Release 2.2: the early pass,
+the memories' checks and a new layout*. The
 sign-off figures of every recorded run are kept in the table of recorded
 figures beside them.
