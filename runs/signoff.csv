@@ -8,19 +8,19 @@ gemm_cluster,bench_k256_startup_cycles,88
 gemm_cluster,bench_tile_busy_pct,100
 gemm_cluster,bench_workload_from_ns,667.6
 gemm_cluster,bench_workload_to_ns,2577.6
-gemm_cluster,cell_area_um2,8861.58
+gemm_cluster,cell_area_um2,8817.68
 gemm_cluster,core_area_um2,117642
 gemm_cluster,die_area_um2,124214
-gemm_cluster,excepted_endpoints,1156
+gemm_cluster,excepted_endpoints,1160
 gemm_cluster,exceptions,10
-gemm_cluster,hold_slack_ns,0.012747
+gemm_cluster,hold_slack_ns,0.006409
 gemm_cluster,max_delays_ns,0.68
 gemm_cluster,period_ns,0.68
-gemm_cluster,power_mw,420.19
-gemm_cluster,setup_slack_ns,0.017028
-gemm_cluster,synth_cells,26503
-gemm_cluster,timed_endpoints,58562
-gemm_cluster,wire_length_um,721553
+gemm_cluster,power_mw,419.143
+gemm_cluster,setup_slack_ns,0.016702
+gemm_cluster,synth_cells,26427
+gemm_cluster,timed_endpoints,58574
+gemm_cluster,wire_length_um,727597
 gemm_cluster-revision2,bench_cycles,4835
 gemm_cluster-revision2,bench_depth257_busy_pct,100
 gemm_cluster-revision2,bench_depth65_busy_pct,100
