@@ -98,6 +98,7 @@ Run  Change                                                Flow setup /    Sign-
 1    Revision 2 and the repair in the RTL, the new derate  +4.9 / +12.1    +6.6 / +11.7
 2    Last repair pads only ends that miss hold             +5.6 / +7.2     Not run
 3    Hold cells on input buffers sized back to BUFx2       +13.1 / +7.2    +15.4 / +6.4
+4    List of DRC places emptied                            +13.1 / +7.2    +16.7 / +6.4
 ===  ====================================================  ==============  ===============
 
 Run 1 placed at +1.5 ps (the stage health check reads +42.2 ps), where
@@ -126,11 +127,15 @@ with over 30 ps of hold: the trim removes only buffers named as hold
 buffers, and the HB3 buffers each took more hold than the path had. Run 3
 sizes such a buffer back to BUFx2 where the hold slack covers the change at
 FF with 9 ps to spare (three cells), and the last repair's setup repair
-then reached its margin. Run 3 is the released layout.
+then reached its margin. Run 4 empties the list of DRC places, whose one
+place was release 2.0's, as the list's own rule asks for a changed layout;
+the sign-off's routing and DRC checks pass without it, and it is the
+released layout.
 
-The flat timing check of run 3 reads +5.6 ps of setup at SS into tile 0's
+The flat timing check of run 3 read +5.6 ps of setup at SS into tile 0's
 scan input (g_tile[0].u_tile/u_south.input_a[59]) and +7.2 ps of hold at
-FF, against the project's 5 ps (release 2.1: +7.2 and +8.1 ps). The
+FF, against the project's 5 ps (release 2.1: +7.2 and +8.1 ps), and that
+of run 4 +5.5 ps and +7.2 ps. The
 cluster's layout figures are 64.16% utilization, 11.664 um empty channels
 and 6.45% SLVT; all 40 spare groups are free, with the worst register
 31.29 um from its nearest group.
@@ -156,3 +161,72 @@ The new layout places at a positive slack, so the row
 gemm_cluster.place.setup was removed. The reroute stage still leaves one
 router violation (an M6 spacing between VSS and tile 7's edge), which stays
 listed with its count of 1.
+
+6 Sign-off and the clean run
+============================
+
+The first clean-checkout ``make -j 6 signoff THREADS=8``, of commit
+4878b65, built layouts equal to the working build's byte for byte (cluster
+final DEF 16ac25db..., GDS b16c895a...; tile final DEF e73c6409...) and
+ended in SIGNOFF PASS at the tile. The cluster failed the record check
+alone:
+
+::
+
+    FAIL  record       23 of 24 items passed
+            fail excepted_endpoints: 1160, recorded as 1156 (within 0.02)
+
+The recorded rows were release 2.0's. The registers of revision 2 add four
+endpoints under the crossing exceptions, as release 2.1's own record shows
+(1,160). A whole run with ``--record`` on the working build then ended in
+SIGNOFF PASS with 30 checks passed and renewed the rows (commit 784faff).
+An earlier whole run on that build had failed the levels check only,
+because the tile's own sign-off had not yet run in it, and its power
+(236.8 mW) lacked the tiles; its rows were not kept.
+
+The clean-checkout ``make -j 6 signoff THREADS=8`` of commit 784faff
+ended with exit 0 after 5,046 s: SIGNOFF PASS at the tile (27 passed) and
+at the cluster (30 passed, the record among them), and every own check
+passed. Its final DEFs equal the working build's, on which ``signoff run
+--release`` passed at the tile (28 checks) and at the cluster (31), each
+into a folder of its own. The bump-origin sweep on the sign-off's memory
+count read at most 1.885% (VDD, origin 50.0, 37.5) and 1.845% (VSS, origin
+0.0, 37.5) at the top and 2.084% at tile 7's placement (VSS), 0 of 32
+origins over. CI's ``.ci/run`` passed on a fresh clone of 784faff with an
+empty home in 781 s, beside the clean run. The main figures are listed in
+the following table.
+
+==========================  ================  ================
+Figure                      Release 2.1       Release 2.2
+==========================  ================  ================
+Setup at SS, sign-off       +19.8 ps          +16.7 ps
+Hold at FF, sign-off        +12.8 ps          +6.4 ps
+Flat setup / hold           +7.2 / +8.1 ps    +5.5 / +7.2 ps
+Memory inputs setup / hold  not read          +62.7 / +13.0 ps
+Drop VDD / VSS, sign-off    1.472 / 1.547%    1.457 / 1.522%
+Worst tile placement        1.335%            1.336%
+Sweep, worst placement      2.142%            2.084%
+Power, TT                   420.2 mW          419.1 mW
+Port skew                   10.7 ps           20.1 ps
+Utilization                 64.20%            64.16%
+Spare groups free           33 of 40          40 of 40
+==========================  ================  ================
+
+Hold at FF fell from +12.8 to +6.4 ps. The last repair now pads only the
+ends that miss 7 ps, up to 7 ps, and the trim of input hold buffers leaves
+9 ps in the flow's timer; sign-off reads the worst fill port input 0.7 ps
+under the flow's +7.1 ps. Run 1, with the default padding, had +11.7 ps of
+hold but +6.6 ps of setup. The clock's mean
+arrival at SS rose from 451.0 to 502.4 ps with the new tree, and the port
+skew with it, within the 34 ps limit.
+
+7 Not run or failed
+===================
+
+- The first clean run failed the record check, as section 6 says.
+- The flat check's setup into tile 0's scan input has 0.5 ps more than the
+  project's 5 ps (+5.5 ps).
+- The pins were placed anew (integration notes, section 2.5); the flow
+  keeps no table of release 2.1's pin positions.
+- The sweep on the specification's memory count (3 and 5 mW) was not run
+  on release 2.2.

@@ -64,6 +64,9 @@ Rel. 2.1    9f893a8             ECO      sign-off       +19.8     0          +12
 2.2 run 1   wip before c493ad3  cluster  sign-off       +6.6      0          +11.7     \-        \-, 64.2%
 2.2 run 2   wip before c493ad3  cluster  final          +5.6      0          +7.2      \-        \-
 2.2 run 3   c493ad3             cluster  sign-off       +15.4     0          +6.4      \-        1, 64.16%
+2.2 run 4   4878b65             cluster  sign-off       +16.7     0          +6.4      \-        1, 64.16%
+Rel. 2.2    784faff             tile     sign-off       +24.3     0          +7.5      0         0, 68.49%
+Rel. 2.2    784faff             cluster  sign-off       +16.7     0          +6.4      \-        0, 64.16%
 ==========  ==================  =======  =============  ========  =========  ========  ========  ==============
 
 Runs 1 to 6 stopped at extraction, which refused the routed layout for its
@@ -126,7 +129,8 @@ files.synth, which the first pass lacked.
 The rows marked 2.2 are the new cluster layouts of *Release 2.2: the early
 pass, the memories' checks and a new layout*; run 2's figures are the
 flow's, the others' the sign-off slack check's, and their DRC column is the
-router's count after the reroute stage.
+router's count after the reroute stage. The Rel. 2.2 rows are the
+clean-checkout ``make signoff`` of commit 784faff (SIGNOFF PASS at both).
 Cells marked \- were not read or do not apply.
 
 2 Records
