@@ -41,16 +41,16 @@ The kit has one set of extraction rules, so one SPEF serves every corner.
 Release 2.2 is a new layout of the cluster from the RTL of record, which
 holds register map revision 2, on release 2.0's outline, pin rules and
 supply grid, around release 2.0's tile (section 2.5). The figures of
-sections 1, 7 and 8 are release 2.2's, from the release 2.2 build of
-commit ad6cb29, and each names the run that made it. Section 6 names the
-build of each power and drop figure.
+sections 1, 6, 7 and 8 are release 2.2's, from the release 2.2 build (clean
+checkout of commit 784faff), and each names the run that made it. Only the
+drop sweep on the specification's memory count (section 6.1) is release
+2.0's, since it was not run again.
 
 The outlines, pins, clock, scan and flat timing figures come from the
-final layouts. The power and the drop come from the whole sign-off run
-with ``--record`` of each level. The pin timing of the views, the drop at
-each tile placement and the drop at the other bump origins are measured by
-the make targets that their sections name, which ``make signoff`` runs
-(section 9).
+final layouts. The power and the drop come from the sign-off run of each
+level in that build. The pin timing of the views, the drop at each tile
+placement and the drop at the other bump origins are measured by the make
+targets that their sections name, which ``make signoff`` runs (section 9).
 
 1.1 Outline and pins
 --------------------
@@ -146,16 +146,19 @@ SS, release 1.3/1.4  482.9        310.8        15.5        54.9
 
 The worst slew is taken over every pin of the tree (buffers, gates and clock
 pins), so every tree pin is within the project's 60 ps at each corner. The
-cluster's whole sign-off run with ``--record`` on the release 2.2 build
-reads, on its own measures, a clock skew of 52.5 ps, a latency of 506.1 ps
-and a port skew of 20.1 ps at SS.
+cluster's sign-off run in the release 2.2 build reads, on its own measures,
+a clock skew of 52.5 ps, a latency of 506.1 ps and a port skew of 20.1 ps
+at SS.
 
 The timing views give the earliest and the latest insertion from each
 clock pin to the registers at a rising edge with zero input slew, without
-derates, as the following table lists. The figures are read from the clock
-tree path tables of the clock pins in the functional views that ``make
-handoff`` wrote in the release 2.2 build. The SS and FF views are the ones
-that the view check read there (``make view-check``, section 7).
+derates, as the following table lists. The SS and FF figures are read from
+the clock tree path tables of the clock pins in the functional views that
+the view check wrote and read in the release 2.2 build (``make
+view-check``, section 7). That build wrote no typical view, so the TT
+figures come from the typical view that ``make handoff`` wrote on the
+layout of commit ad6cb29, which has the same clock tree. Its SS view
+agrees with the release 2.2 build's to within 0.01 ps.
 
 =======  ======================  ======================
 Corner   clk, min to max (ps)    pclk, min to max (ps)
@@ -212,7 +215,7 @@ hold that it may change before the edge.
 ===========  ===============  ===============  ==============  ==============
 Inputs       Setup, SS (ps)   Setup, FF (ps)   Hold, SS (ps)   Hold, FF (ps)
 ===========  ===============  ===============  ==============  ==============
-fill_data    -196.6           -154.5           414.7           267.0
+fill_data    -196.6           -154.5           414.8           267.1
 fill_valid   -245.1           -163.2           399.3           253.9
 res_ready    -235.3           -158.3           410.9           251.7
 apb_paddr    6.2              -9.9             73.0            50.4
@@ -758,36 +761,39 @@ little in the vias. These runs were made by hand in the router's own drop
 analysis, which reads about 0.2 points above the sign-off's (section 6.3),
 and only their ratios are quoted.
 
-The sweeps of release 2.0's layout, from the clean-checkout build of commit
-cbcfe79, are summarized in the following table. Each counts every tile at
-its own sign-off power and the top's cells at the cluster sign-off's power
-table.
+The sweeps are summarized in the following table. The sweep on the
+sign-off's count comes from the release 2.2 build (clean checkout of
+commit 784faff). The sweep on the specification's count is release 2.0's,
+from the clean-checkout build of commit cbcfe79, and was not run again on
+release 2.2. Each counts every tile at its own sign-off power and the top's
+cells at the cluster sign-off's power table.
 
-=============================  ==============  ==============  ====================  ==========
-Memory count                   Top, VDD        Top, VSS        Worst placement       Origins
-                                                               (1.25 times peak)     over
-=============================  ==============  ==============  ====================  ==========
-Sign-off's (buffers 8.1 mW)    1.892%          1.842%          2.142%, tile 7, VSS   0 of 32
-                               (50.0, 37.5)    (0.0, 37.5)     (0.0, 37.5)
-Specification's (3 and 5 mW)   1.066%          1.266%          1.466%, tile 7, VSS   0 of 32
-                               (50.0, 37.5)    (87.5, 37.5)    (0.0, 37.5)
-=============================  ==============  ==============  ====================  ==========
+==================================  ==============  ==============  ====================  ==========
+Memory count, release               Top, VDD        Top, VSS        Worst placement       Origins
+                                                                    (1.25 times peak)     over
+==================================  ==============  ==============  ====================  ==========
+Sign-off's (buffers 8.1 mW), 2.2    1.885%          1.845%          2.084%, tile 7, VSS   0 of 32
+                                    (50.0, 37.5)    (0.0, 37.5)     (0.0, 37.5)
+Specification's (3 and 5 mW), 2.0   1.066%          1.266%          1.466%, tile 7, VSS   0 of 32
+                                    (50.0, 37.5)    (87.5, 37.5)    (0.0, 37.5)
+==================================  ==============  ==============  ====================  ==========
 
-Release 1.4's sweep on the sign-off's count read 2.040% and 2.024% at the
-top and 2.254% at its worst placement. On release 2.0's die the worst
-origin of the top lies at (50.0, 37.5) for VDD, where the project's check
-reads 1.892%, still within the top's 1.9% share; the sign-off keeps the
-origin (25.0, 37.5), at which its own drop check reads 1.472% and 1.547%.
+Release 2.0's sweep on the sign-off's count read 1.892% and 1.842% at the
+top and 2.142% at its worst placement, and release 1.4's 2.040% and 2.024%
+and 2.254%. On release 2.2's layout the worst origin of the top lies at
+(50.0, 37.5) for VDD, where the project's check reads 1.885%, still within
+the top's 1.9% share. The sign-off keeps the origin (25.0, 37.5), at which
+its own drop check reads 1.457% and 1.522%.
 
 The earlier placement rule, that clusters stand multiples of 100 um apart
 so that each sees the signed-off origin, was withdrawn when every origin on
-the 12.5 um steps kept both limits on release 1.4's layout, and the same
-holds on release 2.0's at both memory counts. Origins off those steps were
-not analysed. Where the chip's array puts a
-cluster at another origin, its sign-off drop may be measured there by
-rewriting the bump list (``make gemm_cluster-sources`` after setting the
-origin in the cluster flow's bump settings), and ``make handoff`` draws the
-abstract's supply pins at the new pads.
+the 12.5 um steps kept both limits on release 1.4's layout. The same holds
+on release 2.2's layout on the sign-off's count, and held on release 2.0's
+on both counts. Origins off those steps were not analysed. Where the chip's
+array puts a cluster at another origin, its sign-off drop may be measured
+there by rewriting the bump list (``make gemm_cluster-sources`` after
+setting the origin in the cluster flow's bump settings), and ``make
+handoff`` draws the abstract's supply pins at the new pads.
 
 6.2 Peak current
 ----------------
@@ -797,7 +803,7 @@ cycle while both ports stream. Its power at the typical corner and the
 current of each rail at 0.70 V are listed in the following table, in two
 counts that differ only in the memories. The sign-off's count is that of
 the sign-off's power check, on which its drop check rests. It takes each
-128x64 operand buffer at its kit view's power (8.06 to 8.09 mW, since the
+128x64 operand buffer at its kit view's power (8.06 to 8.10 mW, since the
 view carries clock-pin energy only) and each 64x256 store at its view's
 4.10 to 4.12 mW plus the locked limits' 0.9 mW. The specification's count
 takes 3 mW a buffer and 5 mW a store, and is that of ``make
@@ -805,50 +811,52 @@ ir-placements``. Both count each tile at its own sign-off power, 22.79 mW
 from the tile bench's workload run, and the top's logic at its power in the
 sign-off's instance table with the cluster bench's workload activity. Both
 rails carry the same current. The sign-off's count comes from the
-cluster's whole sign-off run with ``--record`` of the release 2.0 build,
-and the specification's count from the same figures with the memories at
-3 and 5 mW. The memories' views are typical-only, so all figures are
+cluster's sign-off run in the release 2.2 build (clean checkout of commit
+784faff), and the specification's count from the same figures with the
+memories at 3 and 5 mW, as ``make ir-placements`` counts them in that
+build. The memories' views are typical-only, so all figures are
 estimates.
 
 =====================================  =========================  =========================
 Count                                  Sign-off's count           Specification's count
 =====================================  =========================  =========================
 Tiles, 8 x 22.79 mW                    182.35 mW                  182.35 mW
-Top logic                              52.46 mW                   52.46 mW
-Operand buffers, 18                    145.30 mW                  54.00 mW
-Stores, 8                              40.08 mW                   40.00 mW
-Cluster                                420.19 mW                  328.81 mW
-Per rail at peak                       600.3 mA                   469.7 mA
-Per rail at 1.25 x peak                750.3 mA                   587.2 mA
-Mean per pad, 22 of each net           27.3 mA                    21.4 mA
+Top logic                              51.39 mW                   51.39 mW
+Operand buffers, 18                    145.34 mW                  54.00 mW
+Stores, 8                              40.07 mW                   40.00 mW
+Cluster                                419.14 mW                  327.74 mW
+Per rail at peak                       598.8 mA                   468.2 mA
+Per rail at 1.25 x peak                748.5 mA                   585.3 mA
+Mean per pad, 22 of each net           27.2 mA                    21.3 mA
 =====================================  =========================  =========================
 
 The current of each pad was not measured. Each tile's power from its own
 activity in the cluster bench's peak window is 23.32 to 23.35 mW
 (*Norham-GEMM cluster specification*, section 9.2), which would add 4.3 mW
-to either count. Release 1.4's tiles drew 22.87 mW each on this count, and
-the cluster 417.87 and 326.40 mW.
+to either count. Release 2.0's cluster drew 420.19 and 328.81 mW. Release
+1.4's tiles drew 22.87 mW each on this count, and the cluster 417.87 and
+326.40 mW.
 
 The drop at the signed-off origin is listed in the following table, from
-the drop check of each level's whole sign-off run with ``--record`` of the
-release 2.0 build, on the sign-off's count. The sign-off's drop check
-judges the top against its 1.9% share and the tile against its 0.5%, and
-the project holds the top to 1.70% a rail (``make ir-margin``). The top's
-figures rest on the memories' typical-only power and are estimates.
+the drop check of each level's sign-off run in the release 2.2 build, on
+the sign-off's count. The sign-off's drop check judges the top against its
+1.9% share and the tile against its 0.5%, and the project holds the top to
+1.70% a rail (``make ir-margin``). The top's figures rest on the memories'
+typical-only power and are estimates.
 
 =======================================  ==============  ==============  =====
 Figure                                   VDD             VSS             Limit
 =======================================  ==============  ==============  =====
 Tile at peak, sign-off                   0.263%          0.270%          0.5%
-Top at peak, sign-off                    1.472%          1.547%          1.9%
+Top at peak, sign-off                    1.457%          1.522%          1.9%
                                                                          (1.70%)
 =======================================  ==============  ==============  =====
 
 The worst drop of the top is on VDD at an operand buffer macro under tile
-5 (g_lane[6]), (376.6, 29.9) um, 10.3 mV, and on VSS at an inverter of the
-fill port's write logic in the south band, (316.9, 22.1) um, 10.8 mV.
-Release 1.4 read 1.471% and 1.657% on the same count, and release 1.1
-1.464% and 1.898%.
+5 (g_lane[6]), (376.6, 29.9) um, 10.2 mV, and on VSS at an operand buffer
+macro under tile 0 (g_lane[1]), (18.5, 29.5) um, 10.7 mV. Release 2.0 read
+1.472% and 1.547% on the same count, release 1.4 1.471% and 1.657%, and
+release 1.1 1.464% and 1.898%.
 
 ``make ir-placements`` judges the top at peak and each tile placement at
 1.25 times the peak on the specification's count, and the sweep of section
@@ -856,7 +864,8 @@ Release 1.4 read 1.471% and 1.657% on the same count, and release 1.1
 included. ``make signoff`` runs both, and ``make ir-margin`` as well.
 ``make ir-placements`` draws the maps of each placement and rail, and
 ``make ir-maps`` copies them into doc/images/ir with the maps of the
-sweep's worst placement at its origin.
+sweep's worst placement at its origin. The maps there are release 2.2's,
+from the clean checkout of commit 784faff.
 
 6.3 The project's drop check and the sign-off's
 -----------------------------------------------
@@ -957,11 +966,11 @@ that the tile alone has at 680 ps with 20 ps of uncertainty (below).
 Timed flat, with the routed netlists and parasitics of the eight tiles in
 place of their views, the cluster meets setup and hold in both modes at SS
 and FF (``make flat-timing`` on the final layouts of the release 2.2
-build). In the functional mode the least margins are 5.6 ps of setup at
+build). In the functional mode the least margins are 5.5 ps of setup at
 SS, from scan_in[2] into the first flop of tile 0's chain 2, and 7.2 ps of
 hold at FF, on a scan path between two registers of the top's store read
 logic (g_tile[0].u_store to g_tile[3].u_store). Across the tile boundary
-the least margins are 5.6 ps of setup into a tile and 29.0 ps out of one
+the least margins are 5.5 ps of setup into a tile and 42.6 ps out of one
 at SS, and 13.9 ps and 28.6 ps of hold at FF. In the shift mode the least
 margins are 132.8 ps and 7.2 ps. The top timed on the tile's views reads
 13.1 ps and 7.2 ps in the flow, and the tile alone 17.0 ps and 8.1 ps.
@@ -1059,6 +1068,15 @@ against release 2.0's final layout among them), every project check of the
 run passed, and ``signoff run --release`` gave SIGNOFF PASS at both
 (the tile 28 checks passed, the cluster 31, on the working build, whose final
 DEFs are the clean run's byte for byte).
+
+Release 2.2 is signed off. Its run (``make signoff`` on a clean checkout
+of commit 784faff) ended in SIGNOFF PASS at the tile (27 checks passed)
+and at the cluster of the new layout (30 passed), and every project check
+of the run passed, the view check with 64 of 64 figures within its
+limits among them. ``signoff run --release`` gave SIGNOFF PASS at both
+(the tile 28 checks passed, the cluster 31) on the working build, whose
+final DEFs are the clean run's byte for byte. CI's run (``.ci/run``) on a
+fresh clone of commit 784faff passed in 781 s.
 
 After the power-up reset every register of the register file, COUNT and the
 stall counters among them, holds its reset value in four-state simulation

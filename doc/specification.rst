@@ -947,12 +947,13 @@ run straight north into them.
 
 The tile keeps the power grid of release 1.4 (section 9.1). M5 straps
 repeat every 2.7 um, and M6 straps stand in VSS and VDD pairs every 5.376 um
-and form the supply pins. In the tile's whole sign-off run of the release
-2.0 build the drop check reads 0.270% on the worse rail (VSS), against the
-tile's share of 0.5% (section 9.3). The tile's final stage routes again,
-from M2 up, the nets of the cells at places where the sign-off DRC deck
-found faults that the router's own check does not see. The list holds two
-V0.M1.AUX.3 places, found on an earlier build at this outline.
+and form the supply pins. In the tile's sign-off run of the release 2.2
+build (clean checkout of commit 784faff) the drop check reads 0.270% on the
+worse rail (VSS), against the tile's share of 0.5% (section 9.3). The
+tile's final stage routes again, from M2 up, the nets of the cells at
+places where the sign-off DRC deck found faults that the router's own check
+does not see. The list holds two V0.M1.AUX.3 places, found on an earlier
+build at this outline.
 
 8.2 Top
 -------
@@ -1194,10 +1195,11 @@ Every tile port is registered on both sides of the boundary, and the tile is
 laid out to its own sign-off budgets (section 10.2), with one budget for
 every port. The cluster closes with a tile built to these budgets. The
 cluster's sign-off timing on the final layout of the release 2.2 build
-reads +15.4 ps of setup at SS, from scan_in[2] into tile 0, and +6.4 ps of
-hold at FF, from fill_data[339] into the fill port's register. The flat
-check (``make flat-timing``) on the final layouts reads +5.6 ps of setup at
-SS, on a path into tile 0, and +7.2 ps of hold at FF.
+(clean checkout of commit 784faff) reads +16.7 ps of setup at SS, from
+scan_in[2] into tile 0, and +6.4 ps of hold at FF, from fill_data[339] into
+the fill port's register. The flat check (``make flat-timing``) on the
+final layouts reads +5.5 ps of setup at SS, on a path into tile 0, and
++7.2 ps of hold at FF.
 
 8.8 Tile clock tree
 -------------------
@@ -1292,7 +1294,7 @@ activity (run workload, seed 2, 667.6 to 2577.6 ns). They differ in the
 memories. The sign-off's count, on which its power total and its drop
 check rest, takes each macro at the power of its kit view, which carries
 clock-pin energy only, and adds the locked limits' 0.9 mW to each store.
-Each operand buffer then draws 8.06 to 8.09 mW, about 5.1 mW above this
+Each operand buffer then draws 8.06 to 8.10 mW, about 5.1 mW above this
 specification's 3 mW, and each store 5.00 to 5.02 mW. The specification's
 count takes the 3 mW and 5 mW of the plan, and is the count of the
 project's drop check at each tile placement. Both rails carry the same
@@ -1302,25 +1304,25 @@ current, the power over 0.70 V.
 Consumer                           Count  Sign-off's count        Specification's count
 =================================  =====  ======================  ======================
 Tile                               8      22.79 mW each           22.79 mW each
-Top's own logic                    1      52.46 mW                52.46 mW
-Operand buffer macro               18     8.06 to 8.09 mW each,   3 mW each, 54.00 mW
-                                          145.30 mW
+Top's own logic                    1      51.39 mW                51.39 mW
+Operand buffer macro               18     8.06 to 8.10 mW each,   3 mW each, 54.00 mW
+                                          145.34 mW
 Store macro                        8      5.00 to 5.02 mW each,   5 mW each, 40.00 mW
-                                          40.08 mW
-Cluster                                   420.19 mW               328.81 mW
-Current per rail at peak                  600.3 mA                469.7 mA
-Current per rail at 1.25 x peak           750.3 mA                587.2 mA
+                                          40.07 mW
+Cluster                                   419.14 mW               327.74 mW
+Current per rail at peak                  598.8 mA                468.2 mA
+Current per rail at 1.25 x peak           748.5 mA                585.3 mA
 =================================  =====  ======================  ======================
 
-The tile's power comes from the tile's whole sign-off run with
-``--record`` of the release 2.0 build. The sign-off's count is the power
-check's total in the cluster's whole sign-off run with ``--record`` of the
-same build, made on the layout before the cluster's DRC place (section
-8.2). That place moves no cell and routes 14 nets again. The
-specification's count is that run's figures with the memories at 3 and 5
-mW. The memories' views are typical-only, so both counts are estimates.
-The top's own 52.46 mW are divided into 12.86 mW of clock network, 22.42
-mW of registers and 17.18 mW of logic. Release 1.4 counted 417.87 and
+Both counts come from the release 2.2 build (clean checkout of commit
+784faff), on the final layouts. The tile's power is that of the tile's
+sign-off run, and the sign-off's count is the power check's total in the
+cluster's sign-off run. The specification's count is that run's figures
+with the memories at 3 and 5 mW, as ``make ir-placements`` counts them.
+The memories' views are typical-only, so both counts are estimates. The
+top's own 51.39 mW are divided into 12.65 mW of clock network, 22.23 mW of
+registers and 16.51 mW of logic. Release 2.0 counted 420.19 and 328.81 mW,
+with 52.46 mW of the top's own logic, and release 1.4 counted 417.87 and
 326.40 mW, with 22.87 mW tiles and 49.43 mW of the top's own logic. A tile
 draws near 3.7 W/mm2 at 22.79 mW over its 6,109 um2 of die (release 1.4:
 3.4 W/mm2 over 6,802 um2).
@@ -1353,8 +1355,9 @@ g_tile[7]  13.47        9.83          0.029       23.34     cluster bench, workl
 gemm_tile  13.32        9.72          0.029       23.07     tile bench, workload     1     0.0 to 2753.7    0.500  0.500  0.050
 =========  ===========  ============  ==========  ========  =======================  ====  ===============  =====  =====  =======
 
-The figures come from ``make tile-power`` at commit d7b80ad on the tile
-layout of the release 2.0 build. Release 1.4's tile drew 23.40 to 23.42 mW
+The figures come from ``make tile-power`` at commit 2040cfd, with release
+2.2's RTL and bench, on the tile layout of release 2.0, which release 2.2
+keeps. Release 1.4's tile drew 23.40 to 23.42 mW
 in the same run, and 23.15 mW on the tile bench. ``make tile-power-table``
 writes the table again.
 
@@ -1387,13 +1390,12 @@ and the drop is checked at each of the eight tile placements.
 9.4 Measured drop
 -----------------
 
-The static drop at peak on the layouts of the release 2.0 build, with the
-bump array at the signed-off origin (25.0, 37.5) um, is listed in the
-following table. Each row comes from the drop check of that level's whole
-sign-off run with ``--record``, on the sign-off's count of section 9.2.
-The cluster's run was made on the layout before its DRC place. The
-cluster's figures rest on the memories' typical-only power and are
-estimates.
+The static drop at peak on the final layouts of the release 2.2 build
+(clean checkout of commit 784faff), with the bump array at the signed-off
+origin (25.0, 37.5) um, is listed in the following table. Each row comes
+from the drop check of that level's sign-off run, on the sign-off's count
+of section 9.2. The cluster's figures rest on the memories' typical-only
+power and are estimates.
 
 =======  =============  =============  =====  ========================================
 Level    VDD            VSS            Limit  Worst place
@@ -1402,31 +1404,33 @@ Tile     0.263%,        0.270%,        0.5%   Roots of gated clock branches,
          1.84 mV        1.89 mV               clkbuf_0__04631_ at (18.7, 32.1) um
                                               (VDD) and clkbuf_0__04649_ at (32.0,
                                               31.9) um (VSS) in the tile
-Top      1.472%,        1.547%,        1.9%   VDD: operand buffer macro of tile 5's
-         10.3 mV        10.8 mV               pair (g_lane[6]), (376.6, 29.9) um.
-                                              VSS: inverter of the fill port's write
-                                              logic in the south band, (316.9, 22.1)
-                                              um
+Top      1.457%,        1.522%,        1.9%   VDD: operand buffer macro of tile 5's
+         10.2 mV        10.7 mV               pair (g_lane[6]), (376.6, 29.9) um.
+                                              VSS: operand buffer macro of tile 0's
+                                              pair (g_lane[1]), (18.5, 29.5) um
 =======  =============  =============  =====  ========================================
 
-Release 1.4 read 0.265% and 0.240% at the tile, and 1.471% and 1.657% at
-the top on the same count. Release 1.1 had 1.464% and 1.898% at the top,
-0.002 points under its share, and the change since then is the top-metal
-grid of section 9.1.
+Release 2.0 read 1.472% and 1.547% at the top on the same count, and
+release 1.4 read 0.265% and 0.240% at the tile and 1.471% and 1.657% at the
+top. Release 1.1 had 1.464% and 1.898% at the top, 0.002 points under its
+share, and the change since then is the top-metal grid of section 9.1.
 
 The drop at each tile placement at 1.25 times the peak, which adds the
 top's drop at the tile's pins and nearby cells to the tile's own, is
 measured by ``make ir-placements`` on the specification's count, together
-with the top's drop on that count. On release 2.0's layout (the
-clean-checkout build of commit cbcfe79) the worst placement reads 1.335%
-(tile 4, VSS) against 3%, and the top at peak 0.952% (VDD) and 1.045%
-(VSS) against 1.9%. ``make ir-margin`` holds the sign-off's drop at the top
-to the project's bar of 1.70% a rail, 0.2 points inside the top's share,
-and passes at 1.472% and 1.547%. ``make ir-origin-sweep`` measures the top
-and every placement at the other bump origins, which clusters that abut on
-the chip take, and passed at all 32 origins on both memory counts
-(*Norham-GEMM cluster integration*, section 6.1). ``make signoff`` runs the
-first three, and the sweep on the sign-off's count.
+with the top's drop on that count. In the release 2.2 build the worst
+placement reads 1.336% (tile 4, VSS) against 3%, and the top at peak
+0.835% (VDD) and 0.969% (VSS) against 1.9%. ``make ir-margin`` holds the
+sign-off's drop at the top to the project's bar of 1.70% a rail, 0.2
+points inside the top's share, and passes at 1.457% and 1.522%. ``make
+ir-origin-sweep`` measures the top and every placement at the other bump
+origins, which clusters that abut on the chip take. In the release 2.2
+build it passed at all 32 origins on the sign-off's count, with the top
+at most 1.885% (VDD) and the worst placement at 2.084% (tile 7, VSS). The
+sweep on the specification's count is release 2.0's, which passed at all
+32 origins, and was not run again on release 2.2 (*Norham-GEMM cluster
+integration*, section 6.1). ``make signoff`` runs the first three, and
+the sweep on the sign-off's count.
 
 9.5 Tile power
 --------------
